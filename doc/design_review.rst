@@ -1,0 +1,141 @@
+=========================
+Kaitaia-SCC Design Review
+=========================
+
+The architecture of the block was reviewed before any design work by working
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Only faults that could be shown with a
+failing case were kept. Each of them was fixed in *Kaitaia-SCC Specification*,
+and each is covered by a testbench run, a protocol model or a timing run. A
+later change of the architecture is reviewed in the same way and added to the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - All ways of a set are valid and the oldest is dirty. A FILL puts its line
+       there, the data banks write the new line as soon as they get the way,
+       and the victim's writeback then reads the new data and writes it to the
+       old line's address.
+     - serious
+     - A FILL never replaces a dirty way. It takes an invalid way or the oldest
+       clean way without a writeback, and otherwise starts the writeback of the
+       oldest dirty way and answers retry.
+     - ``+test=directed`` (FILL into a fully dirty set, against the reference
+       model), pipeline model
+   * - DR-2
+     - A release waits on one counter per scope. Traffic that keeps evicting
+       lines dirtied under the scope after the fence keeps the counter above
+       zero, so the release and every later fence hang.
+     - serious
+     - Two counters per scope, one per epoch, with the epoch kept in each entry.
+       At the end of the walk new writebacks go to the other epoch, and the
+       fence waits only for the old one.
+     - ``+test=evictions`` (continuous dirty evictions of the scope during the
+       release, which must complete within its walk plus one round trip),
+       message model (deadlock)
+   * - DR-3
+     - The walker writes back a line, a WRITE dirties it again and a FILL evicts
+       it under a second ID before the first write has its response. AXI
+       orders only the writes of one ID, so the fabric may commit the older
+       data last.
+     - serious
+     - A way whose writeback has no response yet gets no second entry and is
+       never a fill victim, and a request that would need one is answered with
+       retry.
+     - fabric model answering different IDs out of order in every testbench
+       run, ``+test=directed`` (this sequence), message model (data)
+   * - DR-4
+     - With the tracker full, a WRITE moving a dirty line to scope 1 is
+       accepted, then a release of scope 1, and the WRITE is answered with
+       retry. The walk misses the line and the replayed WRITE lands after the
+       release has completed.
+     - serious
+     - A release covers every WRITE accepted before it and not answered with
+       retry. The requester replays retried WRITEs and completes WRITE misses
+       before it sends a release of that scope (*Kaitaia-SCC Interface*,
+       section Requests that meet).
+     - ``+test=directed`` (a requester that keeps the rule, with memory checked
+       at every completion)
+   * - DR-5
+     - A core reset during a release clears the tracker while bursts are half
+       sent. The fabric gives the next burst's beats to the old one, and stale
+       responses then underflow the counters.
+     - serious
+     - A core reset is a bounded drain. The ports close, no new address is
+       sent, every sent burst completes its beats and every response is taken
+       before the core flops are reset.
+     - ``+test=reset_core`` (reset in mid-drain, burst lengths, IDs and
+       responses checked by the fabric model, a request in the first cycle
+       after the reset)
+   * - DR-6
+     - With ``axi_wready`` registered at the edge, the W register must choose
+       its next beat before it knows whether the present one was taken, so it
+       loses or repeats a beat, or sends one every other cycle.
+     - serious
+     - The ready inputs act in their own cycle on their channel's output
+       register and the staging slots, and the AW and W output registers stand
+       next to the north pins.
+     - ``+test=workload`` (``release_cycles``), fabric model checking every
+       handshake, placed and routed timing at SS of the ready input paths
+   * - DR-7
+     - An entry kept free for the crossbar at all times leaves the walker 31
+       entries, 124 beats against a reuse time of about 125 cycles, which is
+       below one beat per cycle.
+     - minor
+     - The walker leaves an entry free only while a crossbar request refused
+       for want of an entry has not yet been given one.
+     - ``+test=workload`` (``release_cycles``) at the chosen ``TRACKER_ENTRIES``
+   * - DR-8
+     - Blocking acceptance for two cycles after every FILL gives 0.75 requests
+       per cycle when a fifth of the requests are FILLs.
+     - minor
+     - The request that would read the written tag macro in the FILL's U cycle
+       skips it, and the two requests behind the FILL take that way's match,
+       tag and stamp from the FILL.
+     - ``+test=directed`` (FILL, then READ of the same line in each of the next
+       two cycles), pipeline model
+   * - DR-9
+     - A writeback answered with SLVERR has already cleared its dirty mask, and
+       the release completes without an error flag, so the data is lost
+       without a report.
+     - minor
+     - Every response other than OKAY is counted and logged with its address,
+       and the completion of the fence that waits on it carries the error
+       flag.
+     - ``+test=errors`` (fabric model answering SLVERR and DECERR)
+   * - DR-10
+     - A FILL into a set with all ways valid and a dirty victim needs the full
+       stamp comparison, the victim's state, the entry check and the tag write
+       enable in U, about 895 ps against about 950 ps before OCV.
+     - minor
+     - The first round of the stamp comparison runs in T in each pair channel,
+       and the U stage has a derived budget (*Kaitaia-SCC Specification*,
+       section Timing budgets).
+     - placed and routed timing at SS of the U stage
+   * - DR-11
+     - The tag-stage budget of 726 ps left out on-chip variation, which takes
+       another 50 to 60 ps.
+     - minor
+     - About 670 ps after 5% OCV, marked as an estimate because the macro model
+       is typical-only.
+     - placed and routed timing at SS of the tag stage
+
+Coverage still to come
+======================
+
+The routed-timing items are later work. The ready input paths of DR-6 and the
+whole of DR-10 and DR-11 are covered only when the placed and routed design is
+timed at the slow corner, and until then their figures are estimates that rest
+on the typical-only macro model. DR-7 is covered only once ``TRACKER_ENTRIES``
+has been chosen at the first synthesis. The other findings are covered by the
+testbench runs and the two models named in the table, whose results are kept
+with the run records.

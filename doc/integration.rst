@@ -1,0 +1,216 @@
+=============================
+Kaitaia-SCC Integration Notes
+=============================
+
+The block ``scc`` is placed once in every cache slice, 96 times on each die. It
+is a flat hard block in ASAP7 that meets the slice crossbar on its west edge,
+the data banks on its east edge, the die fabric on its north edge, and the fence
+requester, the APB bus and the tester on its south edge. Its signals use M2 to
+M7, and M8 and M9 carry its power mesh, so no chip signal can cross it. Ports,
+results and registers are specified in *Kaitaia-SCC Interface*, and the port
+timing budgets in *Kaitaia-SCC Specification*, section Port timing.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - port
+     - supply
+   * - ``clk``
+     - 900 MHz in function mode and 100 MHz in shift mode, from the chip tree
+       in phase with the neighbours on the same clock (see `Clock insertion`_)
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``, also 100 MHz in shift mode
+   * - ``rst_n``
+     - active low, asserted at any time and held low for at least 1,030
+       ``clk`` cycles with ``clk`` running
+   * - ``presetn``
+     - active low, asserted at any time and held low for at least two
+       ``pclk`` cycles
+   * - ``scan_en``, ``scan_mode``
+     - 0 in function mode
+
+Both resets are synchronized inside the block, and either may be released
+without regard to its clock. The 1,030 cycles cover the synchronizer and the
+longest core-reset drain, which ends by its timeout after 1,024 cycles.
+
+A core reset is meant to be applied to the block alone while the fabric keeps
+running. The block first completes every burst whose address it has sent and
+takes every response, then resets its core and clears its state. Requests that
+the crossbar sent before the reset and that have no result yet are dropped, so
+the crossbar is best reset with the block. The reset discards the slice's
+contents, dirty data included, and a chip that needs that data releases every
+scope before it resets the block.
+
+At power-on the block's AXI outputs are undefined until the drain timeout has
+reset its core flops. The fabric must therefore stay in reset, or ignore the
+block's channels, until 1,030 ``clk`` cycles after ``rst_n`` is asserted.
+
+An APB reset alone does not disturb traffic or the register contents.
+
+Requester obligations
+=====================
+
+The crossbar, the miss handling and the fence requester must keep these rules:
+
+* Valid and payload are held until the transfer.
+* Every request answered with retry is sent again. A READ or WRITE answered
+  with neither hit nor retry is a miss for the miss handling. A FILL answered
+  with neither hit nor retry found its line present, and the data banks must
+  not write it.
+* Before a release of scope *s* is sent, every WRITE of scope *s* has its
+  result, every retried one has been sent again until it is answered without
+  retry, and every WRITE miss has been completed by a FILL answered with hit.
+  A release covers only the WRITEs that meet this rule (*Kaitaia-SCC
+  Interface*, section Requests that meet).
+* One fence is outstanding at a time. The next one is sent after the
+  completion handshake, and an error flag on a completion means that a
+  writeback of that scope was lost or only partly written.
+* The result of a request accepted at edge *k* is on ``bank_lk_*`` at edge
+  *k*\+4, always, one result for each accepted request and in acceptance order.
+  The data-bank pipeline is built to this latency.
+
+``xbar_req_ready`` falls in one cycle of every four while a fence walk competes
+with requests, and stays low through a core reset and the state clear that
+follows it.
+
+Data banks
+==========
+
+The data banks act on each result at edge *k*\+4. With ``bank_lk_hit`` at 1
+they carry out the READ or WRITE in ``bank_lk_way`` of ``bank_lk_set``, and for
+a FILL they write the new line there. With ``bank_lk_hit`` at 0 they do nothing.
+
+For a writeback the block sends one read command per sector on ``bank_wb_*``.
+The banks must return that sector on ``bank_ret_*`` exactly two edges after the
+command, in command order, with its SEC-DED check bytes, and must hold
+``bank_ret_valid`` at 0 in every other cycle. The block cannot hold a return
+back. The order between a bank write from a WRITE result and a writeback read
+of the same sector is free, as stated in *Kaitaia-SCC Interface*.
+
+The data-bank budget is the tightest of the block's ports and assumes the
+neighbours are adjacent. The bank-side flops that drive the 288-bit returns
+and capture the lookup results must stand next to the block's east edge.
+
+Fabric
+======
+
+The block is an AXI4 write master with the AW, W and B channels only. The
+fabric is expected to:
+
+* accept IDs from 0 to ``TRACKER_ENTRIES`` less one, with at most one burst
+  outstanding per ID, and answer different IDs in any order,
+* accept INCR bursts of one to four 32-byte beats inside one 128-byte line,
+  with ``axi_awcache`` at 4'b0011 and ``axi_awprot`` at 3'b000,
+* accept beats whose strobes are all zero, including bursts in which every beat
+  has zero strobes,
+* take W beats in the order of their addresses, since AXI4 has no write data
+  ID,
+* answer every burst even while the block is in a core reset, because the block
+  is not reset with the fabric and collects every response before its core is
+  reset.
+
+The block holds ``axi_bready`` at 1 except while its core flops are in reset.
+It does not send a write again after an error response, and reports the error
+in its registers and on the fence completion.
+
+A release drains at one beat per cycle when the fabric takes one W beat per
+cycle and answers within about 120 cycles of each address, with all
+``TRACKER_ENTRIES`` bursts outstanding. A longer round trip lowers the drain
+rate in proportion.
+
+Pin edges
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - west
+     - crossbar requests
+   * - east
+     - read returns on the upper half, lookup results and read commands on the
+       lower half
+   * - north
+     - AW and B on the western half, W on the eastern half
+   * - south
+     - fence, APB, scan, clocks and resets
+
+The exact order and position of the pins is delivered as the pin order view.
+
+Clock insertion
+===============
+
+The block's ``clk`` tree has an insertion delay of at most 350 ps from the
+``clk`` pin, with at most 80 ps of skew, macro clock pins included. The
+neighbours on this clock are built to the same insertion, so the chip tree
+delivers ``clk`` to the block's pin in phase with the neighbours' pins. The port
+budgets count from the mean clock arrival at the port registers, which relies
+on that alignment. The measured insertion delay is part of the timing model.
+``pclk`` is asynchronous and has no insertion target.
+
+IR drop share
+=============
+
+Static IR drop inside the block is limited to 2% of the supply on each rail,
+measured from feed sites on M9 every 50 um in x and y, with the VSS sites offset
+by 25 um. This share belongs to the block alone. The drop of the chip grid down
+to those sites adds to it and must fit in the chip's own share. The chip's M9
+connections must be at least as dense as those sites.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - pins
+   * - 0 to 10
+     - ``clk``
+     - ``scan_in[i]`` and ``scan_out[i]`` for chain *i*
+   * - 11
+     - ``pclk``
+     - ``scan_in[11]`` and ``scan_out[11]``
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+100 MHz. ``scan_mode`` hands reset to the tester through the reset ports.
+``scan_en`` also enables every clock gate. The chains are stitched after
+placement, and their lengths are delivered with the netlist. The SRAM macros
+are not on the chains.
+
+Hand-off views
+==============
+
+The views are written from the ECO database, which carries the kit update. It
+holds no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the
+raised wire capacitance, so the chip must use the updated kit with these views.
+Each delivery states the sign-off result of the database it comes from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - full layout of the block
+   * - abstract LEF
+     - outline, signal pins, power pins and routing blockages
+   * - netlist
+     - Verilog netlist with the scan chains stitched
+   * - constraints
+     - SDC for the function and shift modes
+   * - pin order
+     - order and position of the pins on each edge
+   * - timing model
+     - Liberty model of the block at each sign-off corner
+   * - parasitics
+     - SPEF of the routed block
