@@ -398,13 +398,19 @@ module scc_wb_data (
     if (staging_empty) begin
       axi_wdata <= corrected;
       w_strobe <= return_strobe;
-      axi_wlast <= return_beat.last;
     end
     else begin
       axi_wdata <= staging_data[staging_head];
       w_strobe <= staging_strobe[staging_head];
-      axi_wlast <= staging_last[staging_head];
     end
+  end
+
+  // wlast is a control output, so it is reset and kept off the gated clock
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      axi_wlast <= 1'b0;
+    else if (w_fill)
+      axi_wlast <= staging_empty ? return_beat.last : staging_last[staging_head];
   end
 
   always_ff @(posedge clk) begin
