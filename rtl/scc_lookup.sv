@@ -145,21 +145,22 @@ module scc_lookup (
   logic        result_clk;
 
   // arbiter
+  // the walker is given a slot by closing the crossbar port for it one cycle ahead, so that
+  // xbar_req_valid only loads the ready flop and the stage A registers
   logic        ready_q;
   logic        xbar_accept;
-  logic        fill_accept;
   logic        tag_write_slot;
   logic [1:0]  walker_wait;
   logic [1:0]  walker_wait_next;
   logic        walker_turn;
+  logic        walker_slot;
 
   assign xbar_req_ready = ready_q & ~core_drain;
   assign xbar_accept = xbar_req_valid & xbar_req_ready;
-  assign fill_accept = xbar_accept & (xbar_req_op[2:1] == 2'b01);
 
   // the op accepted while a FILL is in T would read the tag macros at the edge the FILL writes one, so that slot stays empty
   assign tag_write_slot = t_valid & ~t_walker & (t_op[2:1] == 2'b01);
-  assign walk_op_taken = walk_op_valid & ~xbar_accept & ~tag_write_slot & ~core_drain;
+  assign walk_op_taken = walk_op_valid & ~ready_q & ~tag_write_slot & ~core_drain;
 
   // walker share
   always_comb begin
@@ -170,15 +171,17 @@ module scc_lookup (
     end
   end
 
-  // give the walker the next slot early when the slot after it goes to a tag write
-  assign walker_turn = (walker_wait_next == 2'd3) | ((walker_wait_next == 2'd2) & fill_accept);
+  assign walker_turn = walker_wait_next == 2'd3;
+
+  // the next slot goes to the walker on its turn, or when the crossbar is idle now
+  assign walker_slot = walk_op_valid & (walker_turn | ~xbar_req_valid);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ready_q <= 1'b0;
       walker_wait <= 2'd0;
     end else begin
-      ready_q <= ~clearing & ~a_fill & ~walker_turn;
+      ready_q <= ~clearing & ~a_fill & ~walker_slot;
       walker_wait <= walker_wait_next;
     end
   end
@@ -193,13 +196,13 @@ module scc_lookup (
   end
 
   always_ff @(posedge clk) begin
-    a_walker <= ~xbar_accept;
+    a_walker <= ~ready_q;
     a_op <= xbar_req_op;
     a_tag <= xbar_req_addr[39:15];
     a_sector <= xbar_req_sector;
     a_ways <= walk_op_ways;
     a_release <= walk_op_release;
-    if (xbar_accept) begin
+    if (ready_q) begin
       a_set <= xbar_req_addr[14:7];
       a_scope <= xbar_req_scope;
     end else begin

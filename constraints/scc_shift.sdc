@@ -1,0 +1,26 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# shift mode runs the chains with the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] scc_common.sdc]
+
+# core ports, 40% of clk
+# With scan_mode the resets bypass their synchronizers, and the tester drives them in
+# step with its clocks, so they are timed like any other input here.
+set core_inputs [get_ports -filter "direction == input" {xbar_* bank_* axi_* fence_* scan_in[0:10] scan_en scan_mode rst_n}]
+set core_outputs [get_ports -filter "direction == output" {xbar_* bank_* axi_* fence_* scan_out[0:10]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# apb ports and chain 11, 40% of pclk
+set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[11] presetn}]
+set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[11]}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs

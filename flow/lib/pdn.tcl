@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/2_1_floorplan.odb
+set block [ord::get_db_block]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails on M1 and M2 under every row, M5 and M6 straps, and an M8 and M9 mesh with
+# the block's supply pins on M9. M7 holds only the via stacks from M5 to M8, so it
+# stays free for signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M8 straps run in the gaps between the M6 pairs, VDD and VSS in turn, so that the
+# stacks from M5 cross no M6 strap. Offsets are to a strap's centre.
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {5.4 - $top_strap_width}] \
+    -pitch 10.8 -offset 3.405 -starts_with POWER
+
+# M9 straps pass the bump sites: VDD at x = 25 + 50k um and VSS 25 um east of them.
+set core_x [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$bump_offset - $top_strap_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_offset - $core_x}] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default cuts between M6 and M7 stand closer than the V6 spacing rule allows,
+# and those between M8 and M9 break the GDS wire rules
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid
+# M5 straps across each macro take its M4 supply stripes up to the core's M6.
+define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# every supply pin on its net, and each net's grid connected
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    utl::error FLW 140 "$unconnected supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/pdn_$net.rpt
+}
+
+write_db $build/2_floorplan.odb
