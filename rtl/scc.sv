@@ -407,6 +407,7 @@ module scc #(
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .core_rst(core_rst),
+    .core_drain(core_drain),
     .scan_en(scan_en),
     .ctrl_parity_en(ctrl_parity_en),
     .ctrl_ecc_en(ctrl_ecc_en),

@@ -14,6 +14,7 @@ module scc_regs #(
 
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        core_drain,
   input  logic        scan_en,
   output logic        ctrl_parity_en,
   output logic        ctrl_ecc_en,
@@ -167,8 +168,8 @@ module scc_regs #(
 
   // clk side of the handshake
   // the hold registers are read here without synchronizers, because they are stable from
-  // the rise of the request to the acknowledge
-  assign access = request_sync && !acknowledge;
+  // the rise of the request to the acknowledge. an access waits while the core reset runs.
+  assign access = request_sync && !acknowledge && !core_drain;
   assign write = access && hold_write;
 
   always_ff @(posedge clk) begin
