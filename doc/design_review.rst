@@ -9,7 +9,9 @@ plans, and the design's own hazards. Only faults that could be shown with a
 failing case were kept. Each of them was fixed in *Kaitaia-SCC Specification*,
 and each is covered by a testbench run, a protocol model or a timing run. A
 later change of the architecture is reviewed in the same way and added to the
-table.
+table. DR-12 and DR-13 are such later findings, the first from a
+counterexample of the pipeline model and the second from placed timing. The
+message model refined DR-7.
 
 .. list-table::
    :header-rows: 1
@@ -89,20 +91,28 @@ table.
    * - DR-7
      - An entry kept free for the crossbar at all times leaves the walker 31
        entries, 124 beats against a reuse time of about 125 cycles, which is
-       below one beat per cycle.
-     - minor
-     - The walker leaves an entry free only while a crossbar request refused
-       for want of an entry has not yet been given one.
-     - ``+test=workload`` (``release_cycles``) at the chosen ``TRACKER_ENTRIES``
+       below one beat per cycle. With a reservation for the crossbar side only,
+       crossbar evictions can take every freed entry from a refused walker
+       and hold a release walk open indefinitely.
+     - serious
+     - One reservation, first refused first served. After a crossbar request
+       is refused for want of an entry, the walker allocates only while at
+       least two entries are free, and after a walker op is refused, crossbar
+       requests do so, until the refused side has been given an entry. The
+       reservation then passes to the other side if that side was refused
+       meanwhile. A walker op with nothing left to write back gives up the
+       walker's claim.
+     - ``+test=workload`` (``release_cycles``) at the chosen
+       ``TRACKER_ENTRIES``, ``+test=directed`` (an entry for a refused crossbar
+       request), message model (neither side starved of entries)
    * - DR-8
      - Blocking acceptance for two cycles after every FILL gives 0.75 requests
        per cycle when a fifth of the requests are FILLs.
      - minor
-     - The request that would read the written tag macro in the FILL's U cycle
-       skips it, and the two requests behind the FILL take that way's match,
-       tag and stamp from the FILL.
-     - ``+test=directed`` (FILL, then READ of the same line in each of the next
-       two cycles), pipeline model
+     - The request one behind the FILL takes that way's match, tag and stamp
+       from the FILL. The slot two behind it stays empty because of DR-12.
+     - ``+test=directed`` (FILL, then READs of the same line in the next
+       slots), pipeline model
    * - DR-9
      - A writeback answered with SLVERR has already cleared its dirty mask, and
        the release completes without an error flag, so the data is lost
@@ -117,9 +127,9 @@ table.
        stamp comparison, the victim's state, the entry check and the tag write
        enable in U, about 895 ps against about 950 ps before OCV.
      - minor
-     - The first round of the stamp comparison runs in T in each pair channel,
-       and the U stage has a derived budget (*Kaitaia-SCC Specification*,
-       section Timing budgets).
+     - The stamps of all 28 pairs of ways are compared in T and registered, so
+       U only picks the oldest way, and the U stage has a derived budget
+       (*Kaitaia-SCC Specification*, section Timing budgets).
      - placed and routed timing at SS of the U stage
    * - DR-11
      - The tag-stage budget of 726 ps left out on-chip variation, which takes
@@ -128,14 +138,39 @@ table.
      - About 670 ps after 5% OCV, marked as an estimate because the macro model
        is typical-only.
      - placed and routed timing at SS of the tag stage
+   * - DR-12
+     - A FILL into set 12 is accepted at edge *k* and a READ of set 40 at edge
+       *k*\+2. The READ would read the tag macros at edge *k*\+3, where the
+       FILL writes way *w* of set 12, and the READ's tag in way *w* of set 40
+       cannot be obtained.
+     - serious
+     - That slot stays empty. ``xbar_req_ready`` is 0 two edges after every
+       FILL, and the walker does not use the slot either. With a fifth of the
+       requests FILLs, about 0.83 requests are accepted per cycle instead of
+       1.0.
+     - ``+test=directed`` (the FILL cases), pipeline model
+   * - DR-13
+     - At placement the worst path ran from the ``xbar_req_valid`` input
+       through eight gates into the walker, although every input is to be
+       registered at the block edge.
+     - serious
+     - The walker is given a slot by closing the crossbar port one cycle
+       ahead. ``xbar_req_ready`` is a flop ANDed with the drain state, and
+       ``xbar_req_valid`` loads only that flop and the stage A registers. A
+       slot reserved for the walker may stay empty when the walker has no op
+       for it.
+     - placed timing at SS (the path report), ``+test=workload`` (the three
+       figures)
 
 Coverage still to come
 ======================
 
 The routed-timing items are later work. The ready input paths of DR-6 and the
-whole of DR-10 and DR-11 are covered only when the placed and routed design is
-timed at the slow corner, and until then their figures are estimates that rest
-on the typical-only macro model. DR-7 is covered only once ``TRACKER_ENTRIES``
-has been chosen at the first synthesis. The other findings are covered by the
-testbench runs and the two models named in the table, whose results are kept
-with the run records.
+whole of DR-10, DR-11 and DR-13 are covered only when the placed and routed
+design is timed at the slow corner. The first runs have placed timing with
+ideal clocks and estimated wires (*Kaitaia-SCC Specification*, section Figures
+from the first runs), and until routed timing their figures are estimates that
+rest on the typical-only macro model. DR-7 is covered at the
+``TRACKER_ENTRIES`` chosen at the first synthesis. The other findings are
+covered by the testbench runs and the two models named in the table, whose
+results are kept with the run records.

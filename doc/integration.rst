@@ -25,7 +25,7 @@ Clocks and resets
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``, also 100 MHz in shift mode
    * - ``rst_n``
-     - active low, asserted at any time and held low for at least 1,030
+     - active low, asserted at any time and held low for at least three
        ``clk`` cycles with ``clk`` running
    * - ``presetn``
      - active low, asserted at any time and held low for at least two
@@ -34,8 +34,11 @@ Clocks and resets
      - 0 in function mode
 
 Both resets are synchronized inside the block, and either may be released
-without regard to its clock. The 1,030 cycles cover the synchronizer and the
-longest core-reset drain, which ends by its timeout after 1,024 cycles.
+without regard to its clock. The three cycles let the synchronizer see
+``rst_n``. From then on the core reset is latched and runs to its end even if
+``rst_n`` rises again. The ports reopen after the drain, which ends by its
+timeout after 1,024 cycles at the latest, the core reset, which lasts until
+``rst_n`` has risen, and the state clear of 128 cycles.
 
 A core reset is meant to be applied to the block alone while the fabric keeps
 running. The block first completes every burst whose address it has sent and
@@ -47,7 +50,9 @@ scope before it resets the block.
 
 At power-on the block's AXI outputs are undefined until the drain timeout has
 reset its core flops. The fabric must therefore stay in reset, or ignore the
-block's channels, until 1,030 ``clk`` cycles after ``rst_n`` is asserted.
+block's channels, until 1,030 ``clk`` cycles after ``rst_n`` is asserted. This
+first reset takes the full drain and the state clear before the crossbar and
+fence ports open.
 
 An APB reset alone does not disturb traffic or the register contents.
 
@@ -62,10 +67,16 @@ The crossbar, the miss handling and the fence requester must keep these rules:
   with neither hit nor retry found its line present, and the data banks must
   not write it.
 * Before a release of scope *s* is sent, every WRITE of scope *s* has its
-  result, every retried one has been sent again until it is answered without
-  retry, and every WRITE miss has been completed by a FILL answered with hit.
-  A release covers only the WRITEs that meet this rule (*Kaitaia-SCC
-  Interface*, section Requests that meet).
+  result, no retried WRITE of scope *s* waits to be sent again, and every WRITE
+  miss of scope *s* has been completed by a FILL and a replay of the WRITE
+  answered with hit. A release covers only the WRITEs that meet this rule.
+* At most one WRITE per line is outstanding, sent or waiting to be sent again,
+  and a retried WRITE is sent again before any newer WRITE of that line.
+* The data of a FILL is memory data no older than the last writeback of the
+  line, whose response has arrived before the FILL is accepted. The block
+  installs a FILL without checking its data, so the miss handling reads memory
+  only after the miss answer (hit 0 and retry 0) and merges the misses to one
+  line into one FILL.
 * One fence is outstanding at a time. The next one is sent after the
   completion handshake, and an error flag on a completion means that a
   writeback of that scope was lost or only partly written.
@@ -73,9 +84,17 @@ The crossbar, the miss handling and the fence requester must keep these rules:
   *k*\+4, always, one result for each accepted request and in acceptance order.
   The data-bank pipeline is built to this latency.
 
-``xbar_req_ready`` falls in one cycle of every four while a fence walk competes
-with requests, and stays low through a core reset and the state clear that
-follows it.
+The reasons and the cases behind these rules are given in *Kaitaia-SCC
+Interface*, section Requests that meet. Software must also not mix scopes
+within one line while it relies on an acquire to refresh a remote copy of that
+line, because a line is coherent only under the scope that last wrote or filled
+it.
+
+``xbar_req_ready`` comes from a flop and is decided one cycle ahead. It is 0 at
+the second edge after every accepted FILL, at one edge in four while a fence
+walk competes with requests, at the edge after one without a request while a
+walk has work, and through a core reset and the state clear that follows it
+(*Kaitaia-SCC Interface*, section Conventions).
 
 Data banks
 ==========

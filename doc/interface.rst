@@ -34,10 +34,24 @@ the value sampled just before it.
   their addresses.
 * The APB port follows APB3 in ``pclk``.
 
-``xbar_req_ready`` is 1 whenever the block is out of reset and the state clear
-has ended, except in the cycles that the walker takes. While a walk has work
-the walker takes at least one acceptance slot in every four, so with a request
-in every cycle ``xbar_req_ready`` is 0 in one cycle of four.
+``xbar_req_ready`` comes from a flop, ANDed with the drain state of a core
+reset, and ``xbar_req_valid`` loads only that flop and the input registers. The
+block therefore decides one cycle ahead whether it takes a request.
+``xbar_req_ready`` is 1 at every edge at which the block is out of reset and the
+state clear has ended, except in these cases:
+
+* At edge *k*\+2 after a FILL_LOCAL or FILL_REMOTE accepted at edge *k*,
+  whatever its result. The FILL writes a tag macro at the edge at which a
+  request accepted in that slot would read the tag macros, so the slot stays
+  empty.
+* At edge *k*\+1 when a fence walk had an op waiting for a slot at edge *k*,
+  and either it had waited through the slots of edges *k*\-2, *k*\-1 and *k*
+  without being given one, or ``xbar_req_valid`` was 0 at edge *k*. With a
+  request at every edge, ``xbar_req_ready`` is therefore 0 at one edge in four
+  while a walk has work. The slot stays empty when the walk has no op left for
+  it.
+* From the start of the drain of a core reset to the end of the state clear
+  (see `Resets`_).
 
 Ports
 =====
@@ -398,7 +412,7 @@ APB
      - in
      - 12
      - ``pclk``
-     - byte address, the map decodes ``apb_paddr[11:2]``
+     - byte address, see `Registers`_
    * - ``apb_pwdata``
      - in
      - 32
@@ -446,11 +460,13 @@ Crossbar results
 The table gives the result of one accepted crossbar request and the change it
 makes. A line is *pending* when a tracker entry holds it and that entry has not
 received its write response. A (set, way) is *busy* on the same condition.
-*Hit* means that a valid way of the set holds the request's tag and passes its
-parity check. A result with ``bank_lk_retry`` at 1 always has ``bank_lk_hit`` at
-0 and ``bank_lk_way`` at 0, and changes nothing unless the table says so. Every
-accepted request adds one to CNT_LOOKUPS, every result with hit to CNT_HITS and
-every result with retry to CNT_RETRIES.
+A *free entry* is one that the request may use under the reservation given in
+`Requests that meet`_, row tracker full. *Hit* means that a valid way of the
+set holds the request's tag and passes its parity check. A result with
+``bank_lk_retry`` at 1 always has ``bank_lk_hit`` at 0 and ``bank_lk_way`` at
+0, and changes nothing unless the table says so. Every accepted request adds
+one to CNT_LOOKUPS, every result with hit to CNT_HITS and every result with
+retry to CNT_RETRIES.
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +578,9 @@ every result with retry to CNT_RETRIES.
      - ERR_STATUS.RESERVED_OP is set
 
 The rows are checked from the top, so for FILL a hit comes before a pending
-line. When two ways have the same age the choice between
-them is free. The age rule is given in *Kaitaia-SCC Specification*, section
-Address and stored state.
+line. The age rule, under which the lower-numbered of two ways with equal ages
+counts as older, is given in *Kaitaia-SCC Specification*, section Address and
+stored state.
 
 Fences
 ======
@@ -706,20 +722,24 @@ Examples of data and check byte, in hexadecimal:
    * - FFFFFFFFFFFFFFFF
      - FF
 
-A beat counts once in CNT_ECC_CORRECTED if any of its words was corrected, and
-once in CNT_ECC_UNCORRECTED if any was uncorrectable. Whether a beat with both
-kinds also counts as corrected is free. With CTRL.ECC_EN at 0 the data passes
-unchecked, nothing is counted or flagged, and the strobes follow the dirty mask
-alone.
+ECC events count once per beat. A beat with an uncorrectable word counts once
+in CNT_ECC_UNCORRECTED and sets ERR_STATUS.ECC_UNCORRECTED, even if another of
+its words was corrected. A beat whose words are all clean or corrected, with at
+least one corrected, counts once in CNT_ECC_CORRECTED and sets
+ERR_STATUS.ECC_CORRECTED. Beats that are not read (clean sectors inside a burst
+and beats sent during a core-reset drain) are not checked. With CTRL.ECC_EN at
+0 the data passes unchecked, nothing is counted or flagged, and the strobes
+follow the dirty mask alone.
 
 Registers
 =========
 
 The registers are 32 bits wide at word-aligned byte offsets. They are held in
 ``clk`` flops, take their reset values at a core reset, and keep them through an
-APB reset. An access to an offset not in the map ends with ``apb_pslverr`` at 1
-and ``apb_prdata`` at 0, and a write there is ignored. Bits not listed read 0
-and ignore writes. Each access ends after a number of wait states that is free.
+APB reset. An access to an address not in the map, including an address that is
+not word aligned, ends with ``apb_pslverr`` at 1 and ``apb_prdata`` at 0, and a
+write there is ignored. Bits not listed read 0 and ignore writes. Each access
+ends after a number of wait states that is free.
 
 .. list-table::
    :header-rows: 1
@@ -836,8 +856,9 @@ and ignore writes. Each access ends after a number of wait states that is free.
      - clears to 0
      - the written value does not matter, the count wraps at 2\ :sup:`32`
 
-An event in the same cycle as a write that clears its counter or flag may or may
-not be kept.
+A write that clears a counter wins over an event in the same cycle, which is
+not counted. An event sets its ERR_STATUS bit even in the cycle of a write of 1
+that clears it, so the bit stays set.
 
 Fields
 ------
@@ -865,11 +886,11 @@ Fields
    * - STATUS
      - 1
      - FENCE_RELEASE
-     - kind of that fence
+     - kind of the last accepted fence, 0 after a core reset
    * - STATUS
      - 3:2
      - FENCE_SCOPE
-     - scope of that fence
+     - scope of the last accepted fence, 0 after a core reset
    * - STATUS
      - 4
      - WALK_ACTIVE
@@ -924,10 +945,10 @@ Fields
      - the response, for KIND 1
 
 For an uncorrectable ECC error, ERR_ADDR holds the line address with the beat's
-sector and the low five bits at 0. For a write response it holds the burst's
-``axi_awaddr``. Each logged error replaces the previous log, and when both kinds
-arrive in one cycle either may be kept. The ID and BRESP fields of a KIND 0 log
-are free.
+sector and the low five bits at 0, and ERR_INFO holds ID 0 and BRESP 0. For a
+write response ERR_ADDR holds the burst's ``axi_awaddr``. Each logged error
+replaces the previous log. When both kinds arrive in one cycle, the write
+response is logged.
 
 Errors
 ======
@@ -941,7 +962,8 @@ Errors
      - flag and counter
      - log and fence flag
    * - write response other than OKAY
-     - the entry is freed and the write is not repeated
+     - the entry is freed, the line stays clean, the data of the burst is lost
+       and the write is not repeated
      - WRITE_RESP, CNT_WRITE_ERR
      - ERR_ADDR and ERR_INFO, error flag of the entry's scope and epoch
    * - uncorrectable ECC error
@@ -967,8 +989,9 @@ cleared. An error on a writeback started by traffic before any fence is
 therefore reported by the next fence of its scope.
 
 Tag parity is checked on crossbar requests, and only with CTRL.PARITY_EN at 1.
-A tag is never repaired. A walker op writes a dirty way back to the address
-formed from its stored tag, whether or not that tag passes parity.
+Walker ops neither check it nor count it. A tag is never repaired. A walker op
+writes a dirty way back to the address formed from its stored tag, whether or
+not that tag passes parity.
 
 Requests that meet
 ==================
@@ -981,9 +1004,10 @@ Requests that meet
      - outcome
    * - requests on one set or one line in consecutive cycles
      - The outcome is that of the requests carried out one at a time in
-       acceptance order, walker ops included. A READ in the cycle after a FILL
-       of the same line hits the filled way. The second of two FILLs of one
-       line sent back to back finds the line present.
+       acceptance order, walker ops included. A READ accepted in the cycle after
+       a FILL of the same line hits the filled way. The second of two FILLs of
+       one line sent back to back finds the line present. No request is
+       accepted at the second edge after a FILL (see `Conventions`_).
    * - a WRITE that changes the scope of a dirty line
      - As in `Crossbar results`_. The writeback of the old sectors reads the data
        banks after the WRITE's result has reached them, or before, and the
@@ -1015,25 +1039,51 @@ Requests that meet
        the same edge or later, up to the completion handshake, may or may not be
        covered, and one accepted after the handshake is not. The requester must
        therefore send a release of scope *s* only after every WRITE of scope
-       *s* that it sent has its result, every retried one has been sent again
-       until it is answered without retry, and every WRITE miss has been
-       completed by a FILL answered with hit.
+       *s* that it sent has its result, no retried WRITE of scope *s* waits to
+       be sent again, and every WRITE miss of scope *s* has been completed by a
+       FILL and a replay of the WRITE answered with hit. A WRITE still in the
+       pipeline when the release is sent is covered only if it is not retried,
+       which the requester cannot know, so it waits for the result.
+   * - two WRITEs of one line
+     - Each is carried out in acceptance order, so a WRITE that is retried and
+       replayed after a newer WRITE of the same line leaves the older data
+       last. The requester must therefore keep at most one WRITE per line
+       outstanding, sent or waiting to be sent again, and must send a retried
+       WRITE again before any newer WRITE of that line.
+   * - a FILL and the memory data it carries
+     - The block installs a FILL without any check of its data. The data must
+       be memory data no older than the last writeback of the line, whose
+       response has arrived before the FILL is accepted. The miss handling
+       therefore reads memory only after the miss answer (hit 0 and retry 0)
+       and merges the misses to one line into one FILL.
    * - an acquire and traffic
      - A request accepted between the acquire's acceptance and its completion
        handshake may see a remote line of scope *s* present or gone, and a
        FILL_REMOTE of scope *s* in that interval may or may not be invalidated.
        A request accepted after the handshake finds no line that was valid,
        remote and of scope *s* at the acceptance, unless a request accepted
-       after the acceptance has filled it again or given it another scope.
+       after the acceptance has filled it again or given it another scope. A
+       WRITE of another scope gives the whole line that scope, even when its
+       mask covers only some sectors, and the acquire then leaves the line
+       valid with the remote data of its other sectors (*Kaitaia-SCC
+       Specification*, section Operations).
    * - a fence while a fence runs
      - ``fence_req_ready`` is 0 and the request waits.
    * - tracker full
-     - A request that needs an entry is answered with retry and changes
-       nothing. Requests that need no entry go on as usual. The walker waits,
-       and after a crossbar request has been refused for want of an entry it
-       leaves the next free entry to the crossbar until a crossbar request has
-       taken one. Whether a request near the freeing of an entry finds it free
-       is free.
+     - A request that needs an entry and finds none that it may use is
+       answered with retry and changes nothing. Requests that need no entry go
+       on as usual. The entries are shared under one reservation, which belongs
+       to the side, crossbar or walker, that was refused for want of an entry
+       first. With no reservation, a free entry goes to the first op that
+       needs one, from either side. After a crossbar request has been refused,
+       the walker takes an entry only while at least two are free, so the last
+       free entry goes to a crossbar request, until a crossbar request has
+       been given an entry. After the walker has been refused, a crossbar
+       request that needs an entry is answered with retry unless at least two
+       entries are free, until the walker has been given an entry or has
+       nothing left to write back. If the other side was refused in the
+       meantime and not served since, the reservation then passes to it.
+       Whether a request near the freeing of an entry finds it free is free.
    * - staging full
      - Data-bank reads wait for a free slot and W beats wait for the fabric.
        Lookups are not affected until the tracker is full.
@@ -1043,10 +1093,12 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 ``xbar_req_ready`` and ``fence_req_ready`` are 0 from the drain to the end of
-the state clear, ``apb_pready`` is 0 while an access cannot be carried out, and
-``axi_bready`` is 0 while the core flops are in reset. A return on
-``bank_ret_*`` that arrives while the core flops are in reset is ignored, which
-can happen only after the drain timeout.
+the state clear, and ``apb_pready`` is 0 while an access cannot be carried out.
+``axi_bready`` stays 1 through the drain and is 0 only while the core flops are
+in reset, in the last cycles of the core reset. A return on ``bank_ret_*`` that
+arrives while the core flops are in reset is ignored, and so is a write
+response for an ID whose entry is not in use. Both can happen only after a
+drain that ended on its timeout.
 
 .. list-table::
    :header-rows: 1
@@ -1055,21 +1107,26 @@ can happen only after the drain timeout.
    * - case
      - outcome
    * - core reset alone
-     - The drain described in *Kaitaia-SCC Specification*, section Core reset,
-       runs. Requests whose result has not appeared are dropped and give no
-       result. A write address already presented stays valid until accepted,
-       every burst whose address was sent completes its beats, and every
-       response is taken. The core flops are then reset, and after ``rst_n``
-       rises the state clear runs with STATUS.CLEARING at 1. A fence in progress
-       is lost, and its completion may or may not be handshaken during the
-       drain. The APB side keeps working.
+     - Let edge *s* be the first at which ``rst_n`` is sampled low. The drain
+       described in *Kaitaia-SCC Specification*, section Core reset, starts at
+       edge *s*\+2 and is latched, so the drain, the core reset and the state
+       clear run to their end even if ``rst_n`` rises again meanwhile.
+       ``xbar_req_ready`` and ``fence_req_ready`` are 0 from edge *s*\+3. The
+       results due up to edge *s*\+3 appear, and the requests whose results
+       are due later give none and change nothing. A write address already
+       presented stays valid until accepted, every burst whose address was sent
+       completes its beats, and every response is taken. The core flops are
+       then reset, with ``axi_bready`` at 0, until ``rst_n`` has risen and been
+       synchronized, for one cycle at least. The state clear then runs with
+       STATUS.CLEARING at 1. A fence in progress is lost, and its completion may
+       or may not be handshaken during the drain. The APB side keeps working.
    * - APB reset alone
      - Any access in flight ends without ``apb_pready``, and a write in flight
        may or may not take effect. The registers keep their values and traffic
        and fences go on.
    * - both resets
-     - Each domain goes through its own sequence. From power-on the drain ends
-       by its timeout.
+     - Each domain goes through its own sequence. The first core reset from
+       power-on ends its drain by the timeout.
    * - first request after a core reset
      - The first request accepted when ``xbar_req_ready`` rises sees an empty
        slice. READ and WRITE miss with retry 0, a FILL takes way 0, and a fence
@@ -1079,9 +1136,12 @@ can happen only after the drain timeout.
        waits with ``apb_pready`` at 0 until the APB side has left reset and the
        handshake with the ``clk`` side is idle, and then completes normally.
    * - APB access during a core reset
-     - The access waits with ``apb_pready`` at 0 and completes after the core
-       flops have left reset, on the registers as they are then. A read of CTRL
-       returns 0x0000_0003 and a write takes effect after the reset.
+     - An access to a mapped register waits with ``apb_pready`` at 0 through
+       the drain and the core reset, and completes after the core flops have
+       left reset, on the registers as they are then. A read of CTRL returns
+       0x0000_0003 and a write takes effect after the reset. An access to an
+       address not in the map is answered with ``apb_pslverr`` at 1 without
+       waiting for the core, even during a core reset.
    * - APB access during the state clear
      - The access completes normally.
    * - APB reset during an access

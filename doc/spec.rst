@@ -21,8 +21,8 @@ filled or wrote it. A release of a scope writes back every sector that is dirty
 under that scope. An acquire of a scope invalidates the lines of that scope that
 hold memory of the other die, so that later reads fetch them again.
 
-The block is one flat level with top module ``scc``, built in ASAP7 with about
-50,000 standard cells and ten SRAM macros. No partition is hardened. The ports,
+The block is one flat level with top module ``scc``, built in ASAP7 from
+standard cells and ten SRAM macros. No partition is hardened. The ports,
 results, registers and cycle conventions are specified in *Kaitaia-SCC
 Interface*.
 
@@ -63,8 +63,8 @@ Units
      - two-flop synchronizer
 
 The number of writeback entries is the parameter ``TRACKER_ENTRIES``. It may be
-set from 16 to 48, and 32 are planned. It moves the cell count more than any
-other choice.
+set from 16 to 48, and it moves the cell count more than any other choice. Its
+default was chosen at the first synthesis (see `Figures from the first runs`_).
 
 Address and stored state
 ========================
@@ -107,11 +107,14 @@ The 40-bit byte address is split as follows. The line address is
        with a nonzero dirty mask
 
 The tag parity bit makes the XOR of all 34 bits of a tag word zero. The age is
-the value of an 8-bit fill counter at the time the line was installed, and the
-counter advances on every fill that installs a line. The oldest way of a set is
-the one with the largest difference between the counter and its age, modulo 256.
-Because the counter wraps, a line that has stayed through more than 255 fills of
-the slice can appear younger than it is. This costs only replacement quality.
+taken from an 8-bit fill counter, which holds the number of lines installed by
+earlier ops, modulo 256. A FILL that installs a line stores the counter as its
+age, and the counter then advances by one. The oldest way of a set is the one
+with the largest difference, modulo 256, between the counter as the FILL finds
+it and the way's age. Of two ways with equal ages the lower-numbered one counts
+as older. Because the counter wraps, a line that has stayed through more than
+255 fills of the slice can appear younger than it is. This costs only
+replacement quality.
 
 Way ``w`` of a state word occupies bits ``8w+7`` to ``8w``:
 
@@ -167,12 +170,22 @@ the WRITE's mask becomes its dirty mask. A WRITE hit on a clean line, or on a
 line dirty under the same scope, adds the mask to the dirty sectors and sets the
 scope.
 
+A line is coherent only under the scope that last wrote or filled it. A partial
+WRITE of another scope retags the whole line, so a later acquire of the old
+scope leaves the line valid, and its unwritten sectors keep the remote data that
+was filled under the old scope. Software must therefore not mix scopes within
+one line while it relies on an acquire to refresh a remote copy of that line.
+
 A FILL never replaces a dirty way, because the data banks write the new line as
 soon as its way reaches them, which is before a writeback of the old line could
 read it. The victim is chosen in this order:
 
 #. the lowest-numbered invalid way that no writeback entry holds,
 #. the oldest valid clean way that no writeback entry holds.
+
+A way held by an entry without its response is skipped even when it is invalid
+or clean, because the entry reads its data from the banks only when its burst
+is sent.
 
 If neither exists, the block allocates a writeback for the oldest dirty way that
 no entry holds. That line stays valid and becomes clean, and the FILL is
@@ -182,7 +195,8 @@ its response.
 An op is answered with retry and changes nothing, apart from the FILL case
 above, in these cases:
 
-* it needs a writeback entry and none is free,
+* it needs a writeback entry and none is free for it (see `Writeback
+  tracker`_),
 * it would give a second entry to a (set, way) whose entry has no response yet,
 * it is a READ or WRITE miss, or a FILL, whose line matches an entry that has
   no response yet.
@@ -201,14 +215,26 @@ accepted between its acceptance and its completion may or may not see it.
 
 A write response other than OKAY is counted and logged with its address, and
 the completion of the fence that waits on that writeback carries an error flag.
+Nothing else changes. The line stays as the allocation left it, clean, the data
+of that burst is lost, and the write is not repeated.
 
 Lookup pipeline
 ===============
 
-One op enters the pipeline each cycle, from the crossbar or from the walker.
-The crossbar wins, except that the walker takes at least one slot in every four
-while it has work. Once accepted, an op never stalls. In the table, edge *k* is
-the clock edge at which the op is accepted.
+At most one op enters the pipeline at each edge, from the crossbar or from the
+walker, and once accepted an op never stalls. The choice is made one cycle
+ahead, in the flop behind ``xbar_req_ready``, so that ``xbar_req_valid`` loads
+only that flop and the stage A registers. The crossbar has every slot except
+these:
+
+* A slot that the walker takes. The walker is given the next slot when it has
+  an op and has waited three slots in a row, or when ``xbar_req_valid`` is 0.
+  With a request in every cycle the walker therefore takes one slot in four. A
+  slot given to the walker stays empty if the walker has no op left for it.
+* The second slot after a crossbar FILL, which stays empty (hazard rule 2).
+* Every slot from the start of a core reset to the end of the state clear.
+
+In the table, edge *k* is the clock edge at which the op is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -219,28 +245,30 @@ the clock edge at which the op is accepted.
      - work
    * - A
      - *k* to *k*\+1
-     - The input register holds the op. Its set addresses the eight tag macros
-       and the state macro selected by ``set[0]``, which capture it at edge
-       *k*\+1. Copies of the line address are registered at the same edge for
-       the tracker match.
+     - The stage A registers hold the op, loaded at edge *k* from the ports or
+       from the walker. Its set addresses the eight tag macros and the state
+       macro selected by ``set[0]``, which capture it at edge *k*\+1.
    * - T
      - *k*\+1 to *k*\+2
      - Each tag macro's word is compared with the request tag at the macro
-       (25-bit equality and parity). The first round of the stamp comparison
-       for victim choice runs in each pair channel. Every tracker entry
-       compares its line and its (set, way) with the address copies. The match vector, tags,
-       stamps, state word and tracker match are registered at edge *k*\+2.
+       (25-bit equality and parity). The eight stamps are compared in all 28
+       pairs, each compare taken relative to the fill counter. The state word
+       is merged with the write history. Every tracker entry compares its line
+       and its (set, way) with the address of the op. The match vector, tags,
+       stamp order, state word and tracker match are registered at edge
+       *k*\+2.
    * - U
      - *k*\+2 to *k*\+3
-     - The state is merged with the write history. Hit, way and victim are
-       decided, the new state is written to the state macro, a FILL writes its
-       tag macro, the summary bits of the set are recomputed, a writeback entry
-       is allocated and retry is decided. The result is registered at edge
-       *k*\+3.
+     - The state is merged with the write history again. Hit, way and victim
+       are decided, a writeback entry is chosen and retry is decided. At edge
+       *k*\+3 the new state is written to the state macro and to the write
+       history, a FILL writes its tag macro, and the allocation and the result
+       are registered.
    * - out
      - *k*\+3 to *k*\+4
      - ``bank_lk_*`` hold the result, which the data banks sample at edge
-       *k*\+4.
+       *k*\+4. The summary flops of the set are rewritten at edge *k*\+4 from
+       the write history.
 
 Walker ops use the same stages and give no result at the ports.
 
@@ -251,56 +279,94 @@ The pipeline reads the stored state in A and writes it in U, so four rules
 keep every op's view equal to that of ops executed one at a time in acceptance
 order. The pipeline model checks them (see `Protocol models`_).
 
-#. Every state read sees every earlier op's write. The write history holds each
-   state write until a later read can see it in the macro, and U takes the
-   newest matching history entry in place of the macro data. Two entries are
-   enough, one for each of the two ops ahead, because a read of the two-port
-   macro in the cycle of a write to the same word returns the old word.
-#. A FILL writes one tag macro in U. The op that would read that macro in the
-   same cycle skips it. The two ops behind the FILL take that way's match from
-   a compare against the FILL's tag, registered in A, and take that way's tag
-   and stamp from the FILL. No acceptance slot is lost.
-#. The tracker match registered in T cannot see entries allocated by the two
-   ops ahead, so U also compares the line and the (set, way) with those two
-   allocations.
+#. Every state read sees every earlier op's write. An op accepted at edge *k*
+   reads the state macro at edge *k*\+1. It cannot see a write made at that
+   edge, because a read of the two-port macro at the edge of a write to the
+   same word returns the old word, nor a write made at edge *k*\+2. One
+   write-history register holds the state word written at the last edge, with
+   its set. T takes it in place of the macro word when the sets match, which
+   covers the write made at the edge of the read, and U takes it again when
+   the sets match, which covers the write of the op just ahead.
+#. A FILL accepted at edge *k* writes the tag word of its victim at edge
+   *k*\+3. An op accepted at edge *k*\+2 would read the tag macros at that
+   same edge, and if it were in another set, its own tag in the written way
+   could not be obtained. That slot therefore stays empty for every
+   crossbar FILL, whatever its result. ``xbar_req_ready`` is 0 at edge *k*\+2
+   and the walker is not given the slot either. The op accepted at edge
+   *k*\+1 read the tags before the write. If it is in the FILL's set, it takes
+   the filled way's tag, stamp and match from the FILL, and the parity of that
+   way is not checked. Its stamp order also allows for the step of the fill
+   counter, whatever its set.
+#. The tracker match in T sees only entries written before T. An allocation is
+   registered at the end of U and written into its entry at the next edge, so
+   T also compares with the allocation register, and U compares with the
+   allocation of the op just ahead. For that one the line match uses the op's
+   own tag compare on the allocated way, since the op read that way.
 #. A way whose writeback entry has no response yet is never chosen as a fill
    victim and gets no second entry.
 
-The summary bits of a set are recomputed in U from the merged state of all eight
-ways, so they are exact after every op.
+The summary bits of a set are rewritten one cycle after U from the state word
+in the write history, so they are exact one cycle after every op.
 
 Walker and fences
 =================
 
 One fence is handled at a time. ``fence_req_ready`` stays low from the
-acceptance of a fence to its completion handshake. The walk starts when every op
-accepted before the fence has left U.
+acceptance of a fence to its completion handshake. The fence port registers its
+request at the pins, and a fence accepted at edge *k* starts the walker at edge
+*k*\+2.
 
-A release of scope *s* first takes a snapshot of the summary column of *s* and
-then visits only the sets marked in it. At the first visit of a set it records
-the ways that are dirty under *s*, and it writes back one of them per op until
-all are done. An op for a way that is no longer dirty under *s* allocates
-nothing. If no entry is free when such an op reaches U, the walker sends it
-again later.
+A release of scope *s* waits five cycles and then, at edge *k*\+7, takes a
+snapshot of the summary column of *s*. Because the summary flops follow the
+state writes by one cycle, the snapshot holds the effect of every op accepted
+up to edge *k*\+2, which includes every op accepted before the fence. The walk
+then visits the marked sets in ascending order. An acquire of scope *s* takes
+no snapshot and visits all 256 sets in ascending order from edge *k*\+2. Its
+ops enter the pipeline behind every op accepted before the fence, so the hazard
+rules give them the effect of those ops.
 
-An acquire of scope *s* visits all 256 sets. One op invalidates every clean
-valid remote way of scope *s* in the set. Each dirty one needs an op of its own,
-which allocates its writeback and leaves the way clean and invalid in the same
-state write. If no entry is free for such an op, the walker comes back to the
-set later.
+The first op of the walk in a set finds the ways that match the fence. For a
+release these are the valid ways dirty under *s*, and for an acquire the valid
+remote ways of scope *s*. The op writes back the lowest-numbered dirty one that
+no entry holds and records the other dirty ones. A release leaves the written
+back way valid and clean. An acquire invalidates every clean matching way in
+the same op, and leaves the written back way clean and invalid in the state
+write that allocates its entry. Sets with recorded ways wait in a queue of
+eight, which is served ahead of new visits, and each later op for the set
+writes back one recorded way in the same manner. Such an op handles a recorded
+way as follows:
+
+* A way that no longer matches the fence (no longer dirty under *s* for a
+  release, no longer valid, remote and of scope *s* for an acquire) is dropped.
+* A way whose (set, way) still has an entry without its response is left
+  recorded and visited again. This is not a refusal for want of an entry.
+* A way for which no entry is free to the walker (see `Writeback tracker`_) is
+  left recorded and visited again, and the op counts as refused for want of an
+  entry.
+
+The walk ends, with ``walk_done``, when no set is left to visit, no recorded
+way waits and every walker op has left U.
 
 Each scope has two counters of writebacks allocated and not yet answered, one
-for each epoch, and every tracker entry records the epoch in which it was
-allocated. When a fence's walk ends, new allocations of its scope go to the
-other epoch, and the fence completes when the old epoch's counter reaches zero.
-Traffic after the fence therefore cannot hold it open, and a fence waits at most
-for its walk plus one fabric round trip. The completion carries the error flag
-if any writeback of the old epoch was answered with an error response or had a
-beat with an uncorrectable ECC error.
+for each epoch. Every tracker entry records the epoch of its scope as it stands
+when the entry is allocated in U. The epoch of the fence's scope flips at the
+edge that ends the cycle of ``walk_done``, and new allocations of the scope then
+go to the other epoch. The old epoch's counter is first tested one cycle after
+the flip, because an op that was in U with ``walk_done`` still took the old
+epoch, and its allocation reaches the counter one edge later. The completion is
+presented from the edge after the counter is seen at zero. Traffic after the
+fence therefore cannot hold it open, and a fence waits at most for its walk
+plus one fabric round trip.
+
+Each scope and epoch also has an error flag. It is set by an error response to
+a writeback of that epoch and by a beat of that epoch with an uncorrectable ECC
+error. The completion carries the flag of the old epoch. The flag is cleared
+when its epoch becomes the current one again, at the walk end of a later fence
+of the scope, so each error is reported by exactly one fence.
 
 After a core reset the walker clears both state macros, 128 words each and both
-macros in parallel. The crossbar and fence ports accept nothing until the clear
-ends.
+macros in parallel, and zeroes the summary flops two sets at a time. The
+crossbar and fence ports accept nothing until the clear ends.
 
 Writeback tracker
 =================
@@ -319,28 +385,60 @@ response is registered, and a walker op needs stages A and T before it can take
 the entry in U. One entry is therefore reused about 125 cycles after it was
 allocated.
 
-The walker takes every free entry, except that it leaves one free while a
-crossbar op that was refused for want of an entry has not yet been given one.
-Without this exception a crossbar op could be refused for as long as a release
-runs.
+Crossbar ops and walker ops share the free entries under one reservation, first
+refused first served. A crossbar op needs an entry for a WRITE that changes the
+scope of a dirty line and for a FILL that must write back a dirty way, and a
+walker op needs one for a way that it writes back. A side is refused when one
+of its ops needs an entry and finds none that it may use. The first side to be
+refused holds the reservation, and ops of the other side may then allocate only
+while at least two entries are free. The crossbar's hold ends when a crossbar
+op is given an entry. The walker's hold ends when a walker op is given an entry
+or has nothing left to write back. If the other side was refused during the
+hold and has not been served since, the reservation passes to it. A free entry
+therefore goes to an op as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - reservation
+     - crossbar op
+     - walker op
+   * - none
+     - any free entry
+     - any free entry
+   * - held by the crossbar
+     - any free entry
+     - only while at least two are free
+   * - held by the walker
+     - only while at least two are free
+     - any free entry
+
+Without the crossbar half a crossbar op could be refused for as long as a
+release runs. Without the walker half crossbar evictions could take every freed
+entry and hold a release walk open indefinitely.
 
 Writeback data path
 ===================
 
-For each burst, in address order, the data path sends one data-bank read per
-dirty sector on ``bank_wb_*``, at most one a cycle, and only while one of its
-six beat slots is free. The sector returns at the pins two cycles after the
-command, without backpressure. Each 288-bit return is four (72,64) SEC-DED
-words, whose code is given in *Kaitaia-SCC Interface*, section SEC-DED code. A
-single-bit error is corrected and counted. A double-bit error sends that beat
-with WSTRB low, logs its address and sets the error flag of the beat's scope and
-epoch.
+For each burst, in address order, the data path issues one beat per sector
+from the first to the last sector of the burst, at most one a cycle, and only
+while one of its six beat slots is free. A dirty sector is read from the data
+banks on ``bank_wb_*`` and returns at the pins two cycles after the command,
+without backpressure. A clean sector inside the burst takes a slot and a beat
+but is not read. The data is read when the burst is sent and not at allocation,
+so a writeback may carry data written to the line after its entry was
+allocated. Each 288-bit return is four (72,64) SEC-DED words, whose code is
+given in *Kaitaia-SCC Interface*, section SEC-DED code. A single-bit error is
+corrected and counted. A double-bit error sends that beat with WSTRB low, logs
+its address and sets the error flag of the beat's scope and epoch.
 
 A slot is taken when the read command is registered and freed at the W
-handshake of its beat. The return register, the staging registers and the W
-output register together hold at most six beats, and every flop that holds a
-beat counts as a slot. The credit of a freed slot is registered, so one slot
-takes six cycles from one command to the next:
+handshake of its beat. The six slots are the flops that can hold a beat: the
+return register at the east edge, four staging entries and the W output
+register. The SEC-DED check and correction take one cycle, between the return
+register and the W register or a staging entry. The credit of a freed slot is
+registered, so one slot takes six cycles from one command to the next:
 
 .. list-table::
    :header-rows: 1
@@ -376,18 +474,31 @@ synchronized. The registers hold the control bits, the status, the error flags
 and log, and the event counters. Their map is given in *Kaitaia-SCC Interface*,
 section Registers.
 
+The ``pclk`` side decodes the address. An access to an address outside the map
+is answered by the ``pclk`` side alone with PSLVERR, without a handshake to
+``clk`` and therefore even during a core reset. An access to a mapped register
+is carried out in ``clk`` only while no core drain or core reset runs. One that
+arrives during either waits with ``apb_pready`` low and completes on the
+registers as they are after the core flops have left reset. The state clear does
+not hold accesses back.
+
 Throughput
 ==========
 
-The lookup pipeline accepts one op per cycle and never stalls, so 4,096 hits
-sent back to back are accepted in 4,095 cycles from the first to the last.
+The lookup pipeline accepts up to one op per cycle and never stalls, so 4,096
+READ and WRITE hits sent back to back are accepted in 4,095 cycles from the
+first to the last. Each crossbar FILL leaves one slot empty (hazard rule 2), so
+a stream in which every fifth op is a FILL is accepted at five ops in six
+cycles. While a walk has work the walker takes one slot in four under a full
+request load, and every slot after a cycle without a request.
 
 The drain rate of a release is set by the tracker. Each entry carries at most
 four beats and is reused about 125 cycles after its allocation, so the rate is
 the number of beats in flight divided by 125, up to the limit of one beat per
 cycle set by the W channel. A fully dirty slice holds 8,192 dirty sectors. A
-release of it needs about 13 cycles before its first beat and at most one round
-trip after its last one.
+release of it needs about 23 cycles from its acceptance to its first beat, most
+of them for the snapshot wait and the pipeline, and at most one round trip after
+its last beat.
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +519,11 @@ trip after its last one.
    * - 32
      - 128
      - 1 (W channel)
-     - about 8,330 cycles
+     - at most about 8,340 cycles
    * - 48
      - 192
      - 1 (W channel)
-     - about 8,330 cycles
+     - at most about 8,340 cycles
 
 The workload goal of 8,600 cycles therefore needs at least 31 entries. With 31
 the rate is 124 / 125 = 0.99 and the release takes about 8,400 cycles. With the
@@ -421,10 +532,11 @@ and one op per four cycles writes back four sectors, so a release keeps one beat
 per cycle under full lookup load as long as the crossbar's own writebacks leave
 it entries.
 
-An acquire with no lookups competing needs 256 walker ops, three cycles for the
-ops ahead of it to leave U and the depth of the pipeline, about 265 cycles in
-all when no remote line is dirty. With a request in every cycle the walker has
-one slot in four, and the same acquire takes about 1,030 cycles.
+An acquire with no lookups competing gets every slot from edge *k*\+4 after its
+acceptance at edge *k*. Its 256 ops, the depth of the pipeline, the walk end
+and the epoch step bring its completion to about 267 cycles after acceptance
+when no remote line is dirty. With a request in every cycle the walker has one
+slot in four, and the same acquire takes about 1,035 cycles.
 
 Clocks, resets and modes
 ========================
@@ -463,42 +575,57 @@ Core reset
 A core reset is a bounded drain, because the fabric is not reset with the
 block. A reset that cleared the tracker in the middle of a burst would leave the
 fabric waiting for beats that never come and would later deliver stale
-responses. Once the synchronized reset is seen, the block goes through these
-steps:
+responses. The drain is latched when the synchronized reset is first seen, and
+from then on the drain, the core reset and the state clear always run to their
+end, even if ``rst_n`` rises again before the drain has ended. The steps are:
 
 #. ``xbar_req_ready`` and ``fence_req_ready`` fall and stay low. The ops in the
-   pipeline are dropped, so no further result appears on ``bank_lk_*``.
+   pipeline that have not yet passed U are dropped, so they give no result on
+   ``bank_lk_*`` and change nothing.
 #. No new write address is loaded, although an address already presented stays
-   valid until it is accepted. No new data-bank read is issued.
-#. Every burst whose address has been sent completes its W beats. Staged beats
-   carry their data and the others go with WSTRB low. ``axi_bready`` stays high
-   until every response has arrived.
-#. When nothing is outstanding, or 1,024 cycles after the synchronized reset was
-   first seen, the core flops are reset.
-#. When ``rst_n`` is high again and synchronized, the walker clears both state
-   macros, which takes 128 cycles, and the ports then open.
+   valid until it is accepted. Entries whose address has not been presented are
+   dropped. No new data-bank read is issued.
+#. Every burst whose address has been sent completes its W beats. Beats already
+   read carry their data and the others go with WSTRB low. Every response is
+   taken.
+#. The drain ends when the tracker is idle, with no address presented and no
+   response outstanding, and the data path is idle, with no burst in progress
+   or waiting and no slot in use. It also ends when its timeout counter reaches
+   1,024. The counter counts every cycle in which the synchronized reset is
+   asserted or the drain runs, holds at that value, and is cleared in any other
+   cycle.
+#. At the next edge the core flops enter reset and ``axi_bready`` falls. They
+   stay in reset while the synchronized reset is asserted, and for one cycle at
+   least, and ``axi_bready`` rises as they leave it.
+#. The walker clears the state macros and the summary flops, which takes 128
+   cycles, and the ports then open.
 
 A drain normally ends well before the timeout. At most four beats per entry
-remain, 128 with 32 entries, and they leave at one per cycle. The last response
-comes 120 cycles after the last address, so with 32 entries a drain takes about
-250 cycles at most, and the timeout leaves a factor of four for a slow fabric.
-The timeout exists for a start from unknown state, such as power-on, when the
-drain conditions cannot be trusted. Its counter is cleared while the block is
-out of reset and wraps at 1,024, so from any start value it ends the drain
-within 1,024 cycles. A four-state simulation keeps the counter unknown until it
-has been cleared, so it starts with ``rst_n`` high for a few cycles before
-asserting it. ``rst_n`` must be held low for at least the longest drain, as
-given in *Kaitaia-SCC Integration Notes*, section Clocks and resets.
+remain, 192 with 48 entries, and they leave at one per cycle. The last response
+comes 120 cycles after the last address, so a drain takes at most about 320
+cycles, and the timeout leaves a factor of three for a slow fabric.
+
+The timeout exists for a start from an unknown state, such as power-on, when
+the idle conditions cannot be trusted. From any start value the counter ends
+the drain within its limit. The first reset from an unknown state takes the
+full drain up to the timeout and then the whole clear, because the idle
+conditions are known only once the core flops have been reset. A four-state
+simulation keeps the counter unknown until it has been cleared, so it starts
+with ``rst_n`` high for a few cycles before asserting it. ``rst_n`` need only
+be low long enough for the synchronizer to see it, as given in *Kaitaia-SCC
+Integration Notes*, section Clocks and resets.
 
 A fence in progress is lost. Its completion may or may not be handshaken during
-the drain, and it is not presented after the reset.
+the drain, and it is not presented after the reset. APB accesses to mapped
+registers wait through the drain and the core reset, as described in `Register
+file`_.
 
 The clear leaves all 2,048 ways invalid, clean, local and of scope 0. The tag
 macros are not written, and their stale words are ignored because every way is
-invalid. The core reset also empties the tracker, zeroes the summary flops, the
-fill counter, the completion counters and the epochs, and returns every register
-to its reset value. The slice's dirty data is lost, so a chip that needs it
-releases every scope first.
+invalid. The core reset also empties the tracker, zeroes the fill counter, the
+completion counters, their error flags and the epochs, and returns every
+register to its reset value. The slice's dirty data is lost, so a chip that
+needs it releases every scope first.
 
 APB reset
 ---------
@@ -508,9 +635,6 @@ low and the APB side forgets the access, and a write in flight may or may not
 take effect. The core registers keep their values and traffic continues. Before
 it starts the next access, the APB side waits until the handshake with the
 ``clk`` side has returned to idle.
-
-An APB access made during a core reset waits with ``apb_pready`` low, and
-completes on the registers as they are after the core flops have left reset.
 
 Timing budgets
 ==============
@@ -549,10 +673,12 @@ vector, in one cycle. Its budget is:
 
 The remaining 670 ps hold the wire from the macro pins to the comparator, the
 25-bit equality, the parity check over the 34 bits of the word, and the match
-register input. The figure rests on the macro's typical-only timing model, so
-it is an estimate. The comparator sits at the macro pins, so only the eight
-match bits travel to the hit register in U. The kit update bans XOR2xp5 and
-XNOR2xp5, the smallest cells of the equality and parity trees, so the frozen
+register input. The figure rests on the macro's typical-only timing model, so it
+is an estimate. The comparator sits at the macro pins, so only the eight match
+bits travel to the hit register in U. The stamps leave the macros unregistered
+for their comparison in T, so the path from each macro through the pairwise
+stamp compare to the U registers shares this budget. The kit update bans XOR2xp5
+and XNOR2xp5, the smallest cells of the equality and parity trees, so the frozen
 design keeps slack in this stage for their larger replacements.
 
 U stage
@@ -586,26 +712,28 @@ the same 10% derate.
 A FILL's victim choice with all ways valid needs the stamp comparison over
 eight ways, the merged state of the victim, the entry check and the tag write
 enable. Done wholly in U it came to about 895 ps, which leaves no margin. The
-first round of the stamp comparison, an 8-bit compare of the two ways of each
-pair, therefore runs in T in each pair channel, which takes one of the three
-rounds out of U. Flop endpoints in U, such as the result and allocation
-registers, have about 20 ps more than the macro endpoints. This budget also
-rests on the typical-only macro model and is an estimate.
+stamps of all 28 pairs of ways are therefore compared in T and registered, so
+that U only picks the oldest way from the registered order, corrected for a line
+installed by the op just ahead. Flop endpoints in U, such as the result and
+allocation registers, have about 20 ps more than the macro endpoints. This
+budget also rests on the typical-only macro model and is an estimate.
 
 Tracker match
 -------------
 
 The request address fans out to every tracker entry in T. It starts from the
-copies registered in A, so each copy drives only part of the entries, and the
-stage has a full cycle from flop to flop for the fanout, the 33-bit compare and
-the OR over all entries.
+T-stage address registers, and the stage has a full cycle from flop to flop for
+the fanout, the 33-bit line compare, the (set, way) compare and the OR over all
+entries.
 
 Port timing
 -----------
 
 Port budgets count from the mean clock arrival at the port registers. Every
 input is registered at the block edge, and every output comes from a flop,
-through at most one small gate for the ready outputs. The time left inside the
+through at most one small gate for the ready outputs. ``xbar_req_ready`` is its
+flop ANDed with the drain state, and ``xbar_req_valid`` reaches only the input
+of that flop and the stage A registers. The time left inside the
 block is the period less the budget and the setup uncertainty.
 
 .. list-table::
@@ -641,23 +769,28 @@ The ready inputs ``axi_awready``, ``axi_wready`` and ``fence_done_ready`` are
 not registered. Each is used in its own cycle to load its channel's output
 register and, for ``axi_wready``, to free a staging slot, because a registered
 ready cannot keep a valid and ready channel at one transfer per cycle. After
-setup and OCV about 400 ps remain from the north pins to the W register, whose
-290 flops (256 data, 32 strobe, last and valid) take the ready through three
-levels of buffers at a fanout of about seven. The W and AW output registers
-therefore stand next to the north pins, and the fence completion register next
-to the south pins.
+setup and OCV about 400 ps remain from the north pins to the logic that takes
+the ready. ``axi_wready`` loads the W data register through its clock gate
+rather than at its 256 data flops, and otherwise reaches only the staging
+pointers and slot gates, the slot count and the W valid and last flops. One
+strobe flop drives all 32 ``axi_wstrb`` pins. ``axi_awready`` reaches the
+clock gate of the AW register, its valid flop and the queue pointers in the
+same way. The W and AW output registers therefore stand next to the north pins,
+and the fence completion register next to the south pins.
 
 Floorplan
 =========
 
 The outline is a rectangle with an aspect ratio of 1.25, long edges north and
-south, sized for 52% starting utilization. Utilization counts the macros and
-the standard cells against the core area. The ten macros cover 3,562 um²
-(eight tag macros of 8.93 x 42.0 um and two state macros of 8.36 x 33.6 um). A
-core of 170 x 136 um (23,120 um²) at 52% holds 12,022 um², which leaves about
-8,460 um² for standard cells, an average of 0.17 um² over 50,000 cells. The
-outline is set from the cell area of the first synthesis (see `Figures from the
-first synthesis`_), and the figures in this section use the planned size.
+south. Its core is set in by 4.32 um on every side and is sized so that the
+macros and the standard cells of the synthesized netlist fill 52% of it at the
+start of placement. The ten macros cover 3,562 um² (eight tag macros of 8.93 x
+42.0 um and two state macros of 8.36 x 33.6 um), which is more than a third of
+the area that they and the cells take. The plan sized a core of 170 x 136 um for
+50,000 cells at an average of 0.17 um². The synthesized design is smaller, and
+the outline and utilization of the first runs are given in `Figures from the
+first runs`_. The pin table and the grid figures below still use the planned
+outline.
 
 The eight tag macros form four mirrored pairs. One macro of each pair is turned
 MY, so that both pin edges face a shared channel holding the two comparators.
@@ -793,12 +926,67 @@ stated in `Hazards`_. Both check ownership, data, order and deadlock, and
 decisions their writer had to take and the tests made from their
 counterexamples are given in *Protocol Models*.
 
-Figures from the first synthesis
-================================
+The rules that came from the models are stated where they apply. They are the
+entry reservation in `Writeback tracker`_, the handling of held and changed ways
+by walker ops and the epoch rules in `Walker and fences`_, the effect of a write
+error and the scope of a partly written line in `Operations`_, the empty slot
+behind a FILL in `Hazards`_, and the requester obligations in *Kaitaia-SCC
+Interface*, section Requests that meet.
 
-The values below are entered from the first synthesis of the full design, and
-the outline and utilization again after placement. Until then this document
-uses the planning figures given above.
+Figures from the first runs
+===========================
+
+The figures below come from the first runs, a first synthesis of the RTL and
+the flow's first synthesis, floorplan and placement. ``TRACKER_ENTRIES`` is 48,
+the value nearest the estimated 50,000 cells. Even at this limit of the
+parameter the design is about 26% under the estimate, and it was neither padded
+nor cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - synthesis
+     - ``TRACKER_ENTRIES``
+     - cells
+   * - first synthesis
+     - 32
+     - 31,865
+   * - first synthesis
+     - 48
+     - 36,942
+   * - the flow's synthesis
+     - 32
+     - 32,555
+
+The cells of the flow's synthesis at 32 entries fall to the units as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells
+   * - ``scc_tracker``
+     - 10,328
+   * - ``scc_walker``
+     - 5,596
+   * - ``scc_wb_data``
+     - 5,582
+   * - ``scc_lookup``
+     - 3,355
+   * - ``scc_tag_way``, each of the eight
+     - 125
+   * - ``scc_regs``
+     - 1,795
+   * - ``scc_fence``
+     - 535
+   * - clock gates
+     - 158
+   * - flops, all units
+     - 6,304
+
+The floorplan and placement were run at 48 entries.
 
 .. list-table::
    :header-rows: 1
@@ -806,35 +994,23 @@ uses the planning figures given above.
 
    * - figure
      - value
-   * - ``TRACKER_ENTRIES`` chosen
-     -
-   * - cells in ``scc_lookup``
-     -
-   * - cells in each ``scc_tag_way``
-     -
-   * - cells in ``scc_walker``
-     -
-   * - cells in ``scc_tracker``
-     -
-   * - cells in ``scc_wb_data``
-     -
-   * - cells in ``scc_fence``
-     -
-   * - cells in ``scc_regs``
-     -
-   * - cells at the top level
-     -
-   * - cells in all
-     -
-   * - flops on ``clk`` and on ``pclk``
-     -
-   * - standard-cell area
-     -
-   * - outline (width x height)
-     -
-   * - starting utilization
-     -
-   * - scan chain lengths, chains 0 to 10 and chain 11
-     -
-   * - standard-cell power at the workload activity
-     -
+   * - die
+     - 158.220 x 126.630 um
+   * - core
+     - 149.580 x 117.990 um
+   * - standard-cell area at the floorplan
+     - 5,609 um²
+   * - utilization at the floorplan
+     - 51.97%
+   * - cells after placement
+     - 36,402
+   * - utilization after placement
+     - 52.85%
+   * - setup WNS at SS after placement
+     - -20.2 ps
+   * - setup TNS at SS after placement
+     - -129.8 ps
+
+The setup figures were taken with ideal clocks and estimated wires, against the
+typical-only macro model, so they are estimates. The scan chain lengths and the
+standard-cell power at the workload activity have not been measured yet.
