@@ -28,3 +28,7 @@ check-scan: $(FLOW_BUILD)/6_final.v
 
 clean:
 	rm -rf build/*
+
+# bump sites of the floorplan as sign-off power sources
+power-sources: $(FLOW_BUILD)/2_floorplan.odb
+	DATABASE=$< OUTPUT=signoff/scc_power.toml openroad -exit -no_init scripts/power_sources.tcl

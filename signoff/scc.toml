@@ -1,0 +1,72 @@
+include = ["signoff/scc.limits.toml", "signoff/scc_power.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/scc/1_synth.v"
+odb = "build/scc/6_final.odb"
+gds = "build/scc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each raw reset enters a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the resets straight past the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.request"]
+reason = "APB request level carried into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.acknowledge"]
+reason = "acknowledge level carried back into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.hold_*"]
+reason = "index, write flag and data are held by the APB side from the rise of the request until the acknowledge returns, and used in clk only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.read_data*"]
+reason = "read data is loaded in clk before the acknowledge rises and taken into pclk only after the acknowledge has passed its synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_awaddr[4:0]", "axi_awlen[7:2]"]
+reason = "fixed AXI4 burst attributes: 32-byte INCR bursts of at most four beats that start on a sector boundary"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_req_addr[6:0]", "apb_pwdata[31:5]"]
+reason = "the byte and sector bits of a request address are carried by the sector mask, and no register has a writable bit above bit 4"
