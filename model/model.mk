@@ -16,6 +16,8 @@ model: $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 	  fi; \
 	done
 
+.PRECIOUS: $(MODEL_DIR)/%.c
+
 # the verifier carries its settings, so the thread count is fixed when it is generated
 $(MODEL_DIR)/%.c: model/%.m model/model.mk
 	@mkdir -p $(MODEL_DIR)

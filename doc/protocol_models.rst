@@ -1,0 +1,415 @@
+===========================
+Kaitaia-SCC Protocol Models
+===========================
+
+The coherence protocol of ``scc`` is checked by two Murphi models at the
+smallest size at which requests collide. The message model follows the
+messages between the crossbar requester, the lookup, the walker, the writeback
+tracker, the fabric and memory, and carries out each crossbar op whole. The
+pipeline model follows the lookup pipeline edge by edge, with the tables,
+stalls and bypasses of *Kaitaia-SCC Specification*, section Hazards, and
+nothing else. Both are explicit-state models for rumur. ``make model`` builds
+and runs them from the repository root and fails when a property fails, a
+cover point is never reached, or the checker cannot run or takes longer than
+five minutes. The generated verifiers and their logs are placed in
+``build/model``.
+
+Message model
+=============
+
+The model holds one set of the slice. A crossbar op is answered in the step in
+which it is accepted, so the message model has no pipeline timing. The
+requester sends WRITE and FILL_REMOTE to any line under either scope, replays a
+WRITE that was answered with retry or as a miss, and sends a release or an
+acquire of either scope on the fence port. It keeps the obligations of
+*Kaitaia-SCC Interface*, section Requests that meet: a release of scope *s* is
+sent only when no WRITE of *s* waits for its replay, and at most one WRITE is
+outstanding. A FILL installs the line with the data that memory holds when the
+FILL is accepted.
+
+The walker handles one fence at a time. A release records the ways dirty under
+its scope, and an acquire invalidates the clean ways of its scope and records
+the dirty ones. Each walker op then writes back one recorded way under the
+entry reservation of *Kaitaia-SCC Specification*, section Writeback tracker.
+The walk ends when no way is recorded, the epoch of the scope flips, and the
+fence completes when the old epoch's counter is zero.
+
+A tracker entry is allocated in U and sends its address and data in one step,
+reading the data banks at that step. The fabric commits the bursts of
+different IDs in any order and answers each with OKAY or with an error. A
+writeback of another set takes an entry and a scope and carries no data, so
+that traffic elsewhere in the slice competes for entries and keeps allocating
+writebacks of the fence's scope.
+
+Every copy of a line's data carries the line it belongs to and a version. A
+WRITE gives the line the next version. When a release of scope *s* is
+accepted, the requester's last version of each line under *s* is noted, and
+memory must hold that version or a newer one when the release completes,
+unless the release reports a write error for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - size
+   * - sets, ways
+     - 1 set of 2 ways
+   * - lines
+     - 3, all of the same set and all remote
+   * - tracker entries
+     - 2
+   * - scopes
+     - 2
+   * - data
+     - one sector per line, versions 0 to 2, a WRITE at version 2 writes 2
+       again
+   * - WRITEs per run
+     - 3
+   * - writebacks of other sets per run
+     - 2
+   * - error responses per run
+     - 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - property
+     - failure
+     - finding
+   * - fill overwrites dirty data
+     - a FILL installs into a valid dirty way
+     - DR-1
+   * - writeback carries another line
+     - a burst takes its data from a way that a FILL has refilled
+     - DR-1
+   * - a valid line holds the latest write
+     - a cached line lacks the last WRITE that hit it, for example after a
+       FILL installed data older than a writeback in flight
+     - DR-1, DR-3
+   * - one writeback per line
+     - two entries without a response hold one line or one way
+     - DR-3
+   * - memory goes back
+     - a commit writes an older version than memory holds
+     - DR-3
+   * - release completes before its data is in memory
+     - memory is older than a WRITE of the scope sent before the release
+     - DR-4
+   * - acquire leaves remote data valid
+     - a line of the scope that was valid at the acquire and was not written
+       since is still valid at completion
+     - none
+   * - write error not reported
+     - an error response to a burst that the release waits on leaves
+       ``fence_done_error`` low
+     - DR-9
+   * - release waits only for its own epoch
+     - a release cannot complete although every entry allocated before its walk
+       ended has its response
+     - DR-2
+   * - counts match entries, epoch reused before its count is zero
+     - a counter disagrees with the entries of its scope and epoch
+     - DR-2
+   * - walker is not starved of entries, crossbar is not starved of entries
+     - one side is refused for want of an entry a third time although entries
+       were freed between its refusals
+     - DR-7
+   * - aw on an id in use, b for an idle entry, b without a burst
+     - a message that its receiver does not expect in its state
+     - none
+   * - fence completes (liveness)
+     - a state from which no fence can complete
+     - DR-2
+
+The model also stops on a state without any enabled rule.
+
+Pipeline model
+==============
+
+One rule is one clock edge, named after the op accepted at that edge. The tag
+macros and the state macro are held as words. A macro read made at the edge of
+a write returns the old word. Each op passes A, T and U as in the pipeline
+table of the specification. The one write history register is merged in T and
+again in U. A FILL writes its tag word at the end of U, no op is accepted at
+the second edge after a FILL, and the op one behind a FILL in the same set
+takes the filled way's tag from the FILL. T compares with the tracker entries
+and the allocation register, and U compares with the allocation of the op just
+ahead through the op's own tag compare. U takes a free entry other than the one
+in the allocation register.
+
+One set is followed in full. FILLs and WRITEs of another set pass through the
+pipeline only to take their slots, write the history register with another set
+and take a tag port. Walker ops write back a way of the followed set at any
+time. A release is reduced to its end: the epoch flips once no walker op is in
+the pipeline, and the fence completes when the old epoch's counter is zero,
+tested from one cycle after the flip.
+
+The check is made in U. At that point the macros hold the effect of every
+earlier op, so the merged state word, every tag that U uses and the tracker
+match must equal what the macros and the tracker hold at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - size
+   * - sets, ways
+     - 1 set of 2 ways, and ops of one other set
+   * - lines
+     - 3 tags in the followed set
+   * - tracker entries
+     - 2
+   * - scopes, epochs
+     - 1 scope, 2 epochs
+   * - state per way
+     - valid and dirty
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - property
+     - failure
+     - rule
+   * - state read misses an earlier write
+     - the merged state word differs from the state macro
+     - hazard 1
+   * - lookup uses a tag that was not read
+     - a valid way's tag read was taken by a FILL
+     - hazard 2
+   * - tag read misses an earlier fill
+     - a valid way's tag differs from the tag macro
+     - hazard 2
+   * - writeback match misses an entry, way match misses an entry
+     - an entry without its response, or an allocation in flight, is not seen
+     - hazards 3 and 4
+   * - fill victim is dirty or busy
+     - a FILL installs into a dirty way or a way held by an entry
+     - hazard 4, DR-1
+   * - allocation to a busy entry, one entry per line and way
+     - an entry is given twice, or two entries hold one line or one way
+     - DR-3
+   * - release done with an entry of its epoch, release done with an
+       allocation of its epoch in flight
+     - the fence completes before every allocation of its epoch has its
+       response
+     - DR-2
+
+Results
+=======
+
+Both models pass with the rules given below. The time is the verifier's own
+figure on four threads. The message model spends about 80 s exploring and the
+rest proving its liveness property, which runs on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 12 30
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - message
+     - 3,057,236
+     - 30,702,830
+     - 222 s
+     - pass, 6 of 6 cover points reached
+   * - pipeline
+     - 467,706
+     - 4,038,143
+     - 8 s
+     - pass, 5 of 5 cover points reached
+
+The first pipeline model followed the pipeline as first planned, with a
+two-entry write history merged in U and the tag bypass for both ops behind a
+FILL. It produced counterexamples C1 and C2 below. With C2 fixed and C1 fixed
+by answering the blocked op with retry, that version passed with 4,161,326
+states in 146 s. The specification then took the empty slot for C1 and one
+history register merged twice, and the model was changed to match.
+
+To show that the checks can fail, each of the following variants was run once
+with one rule removed. None is kept in the repository. Every one stopped at the
+property shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - variant
+     - property reported
+     - states
+   * - pipeline, no merge with the history in U
+     - state read misses an earlier write
+     - 2,812
+   * - pipeline, no merge with the history in T
+     - state read misses an earlier write
+     - 6,755
+   * - pipeline, history merged without the set compare
+     - state read misses an earlier write
+     - 3,051
+   * - pipeline, no empty slot after a FILL
+     - lookup uses a tag that was not read
+     - 11,467
+   * - pipeline, no tag bypass
+     - tag read misses an earlier fill
+     - 4,254
+   * - pipeline, T match without the allocation register
+     - way match misses an entry
+     - 33,330
+   * - pipeline, U without the allocation of the op ahead
+     - writeback match misses an entry
+     - 15,283
+   * - pipeline, counter tested at the flip
+     - release done with an allocation of its epoch in flight
+     - 28,943
+   * - message, no epoch flip (one counter per scope)
+     - release waits only for its own epoch
+     - 82
+   * - message, a busy invalid way taken as FILL victim
+     - writeback carries another line
+     - 13,492
+   * - message, a busy clean way taken as FILL victim
+     - writeback carries another line
+     - 16,899
+   * - message, FILL of a line with a writeback in flight accepted
+     - a valid line holds the latest write
+     - 3,028
+   * - message, requester sends a release before its retried WRITE
+     - release completes before its data is in memory
+     - 1,261
+   * - message, scope change without writeback of the old sectors
+     - release completes before its data is in memory
+     - 5,820
+   * - message, error response not flagged
+     - write error not reported
+     - 33,774
+   * - message, reservation for the crossbar only
+     - walker is not starved of entries
+     - 669,812
+   * - message, no reservation for the crossbar
+     - crossbar is not starved of entries
+     - 1,288,295
+
+Design rules from the models
+============================
+
+The models needed the following rules. Each is part of the specification or of
+the interface.
+
+#. No op is accepted at the second edge after a crossbar FILL, whatever the
+   FILL's result, and the walker does not take that slot (C1).
+#. The history register holds the state word written at the last edge with its
+   set and, for a FILL, the way and tag. T and U each take it in place of their
+   word when the sets match. The op one behind a FILL in the same set takes the
+   filled way's tag and match from it.
+#. The T-stage tracker match also compares with the allocation register, and U
+   compares with the allocation of the op just ahead. The tracker's free index
+   excludes the entry in the allocation register.
+#. An entry records the epoch of its scope as read in U. The epoch flips only
+   after the walker's last op has left U, and the old epoch's counter is first
+   tested one cycle after the flip (C2).
+#. Crossbar ops and walker ops share the free entries under one reservation,
+   first refused first served. The holder's side allocates from any free entry,
+   the other side only while at least two are free, and the reservation passes
+   to the other side if that side was refused during the hold (C3).
+#. A walker op on a recorded way whose entry has no response yet does nothing
+   and comes back to the way, and this is not a refusal for want of an entry. A
+   recorded way that no longer matches the fence is dropped, and this ends the
+   walker's hold on the reservation.
+#. An entry reads the data banks when its burst is sent. A way held by an entry
+   without its response is therefore never a FILL victim, even when it is
+   invalid or clean.
+#. An error response sets the error flag of the entry's scope and epoch, and
+   the fence that waits on that epoch reports it. The line stays clean and the
+   burst's data is lost.
+#. The requester sends a release of scope *s* only when every WRITE of *s* it
+   sent has been answered, no retried WRITE of *s* waits for its replay and
+   every WRITE miss of *s* has been completed. It keeps one WRITE per line
+   outstanding, and its FILL data is read from memory after the miss answer.
+#. An acquire of scope *s* covers the lines that have scope *s* when the walker
+   visits them. A line retagged by a WRITE of another scope is left valid (C4).
+
+Counterexamples and directed tests
+==================================
+
+Each counterexample is a directed testbench case. Edges are those of the
+crossbar acceptance, as in *Kaitaia-SCC Interface*, section Conventions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 40 40
+
+   * - id
+     - found by
+     - op sequence
+     - expected outcome
+   * - C1
+     - pipeline model, first version
+     - Line Y is valid in way *w* of set 40. A FILL_LOCAL of line X in set 12
+       is accepted at edge *k* and installs into way *w*. A READ of Y is
+       presented from edge *k*\+1 on, and a READ of X is presented at edge
+       *k*\+1 in a second run.
+     - ``xbar_req_ready`` is 0 at edge *k*\+2. The READ of Y is accepted at
+       edge *k*\+1 or *k*\+3 and hits way *w*. The READ of X at edge *k*\+1
+       hits way *w*.
+   * - C2
+     - pipeline model, first version
+     - FILL_LOCAL of L, then WRITE of L under scope *s*, with no other line
+       dirty under *s*. A release of *s* is accepted. The fabric holds the
+       response to L's burst for 200 cycles.
+     - ``fence_done_valid`` rises only after the response to L's burst has
+       been received.
+   * - C3
+     - message model, with the reservation for the crossbar only
+     - Every entry is held by writebacks of scope 0. A release of scope 1 is
+       accepted with dirty lines of scope 1. The crossbar keeps sending FILLs
+       into sets whose ways are all dirty and WRITEs that change the scope of
+       dirty lines.
+     - The release completes while the traffic continues, and writebacks of
+       the walk keep appearing among the write addresses while the tracker
+       stays full.
+   * - C4
+     - message model, first acquire check
+     - FILL_REMOTE of L under scope 1, WRITE of L under scope 1 (sector 0).
+       An acquire of scope 1 is accepted. Before the walker reaches L's set, a
+       WRITE of L under scope 0 (sector 1), and after the walker has passed the
+       set, a WRITE of L under scope 1 (sector 1).
+     - The acquire completes with L valid. A READ of L after the completion
+       hits, and sectors 2 and 3 hold the data of the FILL. The sectors dirty
+       under scope 1 before the acquire have been written back.
+
+C4 was found by an acquire check at line level, which failed because the line
+was valid at completion. The model holds one sector per line, and the two
+WRITEs overwrite that sector, so no stale data stays in the model. The check
+was therefore reduced to lines that no WRITE has overwritten since the
+acquire. With four sectors the unwritten sectors keep the remote data, which
+*Kaitaia-SCC Specification*, section Operations, states as the scope rule of a
+partly written line.
+
+What the models leave out
+=========================
+
+* Sectors. The message model has one sector per line, so partial masks, WSTRB
+  and the scope rule of a partly written line (C4) are not checked.
+* Bounded traffic. The message model allows three WRITEs, two writebacks of
+  other sets and one error response per run. Any number of FILLs, fences and
+  replays is allowed, and a WRITE at the top version writes the same value
+  again, so a lost write is seen only while versions still differ.
+* Local lines, replacement order and READ. Every line in the message model is
+  remote, and a local line differs only in being skipped by acquires. The
+  victim among clean or dirty ways is the lowest-numbered one instead of the
+  oldest. READ changes nothing and its check is the invariant that a valid
+  line holds the latest write.
+* Timing in the message model. Ops are atomic at U, the walker takes no slots,
+  the snapshot, the queue of recorded sets and the walker's slot share are not
+  modeled, and bursts send AW and W in one step.
+* The pipeline model follows one set and one scope. WRITEs that change a
+  line's scope, acquires, stamps and parity are not in it, and walker ops come
+  at any time rather than from a walk.
+* Neither model has the data path (ECC, beat staging), the register file, the
+  core reset drain or the state clear after reset.
