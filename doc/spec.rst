@@ -924,7 +924,7 @@ pipeline cycle by cycle, with all its tables and only the stalls and bypasses
 stated in `Hazards`_. Both check ownership, data, order and deadlock, and
 ``make model`` runs them outside CI. Their sizes, what they leave out, the
 decisions their writer had to take and the tests made from their
-counterexamples are given in *Protocol Models*.
+counterexamples are given in *Kaitaia-SCC Protocol Models*.
 
 The rules that came from the models are stated where they apply. They are the
 entry reservation in `Writeback tracker`_, the handling of held and changed ways
