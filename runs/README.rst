@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow on this machine at four threads. Slack is in ps at SS for setup and at FF
+for hold; placement figures use ideal clocks and estimated wires. A record of each run that decided
+something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - entries
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, utilization
+     - record
+   * - place-32
+     - f01b87d
+     - 32
+     - detailed placement
+     - +59.1
+     - 0
+     - -10.1 (before the tree)
+     - not run
+     - not run
+     - 32,118, 52.88%
+     - `place_arbiter.rst`
+   * - place-48-a
+     - bdbf98d
+     - 48
+     - detailed placement
+     - -20.2
+     - -129.8
+     - -10.8 (before the tree)
+     - not run
+     - not run
+     - 36,402, 52.85%
+     - `place_48.rst`
+   * - place-48-b
+     - ed3b87d
+     - 48
+     - detailed placement
+     - +20.3
+     - 0
+     - -10.6 (before the tree)
+     - not run
+     - not run
+     - 36,400, 52.88%
+     - `place_48.rst`
