@@ -1,0 +1,294 @@
+module fabric_model
+  import scc_tb_pkg::*;
+(
+  input  logic         clk,
+  input  longint       cycle,
+  input  logic         axi_awvalid,
+  output logic         axi_awready,
+  input  logic [5:0]   axi_awid,
+  input  logic [39:0]  axi_awaddr,
+  input  logic [7:0]   axi_awlen,
+  input  logic [2:0]   axi_awsize,
+  input  logic [1:0]   axi_awburst,
+  input  logic [3:0]   axi_awcache,
+  input  logic [2:0]   axi_awprot,
+  input  logic         axi_wvalid,
+  output logic         axi_wready,
+  input  logic [255:0] axi_wdata,
+  input  logic [31:0]  axi_wstrb,
+  input  logic         axi_wlast,
+  output logic         axi_bvalid,
+  input  logic         axi_bready,
+  output logic [5:0]   axi_bid,
+  output logic [1:0]   axi_bresp
+);
+
+  // settings written by the testbench
+  bit enabled;
+  int entries_total;
+  int latency;
+  int jitter;
+  int aw_stall_percent;
+  int w_stall_percent;
+  bit hold_responses;
+  bit content_check;
+  logic [63:0] random_state;
+  logic [1:0] error_plan [logic [32:0]];
+
+  // committed memory, one entry per written sector
+  logic [255:0] memory [logic [34:0]];
+
+  // logs read by the testbench
+  address_t address_log[$];
+  burst_t burst_log[$];
+  response_t response_log[$];
+
+  address_t waiting[$];
+  burst_t open_beats;
+  int open_count;
+  burst_t ahead[$];
+  burst_t complete[$];
+  longint due [int];
+  burst_t outstanding [int];
+  int aw_stall;
+  int w_stall;
+  int b_waiting;
+  bit aw_held;
+  address_t aw_last;
+  bit w_held;
+  logic [288:0] w_last;
+
+  initial begin
+    enabled = 0;
+    entries_total = 64;
+    latency = 120;
+    jitter = 0;
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    hold_responses = 0;
+    content_check = 1;
+    random_state = 64'h1;
+    open_count = 0;
+    open_beats = '0;
+    aw_stall = 0;
+    w_stall = 0;
+    b_waiting = 0;
+    aw_held = 0;
+    aw_last = '0;
+    w_held = 0;
+    w_last = '0;
+    axi_awready = 1;
+    axi_wready = 1;
+    axi_bvalid = 0;
+    axi_bid = 0;
+    axi_bresp = 0;
+  end
+
+  // An if and not a ?: here, because Verilator 5.046 gives the ?: the random start value of a missing key.
+  function automatic logic [255:0] read_memory(logic [34:0] address);
+    if (memory.exists(address))
+      return memory[address];
+    return sector_data(address, 0);
+  endfunction
+
+  function automatic int unsigned draw(int unsigned below);
+    return int'(random_step(random_state) % 64'(below));
+  endfunction
+
+  function automatic int busy_count();
+    return outstanding.num() + waiting.size() + ahead.size() + (open_count != 0 ? 1 : 0);
+  endfunction
+
+  // drops everything in flight; used only when checking is off
+  function automatic void forget();
+    waiting.delete();
+    ahead.delete();
+    complete.delete();
+    due.delete();
+    outstanding.delete();
+    open_count = 0;
+    aw_held = 0;
+    w_held = 0;
+  endfunction
+
+  function automatic void commit(burst_t burst, logic [1:0] response);
+    for (int beat = 0; beat <= int'(burst.len); beat++) begin
+      logic [34:0] address;
+      logic [255:0] data;
+      address = burst.addr[39:5] + 35'(beat);
+      data = burst.data[256*beat +: 256];
+      if (!burst.strobes[beat] || response != RESP_OKAY)
+        continue;
+      if (content_check && !sector_valid(data, address))
+        bench_error(cycle, $sformatf("fabric: sector %h written with data of sector %h", address, data[34:0]));
+      if (sector_valid(data, address) && sector_version(data) < sector_version(read_memory(address)))
+        bench_error(cycle, $sformatf("fabric: sector %h written with version %0d over newer %0d", address,
+                                     sector_version(data), sector_version(read_memory(address))));
+      memory[address] = data;
+    end
+  endfunction
+
+  function automatic void pair();
+    while (waiting.size() != 0 && ahead.size() != 0) begin
+      address_t address;
+      burst_t burst;
+      address = waiting.pop_front();
+      burst = ahead.pop_front();
+      if (burst.len != address.len)
+        bench_error(cycle, $sformatf("fabric: id %0d has awlen %0d but %0d beats came before it", address.id,
+                                     address.len, int'(burst.len) + 1));
+      burst.id = address.id;
+      burst.addr = address.addr;
+      burst.stamp = address.stamp;
+      burst.len = address.len;
+      finish(burst);
+    end
+  endfunction
+
+  function automatic void finish(burst_t burst);
+    longint when;
+    when = burst.stamp + longint'(latency);
+    if (jitter > 0)
+      when += longint'(draw(jitter + 1));
+    if (when <= burst.last_edge)
+      when = burst.last_edge + 1;
+    outstanding[int'(burst.id)] = burst;
+    due[int'(burst.id)] = when;
+    burst_log.push_back(burst);
+  endfunction
+
+  task automatic step();
+    // write address
+    if (enabled && aw_held && !(axi_awvalid && axi_awid == aw_last.id && axi_awaddr == aw_last.addr &&
+                                axi_awlen == aw_last.len))
+      bench_error(cycle, "fabric: AW changed or dropped before its handshake");
+    aw_held = axi_awvalid && !axi_awready;
+    aw_last.id = axi_awid;
+    aw_last.addr = axi_awaddr;
+    aw_last.len = axi_awlen;
+    if (axi_awvalid && axi_awready && enabled) begin
+      address_t address;
+      logic [32:0] line;
+      line = axi_awaddr[39:7];
+      address.id = axi_awid;
+      address.addr = axi_awaddr;
+      address.len = axi_awlen;
+      address.stamp = cycle;
+      if (axi_awsize != 3'd5 || axi_awburst != 2'b01 || axi_awcache != 4'b0011 || axi_awprot != 3'b000)
+        bench_error(cycle, $sformatf("fabric: AW attributes size %0d burst %0d cache %h prot %0d", axi_awsize,
+                                     axi_awburst, axi_awcache, axi_awprot));
+      if (axi_awaddr[4:0] != 0 || axi_awlen > 3 || int'(axi_awaddr[6:5]) + int'(axi_awlen) > 3)
+        bench_error(cycle, $sformatf("fabric: burst at %h length %0d leaves its line", axi_awaddr, axi_awlen));
+      if (int'(axi_awid) >= entries_total)
+        bench_error(cycle, $sformatf("fabric: id %0d beyond %0d entries", axi_awid, entries_total));
+      if (outstanding.exists(int'(axi_awid)))
+        bench_error(cycle, $sformatf("fabric: id %0d reused before its response", axi_awid));
+      foreach (waiting[i])
+        if (waiting[i].id == axi_awid)
+          bench_error(cycle, $sformatf("fabric: id %0d reused before its response", axi_awid));
+      foreach (outstanding[id])
+        if (outstanding[id].addr[39:7] == line)
+          bench_error(cycle, $sformatf("fabric: second writeback of line %h while id %0d has no response", line, id));
+      foreach (waiting[i])
+        if (waiting[i].addr[39:7] == line)
+          bench_error(cycle, $sformatf("fabric: second writeback of line %h while id %0d has no response", line,
+                                       waiting[i].id));
+      waiting.push_back(address);
+      address_log.push_back(address);
+      pair();
+    end
+
+    // write data
+    if (enabled && w_held && !(axi_wvalid && {axi_wlast, axi_wstrb, axi_wdata} == w_last))
+      bench_error(cycle, "fabric: W changed or dropped before its handshake");
+    w_held = axi_wvalid && !axi_wready;
+    w_last = {axi_wlast, axi_wstrb, axi_wdata};
+    if (axi_wvalid && axi_wready && enabled) begin
+      bit known;
+      int limit;
+      known = waiting.size() > ahead.size();
+      limit = known ? int'(waiting[ahead.size()].len) : 3;
+      if (axi_wstrb != 32'h0 && axi_wstrb != 32'hffff_ffff)
+        bench_error(cycle, $sformatf("fabric: partial WSTRB %h", axi_wstrb));
+      open_beats.strobes[open_count] = axi_wstrb[0];
+      open_beats.data[256*open_count +: 256] = axi_wdata;
+      open_beats.last_edge = cycle;
+      if (known ? axi_wlast != (open_count == limit) : !axi_wlast && open_count == limit)
+        bench_error(cycle, $sformatf("fabric: WLAST %0d on beat %0d of a burst of %0d", axi_wlast, open_count,
+                                     limit + 1));
+      if (axi_wlast || open_count == limit) begin
+        open_beats.len = 8'(open_count);
+        ahead.push_back(open_beats);
+        open_beats = '0;
+        open_count = 0;
+        pair();
+      end else begin
+        open_count++;
+      end
+    end
+
+    // write response
+    if (axi_bvalid && axi_bready) begin
+      response_t item;
+      item.stamp = cycle;
+      item.id = axi_bid;
+      item.response = axi_bresp;
+      response_log.push_back(item);
+      outstanding.delete(int'(axi_bid));
+      due.delete(int'(axi_bid));
+      b_waiting = 0;
+    end
+    if (axi_bvalid && !axi_bready) begin
+      b_waiting++;
+      if (b_waiting == 64)
+        bench_error(cycle, "fabric: response not taken for 64 cycles");
+    end
+    if (!axi_bvalid || axi_bready) begin
+      int chosen;
+      longint earliest;
+      chosen = -1;
+      earliest = 0;
+      if (!hold_responses)
+        foreach (due[id])
+          if (due[id] <= cycle + 1 && (chosen < 0 || due[id] < earliest)) begin
+            chosen = id;
+            earliest = due[id];
+          end
+      if (axi_bvalid && axi_bready && chosen == int'(axi_bid))
+        chosen = -1;
+      if (chosen >= 0) begin
+        logic [1:0] response;
+        logic [32:0] line;
+        response = RESP_OKAY;
+        line = outstanding[chosen].addr[39:7];
+        if (error_plan.exists(line)) begin
+          response = error_plan[line];
+          error_plan.delete(line);
+        end
+        commit(outstanding[chosen], response);
+        due[chosen] = 64'h7fff_ffff_ffff_ffff;
+        axi_bvalid <= 1;
+        axi_bid <= 6'(chosen);
+        axi_bresp <= response;
+      end else begin
+        axi_bvalid <= 0;
+      end
+    end
+
+    // backpressure
+    if (aw_stall > 0)
+      aw_stall--;
+    else if (aw_stall_percent > 0 && draw(100) < aw_stall_percent)
+      aw_stall = 1 + draw(6);
+    if (w_stall > 0)
+      w_stall--;
+    else if (w_stall_percent > 0 && draw(100) < w_stall_percent)
+      w_stall = 1 + draw(6);
+    axi_awready <= aw_stall == 0;
+    axi_wready <= w_stall == 0;
+  endtask
+
+  always @(posedge clk)
+    step();
+
+endmodule

@@ -1,0 +1,989 @@
+  // common sequences
+  task automatic check_result(input intent it, input logic hit, input logic retry, input int way, input string name);
+    if (it.hit != hit || it.retry != retry || (hit && way >= 0 && int'(it.way) != way))
+      bench_error(cycle, $sformatf("%s: hit %0d retry %0d way %0d, expected hit %0d retry %0d way %0d", name, it.hit,
+                                   it.retry, it.way, hit, retry, way));
+  endtask
+
+  task automatic fill_set(input int set_index, input int first, input int count, input logic [3:0] mask,
+                          input logic [1:0] scope, input bit remote);
+    intent last;
+    last = null;
+    for (int i = 0; i < count; i++)
+      last = queue_op(remote ? OP_FILL_REMOTE : OP_FILL_LOCAL, make_line(set_index, first + i), mask, scope);
+    if (last != null)
+      wait_intent(last);
+  endtask
+
+  task automatic wait_accepted();
+    while ((!fence_accepted && fence_queue.size() != 0) || fence_presented)
+      @(posedge clk);
+  endtask
+
+  function automatic void setup_pool(int sets, int tags);
+    pool_set_count = sets;
+    pool_tag_count = tags;
+    for (int i = 0; i < sets; i++) begin
+      bit fresh;
+      do begin
+        fresh = 1;
+        pool_sets[i] = int'(draw(SETS));
+        for (int j = 0; j < i; j++)
+          if (pool_sets[j] == pool_sets[i])
+            fresh = 0;
+      end while (!fresh);
+      for (int j = 0; j < tags; j++) begin
+        pool_tags[i][j] = make_line(pool_sets[i], 500 + j) >> 8;
+        pool_remote[i][j] = draw(2) == 1;
+        pool_scope[i][j] = 2'(draw(4));
+      end
+    end
+  endfunction
+
+  task automatic random_traffic_for(input int cycles);
+    random_traffic = 1;
+    random_new = 1;
+    next_fence_cycle = cycle + fence_gap_min;
+    wait_cycles(cycles);
+    random_new = 0;
+    while (open_intents() != 0 || fence_active || fence_wanted || fence_queue.size() != 0)
+      @(posedge clk);
+    random_traffic = 0;
+  endtask
+
+  // DR-8: a FILL and the ops behind it on its set
+  task automatic directed_fill_then_read();
+    int s;
+    intent fill;
+    intent read_new;
+    intent read_again;
+    intent read_victim;
+    intent write_new;
+    intent fill_second;
+    intent fill_third;
+    intent read_second;
+    intent read_third;
+    intent fill_again;
+    intent fill_twice;
+    intent fill_twice_again;
+    s = 40;
+    fill_set(s, 0, 8, 4'b0000, 2'd0, 0);
+    fill = queue_op(OP_FILL_LOCAL, make_line(s, 8), 4'b0000, 2'd0);
+    read_new = queue_op(OP_READ, make_line(s, 8), 4'b0000, 2'd0);
+    read_again = queue_op(OP_READ, make_line(s, 8), 4'b0000, 2'd0);
+    read_victim = queue_op(OP_READ, make_line(s, 0), 4'b0000, 2'd0);
+    write_new = queue_op(OP_WRITE, make_line(s, 8), 4'b0001, 2'd1);
+    fill_second = queue_op(OP_FILL_LOCAL, make_line(s, 9), 4'b0000, 2'd0);
+    fill_third = queue_op(OP_FILL_LOCAL, make_line(s, 10), 4'b0000, 2'd0);
+    read_second = queue_op(OP_READ, make_line(s, 9), 4'b0000, 2'd0);
+    read_third = queue_op(OP_READ, make_line(s, 10), 4'b0000, 2'd0);
+    fill_again = queue_op(OP_FILL_LOCAL, make_line(s, 8), 4'b0000, 2'd0);
+    fill_twice = queue_op(OP_FILL_LOCAL, make_line(s, 11), 4'b0000, 2'd0);
+    fill_twice_again = queue_op(OP_FILL_LOCAL, make_line(s, 11), 4'b0000, 2'd0);
+    wait_intent(fill_twice_again);
+    if (read_new.accept_edge != fill.accept_edge + 1 || read_again.accept_edge != fill.accept_edge + 3)
+      bench_error(cycle, $sformatf("DR-8 FILL accepted at %0d, the READs behind it at %0d and %0d", fill.accept_edge,
+                                   read_new.accept_edge, read_again.accept_edge));
+    check_result(fill, 1, 0, 0, "DR-8 FILL into the oldest clean way");
+    check_result(read_new, 1, 0, 0, "DR-8 READ one cycle after the FILL");
+    check_result(read_again, 1, 0, 0, "DR-8 READ after the empty slot");
+    check_result(read_victim, 0, 0, -1, "DR-8 READ of the replaced line");
+    check_result(write_new, 1, 0, 0, "DR-8 WRITE of the new line");
+    check_result(fill_second, 1, 0, 1, "DR-8 second FILL");
+    check_result(fill_third, 1, 0, 2, "DR-8 third FILL");
+    check_result(read_second, 1, 0, 1, "DR-8 READ of the second FILL");
+    check_result(read_third, 1, 0, 2, "DR-8 READ of the third FILL");
+    check_result(fill_again, 0, 0, -1, "FILL of a line already valid");
+    check_result(fill_twice, 1, 0, 3, "first of two FILLs of one line");
+    check_result(fill_twice_again, 0, 0, -1, "second of two FILLs of one line back to back");
+  endtask
+
+  // DR-1: a FILL into a set whose every way is dirty
+  task automatic directed_dirty_victim();
+    int s;
+    intent fill;
+    intent read_victim;
+    intent read_fill;
+    s = 12;
+    fabric.jitter = 0;
+    fill_set(s, 0, 5, 4'b0000, 2'd3, 1);
+    fill_set(s, 5, 1, 4'b1111, 2'd1, 0);
+    fill_set(s, 6, 2, 4'b0000, 2'd3, 1);
+    expect_fence(0, 2'd3, 0, "DR-1 acquire that leaves way 5 the oldest");
+    fill_set(s, 10, 7, 4'b1111, 2'd2, 0);
+    fill = queue_op(OP_FILL_LOCAL, make_line(s, 20), 4'b0000, 2'd2);
+    read_victim = queue_op(OP_READ, make_line(s, 5), 4'b0000, 2'd0);
+    wait_intent(read_victim);
+    check_result(fill, 0, 1, -1, "DR-1 FILL into a dirty set is retried");
+    check_result(read_victim, 1, 0, 5, "DR-1 victim stays valid");
+    fill_line(make_line(s, 20), 4'b0000, 2'd2, 0);
+    raw_op(OP_READ, make_line(s, 20), 4'b0000, 2'd0, read_fill);
+    check_result(read_fill, 1, 0, 5, "DR-1 FILL takes the victim's way after its writeback");
+    wait_idle();
+    fabric.jitter = 60;
+  endtask
+
+  // DR-3: a line written back by the walker is dirtied again before its response
+  task automatic directed_second_writeback();
+    int s;
+    logic [32:0] walked;
+    intent write_again;
+    intent fill;
+    intent write_other;
+    s = 20;
+    walked = make_line(s, 0);
+    fill_set(s, 0, 1, 4'b0011, 2'd1, 0);
+    fill_set(s, 1, 7, 4'b1111, 2'd0, 0);
+    wait_idle();
+    fabric.latency = 400;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 1;
+      fence_queue.push_back(request);
+    end
+    while (model.walker_entry(walked) == null)
+      @(posedge clk);
+    raw_op(OP_WRITE, walked, 4'b1100, 2'd1, write_again);
+    check_result(write_again, 1, 0, 0, "DR-3 WRITE of a line whose writeback is open");
+    raw_op(OP_FILL_LOCAL, make_line(s, 30), 4'b0000, 2'd0, fill);
+    check_result(fill, 0, 1, -1, "DR-3 FILL into the set is retried");
+    while (model.quarantined(s))
+      @(posedge clk);
+    raw_op(OP_WRITE, walked, 4'b0001, 2'd2, write_other);
+    check_result(write_other, 0, 1, -1, "DR-3 scope change of a line whose entry has no response");
+    while (fence_active)
+      @(posedge clk);
+    fabric.latency = 120;
+    fill_line(make_line(s, 30), 4'b0000, 2'd0, 0);
+    wait_idle();
+  endtask
+
+  // DR-4: a WRITE retried for want of an entry is replayed before the release of its scope
+  task automatic directed_retried_write();
+    logic [32:0] target;
+    intent retried;
+    intent replay;
+    target = make_line(30, 0);
+    fill_set(30, 0, 1, 4'b1111, 2'd0, 0);
+    for (int i = 0; i < entries_total; i++)
+      void'(queue_op(OP_FILL_LOCAL, make_line(64 + i, 0), 4'b0001, 2'd0));
+    wait_idle();
+    fabric.hold_responses = 1;
+    for (int i = 0; i < entries_total; i++)
+      void'(queue_op(OP_WRITE, make_line(64 + i, 0), 4'b0001, 2'd2));
+    while (open_intents() != 0 || pending.size() != 0)
+      @(posedge clk);
+    raw_op(OP_WRITE, target, 4'b0010, 2'd1, retried);
+    check_result(retried, 0, 1, -1, "DR-4 WRITE with the tracker full");
+    replay = new(INTENT_WRITE, OP_WRITE, target, 4'b0010, 2'd1, 0, cycle);
+    intents.push_back(replay);
+    wait_cycles(200);
+    fabric.hold_responses = 0;
+    wait_intent(replay);
+    expect_fence(1, 2'd1, 0, "DR-4 release after the replay");
+    expect_fence(1, 2'd0, 0, "DR-4 release of the old scope");
+    wait_idle();
+  endtask
+
+  // scope change without data, and ops on a line whose writeback is open while it is invalid
+  task automatic directed_other_cases();
+    logic [32:0] clean_line;
+    logic [32:0] dirty_line;
+    logic [32:0] pending_line;
+    intent it;
+    clean_line = make_line(44, 0);
+    dirty_line = make_line(44, 1);
+    pending_line = make_line(46, 0);
+    fill_set(44, 0, 1, 4'b0000, 2'd0, 1);
+    fill_set(44, 1, 1, 4'b0001, 2'd0, 1);
+    expect_op(OP_WRITE, clean_line, 4'b0000, 2'd3, 1, 0, "WRITE without sectors on a clean line");
+    expect_op(OP_WRITE, dirty_line, 4'b0000, 2'd3, 1, 0, "WRITE without sectors on a dirty line");
+    expect_fence(0, 2'd3, 0, "acquire after scope changes without data");
+    expect_op(OP_READ, clean_line, 4'b0000, 2'd0, 0, 0, "clean line took scope 3 and was invalidated");
+    expect_op(OP_READ, dirty_line, 4'b0000, 2'd0, 1, 0, "dirty line kept scope 0");
+    expect_op(OP_WRITE, make_line(44, 7), 4'b0001, 2'd0, 0, 0, "WRITE miss");
+
+    fill_set(46, 0, 1, 4'b1111, 2'd2, 1);
+    wait_idle();
+    fabric.latency = 400;
+    begin
+      fence_request_t request;
+      request.is_release = 0;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    while (model.walker_entry(pending_line) == null)
+      @(posedge clk);
+    wait_cycles(4);
+    expect_op(OP_READ, pending_line, 4'b0000, 2'd0, 0, 1, "READ of an invalidated line with its writeback open");
+    expect_op(OP_WRITE, pending_line, 4'b0001, 2'd2, 0, 1, "WRITE of an invalidated line with its writeback open");
+    expect_op(OP_FILL_REMOTE, pending_line, 4'b0000, 2'd2, 0, 1, "FILL of a line with its writeback open");
+    while (fence_active)
+      @(posedge clk);
+    fabric.latency = 120;
+    wait_cycles(10);
+    expect_op(OP_READ, pending_line, 4'b0000, 2'd0, 0, 0, "READ after the acquire");
+    raw_op(OP_FILL_REMOTE, pending_line, 4'b0000, 2'd2, it);
+    check_result(it, 1, 0, -1, "FILL after the writeback's response");
+    wait_idle();
+  endtask
+
+  // DR-7: after a crossbar op has been refused for want of an entry, the walker may take one more entry if it
+  // was refused first, and then leaves the last free entry to the crossbar. The op is sent again only every 40
+  // cycles and the responses are spread out, so without the rule the walker would take every freed entry.
+  task automatic directed_entry_for_crossbar();
+    logic [32:0] target;
+    intent attempt;
+    longint refused;
+    int tries;
+    bit given;
+    target = make_line(200, 0);
+    refused = -1;
+    tries = 0;
+    given = 0;
+    fabric.latency = 200;
+    fabric.jitter = 600;
+    for (int s = 150; s < 158; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'd3, 0);
+    fill_set(200, 0, 1, 4'b0001, 2'd0, 0);
+    wait_idle();
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 3;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (fabric.busy_count() < entries_total)
+      @(posedge clk);
+    while (!given && tries < 40) begin
+      bit must;
+      must = refused >= 0 && responses_seen.size() > 1 && responses_seen[1] < cycle - 8;
+      raw_op(OP_WRITE, target, 4'b0010, 2'd1, attempt);
+      tries++;
+      if (attempt.hit) begin
+        given = 1;
+      end else begin
+        if (refused < 0) begin
+          refused = attempt.accept_edge + 3;
+          responses_seen.delete();
+        end
+        if (must)
+          bench_error(cycle, "DR-7 walker took the entry freed after a crossbar op was refused");
+        wait_cycles(40);
+      end
+    end
+    $display("directed: scope change refused %0d times during the walk", tries - 1);
+    if (refused < 0)
+      bench_error(cycle, "DR-7 scope change was not refused with the tracker full");
+    if (!given)
+      bench_error(cycle, "DR-7 scope change never given an entry");
+    if (!fence_active)
+      bench_error(cycle, "DR-7 walk ended before the crossbar was given an entry");
+    while (fence_active)
+      @(posedge clk);
+    fabric.latency = 120;
+    fabric.jitter = 60;
+    wait_idle();
+  endtask
+
+  // C1: the slot two behind a FILL stays empty, and the op one behind it, in another set, hits the way that
+  // the FILL writes in its own set
+  task automatic directed_fill_slot();
+    intent fill;
+    intent read_other;
+    intent read_filled;
+    fill_set(41, 0, 3, 4'b0000, 2'd0, 0);
+    fill_set(13, 0, 2, 4'b0000, 2'd0, 0);
+    wait_idle();
+    fill = queue_op(OP_FILL_LOCAL, make_line(13, 2), 4'b0000, 2'd0);
+    read_other = queue_op(OP_READ, make_line(41, 2), 4'b0000, 2'd0);
+    read_filled = queue_op(OP_READ, make_line(13, 2), 4'b0000, 2'd0);
+    wait_intent(read_filled);
+    check_result(fill, 1, 0, 2, "C1 FILL into way 2");
+    check_result(read_other, 1, 0, 2, "C1 READ of way 2 of another set one behind the FILL");
+    check_result(read_filled, 1, 0, 2, "C1 READ of the filled line after the empty slot");
+    if (read_other.accept_edge != fill.accept_edge + 1 || read_filled.accept_edge != fill.accept_edge + 3)
+      bench_error(cycle, $sformatf("C1 FILL accepted at %0d, the READs behind it at %0d and %0d", fill.accept_edge,
+                                   read_other.accept_edge, read_filled.accept_edge));
+    fill = queue_op(OP_FILL_LOCAL, make_line(13, 3), 4'b0000, 2'd0);
+    read_filled = queue_op(OP_READ, make_line(13, 3), 4'b0000, 2'd0);
+    wait_intent(read_filled);
+    check_result(read_filled, 1, 0, 3, "C1 READ of the filled line one behind the FILL");
+    wait_idle();
+  endtask
+
+  // C2: a release whose only line is written back late completes only after that response
+  task automatic directed_late_response();
+    logic [32:0] line;
+    intent it;
+    line = make_line(60, 0);
+    expect_fence(1, 2'd2, 0, "C2 release that empties scope 2 first");
+    fill_set(60, 0, 1, 4'b0000, 2'd2, 0);
+    raw_op(OP_WRITE, line, 4'b0100, 2'd2, it);
+    check_result(it, 1, 0, 0, "C2 WRITE of the line");
+    wait_idle();
+    fabric.latency = 200;
+    fabric.jitter = 0;
+    expect_fence(1, 2'd2, 0, "C2 release held by one late response");
+    if (last_fence_done < last_walker_aw + 200)
+      bench_error(cycle, $sformatf("C2 release completed %0d cycles after its only write address",
+                                   last_fence_done - last_walker_aw));
+    fabric.latency = 120;
+    fabric.jitter = 60;
+    wait_idle();
+  endtask
+
+  // C3: with every entry held by crossbar writebacks and the crossbar asking for more, the walk of a release
+  // still gets entries and the release completes
+  task automatic directed_walker_gets_entries();
+    intent traffic[$];
+    int walked;
+    logic error;
+    expect_fence(1, 2'd1, 0, "C3 release that empties scope 1 first");
+    fabric.latency = 300;
+    fabric.jitter = 0;
+    for (int s = 120; s < 128; s++)
+      fill_set(s, 0, 1, 4'b1111, 2'd1, 0);
+    for (int s = 130; s < 132; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'd0, 0);
+    for (int i = 0; i < entries_total + 8; i++)
+      void'(queue_op(OP_FILL_LOCAL, make_line(64 + i % 48, 1 + i / 48), 4'b0001, 2'd0));
+    wait_idle();
+    for (int i = 0; i < entries_total; i++)
+      void'(queue_op(OP_WRITE, make_line(64 + i % 48, 1 + i / 48), 4'b0001, 2'd3));
+    while (open_intents() != 0 || pending.size() != 0)
+      @(posedge clk);
+    for (int i = 0; i < 6; i++) begin
+      intent it;
+      logic [32:0] line;
+      line = make_line(130 + i % 2, 20 + i);
+      it = new(INTENT_FILL, OP_FILL_LOCAL, line, 4'b0000, 2'd0, 0, cycle);
+      traffic.push_back(it);
+      intents.push_back(it);
+    end
+    for (int i = entries_total; i < entries_total + 8; i++) begin
+      intent it;
+      logic [32:0] line;
+      line = make_line(64 + i % 48, 1 + i / 48);
+      it = new(INTENT_WRITE, OP_WRITE, line, 4'b0010, 2'd2, 0, cycle);
+      traffic.push_back(it);
+      intents.push_back(it);
+    end
+    walked = walker_writebacks;
+    fence(1, 2'd1, error);
+    $display("directed: C3 release took %0d cycles with the tracker full of crossbar writebacks",
+             last_fence_done - last_fence_accept);
+    if (walker_writebacks - walked != 8)
+      bench_error(cycle, $sformatf("C3 walk wrote back %0d of 8 lines", walker_writebacks - walked));
+    foreach (traffic[i])
+      wait_intent(traffic[i]);
+    fabric.latency = 120;
+    fabric.jitter = 60;
+    wait_idle();
+  endtask
+
+  // C4: a remote line retagged by a WRITE of another scope before the acquire's walk reaches its set stays
+  // valid, and so does a WRITE of the acquire's scope after the walk has passed. The dirty line in set 200
+  // holds the acquire open long enough for the second WRITE, which waits for the first one's writeback.
+  task automatic directed_retagged_line();
+    logic [32:0] line;
+    logic [32:0] holder;
+    intent it;
+    line = make_line(255, 0);
+    holder = make_line(200, 1);
+    fill_set(255, 0, 1, 4'b0000, 2'd1, 1);
+    raw_op(OP_WRITE, line, 4'b0001, 2'd1, it);
+    fill_set(200, 1, 1, 4'b1111, 2'd1, 1);
+    wait_idle();
+    fabric.latency = 300;
+    fabric.jitter = 0;
+    begin
+      fence_request_t request;
+      request.is_release = 0;
+      request.scope = 1;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    raw_op(OP_WRITE, line, 4'b0010, 2'd0, it);
+    check_result(it, 1, 0, 0, "C4 WRITE of another scope before the walk reaches the set");
+    while (cycle < last_fence_accept + 280)
+      @(posedge clk);
+    it = new(INTENT_WRITE, OP_WRITE, line, 4'b0010, 2'd1, 1, cycle);
+    intents.push_back(it);
+    wait_intent(it);
+    if (!fence_active)
+      bench_error(cycle, "C4 acquire completed before the WRITE of its scope");
+    while (fence_active)
+      @(posedge clk);
+    expect_op(OP_READ, line, 4'b0000, 2'd0, 1, 0, "C4 READ of the retagged line after the acquire");
+    expect_op(OP_READ, holder, 4'b0000, 2'd0, 0, 0, "C4 READ of the invalidated line after the acquire");
+    fabric.latency = 120;
+    fabric.jitter = 60;
+    wait_idle();
+  endtask
+
+  task automatic test_directed();
+    watchdog_ns = 60_000;
+    power_on();
+    fabric.latency = 120;
+    fabric.jitter = 60;
+    directed_fill_then_read();
+    directed_dirty_victim();
+    directed_second_writeback();
+    directed_retried_write();
+    directed_other_cases();
+    directed_entry_for_crossbar();
+    directed_fill_slot();
+    directed_late_response();
+    directed_walker_gets_entries();
+    directed_retagged_line();
+    flush_and_check();
+    check_counters();
+    finish_run();
+  endtask
+
+  // Mixed traffic with fences. The plusargs shape it: cycles, pool_sets, pool_tags, latency, jitter, stall and
+  // issue (percent of cycles with a request), and ecc (percent of data-bank reads given a single-bit error).
+  task automatic test_random();
+    int cycles;
+    int sets;
+    int tags;
+    int latency;
+    int jitter;
+    int stall;
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 80000;
+    if (!$value$plusargs("pool_sets=%d", sets))
+      sets = 12;
+    if (!$value$plusargs("pool_tags=%d", tags))
+      tags = 12;
+    if (!$value$plusargs("latency=%d", latency))
+      latency = 120;
+    if (!$value$plusargs("jitter=%d", jitter))
+      jitter = 40;
+    if (!$value$plusargs("stall=%d", stall))
+      stall = 7;
+    if (!$value$plusargs("issue=%d", issue_percent))
+      issue_percent = 80;
+    if (!$value$plusargs("ecc=%d", bank.single_percent))
+      bank.single_percent = 0;
+    watchdog_ns = longint'((cycles + 30000) * 2);
+    power_on();
+    setup_pool(sets, tags);
+    fabric.latency = latency;
+    fabric.jitter = jitter;
+    fabric.aw_stall_percent = stall;
+    fabric.w_stall_percent = stall + 2;
+    done_ready_percent = 70;
+    open_limit = 10;
+    fence_gap_min = 150;
+    fence_gap_max = 450;
+    random_traffic_for(cycles);
+    $display("random: %0d ops, %0d hits, %0d retries, %0d fences, %0d crossbar and %0d walker writebacks",
+             count_lookups, count_hits, count_retries, random_fences, xbar_writebacks, walker_writebacks);
+    $display("random: %0d FILL retries resolved by the write addresses, %0d of them without a writeback",
+             model.deferred_count, model.deferred_none);
+    $display("random: %0d data-bank reads, %0d with a corrected word", bank.read_count, bank.reads_corrected);
+    flush_and_check();
+    check_counters();
+    finish_run();
+  endtask
+
+  // DR-2: the release's scope keeps evicting dirty lines while it runs
+  task automatic test_evictions();
+    int evictions;
+    int open_after;
+    bit stop;
+    intent last;
+    evictions = 0;
+    open_after = 0;
+    stop = 0;
+    last = null;
+    watchdog_ns = 30_000;
+    power_on();
+    fabric.latency = 120;
+    for (int s = 0; s < 32; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'd1, 0);
+    for (int s = 100; s < 116; s++)
+      fill_set(s, 0, 8, 4'b0000, 2'd0, 0);
+    wait_idle();
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 1;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    wait_cycles(20);
+
+    // lines of the release's scope dirtied after its snapshot, then evicted one by one
+    for (int s = 100; s < 116; s++)
+      for (int w = 0; w < 8; w++)
+        void'(queue_op(OP_FILL_LOCAL, make_line(s, 8 + w), 4'b1111, 2'd1));
+    fork
+      begin
+        while (!stop) begin
+          intent it;
+          logic [32:0] line;
+          line = make_line(100 + evictions % 16, 100 + evictions);
+          it = new(INTENT_FILL, OP_FILL_LOCAL, line, 4'b1111, 2'd1, 0, cycle);
+          intents.push_back(it);
+          evictions++;
+          wait_cycles(8);
+        end
+      end
+      begin
+        while (fence_active && !(walker_writebacks == 256 && cycle > last_walker_aw + 2000))
+          @(posedge clk);
+        if (fence_active) begin
+          bench_error(cycle, "release still open 2000 cycles after its last walker writeback");
+          stop = 1;
+        end
+        foreach (model.entries[i])
+          if (!model.entries[i].walker && model.entries[i].scope == 1 &&
+              model.entries[i].alloc_edge > last_fence_accept &&
+              (model.entries[i].b_edge < 0 || model.entries[i].b_edge > last_fence_done))
+            open_after++;
+        $display("evictions: release took %0d cycles, %0d walker writebacks, last walker address +%0d, data +%0d",
+                 last_fence_done - last_fence_accept, walker_writebacks, last_walker_aw - last_fence_accept,
+                 last_walker_data - last_fence_accept);
+        $display("evictions: %0d evictions, %0d writebacks of the release's scope open at its completion", evictions,
+                 open_after);
+
+        // The walk ends once its last beat is sent, so the bound is that beat plus one round trip and a few
+        // cycles for crossbar bursts queued behind it and the response register.
+        if (last_fence_done > last_walker_data + fabric.latency + 40)
+          bench_error(cycle, $sformatf("release completed %0d cycles after the last beat of its walk",
+                                       last_fence_done - last_walker_data));
+        if (open_after == 0)
+          bench_error(cycle, "no eviction of the release's scope was open at its completion");
+        wait_cycles(400);
+        stop = 1;
+      end
+    join
+    wait_idle();
+    flush_and_check();
+    check_counters();
+    finish_run();
+  endtask
+
+  // DR-5: core reset in the middle of a release drain
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    int waited;
+    waited = 0;
+    watchdog_ns = 40_000;
+    power_on();
+    fabric.latency = 120;
+    fabric.aw_stall_percent = 10;
+    fabric.w_stall_percent = 15;
+    for (int s = 0; s < 24; s++)
+      fill_set(s, 0, 8, 4'b1011, 2'd2, 0);
+    apb_write(REG_CTRL, 32'h0);
+    check_register(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL before the core reset");
+    wait_idle();
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() >= 20 && fabric.open_count != 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("reset_core: reset with %0d bursts open at the fabric", fabric.busy_count());
+    fork
+      core_reset(400);
+      begin
+        longint started;
+        wait_cycles(20);
+        apb_transfer(0, 12'h01C, 0, value, error, completed);
+        if (!completed || !error || !(in_core_reset && rst_n == 0))
+          bench_error(cycle, "unmapped APB read during the core reset not answered at once with PSLVERR");
+        started = cycle;
+        apb_read(REG_CTRL, value);
+        $display("reset_core: CTRL read from edge %0d to %0d, reset asserted at %0d", started, cycle, reset_fall_edge);
+        if (value != CTRL_RESET)
+          bench_error(cycle, $sformatf("CTRL read during the core reset gives %h, not the reset value", value));
+        if (in_core_reset && rst_n == 0)
+          bench_error(cycle, "APB access completed during the core reset");
+      end
+    join
+    check_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after core reset");
+    setup_pool(8, 12);
+    fabric.jitter = 30;
+    random_traffic_for(2500);
+
+    // a pulse of rst_n just long enough for the synchronizer, in mid-traffic: the latched drain runs to its end
+    for (int s = 0; s < 8; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'd3, 0);
+    wait_idle();
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 3;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    wait_cycles(60);
+    $display("reset_core: short reset with %0d bursts open at the fabric", fabric.busy_count());
+    core_reset(3);
+    $display("reset_core: ports open %0d cycles after the short reset", cycle - reset_fall_edge);
+    random_traffic_for(2500);
+    flush_and_check();
+    check_counters();
+    finish_run();
+  endtask
+
+  // APB reset alone during accesses, with crossbar traffic going on
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    watchdog_ns = 40_000;
+    power_on();
+    setup_pool(8, 12);
+    fabric.jitter = 30;
+    random_traffic = 1;
+    random_new = 1;
+    next_fence_cycle = cycle + 100;
+    apb_write(REG_CTRL, 32'h2);
+    check_register(REG_CTRL, 32'h2, 32'hffff_ffff, "CTRL before the APB reset");
+    for (int round = 0; round < 2; round++) begin
+      fork
+        apb_transfer(round == 0, round == 0 ? REG_CTRL : REG_CNT_LOOKUPS, 32'h1, value, error, completed);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          @(posedge pclk);
+          presetn <= 0;
+          repeat (6) begin
+            @(posedge pclk);
+            if (apb_pready)
+              bench_error(cycle, "apb_pready high during the APB reset");
+          end
+          presetn <= 1;
+        end
+      join
+      if (completed)
+        bench_error(cycle, "APB access completed although the APB reset ended it");
+      apb_read(REG_ID, value);
+      if (value != ID_VALUE)
+        bench_error(cycle, $sformatf("first access after the APB reset reads ID %h", value));
+      apb_read(REG_CTRL, value);
+      if (value != 32'h2 && value != 32'h1)
+        bench_error(cycle, $sformatf("CTRL reads %h after a write cut by the APB reset", value));
+      apb_write(REG_CTRL, 32'h2);
+    end
+    wait_cycles(1500);
+    random_new = 0;
+    while (open_intents() != 0 || fence_active || fence_wanted || fence_queue.size() != 0)
+      @(posedge clk);
+    random_traffic = 0;
+    apb_write(REG_CTRL, 32'h3);
+    flush_and_check();
+    check_counters();
+    finish_run();
+  endtask
+
+  // SEC-DED, write responses, reserved opcodes. Tag parity errors cannot be made from the ports, because the
+  // tag macros are reached only through the block.
+  task automatic test_errors();
+    int position;
+    intent it;
+    position = 0;
+    watchdog_ns = 40_000;
+    power_on();
+    fabric.latency = 120;
+
+    // single-bit errors, every bit of the code word once
+    for (int line = 0; line < 18; line++)
+      fill_set(50 + line, 0, 1, 4'b1111, 2'd0, 0);
+    wait_idle();
+    for (int line = 0; line < 18; line++)
+      for (int sector = 0; sector < 4; sector++) begin
+        bank.inject(50 + line, 0, sector, position % 4, position);
+        position++;
+      end
+    expect_fence(1, 2'd0, 0, "release with single-bit errors");
+    if (bank.reads_corrected != 72)
+      bench_error(cycle, $sformatf("%0d of 72 single-bit errors were read", bank.reads_corrected));
+
+    // single-bit errors in two words of one beat count once
+    fill_set(68, 0, 1, 4'b0100, 2'd0, 0);
+    wait_idle();
+    bank.inject(68, 0, 2, 0, 17);
+    bank.inject(68, 0, 2, 3, 70);
+    expect_fence(1, 2'd0, 0, "release with two corrected words in one beat");
+
+    // Uncorrectable words: data and data, data and check, check and overall parity, and three data bits
+    // whose syndrome (0x48) has odd parity but matches no column. The last beat also has a corrected word and
+    // counts as uncorrectable only.
+    fill_set(80, 0, 1, 4'b1111, 2'd1, 0);
+    fill_set(81, 0, 1, 4'b1111, 2'd1, 0);
+    fill_set(82, 0, 1, 4'b1111, 2'd1, 0);
+    fill_set(83, 0, 1, 4'b0010, 2'd1, 0);
+    wait_idle();
+    bank.inject(80, 0, 2, 1, 5, 40);
+    bank.inject(81, 0, 0, 3, 12, 66);
+    bank.inject(82, 0, 3, 0, 64, 71);
+    bank.inject(83, 0, 1, 2, 0, 7, 63);
+    bank.inject(83, 0, 1, 1, 30);
+    expect_fence(1, 2'd1, 1, "release with uncorrectable words");
+    expect_fence(1, 2'd1, 0, "next release of the same scope");
+    check_register(REG_ERR_ADDR_LO, expect_err_address[31:0], 32'hffff_ffff, "ERR_ADDR_LO after a double-bit error");
+    check_register(REG_ERR_ADDR_HI, {24'd0, expect_err_address[39:32]}, 32'hffff_ffff, "ERR_ADDR_HI");
+    check_register(REG_ERR_INFO, {14'd0, expect_err_info}, {14'h3fff, expect_err_info_mask}, "ERR_INFO of ECC");
+
+    // correction off: data passes as read
+    apb_write(REG_CTRL, 32'h1);
+    wait_cycles(20);
+    ecc_enabled = 0;
+    fabric.content_check = 0;
+    fill_set(90, 0, 1, 4'b0011, 2'd3, 0);
+    wait_idle();
+    bank.inject(90, 0, 0, 2, 7);
+    bank.inject(90, 0, 1, 0, 3, 9);
+    expect_fence(1, 2'd3, 0, "release with correction off");
+    apb_write(REG_CTRL, 32'h3);
+    wait_cycles(20);
+    ecc_enabled = 1;
+    fabric.content_check = 1;
+
+    // write responses
+    fill_set(100, 0, 1, 4'b0110, 2'd2, 0);
+    fill_set(101, 0, 1, 4'b1111, 2'd0, 0);
+    fill_set(102, 0, 1, 4'b1000, 2'd1, 1);
+    wait_idle();
+    fabric.error_plan[make_line(100, 0)] = RESP_SLVERR;
+    expect_fence(1, 2'd2, 1, "DR-9 release with SLVERR");
+    check_register(REG_ERR_ADDR_LO, expect_err_address[31:0], 32'hffff_ffff, "ERR_ADDR_LO after SLVERR");
+    check_register(REG_ERR_INFO, {14'd0, expect_err_info}, {14'h3fff, expect_err_info_mask}, "ERR_INFO after SLVERR");
+    fabric.error_plan[make_line(101, 0)] = RESP_DECERR;
+    raw_op(OP_WRITE, make_line(101, 0), 4'b0001, 2'd3, it);
+    check_result(it, 1, 0, 0, "scope change that writes back into DECERR");
+    wait_idle();
+    expect_fence(1, 2'd3, 0, "release of the new scope after DECERR");
+    expect_fence(1, 2'd0, 1, "DR-9 release of the scope that had DECERR");
+    expect_fence(1, 2'd0, 0, "next release of that scope");
+    fabric.error_plan[make_line(102, 0)] = RESP_EXOKAY;
+    expect_fence(0, 2'd1, 1, "acquire whose writeback had EXOKAY");
+    check_register(REG_ERR_ADDR_LO, expect_err_address[31:0], 32'hffff_ffff, "ERR_ADDR_LO after EXOKAY");
+    check_register(REG_ERR_ADDR_HI, {24'd0, expect_err_address[39:32]}, 32'hffff_ffff, "ERR_ADDR_HI after EXOKAY");
+    check_register(REG_ERR_INFO, {14'd0, expect_err_info}, {14'h3fff, expect_err_info_mask}, "ERR_INFO after EXOKAY");
+
+    // reserved opcodes change nothing
+    fill_set(110, 0, 1, 4'b0101, 2'd0, 0);
+    for (int op = 4; op < 8; op++)
+      expect_op(3'(op), make_line(110, 0), 4'b1111, 2'd1, 0, 0, $sformatf("reserved opcode %0d", op));
+    expect_op(OP_READ, make_line(110, 0), 4'b0000, 2'd0, 1, 0, "READ after reserved opcodes");
+    expect_fence(1, 2'd0, 0, "release after reserved opcodes");
+
+    check_counters();
+    apb_write(REG_ERR_STATUS, 32'h0);
+    check_register(REG_ERR_STATUS, {27'd0, expect_err_status}, 32'hffff_ffff, "ERR_STATUS after writing zero");
+    apb_write(REG_ERR_STATUS, 32'h1);
+    expect_err_status[0] = 0;
+    check_register(REG_ERR_STATUS, {27'd0, expect_err_status}, 32'hffff_ffff, "ERR_STATUS after clearing bit 0");
+    apb_write(REG_ERR_STATUS, 32'h1f);
+    expect_err_status = 0;
+    check_register(REG_ERR_STATUS, 32'h0, 32'hffff_ffff, "ERR_STATUS after clearing all");
+    flush_and_check();
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    logic [11:0] unmapped [6];
+    logic [11:0] counters [9];
+    intent it;
+    unmapped = '{12'h01C, 12'h044, 12'h100, 12'hFFC, 12'h005, 12'h032};
+    counters = '{REG_CNT_ECC_CORRECTED, REG_CNT_ECC_UNCORRECTED, REG_CNT_WRITE_ERR, REG_CNT_PARITY,
+                 REG_CNT_LOOKUPS, REG_CNT_HITS, REG_CNT_RETRIES, REG_CNT_WRITEBACKS, REG_CNT_FENCES};
+    watchdog_ns = 40_000;
+    power_on();
+
+    // identity and control
+    check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL reset value");
+    apb_write(REG_ID, 32'h0);
+    check_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    for (int value_written = 0; value_written < 4; value_written++) begin
+      apb_write(REG_CTRL, 32'(value_written));
+      check_register(REG_CTRL, 32'(value_written), 32'hffff_ffff, "CTRL read back");
+    end
+    apb_write(REG_CTRL, 32'hffff_fffc);
+    check_register(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL after writing bits that are not listed");
+    apb_write(REG_CTRL, 32'h3);
+    check_register(REG_STATUS, status_idle(), 32'hffff_ffff, "STATUS when idle");
+    apb_write(REG_STATUS, 32'hffff_ffff);
+    apb_write(REG_ERR_ADDR_LO, 32'hffff_ffff);
+    apb_write(REG_ERR_INFO, 32'hffff_ffff);
+    check_register(REG_ERR_ADDR_LO, 32'h0, 32'hffff_ffff, "ERR_ADDR_LO after a write");
+    check_register(REG_ERR_INFO, 32'h0, 32'hffff_ffff, "ERR_INFO after a write");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_transfer(0, unmapped[i], 0, value, error, completed);
+      if (!completed || !error || value != 0)
+        bench_error(cycle, $sformatf("read of unmapped %h: PSLVERR %0d PRDATA %h", unmapped[i], error, value));
+      apb_transfer(1, unmapped[i], 32'hffff_ffff, value, error, completed);
+      if (!completed || !error)
+        bench_error(cycle, $sformatf("write of unmapped %h: PSLVERR %0d", unmapped[i], error));
+    end
+
+    // event counters
+    fill_set(7, 0, 8, 4'b0000, 2'd0, 0);
+    fill_set(8, 0, 4, 4'b0011, 2'd1, 1);
+    for (int i = 0; i < 12; i++)
+      void'(queue_op(OP_READ, make_line(7, i), 4'b0000, 2'd0));
+    for (int i = 0; i < 4; i++)
+      void'(queue_op(OP_WRITE, make_line(8, i), 4'b0100, 2'd2));
+    raw_op(OP_FILL_LOCAL, make_line(7, 8), 4'b0000, 2'd0, it);
+    void'(queue_op(3'd5, make_line(7, 0), 4'b0000, 2'd0));
+    expect_fence(1, 2'd1, 0, "release for the counters");
+    expect_fence(0, 2'd1, 0, "acquire for the counters");
+    check_counters();
+    foreach (counters[i]) begin
+      apb_write(counters[i], 32'h1234);
+      check_register(counters[i], 32'h0, 32'hffff_ffff, $sformatf("counter %h after a write", counters[i]));
+    end
+    count_lookups = 0;
+    count_hits = 0;
+    count_retries = 0;
+    count_writebacks = 0;
+    count_fences = 0;
+    check_register(REG_ERR_STATUS, 32'h10, 32'hffff_ffff, "ERR_STATUS after a reserved opcode");
+    apb_write(REG_ERR_STATUS, 32'h0f);
+    check_register(REG_ERR_STATUS, 32'h10, 32'hffff_ffff, "ERR_STATUS after clearing other bits");
+    apb_write(REG_ERR_STATUS, 32'h10);
+    expect_err_status = 0;
+    check_register(REG_ERR_STATUS, 32'h0, 32'hffff_ffff, "ERR_STATUS after clearing RESERVED_OP");
+
+    // status during a long release
+    for (int s = 0; s < 16; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'd1, 0);
+    wait_idle();
+    done_ready_percent = 0;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 1;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    wait_cycles(30);
+    apb_read(REG_STATUS, value);
+    if (value[0] != 1 || value[1] != 1 || value[3:2] != 2'd1 || value[4] != 1 || value[13:8] == 0)
+      bench_error(cycle, $sformatf("STATUS during a release walk reads %h", value));
+    while (!fence_done_valid)
+      @(posedge clk);
+    wait_cycles(20);
+    apb_read(REG_STATUS, value);
+    if (value[0] != 1 || value[4] != 0)
+      bench_error(cycle, $sformatf("STATUS with the completion waiting for its handshake reads %h", value));
+    done_ready_percent = 100;
+    while (fence_active)
+      @(posedge clk);
+    check_register(REG_STATUS, status_idle(), 32'hffff_ffff, "STATUS after the release");
+    done_ready_percent = 0;
+    begin
+      fence_request_t request;
+      request.is_release = 0;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    apb_read(REG_STATUS, value);
+    if (value[0] != 1 || value[1] != 0 || value[3:2] != 2'd2)
+      bench_error(cycle, $sformatf("STATUS during an acquire reads %h", value));
+    done_ready_percent = 100;
+    while (fence_active)
+      @(posedge clk);
+    check_counters();
+
+    // enough fences of a scope with nothing dirty to carry CNT_FENCES past bit 9
+    for (int n = 0; n < 520; n++)
+      expect_fence(1, 2'(n % 4), 0, "release of a scope with nothing dirty");
+    check_counters();
+    finish_run();
+  endtask
+
+  // workload: lookups, then the release of a fully dirty slice, then an acquire with nothing competing
+  task automatic test_workload();
+    intent first;
+    intent last;
+    longint lookup_cycles;
+    longint release_cycles;
+    longint acquire_cycles;
+    first = null;
+    last = null;
+    watchdog_ns = 60_000;
+    power_on();
+    fabric.latency = 120;
+    for (int s = 0; s < SETS; s++)
+      for (int w = 0; w < WAYS; w++)
+        last = queue_op(OP_FILL_REMOTE, make_line(s, w), 4'b1111, 2'd1);
+    wait_intent(last);
+    wait_idle();
+
+    for (int n = 0; n < 4096; n++) begin
+      logic [32:0] line;
+      line = make_line(int'(draw(SETS)), int'(draw(WAYS)));
+      if (draw(2) == 0)
+        last = queue_op(OP_READ, line, 4'b0000, 2'd1);
+      else
+        last = queue_op(OP_WRITE, line, 4'(1 + draw(15)), 2'd1);
+      if (n == 0)
+        first = last;
+    end
+    wait_intent(last);
+    lookup_cycles = last.accept_edge - first.accept_edge;
+    $display("FIGURE lookup_cycles %0d", lookup_cycles);
+    wait_idle();
+
+    expect_fence(1, 2'd1, 0, "release of the full slice");
+    release_cycles = last_fence_done - last_fence_accept;
+    $display("FIGURE release_cycles %0d", release_cycles);
+    if (walker_writebacks != SETS * WAYS)
+      bench_error(cycle, $sformatf("release wrote back %0d lines, not %0d", walker_writebacks, SETS * WAYS));
+    wait_idle();
+
+    // An acquire of an empty scope under a request in every cycle, which leaves the walker one slot in four.
+    for (int n = 0; n < 1400; n++)
+      last = queue_op(OP_READ, make_line(int'(draw(SETS)), int'(draw(WAYS))), 4'b0000, 2'd1);
+    wait_cycles(20);
+    expect_fence(0, 2'd2, 0, "acquire under a request in every cycle");
+    $display("workload: acquire with a request in every cycle took %0d cycles", last_fence_done - last_fence_accept);
+    if (last_fence_done - last_fence_accept > 1100)
+      bench_error(cycle, $sformatf("acquire with a request in every cycle took %0d cycles, not about 1035",
+                                   last_fence_done - last_fence_accept));
+    if (last.done)
+      bench_error(cycle, "the requests ran out before the loaded acquire completed");
+    wait_intent(last);
+    wait_idle();
+
+    expect_fence(0, 2'd1, 0, "acquire of the full slice");
+    acquire_cycles = last_fence_done - last_fence_accept;
+    $display("FIGURE acquire_cycles %0d", acquire_cycles);
+    for (int n = 0; n < 256; n++)
+      last = queue_op(OP_READ, make_line(n, int'(draw(WAYS))), 4'b0000, 2'd0);
+    wait_intent(last);
+
+    if (lookup_cycles > 4100)
+      bench_error(cycle, $sformatf("lookup_cycles %0d over the goal of 4100", lookup_cycles));
+    if (release_cycles > 8600)
+      bench_error(cycle, $sformatf("release_cycles %0d over the goal of 8600", release_cycles));
+    if (acquire_cycles > 275)
+      bench_error(cycle, $sformatf("acquire_cycles %0d over the goal of 275", acquire_cycles));
+    check_counters();
+    finish_run();
+  endtask
