@@ -15,7 +15,7 @@ include model/model.mk
 ci: bench check-fourstate place early check_floorplan
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
