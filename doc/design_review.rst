@@ -53,8 +53,8 @@ message model refined DR-7.
      - A way whose writeback has no response yet gets no second entry and is
        never a fill victim, and a request that would need one is answered with
        retry.
-     - fabric model answering different IDs out of order in every testbench
-       run, ``+test=directed`` (this sequence), message model (data)
+     - fabric model answering different IDs out of order in the directed and
+       random runs, ``+test=directed`` (this sequence), message model (data)
    * - DR-4
      - With the tracker full, a WRITE moving a dirty line to scope 1 is
        accepted, then a release of scope 1, and the WRITE is answered with

@@ -52,3 +52,36 @@ something is beside this table.
      - not run
      - 36,400, 52.88%
      - `place_48.rst`
+   * - early-48
+     - ed3b87d
+     - 48
+     - early sign-off on the placed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, taps, sdc, constrained, exceptions pass
+     - 
+   * - cts-48
+     - ed3b87d
+     - 48
+     - clock tree and repair
+     - +2.5 (-48.1 before repair)
+     - 0 (-1,104 before)
+     - +7.2 at SS, +4.9 at FF
+     - not run
+     - not run
+     - 
+     - `route_48.rst`
+   * - route-48
+     - ed3b87d
+     - 48
+     - global route and repair; detailed route running
+     - +1.0 (-74.9 before repair)
+     - 0 (-1,617.5 before)
+     - +13.7 at SS, +7.3 at FF
+     - 0
+     - 13,276 router markers after the first pass, falling
+     - 
+     - `route_48.rst`

@@ -6,11 +6,34 @@
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from runs at commit ed3b87d of the RTL with `TRACKER_ENTRIES` = 48 (runs/README.rst names each run). The block is **not signed off**: the layout has been taken through global routing with timing met, detailed routing had not finished at this commit, and no whole sign-off run has been made yet.
+
+| target (Kaitaia-SCC requirements, item 8 and 5) | limit | measured | run |
+| --- | --- | --- | --- |
+| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +1.0 ps after repair at global route (-74.9 ps before repair) | route-48 |
+| hold at FF | slack >= 0 | +7.3 ps at global route | route-48 |
+| APB clock | 10 ns, asynchronous | timed with the core clock in the same runs; crossings bounded at 1.111 ns | route-48 |
+| scan shift | 100 MHz, 12 chains | 12 chains stitched (11 of 643 or 644 flops on clk, 72 on pclk); shift mode not yet timed | place-48-b |
+| uncertainty | 30 ps setup, 10 ps hold | in the SDC; the early sign-off run passes sdc | early-48 |
+| clock insertion delay | <= 350 ps | 277.7 ps at SS, 190.1 ps at FF, macro clock pins included | route-48 |
+| clock skew | <= 80 ps | 70.9 ps at SS, 57.3 ps at FF | route-48 |
+| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; met at global route | route-48 |
+| SLVT share | <= 35% of cells | 0% after placement | place-48-b |
+| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um, 52.04% at floorplan | place-48-b |
+| pin edges | crossbar W, banks E, fabric N, fence and APB S | held by scripts/check_floorplan.tcl | place-48-b |
+| layers | signals M2 to M7, M8 and M9 power | global route on M2 to M7, zero overflow | route-48 |
+| static IR drop | <= 2% per rail | not yet measured by sign-off | none |
+| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | bench workload |
+| release drain | 8,192 beats in <= 8,600 cycles | 8,219 | bench workload |
+| acquire | <= 275 cycles | 267 | bench workload |
+| size | about 50,000 cells | 37,019 synthesized at 48 entries, the parameter's limit | place-48-b |
+
 
 ## Status
 
-STATUS_TEXT
+- Closed: RTL of every unit, the testbench (11 runs, all passing, with coverage and mutant bars met), the two protocol models, constraints for `func` and `shift`, and the flow through placement, clock tree and global routing at full size.
+- Open: detailed routing, GDS and the whole sign-off run in both modes; static IR drop against the bump sources; two surviving mutants that need better tests (a clock inverted at one walker queue gate, and the walker's turn counter not saturating); the cell count stays about a quarter under the requirements' estimate. `signoff/pending` lists the open items.
+
 
 ## Using the repository
 
