@@ -792,18 +792,26 @@ the outline and utilization of the first runs are given in `Figures from the
 first runs`_. The pin table and the grid figures below still use the planned
 outline.
 
-The eight tag macros form four mirrored pairs. One macro of each pair is turned
-MY, so that both pin edges face a shared channel holding the two comparators.
-The pairs sit in a 2 x 2 array west of the centre, with the A and T stage
-registers in the cross-shaped channel at its centre. With channels of 10 um the
-array is about 66 x 94 um. The two state macros stand east of the array with
-their pins facing it, and the U stage, the walker and the summary flops lie
-between. The tracker lies north of the centre under the AW and B pins. The
-writeback data path fills the north-east corner, between the return pins on the
-upper half of the east edge and the W pins on the eastern half of the north
-edge, so the 288-bit returns never cross the block. Lookup results leave from
-the lower half of the east edge. The fence, APB, test, clock and reset pins are
-on the south edge, with the fence unit and the register file above them.
+The eight tag macros form four mirrored pairs. Ways 2p and 2p+1 form pair p, and
+the even way is turned MY, so that both pin edges face a shared channel holding
+the two comparators. Pairs 0 and 1 form the north row of a 2 x 2 array and pairs
+2 and 3 the south row, with the A and T stage registers in the cross-shaped
+channel between the four pairs. The array stands on the south edge of the core,
+west of the centre, because it takes about 85% of the core's height. The band
+above it holds the tracker under the AW and B pins, and a band west of it keeps
+the crossbar's edge registers. The two state macros stand east of the array with
+their pins facing it, bank 1 (odd sets) one channel above the core's south edge
+and bank 0 one channel above that, which brings the gap between them level with
+the cross channel. The channel between the array and the banks holds the U
+stage, the walker and the summary flops. The writeback data path fills the
+north-east corner, between the return pins on the upper east edge and the W pins
+on the eastern half of the north edge, so the 288-bit returns never cross the
+block. Lookup results leave from the lower east edge. The fence, APB, clock and
+reset pins are on the south edge east of the array, below the fence unit and the
+register file, and the scan pins are on the south edge below their chains.
+
+Macro origins lie on a 0.432 um grid in x and a 2.16 um grid in y, so that every
+macro pin lands on a routing track.
 
 Channels between macros are at least 10 um wide, for pin access and buffers.
 Macros sit on the core edge or far enough from it for tapped rows.
