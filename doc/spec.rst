@@ -231,6 +231,8 @@ these:
   an op and has waited three slots in a row, or when ``xbar_req_valid`` is 0.
   With a request in every cycle the walker therefore takes one slot in four. A
   slot given to the walker stays empty if the walker has no op left for it.
+  The empty slot behind a FILL counts as one the walker has waited, so when the
+  walker's turn falls on it the walker is given the slot after it.
 * The second slot after a crossbar FILL, which stays empty (hazard rule 2).
 * Every slot from the start of a core reset to the end of the state clear.
 

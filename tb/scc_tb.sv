@@ -258,6 +258,9 @@ module scc_tb;
   longint last_fence_done;
   longint last_fence_handshake;
   int lost_slots;
+  bit share_check;
+  int share_walker_slots;
+  int share_crossbar_run;
   longint fill_slots[$];
   longint last_walker_aw;
   longint last_walker_data;
@@ -1023,6 +1026,23 @@ module scc_tb;
         bench_error(cycle, "xbar_req_ready low with no fence open");
       lost_slots++;
     end
+
+    // walker share: once the walk has taken its first slot, at most three crossbar slots pass before its next
+    // one, and an empty FILL slot does not count as a crossbar slot
+    if (share_check && !in_core_reset && !fill_slot) begin
+      if (!xbar_req_ready) begin
+        share_walker_slots++;
+        share_crossbar_run = 0;
+      end else if (!xbar_req_valid) begin
+        share_crossbar_run = 0;
+      end else if (share_walker_slots > 1 && share_walker_slots < SETS) begin
+        share_crossbar_run++;
+        if (share_crossbar_run > 3)
+          bench_error(cycle, $sformatf("%0d crossbar slots in a row after walker slot %0d", share_crossbar_run,
+                                       share_walker_slots));
+      end
+    end
+
     if (!in_core_reset)
       return;
     if (cycle >= reset_fall_edge + 3 && (rst_n == 0 || cycle < reset_fall_edge + 131)) begin

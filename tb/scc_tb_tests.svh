@@ -971,6 +971,26 @@
     wait_intent(last);
     wait_idle();
 
+    // The same under a stream in which every third op is a FILL of a resident line, so that the walker's turn
+    // often falls on the empty slot behind a FILL and must pass to the next slot.
+    for (int n = 0; n < 1800; n++)
+      last = queue_op(n % 3 == 2 ? OP_FILL_REMOTE : OP_READ, make_line(int'(draw(SETS)), int'(draw(WAYS))), 4'b0000,
+                      2'd1);
+    wait_cycles(20);
+    share_walker_slots = 0;
+    share_crossbar_run = 0;
+    share_check = 1;
+    expect_fence(0, 2'd3, 0, "acquire under a stream of FILLs and READs");
+    share_check = 0;
+    $display("workload: acquire under FILLs and READs took %0d cycles, %0d walker slots",
+             last_fence_done - last_fence_accept, share_walker_slots);
+    if (share_walker_slots < SETS)
+      bench_error(cycle, $sformatf("walker took %0d slots, not %0d", share_walker_slots, SETS));
+    if (last.done)
+      bench_error(cycle, "the requests ran out before the acquire under FILLs completed");
+    wait_intent(last);
+    wait_idle();
+
     expect_fence(0, 2'd1, 0, "acquire of the full slice");
     acquire_cycles = last_fence_done - last_fence_accept;
     $display("FIGURE acquire_cycles %0d", acquire_cycles);
