@@ -1,0 +1,44 @@
+THREADS ?= 4
+FLOW_PICTURE ?= runs/$(FLOW_DESIGN)_layout.png
+
+.PHONY: cts route final gds check-clock check-vt check-cases
+
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb flow_force
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/macro_clock.tcl flow/lib/cts.tcl \
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call flow_run,$(FLOW_OPENROAD) flow/lib/cts.tcl,4_cts)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb flow_force
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/route.tcl \
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
+	$(call flow_run,$(FLOW_OPENROAD) flow/lib/route.tcl,5_route)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_route.odb flow_force
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/final.tcl \
+	    flow/lib/stream.py flow/lib/picture.py $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),FLOW_PICTURE=$(FLOW_PICTURE))
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds \
+    $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/final.stamp
+	$(call flow_run,FLOW_PICTURE=$(FLOW_PICTURE) $(FLOW_OPENROAD) flow/lib/final.tcl,6_final)
+
+# own checks on the final database
+check-clock: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) scripts/check_clock.tcl
+
+check-vt: $(FLOW_BUILD)/6_final.odb
+	CHECK_VT_INPUT=$< openroad -exit -no_init scripts/check_vt.tcl
+
+# each check must fail on its bad case
+check-cases: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
+	! CHECK_CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl $(FLOW_ENV) \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock.tcl
+	! CHECK_VT_INPUT=tests/cases/vt_slvt_heavy.v openroad -exit -no_init scripts/check_vt.tcl

@@ -1,0 +1,41 @@
+# tree cells
+# One buffer of the x12 class serves root, branches and leaves. Larger roots and mixed
+# lists gave the same insertion with more skew between gated and free registers.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+
+# clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M7.
+# M5 (19 ohm/um) stands for those layers and gives the builder a realistic delay per um.
+set cts_wire_layer M5
+
+# tree shape
+# Sinks are clustered by the builder's own search. Buffers stand at most 40 um apart,
+# which keeps the slew at the ICG and register clock pins sharp around the macro array.
+set cts_buffer_distance 40
+
+# macro clock pins
+# The builder would put the SRAMs on a tree of their own, clocked well apart from the
+# registers, so their clock pins are taken off before the tree is built. Each macro then
+# gets two buffers in series, fed from the free tree within 40 um and chosen to land
+# 10 ps before the registers' mean arrival. Two stages from a net that feeds clock gates
+# mirror a gate and its leaf, and keep the load off the register branches. A slightly
+# early SRAM clock gives the tag compare time and eases hold at the SRAM inputs.
+set cts_macro_masters {fakeram7_256x34 fakeregfile_128x64}
+set cts_macro_buffer BUFx12f_ASAP7_75t_SL
+set cts_macro_stages 2
+set cts_macro_lead 10
+set cts_macro_reach 40
+
+# port registers
+# Their arrivals are reported against this distance from the mean, which the port
+# budgets count from.
+set cts_port_skew 30
+
+# repair after the tree
+# Hold is repaired to a small margin here and to a larger one at global route, where the
+# wires are known. Most hold misses are scan shifts between neighbours on different leaves.
+set cts_setup_margin 0
+set cts_hold_margin 5
+set route_setup_margin 0
+set route_hold_margin 10

@@ -1,0 +1,2 @@
+# a skew bound that no built tree meets, so check_clock must report a miss
+set skew_limit 5
