@@ -18,7 +18,7 @@ Figures come from runs at commit ed3b87d of the RTL with `TRACKER_ENTRIES` = 48 
 | clock insertion delay | <= 350 ps | 277.7 ps at SS, 190.1 ps at FF, macro clock pins included | route-48 |
 | clock skew | <= 80 ps | 70.9 ps at SS, 57.3 ps at FF | route-48 |
 | port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; met at global route | route-48 |
-| SLVT share | <= 35% of cells | 0% after placement | place-48-b |
+| SLVT share | <= 35% of cells | 2.5% after the clock tree (the tree's buffers) | cts-48 |
 | outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um, 52.04% at floorplan | place-48-b |
 | pin edges | crossbar W, banks E, fabric N, fence and APB S | held by scripts/check_floorplan.tcl | place-48-b |
 | layers | signals M2 to M7, M8 and M9 power | global route on M2 to M7, zero overflow | route-48 |
@@ -32,7 +32,8 @@ Figures come from runs at commit ed3b87d of the RTL with `TRACKER_ENTRIES` = 48 
 ## Status
 
 - Closed: RTL of every unit, the testbench (11 runs, all passing, with coverage and mutant bars met), the two protocol models, constraints for `func` and `shift`, and the flow through placement, clock tree and global routing at full size.
-- Open: detailed routing, GDS and the whole sign-off run in both modes; static IR drop against the bump sources; two surviving mutants that need better tests (a clock inverted at one walker queue gate, and the walker's turn counter not saturating); the cell count stays about a quarter under the requirements' estimate. `signoff/pending` lists the open items.
+- Open: detailed routing (still converging at this commit), GDS and the whole sign-off run in both modes, and RTL freeze. Static IR drop has not been measured against the bump sources; a trial analysis with default activity read 2.64% on VDD, so the grid is expected to need strengthening. The cell count stays about a quarter under the requirements' estimate. `signoff/pending` lists the open items.
+- Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
 
 
 ## Using the repository
