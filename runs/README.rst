@@ -77,11 +77,11 @@ something is beside this table.
    * - route-48
      - ed3b87d
      - 48
-     - global route and repair; detailed route running
+     - global route and repair; detailed route running (cts and route at eight threads)
      - +1.0 (-74.9 before repair)
      - 0 (-1,617.5 before)
      - +13.7 at SS, +7.3 at FF
      - 0
-     - 13,276 router markers after the first pass, falling
+     - 13,276 router markers after the first pass, 4,170 during the third
      - 
      - `route_48.rst`
