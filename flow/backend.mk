@@ -37,8 +37,11 @@ check-clock: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 check-vt: $(FLOW_BUILD)/6_final.odb
 	CHECK_VT_INPUT=$< openroad -exit -no_init scripts/check_vt.tcl
 
-# each check must fail on its bad case
+# Each check must fail on its bad case, and for the reason that the case sets up, not
+# because it could not run.
 check-cases: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 	! CHECK_CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl $(FLOW_ENV) \
-	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock.tcl
-	! CHECK_VT_INPUT=tests/cases/vt_slvt_heavy.v openroad -exit -no_init scripts/check_vt.tcl
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock.tcl > $(FLOW_BUILD)/logs/check_clock_tight.log 2>&1
+	grep -q "skew .* (limit 5), .*: FAIL" $(FLOW_BUILD)/logs/check_clock_tight.log
+	! CHECK_VT_INPUT=tests/cases/vt_slvt_heavy.v openroad -exit -no_init scripts/check_vt.tcl > $(FLOW_BUILD)/logs/check_vt_heavy.log 2>&1
+	grep -q "check_vt: FAIL: SLVT share over the limit" $(FLOW_BUILD)/logs/check_vt_heavy.log

@@ -38,7 +38,6 @@ exec klayout -zz \
 set picture [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) : "runs/${design}_layout.png"}]
 exec klayout -zz \
     -rd gds_file=$build/6_final.gds \
-    -rd layer_file=$platform_dir/KLayout/asap7.lyp \
     -rd png_file=$picture \
     -r $here/picture.py >@ stdout 2>@ stderr
 

@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 timing_summary $reports/route_timing.txt "global route"
 
 # repair on routed estimates
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental

@@ -1,6 +1,6 @@
 # tree cells
-# One buffer of the x12 class serves root, branches and leaves. Larger roots and mixed
-# lists gave the same insertion with more skew between gated and free registers.
+# One buffer of the x12 class serves root, branches and leaves. Trials with a BUFx24 root
+# gave more skew, and adding BUFx16f to the list gave no less.
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx12f_ASAP7_75t_SL}
 
@@ -10,8 +10,8 @@ set cts_buffers {BUFx12f_ASAP7_75t_SL}
 set cts_wire_layer M5
 
 # tree shape
-# Sinks are clustered by the builder's own search. Buffers stand at most 40 um apart,
-# which keeps the slew at the ICG and register clock pins sharp around the macro array.
+# Sinks are clustered by the builder's own search, which gave less skew than fixed
+# clusters. Buffers stand at most 40 um apart; 30 and 50 um gave more skew.
 set cts_buffer_distance 40
 
 # macro clock pins
@@ -33,9 +33,14 @@ set cts_macro_reach 40
 set cts_port_skew 30
 
 # repair after the tree
-# Hold is repaired to a small margin here and to a larger one at global route, where the
-# wires are known. Most hold misses are scan shifts between neighbours on different leaves.
+# Three in five hold misses after the tree are scan shifts between chain neighbours. Hold
+# is repaired to a small margin here and again at global route, where the wires are known.
 set cts_setup_margin 0
 set cts_hold_margin 5
+
+# repair at global route
+# After detailed routing, extraction read 6 ps less hold at FF than the global-route
+# estimate and slews up to 4% over the Liberty limit at SS, hence the margins.
 set route_setup_margin 0
-set route_hold_margin 10
+set route_hold_margin 15
+set route_slew_margin 10
