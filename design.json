@@ -37,6 +37,11 @@
       "port": "presetn",
       "active": "low",
       "sync": true
+    },
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": false
     }
   ],
   "bench": {
@@ -62,7 +67,8 @@
       "+test=reset_apb",
       "+test=errors",
       "+test=registers",
-      "+test=workload"
+      "+test=workload",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,9 +49,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 
 # resets
 # rst_n and presetn are asynchronous and only enter the first stage of their own
-# scc_sync here, so they get a bound of one core period and no hold check. The zero
-# input delays only give those paths a start.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# scc_sync here. por_n clears its two synchronizer flops and, through the clear, holds
+# the five handshake outputs low at once. All three get a bound of one core period and
+# no hold or removal check. The zero input delays only give those paths a start.
+set_input_delay {*}$core 0 [get_ports {rst_n por_n}]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n por_n presetn}]
+set_false_path -hold -from [get_ports {rst_n por_n presetn}]

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] scc_common.sdc]
 # core ports, 40% of clk
 # With scan_mode the resets bypass their synchronizers, and the tester drives them in
 # step with its clocks, so they are timed like any other input here.
-set core_inputs [get_ports -filter "direction == input" {xbar_* bank_* axi_* fence_* scan_in[0:10] scan_en scan_mode rst_n}]
+set core_inputs [get_ports -filter "direction == input" {xbar_* bank_* axi_* fence_* scan_in[0:10] scan_en scan_mode rst_n por_n}]
 set core_outputs [get_ports -filter "direction == output" {xbar_* bank_* axi_* fence_* scan_out[0:10]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

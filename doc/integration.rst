@@ -27,13 +27,16 @@ Clocks and resets
    * - ``rst_n``
      - active low, asserted at any time and held low for at least three
        ``clk`` cycles with ``clk`` running
+   * - ``por_n``
+     - active low, asserted at power-on and whenever the fabric is reset, and
+       held low for at least four ``clk`` cycles with ``clk`` running
    * - ``presetn``
      - active low, asserted at any time and held low for at least two
        ``pclk`` cycles
    * - ``scan_en``, ``scan_mode``
      - 0 in function mode
 
-Both resets are synchronized inside the block, and either may be released
+Every reset is synchronized inside the block, and each may be released
 without regard to its clock. The three cycles let the synchronizer see
 ``rst_n``. From then on the core reset is latched and runs to its end even if
 ``rst_n`` rises again. The ports reopen after the drain, which ends by its
@@ -48,11 +51,18 @@ the crossbar is best reset with the block. The reset discards the slice's
 contents, dirty data included, and a chip that needs that data releases every
 scope before it resets the block.
 
-At power-on the block's AXI outputs are undefined until the drain timeout has
-reset its core flops. The fabric must therefore stay in reset, or ignore the
-block's channels, until 1,030 ``clk`` cycles after ``rst_n`` is asserted. This
-first reset takes the full drain and the state clear before the crossbar and
-fence ports open.
+``por_n`` resets the core at once, without a drain, and is the reset for
+power-on and for any reset of the fabric, after which a drain could not
+complete. It must be asserted at power-on, together with ``presetn``, and
+whenever the fabric is reset, for at least four ``clk`` cycles with ``clk``
+running. If ``clk`` starts after power-on, ``por_n`` stays low until it has
+run for four cycles. ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
+``xbar_req_ready`` and ``fence_req_ready`` are 0 from the moment ``por_n``
+falls, without a clock edge, and the other control outputs are known from the
+third ``clk`` edge after it. The ports open about 132 cycles after ``por_n``
+rises. A power-on reset in mid-traffic loses every request, fence and burst in
+progress, so the crossbar and the fence requester are best reset with it.
+``rst_n`` may be asserted with ``por_n`` and released later.
 
 An APB reset alone does not disturb traffic or the register contents.
 
@@ -93,8 +103,8 @@ it.
 ``xbar_req_ready`` comes from a flop and is decided one cycle ahead. It is 0 at
 the second edge after every accepted FILL, at one edge in four while a fence
 walk competes with requests, at the edge after one without a request while a
-walk has work, and through a core reset and the state clear that follows it
-(*Kaitaia-SCC Interface*, section Conventions).
+walk has work, and through a core or power-on reset and the state clear that
+follows it (*Kaitaia-SCC Interface*, section Conventions).
 
 Data banks
 ==========
@@ -130,7 +140,9 @@ fabric is expected to:
   ID,
 * answer every burst even while the block is in a core reset, because the block
   is not reset with the fabric and collects every response before its core is
-  reset.
+  reset,
+* be reset only with the block's ``por_n`` asserted as well, because the block
+  may have bursts in progress that a reset fabric no longer knows.
 
 The block holds ``axi_bready`` at 1 except while its core flops are in reset.
 It does not send a write again after an error response, and reports the error
@@ -203,7 +215,9 @@ In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 100 MHz. ``scan_mode`` hands reset to the tester through the reset ports.
 ``scan_en`` also enables every clock gate. The chains are stitched after
 placement, and their lengths are delivered with the netlist. The SRAM macros
-are not on the chains.
+and the two flops of the ``por_n`` synchronizer, which have an asynchronous
+clear, are not on the chains. The tester holds ``por_n``, ``rst_n`` and
+``presetn`` high while it shifts.
 
 Hand-off views
 ==============

@@ -6,7 +6,8 @@ The block ``scc`` meets the slice crossbar on its west edge, the data banks on
 its east edge, the die fabric on its north edge, and the fence requester, the
 APB bus and the tester on its south edge. All functional ports except the APB
 port are timed by ``clk``. Every output comes from a flop, through at most one
-small gate for the ready outputs. Every input is registered at the block edge,
+small gate for the ready outputs and for ``axi_awvalid`` and ``axi_wvalid``,
+which the power-on reset gates. Every input is registered at the block edge,
 except ``axi_awready``, ``axi_wready`` and ``fence_done_ready``, which act in
 the cycle in which they arrive. The function behind the ports is described in
 *Kaitaia-SCC Specification*.
@@ -35,7 +36,8 @@ the value sampled just before it.
 * The APB port follows APB3 in ``pclk``.
 
 ``xbar_req_ready`` comes from a flop, ANDed with the drain state of a core
-reset, and ``xbar_req_valid`` loads only that flop and the input registers. The
+reset and with the power-on reset, and ``xbar_req_valid`` loads only that flop
+and the input registers. The
 block therefore decides one cycle ahead whether it takes a request.
 ``xbar_req_ready`` is 1 at every edge at which the block is out of reset and the
 state clear has ended, except in these cases:
@@ -50,8 +52,8 @@ state clear has ended, except in these cases:
   request at every edge, ``xbar_req_ready`` is therefore 0 at one edge in four
   while a walk has work. The slot stays empty when the walk has no op left for
   it.
-* From the start of the drain of a core reset to the end of the state clear
-  (see `Resets`_).
+* From the start of the drain of a core reset, or from the fall of ``por_n``,
+  to the end of the state clear (see `Resets`_).
 
 Ports
 =====
@@ -78,6 +80,12 @@ Clocks, resets and test
      - 1
      - asynchronous
      - core reset, active low, synchronized to ``clk`` inside
+   * - ``por_n``
+     - in
+     - 1
+     - asynchronous
+     - power-on reset of the core, active low, acts at once when asserted and
+       is released through a synchronizer to ``clk``
    * - ``pclk``
      - in
      - 1
@@ -558,14 +566,16 @@ retry to CNT_RETRIES.
        its state becomes valid, remote for FILL_REMOTE, dirty mask from the
        request, scope from the request
    * - FILL
-     - no victim, some valid dirty way not busy, a free entry
+     - no victim, no invalid busy way in the set, some valid dirty way not
+       busy, a free entry
      - 0
      - 1
      - 0
-     - writeback of the oldest valid dirty way that is not busy, and that line
-       stays valid and becomes clean
+     - writeback of the oldest valid dirty way that is not busy, and that way
+       becomes invalid
    * - FILL
-     - no victim and no writeback possible
+     - no victim, and an invalid busy way in the set, or no valid dirty way
+       that is not busy, or no free entry
      - 0
      - 1
      - 0
@@ -595,6 +605,16 @@ fence, and ``fence_done_error`` is 1 if any writeback of the scope's closing
 epoch was answered with an error or had a beat with an uncorrectable ECC error.
 A release of a scope with no dirty sector visits no set and completes once the
 earlier writebacks of its scope have their responses.
+
+A remote miss of scope *s* is outstanding from the miss answer (hit 0 and retry
+0) to a READ or WRITE of a remote line until its FILL_REMOTE is accepted with
+hit 1 or finds the line present. The requester must complete or discard every
+outstanding remote miss of scope *s* before it sends an acquire of scope *s*.
+A discarded miss must read memory again after the acquire has been sent. The
+block installs a FILL_REMOTE without regard to the acquire, even after the walk
+has passed its set. A FILL whose data was read before a release on the other
+die would otherwise install data older than that release after the acquire
+that covers it, and a later READ would hit it.
 
 Writebacks
 ==========
@@ -962,8 +982,8 @@ Errors
      - flag and counter
      - log and fence flag
    * - write response other than OKAY
-     - the entry is freed, the line stays clean, the data of the burst is lost
-       and the write is not repeated
+     - the entry is freed, the line stays as the allocation left it, the data
+       of the burst is lost and the write is not repeated
      - WRITE_RESP, CNT_WRITE_ERR
      - ERR_ADDR and ERR_INFO, error flag of the entry's scope and epoch
    * - uncorrectable ECC error
@@ -1020,10 +1040,15 @@ Requests that meet
        eviction or fence walk) waits for the response, a crossbar request by
        retry and the walker by coming back to the way.
    * - a FILL whose only candidates are dirty
-     - The writeback of the oldest dirty way that is not busy starts, and the
-       FILL is answered with retry. A replay is answered with retry until that
-       writeback has its response, about 125 cycles later, unless another way
-       becomes a victim first.
+     - The writeback of the oldest dirty way that is not busy starts, that way
+       becomes invalid, and the FILL is answered with retry. A READ or WRITE of
+       the evicted line is answered with retry until the writeback has its
+       response, and misses after it. Requests to the other ways go on as
+       usual. While the invalid busy way remains, every FILL into the set that
+       finds no victim is answered with retry and starts no writeback, so a
+       set has one such writeback at a time. A replay is answered with retry
+       until the writeback has its response, about 125 cycles later, and then
+       takes the invalid way, unless another way becomes a victim first.
    * - a FILL whose candidates are held by writebacks
      - Busy ways are skipped. If every way is busy, or none is usable and no
        entry is free, the FILL is answered with retry.
@@ -1095,10 +1120,13 @@ No port accepts a transfer while the logic behind it is in reset.
 ``xbar_req_ready`` and ``fence_req_ready`` are 0 from the drain to the end of
 the state clear, and ``apb_pready`` is 0 while an access cannot be carried out.
 ``axi_bready`` stays 1 through the drain and is 0 only while the core flops are
-in reset, in the last cycles of the core reset. A return on ``bank_ret_*`` that
+in reset, in the last cycles of the core reset. From the fall of ``por_n`` to
+the end of the power-on reset, ``axi_awvalid``, ``axi_wvalid``,
+``axi_bready``, ``xbar_req_ready`` and ``fence_req_ready`` are 0, before any
+clock edge and from any state of the flops. A return on ``bank_ret_*`` that
 arrives while the core flops are in reset is ignored, and so is a write
 response for an ID whose entry is not in use. Both can happen only after a
-drain that ended on its timeout.
+drain that ended on its timeout or after a power-on reset.
 
 .. list-table::
    :header-rows: 1
@@ -1120,14 +1148,26 @@ drain that ended on its timeout.
        synchronized, for one cycle at least. The state clear then runs with
        STATUS.CLEARING at 1. A fence in progress is lost, and its completion may
        or may not be handshaken during the drain. The APB side keeps working.
+   * - power-on reset
+     - ``por_n`` asserted at any time, also during a drain, resets the core
+       without a drain. The five handshake outputs above are 0 from the fall of
+       ``por_n``, and every other control output is known from the third edge
+       after it. Every request, fence, burst and response in progress is lost,
+       and no result is given for a request accepted before. Let edge *p* be
+       the first at which ``por_n`` is sampled high. The synchronized power-on
+       reset is released after edge *p*\+1, and the core flops leave reset
+       at edge *p*\+2 if ``rst_n`` is high, or when ``rst_n`` has risen and
+       been synchronized. The state clear then runs and the ports open, about
+       132 cycles after ``por_n`` rises. With ``por_n`` and ``rst_n`` both
+       asserted, ``por_n`` wins.
    * - APB reset alone
      - Any access in flight ends without ``apb_pready``, and a write in flight
        may or may not take effect. The registers keep their values and traffic
        and fences go on.
    * - both resets
-     - Each domain goes through its own sequence. The first core reset from
-       power-on ends its drain by the timeout.
-   * - first request after a core reset
+     - Each domain goes through its own sequence. At power-on ``por_n`` and
+       ``presetn`` are both asserted.
+   * - first request after a core or power-on reset
      - The first request accepted when ``xbar_req_ready`` rises sees an empty
        slice. READ and WRITE miss with retry 0, a FILL takes way 0, and a fence
        completes when its walk ends.

@@ -19,13 +19,27 @@ Message model
 
 The model holds one set of the slice. A crossbar op is answered in the step in
 which it is accepted, so the message model has no pipeline timing. The
-requester sends WRITE and FILL_REMOTE to any line under either scope, replays a
-WRITE that was answered with retry or as a miss, and sends a release or an
-acquire of either scope on the fence port. It keeps the obligations of
-*Kaitaia-SCC Interface*, section Requests that meet: a release of scope *s* is
-sent only when no WRITE of *s* waits for its replay, and at most one WRITE is
-outstanding. A FILL installs the line with the data that memory holds when the
-FILL is accepted.
+requester sends WRITEs to any line under either scope, replays a WRITE that was
+answered with retry or as a miss, and sends a release or an acquire of either
+scope on the fence port. It keeps the obligations of *Kaitaia-SCC Interface*,
+section Requests that meet: a release of scope *s* is sent only when no WRITE
+of *s* waits for its replay, and at most one WRITE is outstanding.
+
+The requester keeps at most one remote miss, of any line that is neither
+present nor pending and under either scope. Memory is read when the miss
+starts, and the FILL_REMOTE carries that data. It can be sent at any later
+step, is sent again after a retry, and ends the miss when it is accepted. The
+requester can also discard the miss, and a later miss of the line reads memory
+again. The other die writes the line of the outstanding miss once per run,
+with the next version, and releases it under the miss's scope. An acquire of
+that scope sent after this release must make the new version visible. The
+requester sends an acquire of scope *s* only when no remote miss of *s* is
+outstanding, as *Kaitaia-SCC Interface*, section Fences, requires.
+
+A FILL that finds neither an invalid nor a clean way free of entries answers
+retry. It allocates a writeback for the lowest dirty way that no entry holds and
+invalidates that way, unless the set already has an invalid way held by an
+entry without its response, in which case it allocates nothing.
 
 The walker handles one fence at a time. A release records the ways dirty under
 its scope, and an acquire invalidates the clean ways of its scope and records
@@ -45,7 +59,11 @@ Every copy of a line's data carries the line it belongs to and a version. A
 WRITE gives the line the next version. When a release of scope *s* is
 accepted, the requester's last version of each line under *s* is noted, and
 memory must hold that version or a newer one when the release completes,
-unless the release reports a write error for it.
+unless the release reports a write error for it. A cached copy older than the
+other die's write is allowed until an acquire of the release's scope, sent
+after that release, completes. From then on, a valid way that holds the line
+under that scope must hold that version or a newer one, which is what a READ
+hit would return.
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +83,14 @@ unless the release reports a write error for it.
      - one sector per line, versions 0 to 2, a WRITE at version 2 writes 2
        again
    * - WRITEs per run
-     - 3
-   * - writebacks of other sets per run
      - 2
+   * - writebacks of other sets per run
+     - 1
    * - error responses per run
+     - 1
+   * - remote misses
+     - 1 outstanding, any number per run
+   * - writes and releases on the other die per run
      - 1
 
 .. list-table::
@@ -122,6 +144,14 @@ unless the release reports a write error for it.
    * - fence completes (liveness)
      - a state from which no fence can complete
      - DR-2
+   * - a read hit sees the releases that an acquire made visible
+     - after an acquire of scope *s* completes, a valid way of scope *s* holds
+       a line older than the other die's release of *s* that preceded the
+       acquire
+     -
+   * - remote miss starts at most one victim writeback
+     - the FILL of one miss allocates a second victim writeback
+     -
 
 The model also stops on a state without any enabled rule.
 
@@ -134,7 +164,9 @@ a write returns the old word. Each op passes A, T and U as in the pipeline
 table of the specification. The one write history register is merged in T and
 again in U. A FILL writes its tag word at the end of U, no op is accepted at
 the second edge after a FILL, and the op one behind a FILL in the same set
-takes the filled way's tag from the FILL. T compares with the tracker entries
+takes the filled way's tag from the FILL. A FILL that writes back a dirty
+victim invalidates it, and allocates nothing while an invalid way of the set is
+busy. T compares with the tracker entries
 and the allocation register, and U compares with the allocation of the op just
 ahead through the op's own tag compare. U takes a free entry other than the one
 in the allocation register.
@@ -202,8 +234,8 @@ Results
 =======
 
 Both models pass with the rules given below. The time is the verifier's own
-figure on four threads. The message model spends about 80 s exploring and the
-rest proving its liveness property, which runs on one thread.
+figure on four threads, from ``make model``. The message model spends about
+half its time proving its liveness property, which runs on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -215,15 +247,21 @@ rest proving its liveness property, which runs on one thread.
      - time
      - result
    * - message
-     - 3,057,236
-     - 30,702,830
-     - 222 s
-     - pass, 6 of 6 cover points reached
+     - 2,711,824
+     - 13,722,436
+     - 102 s
+     - pass, 10 of 10 cover points reached
    * - pipeline
-     - 467,706
-     - 4,038,143
-     - 8 s
+     - 725,674
+     - 6,327,730
+     - 13 s
      - pass, 5 of 5 cover points reached
+
+Before the remote miss and the other die were added, the message model allowed
+three WRITEs and two writebacks of other sets per run and passed with 3,057,236
+states in 229 s. With the remote miss at that size it grew past 60 million
+states in 15 minutes, so both bounds were lowered by one. Every cover point is
+still reached.
 
 The first pipeline model followed the pipeline as first planned, with a
 two-entry write history merged in U and the tag bypass for both ops behind a
@@ -234,7 +272,8 @@ history register merged twice, and the model was changed to match.
 
 To show that the checks can fail, each of the following variants was run once
 with one rule removed. None is kept in the repository. Every one stopped at the
-property shown.
+property shown. The last two were run on the present message model, the
+others on the version before the remote miss was added.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +333,13 @@ property shown.
    * - message, no reservation for the crossbar
      - crossbar is not starved of entries
      - 1,288,295
+   * - message, acquire sent with a remote miss of its scope outstanding
+     - a read hit sees the releases that an acquire made visible
+     - 6,434
+   * - message, FILL victim left valid and clean, no wait for an invalid busy
+       way
+     - remote miss starts at most one victim writeback
+     - 22,696
 
 Design rules from the models
 ============================
@@ -333,6 +379,15 @@ the interface.
    outstanding, and its FILL data is read from memory after the miss answer.
 #. An acquire of scope *s* covers the lines that have scope *s* when the walker
    visits them. A line retagged by a WRITE of another scope is left valid (C4).
+#. The requester completes or discards every outstanding remote miss of scope
+   *s* before it sends an acquire of scope *s*, and a discarded miss reads
+   memory again after the acquire has been sent (C5).
+#. A FILL victim is invalidated when its writeback is allocated. While a way of
+   the set is invalid and held by an entry without its response, a FILL that
+   finds no invalid or clean way free of entries answers retry and allocates
+   nothing. A miss therefore waits for at most one victim writeback, and WRITEs
+   to the victim line cannot dirty it again while the writeback is in flight
+   (C6).
 
 Counterexamples and directed tests
 ==================================
@@ -383,7 +438,30 @@ crossbar acceptance, as in *Kaitaia-SCC Interface*, section Conventions.
        hits, and sectors 2 and 3 hold the data of the FILL. The sectors dirty
        under scope 1 before the acquire have been written back.
 
-C4 was found by an acquire check at line level, which failed because the line
+   * - C5
+     - message model, acquire sent with a remote miss outstanding
+     - READ of remote line X under scope 1 misses, and memory is read. The
+       other die then writes X and releases scope 1. An acquire of scope 1 is
+       sent with the miss outstanding. The FILL_REMOTE of X is accepted while
+       the walk runs, after X's set has been passed, with the old data. The
+       acquire completes and a READ of X follows.
+     - With the requester obeying the rule, the FILL is accepted before the
+       acquire and the walk invalidates X, or the miss is discarded and the
+       new read returns the other die's data. The READ of X returns the other
+       die's data or misses.
+   * - C6
+     - message model, FILL victim left valid
+     - Set with both ways dirty. A FILL_REMOTE of Z allocates a writeback of
+       way 0, which stays valid and clean, and retries. Before the response,
+       the replay allocates a writeback of way 1. A WRITE hit on way 0 in this
+       interval would dirty it again.
+     - The first FILL invalidates way 0 and retries. Replays retry without an
+       allocation until the response, a WRITE of way 0's line is answered with
+       retry, and the next replay installs Z in way 0.
+
+C5 is the shortest trace. A further run of that variant, with FILLs held back
+while a fence runs, stopped at the same property after 5,331 states, with the
+FILL accepted after the acquire had completed. C4 was found by an acquire check at line level, which failed because the line
 was valid at completion. The model holds one sector per line, and the two
 WRITEs overwrite that sector, so no stale data stays in the model. The check
 was therefore reduced to lines that no WRITE has overwritten since the
@@ -396,8 +474,9 @@ What the models leave out
 
 * Sectors. The message model has one sector per line, so partial masks, WSTRB
   and the scope rule of a partly written line (C4) are not checked.
-* Bounded traffic. The message model allows three WRITEs, two writebacks of
-  other sets and one error response per run. Any number of FILLs, fences and
+* Bounded traffic. The message model allows two WRITEs, one writeback of
+  another set, one error response and one write on the other die per run, and
+  one remote miss at a time. Any number of FILLs, fences and
   replays is allowed, and a WRITE at the top version writes the same value
   again, so a lost write is seen only while versions still differ.
 * Local lines, replacement order and READ. Every line in the message model is
@@ -411,5 +490,16 @@ What the models leave out
 * The pipeline model follows one set and one scope. WRITEs that change a
   line's scope, acquires, stamps and parity are not in it, and walker ops come
   at any time rather than from a walk.
+* The other die writes only the line of the outstanding remote miss, under the
+  miss's scope, and never a line that this die holds dirty or has in flight.
+  A copy filled under another scope than the release's is not checked, because
+  an acquire of the release's scope need not remove it. The memory read of a
+  miss is one step, so a read in flight across the acquire is treated as read
+  before it.
+* Starvation of a FILL by WRITEs (C6) is checked only through the bound of one
+  victim writeback per miss. The liveness property of rumur requires that some
+  continuation reaches the goal, and with WRITEs that can stop that holds under
+  either FILL rule, so the starvation itself cannot be stated as liveness
+  without constraining the fabric's responses.
 * Neither model has the data path (ECC, beat staging), the register file, the
   core reset drain or the state clear after reset.

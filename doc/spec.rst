@@ -188,9 +188,20 @@ or clean, because the entry reads its data from the banks only when its burst
 is sent.
 
 If neither exists, the block allocates a writeback for the oldest dirty way that
-no entry holds. That line stays valid and becomes clean, and the FILL is
-answered with retry. A replay of the FILL can use the way once the writeback has
-its response.
+no entry holds. That way becomes invalid, and the FILL is answered with retry.
+A READ or WRITE of the evicted line then misses, and because the line matches
+an entry without its response, it is answered with retry. Writes therefore
+cannot dirty the victim again while its writeback is in flight. Once the
+response has arrived, the way is invalid and free, and a replay of the FILL
+takes it. The data banks keep the old line until the entry has read it, because
+a way held by an entry is never a victim. The writeback counts in the epoch of
+its scope like any other, and fences skip the invalid way.
+
+A set has at most one such victim writeback at a time. While a way of the set
+is invalid and held by an entry without its response, a FILL that finds no
+victim is answered with retry and allocates nothing. Without this rule, writes
+to the other ways could keep every replay of the FILL busy starting writebacks
+of lines that are dirtied again before the replay returns.
 
 An op is answered with retry and changes nothing, apart from the FILL case
 above, in these cases:
@@ -215,8 +226,8 @@ accepted between its acceptance and its completion may or may not see it.
 
 A write response other than OKAY is counted and logged with its address, and
 the completion of the fence that waits on that writeback carries an error flag.
-Nothing else changes. The line stays as the allocation left it, clean, the data
-of that burst is lost, and the write is not repeated.
+Nothing else changes. The line stays as the allocation left it, the data of
+that burst is lost, and the write is not repeated.
 
 Lookup pipeline
 ===============
@@ -234,7 +245,8 @@ these:
   The empty slot behind a FILL counts as one the walker has waited, so when the
   walker's turn falls on it the walker is given the slot after it.
 * The second slot after a crossbar FILL, which stays empty (hazard rule 2).
-* Every slot from the start of a core reset to the end of the state clear.
+* Every slot from the start of a core or power-on reset to the end of the
+  state clear.
 
 In the table, edge *k* is the clock edge at which the op is accepted.
 
@@ -565,11 +577,15 @@ The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and
 corner as well.
 
 Each domain has its own active-low reset port, ``rst_n`` for ``clk`` and
-``presetn`` for ``pclk``. Each raw reset enters a two-flop ``scc_sync`` of its
-own domain, and every other flop is reset synchronously, because no ASAP7 scan
-flop has an asynchronous reset. The state macros are not reset by either, which
-is why the walker clears them. With ``scan_mode`` at 1 the reset ports bypass
-the synchronizer outputs, so that the tester controls reset directly.
+``presetn`` for ``pclk``, and the core also has the power-on reset ``por_n``.
+Each raw reset enters a two-flop ``scc_sync`` of its own domain, and every
+other flop is reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The two flops of the ``por_n`` synchronizer are the
+exception. ``por_n`` clears them asynchronously, so that the power-on reset
+acts before the first clock edge. They are not scan flops and are not needed in
+shift mode. The state macros are not reset, which is why the walker clears
+them. With ``scan_mode`` at 1 the reset ports bypass the synchronizer outputs,
+so that the tester controls reset directly.
 
 Core reset
 ----------
@@ -605,17 +621,15 @@ end, even if ``rst_n`` rises again before the drain has ended. The steps are:
 A drain normally ends well before the timeout. At most four beats per entry
 remain, 192 with 48 entries, and they leave at one per cycle. The last response
 comes 120 cycles after the last address, so a drain takes at most about 320
-cycles, and the timeout leaves a factor of three for a slow fabric.
+cycles, and the timeout leaves a factor of three for a slow fabric. The timeout
+ends a drain that the fabric does not complete, so a core reset always ends.
+``rst_n`` need only be low long enough for the synchronizer to see it, as given
+in *Kaitaia-SCC Integration Notes*, section Clocks and resets.
 
-The timeout exists for a start from an unknown state, such as power-on, when
-the idle conditions cannot be trusted. From any start value the counter ends
-the drain within its limit. The first reset from an unknown state takes the
-full drain up to the timeout and then the whole clear, because the idle
-conditions are known only once the core flops have been reset. A four-state
-simulation keeps the counter unknown until it has been cleared, so it starts
-with ``rst_n`` high for a few cycles before asserting it. ``rst_n`` need only
-be low long enough for the synchronizer to see it, as given in *Kaitaia-SCC
-Integration Notes*, section Clocks and resets.
+A core reset relies on flops that hold a known state and on a fabric that
+completes the bursts it has seen. Neither holds at power-on or after a reset of
+the fabric, which therefore use the power-on reset. A power-on reset asserted
+during a drain ends the drain at once.
 
 A fence in progress is lost. Its completion may or may not be handshaken during
 the drain, and it is not presented after the reset. APB accesses to mapped
@@ -628,6 +642,43 @@ invalid. The core reset also empties the tracker, zeroes the fill counter, the
 completion counters, their error flags and the epochs, and returns every
 register to its reset value. The slice's dirty data is lost, so a chip that
 needs it releases every scope first.
+
+Power-on reset
+--------------
+
+The power-on reset puts every core flop into reset at once, without a drain.
+The system asserts ``por_n`` at power-on and whenever the fabric itself is
+reset. While the synchronized power-on reset is asserted:
+
+* ``axi_awvalid`` and ``axi_wvalid`` are 0, as AXI requires of a master in
+  reset, and so are ``xbar_req_ready``, ``fence_req_ready`` and
+  ``axi_bready``. These five outputs are gated by the synchronizer output,
+  which ``por_n`` clears asynchronously, so they are 0 from the moment
+  ``por_n`` falls, before any clock edge and whatever the flops behind them
+  hold.
+* The core-reset flop is set at every edge, and every core flop that has a
+  reset is held in it: tracker, drain control and its timeout counter,
+  pipeline, walker, fence unit, data path and core registers. Flops without a
+  reset hold only data that is used under a valid flag.
+
+The first edge after ``por_n`` falls may sample the synchronizer output while
+it changes, so the core-reset flop is certain to be set at the second edge, and
+the core flops are reset at the third. Every control output is known from then
+on. When ``por_n`` rises, the synchronized power-on reset is released two edges
+later. The core reset then follows ``rst_n`` as after a drain that ended at
+once. It ends at the next edge if ``rst_n`` is high, and otherwise when
+``rst_n`` has risen and been synchronized. The walker then clears the state
+macros, and the ports open. If ``por_n`` and ``rst_n`` are both asserted,
+``por_n`` wins. ``presetn`` and the ``pclk`` domain are independent of
+``por_n``.
+
+The four-state simulation starts with every flop and macro word unknown and
+``por_n``, ``rst_n`` and ``presetn`` asserted from time 0. It checks that the
+five gated outputs are 0 while ``por_n`` is low, that no control output is
+unknown from the rise of ``por_n`` (from the rise of ``presetn`` for the APB
+outputs), and that a READ is accepted and answered as a miss when
+``xbar_req_ready`` first rises, 132 cycles after ``por_n`` rises with
+``rst_n`` released at the same time.
 
 APB reset
 ---------
@@ -716,7 +767,10 @@ eight ways, the merged state of the victim, the entry check and the tag write
 enable. Done wholly in U it came to about 895 ps, which leaves no margin. The
 stamps of all 28 pairs of ways are therefore compared in T and registered, so
 that U only picks the oldest way from the registered order, corrected for a line
-installed by the op just ahead. Flop endpoints in U, such as the result and
+installed by the op just ahead. The test for an invalid way held by an entry, which
+stops a second victim writeback in a set, uses the same registered state and
+tracker match as the test for a free invalid way, in parallel with it, and
+gates only the allocation and the state write, not the tag write enable. Flop endpoints in U, such as the result and
 allocation registers, have about 20 ps more than the macro endpoints. This
 budget also rests on the typical-only macro model and is an estimate.
 
@@ -733,9 +787,10 @@ Port timing
 
 Port budgets count from the mean clock arrival at the port registers. Every
 input is registered at the block edge, and every output comes from a flop,
-through at most one small gate for the ready outputs. ``xbar_req_ready`` is its
-flop ANDed with the drain state, and ``xbar_req_valid`` reaches only the input
-of that flop and the stage A registers. The time left inside the
+through at most one small gate for the ready outputs and for ``axi_awvalid``
+and ``axi_wvalid``, which the power-on reset gates. ``xbar_req_ready`` is its
+flop ANDed with the drain state and the power-on reset, and ``xbar_req_valid``
+reaches only the input of that flop and the stage A registers. The time left inside the
 block is the period less the budget and the setup uncertainty.
 
 .. list-table::

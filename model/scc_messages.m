@@ -4,8 +4,8 @@ const
   entries: 2;
   scopes: 2;
   top: 2;
-  budget: 3;
-  spill: 2;
+  budget: 2;
+  spill: 1;
 
 type
   line: scalarset(lines);
@@ -17,6 +17,7 @@ type
   num: 0..entries;
   side: enum { none, xbar, walker };
   phase: enum { idle, walking, waiting };
+  visibility: enum { quiet, released, visible, settled };
 
   value: record
     ln: line;
@@ -48,6 +49,21 @@ type
     v: ver;
   end;
 
+  request: record
+    valid: boolean;
+    ln: line;
+    sc: scope;
+    v: ver;
+    victims: 0..2;
+  end;
+
+  remote_write: record
+    state: visibility;
+    ln: line;
+    sc: scope;
+    v: ver;
+  end;
+
 var
   st: array [way] of slot;
   bank: array [way] of value;
@@ -69,6 +85,7 @@ var
   fp: phase;
   frelease: boolean;
   fs: scope;
+  fsees: boolean;
   todo: array [way] of boolean;
 
   last: array [line] of array [scope] of ver;
@@ -82,6 +99,9 @@ var
   spills: 0..spill;
   stale: array [way] of boolean;
 
+  miss: request;
+  remote: remote_write;
+
 -- helpers
 
 function busyway(w: way): boolean;
@@ -92,6 +112,11 @@ end;
 function pending(l: line): boolean;
 begin
   return exists e: ent do tr[e].busy & !tr[e].other & tr[e].ln = l end;
+end;
+
+function present(l: line): boolean;
+begin
+  return exists w: way do st[w].valid & st[w].tag = l end;
 end;
 
 function held(s: scope; p: epoch): num;
@@ -172,7 +197,7 @@ begin
   served(who);
 end;
 
-procedure install(w: way; l: line; s: scope);
+procedure install(w: way; l: line; s: scope; v: ver);
 begin
   assert !(st[w].valid & st[w].dirty) "fill overwrites dirty data";
   st[w].valid := true;
@@ -180,7 +205,7 @@ begin
   st[w].dirty := false;
   st[w].sc := s;
   bank[w].ln := l;
-  bank[w].v := mem[l];
+  bank[w].v := v;
   stale[w] := false;
 end;
 
@@ -209,9 +234,25 @@ begin
     undefine owe;
     owe.valid := false;
   endif;
+  if !miss.valid then
+    undefine miss;
+    miss.valid := false;
+  endif;
+  if remote.state = visible & !exists w: way do
+       st[w].valid & st[w].tag = remote.ln & bank[w].v < remote.v end
+     & !(miss.valid & miss.ln = remote.ln & miss.v < remote.v)
+  then
+    remote.state := settled;
+  endif;
+  if remote.state = quiet | remote.state = settled then
+    undefine remote.ln;
+    undefine remote.sc;
+    undefine remote.v;
+  endif;
   for e: ent do
     if fp != waiting & tr[e].busy then undefine tr[e].pre; endif;
   endfor;
+  if fp = idle | frelease then undefine fsees; endif;
   if fp = idle then
     undefine frelease;
     undefine fs;
@@ -314,15 +355,19 @@ begin
   owe.valid := false;
 end;
 
-procedure xfill(l: line; s: scope);
+procedure xfill();
+var l: line;
 var w: way;
 var found: boolean;
-var clean: array [way] of boolean;
-var dirty: array [way] of boolean;
 begin
-  if exists i: way do st[i].valid & st[i].tag = l end then return; endif;
+  l := miss.ln;
+  if present(l) then
+    miss.valid := false;
+    return;
+  endif;
   if pending(l) then return; endif;
 
+  -- invalid way, then clean way, without an entry
   found := false;
   for i: way do
     if !found & !st[i].valid & !busyway(i) then
@@ -330,31 +375,36 @@ begin
       found := true;
     endif;
   endfor;
-  if found then
-    install(w, l, s);
-    return;
-  endif;
-
-  -- clean way without an entry
   for i: way do
-    clean[i] := st[i].valid & !st[i].dirty & !busyway(i);
-    dirty[i] := st[i].valid & st[i].dirty & !busyway(i);
+    if !found & st[i].valid & !st[i].dirty & !busyway(i) then
+      w := i;
+      found := true;
+    endif;
   endfor;
-  if clean[0] | clean[1] then
-    if clean[0] then w := 0; else w := 1; endif;
-    install(w, l, s);
+  if found then
+    install(w, l, miss.sc, miss.v);
+    miss.valid := false;
     return;
   endif;
 
-  -- a dirty victim is written back and the fill retries
-  if dirty[0] | dirty[1] then
+  -- one victim writeback per set at a time
+  if exists i: way do !st[i].valid & busyway(i) end then return; endif;
+
+  -- a dirty victim is written back and invalidated, and the fill retries
+  for i: way do
+    if !found & st[i].valid & st[i].dirty & !busyway(i) then
+      w := i;
+      found := true;
+    endif;
+  endfor;
+  if found then
     if !cango(xbar) then
       refuse(xbar);
       return;
     endif;
-    if dirty[0] then w := 0; else w := 1; endif;
     alloc(st[w].tag, w, st[w].sc, xbar);
-    st[w].dirty := false;
+    st[w].valid := false;
+    if miss.victims < 2 then miss.victims := miss.victims + 1; endif;
   endif;
 end;
 
@@ -379,6 +429,8 @@ begin
     fabric[e] := false;
   endfor;
   owe.valid := false;
+  miss.valid := false;
+  remote.state := quiet;
   for s: scope do
     for p: epoch do
       count[s][p] := 0;
@@ -417,14 +469,53 @@ ruleset l: line do
       tidy();
     end;
 
-    rule "fill remote"
-      true
+    -- a READ or WRITE answered as a miss, and the line read from memory
+    rule "remote miss"
+      !miss.valid & !present(l) & !pending(l)
     ==>
     begin
-      xfill(l, s);
+      miss.valid := true;
+      miss.ln := l;
+      miss.sc := s;
+      miss.v := mem[l];
+      miss.victims := 0;
       tidy();
     end;
   end;
+end;
+
+-- the other die writes a line that misses here and releases it under the miss's scope
+rule "release on the other die"
+  remote.state = quiet & miss.valid & !(owe.valid & owe.ln = miss.ln)
+==>
+var v: ver;
+begin
+  v := perf[miss.ln];
+  if v < top then v := v + 1; endif;
+  mem[miss.ln] := v;
+  perf[miss.ln] := v;
+  remote.state := released;
+  remote.ln := miss.ln;
+  remote.sc := miss.sc;
+  remote.v := v;
+  tidy();
+end;
+
+rule "fill remote"
+  miss.valid
+==>
+begin
+  xfill();
+  tidy();
+end;
+
+-- a later access misses again and reads memory again
+rule "discard remote miss"
+  miss.valid
+==>
+begin
+  miss.valid := false;
+  tidy();
 end;
 
 rule "replay write"
@@ -454,13 +545,15 @@ ruleset s: scope do
     tidy();
   end;
 
+  -- a remote miss of the scope must be filled or discarded first
   rule "acquire"
-    fp = idle
+    fp = idle & !(miss.valid & miss.sc = s)
   ==>
   begin
     fp := walking;
     frelease := false;
     fs := s;
+    fsees := (remote.state = released | remote.state = visible) & remote.sc = s;
     for w: way do
       stale[w] := st[w].valid & st[w].sc = s;
       todo[w] := false;
@@ -539,6 +632,7 @@ begin
     for w: way do
       assert !(stale[w] & st[w].valid) "acquire leaves remote data valid";
     endfor;
+    if fsees then remote.state := visible; endif;
   endif;
   assert !errowed | errflag[fs][1] "write error not reported";
   errflag[fs][1] := false;
@@ -625,10 +719,21 @@ end;
 
 -- properties
 
+-- data older than the other die's write may stay until an acquire
 invariant "a valid line holds the latest write"
   forall w: way do
-    (st[w].valid & !lost[st[w].tag]) -> (bank[w].ln = st[w].tag & bank[w].v = perf[st[w].tag])
+    (st[w].valid & !lost[st[w].tag]) -> (bank[w].ln = st[w].tag
+      & (bank[w].v = perf[st[w].tag]
+         | (remote.state = released | remote.state = visible) & remote.ln = st[w].tag & bank[w].v < remote.v))
   end;
+
+invariant "a read hit sees the releases that an acquire made visible"
+  forall w: way do
+    (remote.state = visible & st[w].valid & st[w].tag = remote.ln & st[w].sc = remote.sc) -> bank[w].v >= remote.v
+  end;
+
+invariant "remote miss starts at most one victim writeback"
+  miss.valid -> miss.victims <= 1;
 
 invariant "one writeback per line"
   forall i: ent do forall j: ent do
@@ -669,3 +774,16 @@ cover "write error waits for its release"
 
 cover "retried write waits for its replay"
   owe.valid & exists w: way do st[w].valid & st[w].tag = owe.ln end;
+
+cover "remote miss of the scope starts during an acquire"
+  fp != idle & !frelease & miss.valid & miss.sc = fs;
+
+cover "stale copy of a line released on the other die"
+  remote.state = released
+  & exists w: way do st[w].valid & st[w].tag = remote.ln & st[w].sc = remote.sc & bank[w].v < remote.v end;
+
+cover "acquire waits after a release on the other die"
+  fp = waiting & !frelease & fsees;
+
+cover "fill retries on an invalidated victim"
+  miss.valid & exists w: way do !st[w].valid & busyway(w) end;

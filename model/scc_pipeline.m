@@ -268,7 +268,7 @@ begin
         out.fill := true;
         out.wy := vw;
         out.tg := o.tg;
-      else
+      elsif !exists w: way do !state[w].valid & busy[w] end then
         for w: way do
           if !victim & state[w].valid & state[w].dirty & !busy[w] & gotfree then
             victim := true;
@@ -279,6 +279,7 @@ begin
           out.al.valid := true;
           out.al.tg := match[vw].tg;
           out.al.wy := vw;
+          state[vw].valid := false;
           state[vw].dirty := false;
           out.valid := true;
         endif;

@@ -3,6 +3,7 @@ module scc #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         por_n,
   input  logic         pclk,
   input  logic         presetn,
   input  logic         scan_en,
@@ -69,13 +70,20 @@ module scc #(
 );
 
   logic        core_reset_n;
+  logic        power_on_reset_n;
   logic        apb_reset_n;
   logic        reset_request;
+  logic        power_on_reset;
   logic        apb_reset;
   logic        core_rst;
   logic        core_drain;
   logic [10:0] drain_cycles;
   logic        drain_finished;
+  logic        response_ready;
+  logic        request_ready;
+  logic        fence_ready;
+  logic        address_valid;
+  logic        data_valid;
 
   logic        ctrl_parity_en;
   logic        ctrl_ecc_en;
@@ -153,40 +161,61 @@ module scc #(
   // reset synchronizers
   scc_sync core_reset_sync (
     .clk(clk),
+    .clear_n(1'b1),
     .data_in(rst_n),
     .data_out(core_reset_n)
   );
 
   scc_sync apb_reset_sync (
     .clk(pclk),
+    .clear_n(1'b1),
     .data_in(presetn),
     .data_out(apb_reset_n)
   );
 
+  // the power-on synchronizer is cleared by por_n itself, so its output is known before the first clock edge
+  scc_sync #(
+    .CLEARED(1'b1)
+  ) power_on_reset_sync (
+    .clk(clk),
+    .clear_n(por_n),
+    .data_in(1'b1),
+    .data_out(power_on_reset_n)
+  );
+
   assign reset_request = !(scan_mode ? rst_n : core_reset_n);
+  assign power_on_reset = !(scan_mode ? por_n : power_on_reset_n);
   assign apb_reset = !(scan_mode ? presetn : apb_reset_n);
 
   // core reset drain
   // the ports close first and every burst already announced on AW finishes before the
   // core flops are reset, because the fabric keeps its state over a core reset. the
-  // timeout covers a start from an unknown state.
+  // timeout covers a drain that stalls. a power-on reset skips the drain.
   assign drain_finished = (tracker_idle && wb_idle) || drain_cycles[10];
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (power_on_reset) begin
+      core_rst <= 1'b1;
+      core_drain <= 1'b1;
+      response_ready <= 1'b0;
+    end
+    else if (core_rst) begin
       core_rst <= reset_request;
       core_drain <= reset_request;
-      axi_bready <= !reset_request;
+      response_ready <= !reset_request;
     end
     else begin
       core_rst <= core_drain && drain_finished;
       core_drain <= core_drain || reset_request;
-      axi_bready <= !(core_drain && drain_finished);
+      response_ready <= !(core_drain && drain_finished);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_request || core_drain) begin
+    if (power_on_reset) begin
+      drain_cycles <= 11'd0;
+    end
+    else if (reset_request || core_drain) begin
       if (!drain_cycles[10])
         drain_cycles <= drain_cycles + 1'b1;
     end
@@ -203,7 +232,7 @@ module scc #(
     .scan_en(scan_en),
     .ctrl_parity_en(ctrl_parity_en),
     .xbar_req_valid(xbar_req_valid),
-    .xbar_req_ready(xbar_req_ready),
+    .xbar_req_ready(request_ready),
     .xbar_req_addr(xbar_req_addr[39:7]),
     .xbar_req_op(xbar_req_op),
     .xbar_req_sector(xbar_req_sector),
@@ -297,7 +326,7 @@ module scc #(
     .alloc_mask(alloc_mask),
     .alloc_scope(alloc_scope),
     .alloc_epoch(alloc_epoch),
-    .axi_awvalid(axi_awvalid),
+    .axi_awvalid(address_valid),
     .axi_awready(axi_awready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
@@ -344,7 +373,7 @@ module scc #(
     .bank_wb_sector(bank_wb_sector),
     .bank_ret_valid(bank_ret_valid),
     .bank_ret_data(bank_ret_data),
-    .axi_wvalid(axi_wvalid),
+    .axi_wvalid(data_valid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
@@ -365,7 +394,7 @@ module scc #(
     .core_drain(core_drain),
     .clearing(clearing),
     .fence_req_valid(fence_req_valid),
-    .fence_req_ready(fence_req_ready),
+    .fence_req_ready(fence_ready),
     .fence_req_release(fence_req_release),
     .fence_req_scope(fence_req_scope),
     .fence_done_valid(fence_done_valid),
@@ -434,6 +463,15 @@ module scc #(
     .ecc_error_scope(ecc_error_scope),
     .ev_fence_done(ev_fence_done)
   );
+
+  // handshakes held off during a power-on reset
+  // the valid outputs and the ready outputs are gated by the power-on reset itself,
+  // because the flops behind them hold unknown values until the first clock edge
+  assign axi_awvalid = address_valid && !power_on_reset;
+  assign axi_wvalid = data_valid && !power_on_reset;
+  assign axi_bready = response_ready && !power_on_reset;
+  assign xbar_req_ready = request_ready && !power_on_reset;
+  assign fence_req_ready = fence_ready && !power_on_reset;
 
   // fixed attributes of 32-byte INCR bursts
   assign axi_awsize = 3'd5;

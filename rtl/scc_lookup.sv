@@ -461,11 +461,13 @@ module scc_lookup (
   logic [7:0]      oldest_way;
   logic [7:0]      victim;
   logic            install;
+  logic            evict_held;
   logic            evict_wanted;
   logic            evict;
 
   assign fill_open = is_fill & ~hit & ~pending;
   assign invalid_ways = ~way_valid & ~busy;
+  assign evict_held = |(~way_valid & busy);
   assign clean_ways = way_valid & ~way_dirty_any & ~busy;
   assign dirty_ways = way_valid & way_dirty_any & ~busy;
   assign aged_ways = (|clean_ways) ? clean_ways : dirty_ways;
@@ -500,7 +502,8 @@ module scc_lookup (
 
   assign victim = (|invalid_ways) ? lowest_way(invalid_ways) : oldest_way;
   assign install = fill_open & ((|invalid_ways) | (|clean_ways));
-  assign evict_wanted = fill_open & ~(|invalid_ways) & ~(|clean_ways) & (|dirty_ways);
+  // one victim writeback per set at a time, so that writes to the other ways cannot keep a replayed FILL out
+  assign evict_wanted = fill_open & ~(|invalid_ways) & ~(|clean_ways) & (|dirty_ways) & ~evict_held;
   assign evict = evict_wanted & crossbar_entry;
 
   // walker op
@@ -565,13 +568,13 @@ module scc_lookup (
   logic [7:0][7:0] new_way;
 
   for (genvar w = 0; w < 8; w++) begin : update
-    logic       acquire_clear;
+    logic       make_invalid;
     logic       make_clean;
     logic [1:0] write_scope;
     logic [3:0] write_dirty;
 
-    assign acquire_clear = u_walker & ~u_release & (walk_clean_ways[w] | walk_taken_ways[w]);
-    assign make_clean = (u_walker & u_release & walk_taken_ways[w]) | (evict & victim[w]);
+    assign make_invalid = (u_walker & ~u_release & (walk_clean_ways[w] | walk_taken_ways[w])) | (evict & victim[w]);
+    assign make_clean = u_walker & u_release & walk_taken_ways[w];
     assign write_scope = ((u_sector == 4'd0) & way_dirty_any[w]) ? way_scope[w] : u_scope;
     assign write_dirty = write_writeback ? u_sector : (way_dirty[w] | u_sector);
 
@@ -580,7 +583,7 @@ module scc_lookup (
         new_way[w] = {u_scope, u_sector, u_op[0], 1'b1};
       end else if (write_done & hit_ways[w]) begin
         new_way[w] = {write_scope, write_dirty, way_remote[w], 1'b1};
-      end else if (acquire_clear) begin
+      end else if (make_invalid) begin
         new_way[w] = 8'd0;
       end else if (make_clean) begin
         new_way[w] = {way_scope[w], 4'd0, way_remote[w], way_valid[w]};

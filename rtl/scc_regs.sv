@@ -156,12 +156,14 @@ module scc_regs #(
 
   scc_sync request_sync_stage (
     .clk(clk),
+    .clear_n(1'b1),
     .data_in(request),
     .data_out(request_sync)
   );
 
   scc_sync acknowledge_sync_stage (
     .clk(pclk),
+    .clear_n(1'b1),
     .data_in(acknowledge),
     .data_out(acknowledge_sync)
   );

@@ -115,6 +115,7 @@ module scc_tracker #(
   logic [INDEX_WIDTH-1:0]     order [TRACKER_ENTRIES];
   logic [INDEX_WIDTH-1:0]     write_pointer;
   logic [INDEX_WIDTH-1:0]     aw_pointer;
+  logic [INDEX_WIDTH-1:0]     aw_pointer_ahead;
   logic [INDEX_WIDTH-1:0]     burst_pointer;
   logic [COUNT_WIDTH-1:0]     aw_queue_count;
   logic [COUNT_WIDTH-1:0]     aw_queue_kept;
@@ -289,10 +290,27 @@ module scc_tracker #(
   assign aw_from_queue = aw_queue_count != '0;
   assign aw_load = !core_drain && (!axi_awvalid || axi_awready) && (aw_from_queue || alloc_valid);
   assign aw_handshake = axi_awvalid && axi_awready;
-  assign aw_head = order[aw_pointer];
   assign aw_index = aw_from_queue ? aw_head : alloc_slot;
   assign aw_line = aw_from_queue ? entry_line[aw_head] : alloc_line;
   assign aw_mask = aw_from_queue ? entry_mask[aw_head] : alloc_mask;
+
+  // head of the AW queue
+  // The head index is a register, so that the line of the entry at the head passes
+  // only one multiplexer before the AW register. It moves with the pointer, and takes
+  // an allocation that is being written at the slot that the pointer will hold.
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      aw_pointer_ahead <= advance('0);
+    else if (aw_load)
+      aw_pointer_ahead <= advance(aw_pointer_ahead);
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid && write_pointer == (aw_load ? aw_pointer_ahead : aw_pointer))
+      aw_head <= alloc_slot;
+    else if (aw_load)
+      aw_head <= order[aw_pointer_ahead];
+  end
 
   scc_clock_gate aw_gate (
     .clk(clk),

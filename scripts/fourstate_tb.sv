@@ -6,9 +6,10 @@ module fourstate_tb;
   localparam logic [39:0] READ_ADDRESS = 40'h12_3456_7880;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b1;
+  logic         rst_n = 1'b0;
+  logic         por_n;
   logic         pclk = 1'b0;
-  logic         presetn = 1'b1;
+  logic         presetn = 1'b0;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
   logic [11:0]  scan_in = '0;
@@ -82,66 +83,138 @@ module fourstate_tb;
     cycle <= cycle + 1;
 
   // control outputs, known in every cycle of the window
-  localparam int CONTROLS = 13;
-  string control_names [CONTROLS] = '{"xbar_req_ready", "bank_lk_valid", "bank_lk_hit", "bank_lk_retry",
+  localparam int CORE_CONTROLS = 11;
+  string core_names [CORE_CONTROLS] = '{"xbar_req_ready", "bank_lk_valid", "bank_lk_hit", "bank_lk_retry",
     "bank_wb_valid", "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready", "fence_req_ready",
-    "fence_done_valid", "apb_pready", "apb_pslverr"};
-  logic [CONTROLS-1:0] controls;
-  assign controls = {xbar_req_ready, bank_lk_valid, bank_lk_hit, bank_lk_retry, bank_wb_valid, axi_awvalid,
-    axi_wvalid, axi_wlast, axi_bready, fence_req_ready, fence_done_valid, apb_pready, apb_pslverr};
+    "fence_done_valid"};
+  logic [CORE_CONTROLS-1:0] core_controls;
+  assign core_controls = {xbar_req_ready, bank_lk_valid, bank_lk_hit, bank_lk_retry, bank_wb_valid, axi_awvalid,
+    axi_wvalid, axi_wlast, axi_bready, fence_req_ready, fence_done_valid};
 
-  bit checking = 0;
+  localparam int APB_CONTROLS = 2;
+  string apb_names [APB_CONTROLS] = '{"apb_pready", "apb_pslverr"};
+  logic [APB_CONTROLS-1:0] apb_controls;
+  assign apb_controls = {apb_pready, apb_pslverr};
+
+  // handshakes that must be 0 while por_n is low, whatever the state of the flops
+  localparam int HANDSHAKES = 5;
+  string handshake_names [HANDSHAKES] = '{"axi_awvalid", "axi_wvalid", "axi_bready", "xbar_req_ready",
+    "fence_req_ready"};
+  logic [HANDSHAKES-1:0] handshakes;
+  assign handshakes = {axi_awvalid, axi_wvalid, axi_bready, xbar_req_ready, fence_req_ready};
+
+  bit core_checking = 0;
+  bit apb_checking = 0;
   int unknown_cycles = 0;
+  int handshake_samples = 0;
+  int held_samples = 0;
   int errors = 0;
-
-  always @(negedge clk) begin
-    if (checking && $isunknown(controls)) begin
-      unknown_cycles++;
-      if (unknown_cycles <= 5)
-        for (int index = 0; index < CONTROLS; index++)
-          if (controls[CONTROLS-1-index] !== 1'b0 && controls[CONTROLS-1-index] !== 1'b1)
-            $display("cycle %0d: %s is %b", cycle, control_names[index], controls[CONTROLS-1-index]);
-    end
-  end
 
   task automatic fail(input string message);
     errors++;
     $display("cycle %0d: %s", cycle, message);
   endtask
 
+  always @(negedge clk) begin
+    if ((core_checking && $isunknown(core_controls)) || (apb_checking && $isunknown(apb_controls))) begin
+      unknown_cycles++;
+      if (unknown_cycles <= 5) begin
+        for (int index = 0; index < CORE_CONTROLS; index++)
+          if (core_checking && core_controls[CORE_CONTROLS-1-index] !== 1'b0
+              && core_controls[CORE_CONTROLS-1-index] !== 1'b1)
+            $display("cycle %0d: %s is %b", cycle, core_names[index], core_controls[CORE_CONTROLS-1-index]);
+        for (int index = 0; index < APB_CONTROLS; index++)
+          if (apb_checking && apb_controls[APB_CONTROLS-1-index] !== 1'b0
+              && apb_controls[APB_CONTROLS-1-index] !== 1'b1)
+            $display("cycle %0d: %s is %b", cycle, apb_names[index], apb_controls[APB_CONTROLS-1-index]);
+      end
+    end
+  end
+
+  // sampled ten times per clk cycle, from the first instant
+  initial begin
+    #0.01;
+    forever begin
+      if (!por_n) begin
+        held_samples++;
+        if (handshakes !== '0) begin
+          handshake_samples++;
+          if (handshake_samples <= 5)
+            for (int index = 0; index < HANDSHAKES; index++)
+              if (handshakes[HANDSHAKES-1-index] !== 1'b0)
+                $display("%0t: %s is %b while por_n is low", $realtime, handshake_names[index],
+                  handshakes[HANDSHAKES-1-index]);
+        end
+      end
+      #0.1111;
+    end
+  end
+
   // reset
-  // Both resets are high for a few cycles first, because the drain timeout of the core
-  // reset is cleared only while the synchronized reset is high. From an unknown state the
-  // core reset acts when the 1,024-cycle timeout runs out, so the window opens 1,040
-  // cycles after rst_n falls.
-  int window_start = 1040;
-  int reset_cycle;
+  // Every reset is asserted from time 0, when every flop and macro word is unknown. por_n
+  // rises first, and rst_n a few cycles later, so the core reset starts as a drain from the
+  // idle state that the power-on reset left. The core controls are checked from the rise
+  // of por_n, the APB controls from the rise of presetn.
+  int power_on_cycles = 4;
+  int core_reset_cycles = 4;
+  int window_start = -1;
+  int power_on_end;
+  int ready_cycle = -1;
 
   initial begin
+    // driven at time 0 rather than initialized, so that the simulator sees the falling edge
+    // that a level-sensitive clear responds to in silicon
+    void'($value$plusargs("power_on_cycles=%d", power_on_cycles));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("window_start=%d", window_start));
+    por_n <= power_on_cycles == 0;
 
-    repeat (4) @(posedge pclk);
-    @(negedge pclk);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    reset_cycle = cycle;
-    repeat (4) @(posedge pclk);
-    @(negedge pclk);
-    rst_n = 1'b1;
-    presetn = 1'b1;
+    fork
+      begin
+        repeat (power_on_cycles) @(posedge clk);
+        @(negedge clk);
+        por_n = 1'b1;
+        power_on_end = cycle;
+        repeat (core_reset_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        if (window_start < 0) begin
+          wait (por_n);
+        end
+        else begin
+          wait (cycle >= window_start);
+          @(negedge clk);
+        end
+        core_checking = 1;
+      end
+    join
 
-    wait (cycle >= reset_cycle + window_start);
-    @(negedge clk);
-    checking = 1;
+    if (window_start >= 0)
+      apb_checking = 1;
+    else
+      fork
+        wait (presetn) apb_checking = 1;
+      join_none
     if (xbar_req_ready !== 1'b0)
       fail($sformatf("xbar_req_ready is %b at the start of the window", xbar_req_ready));
     run_read();
     run_apb_read();
     repeat (50) @(negedge clk);
 
-    $display("%0d cycles with an unknown control output, %0d errors, window from cycle %0d to %0d",
-      unknown_cycles, errors, reset_cycle + window_start, cycle);
-    if (unknown_cycles == 0 && errors == 0)
+    if (held_samples == 0 && power_on_cycles > 0)
+      fail("por_n was never sampled low");
+    $display("%0d samples with por_n low, %0d with a handshake output not 0", held_samples, handshake_samples);
+    if (ready_cycle >= 0)
+      $display("xbar_req_ready rose %0d cycles after por_n", ready_cycle - power_on_end);
+    $display("%0d cycles with an unknown control output, %0d errors, window to cycle %0d",
+      unknown_cycles, errors, cycle);
+    if (unknown_cycles == 0 && handshake_samples == 0 && errors == 0)
       $display("FOURSTATE PASS");
     else
       $display("FOURSTATE FAIL");
@@ -161,6 +234,7 @@ module fourstate_tb;
       fail("xbar_req_ready did not rise");
       return;
     end
+    ready_cycle = cycle;
 
     @(negedge clk);
     xbar_req_valid = 1'b1;

@@ -12,6 +12,7 @@ module scan_tb;
   scc dut (
     .clk(clk),
     .rst_n(1'b1),
+    .por_n(1'b1),
     .pclk(pclk),
     .presetn(1'b1),
     .scan_en(1'b1),

@@ -31,13 +31,13 @@ reason = "scan flops are swapped in after synthesis and stitched after placement
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n", "por_n", "presetn"]
 modes = ["func"]
 reason = "each raw reset enters a two-flop synchronizer of its own clock"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
+from = ["rst_n", "por_n", "presetn"]
 modes = ["shift"]
 reason = "in scan mode the tester drives the resets straight past the synchronizers"
 

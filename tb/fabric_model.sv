@@ -32,6 +32,7 @@ module fabric_model
   int w_stall_percent;
   bit hold_responses;
   bit content_check;
+  bit in_reset;
   logic [63:0] random_state;
   logic [1:0] error_plan [logic [32:0]];
 
@@ -67,6 +68,7 @@ module fabric_model
     w_stall_percent = 0;
     hold_responses = 0;
     content_check = 1;
+    in_reset = 0;
     random_state = 64'h1;
     open_count = 0;
     open_beats = '0;
@@ -158,6 +160,17 @@ module fabric_model
   endfunction
 
   task automatic step();
+    // a reset of the fabric drops everything in flight and answers nothing
+    if (in_reset) begin
+      forget();
+      open_beats = '0;
+      b_waiting = 0;
+      axi_bvalid <= 0;
+      axi_awready <= 1;
+      axi_wready <= 1;
+      return;
+    end
+
     // write address
     if (enabled && aw_held && !(axi_awvalid && axi_awid == aw_last.id && axi_awaddr == aw_last.addr &&
                                 axi_awlen == aw_last.len))

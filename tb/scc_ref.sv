@@ -89,6 +89,7 @@ package scc_ref_pkg;
     writeback error_entries[$];
     allocation expected[$];
     writeback walker_expected [logic [32:0]];
+    writeback walker_optional [logic [32:0]];
     int quarantine [int];
 
     int deferred_count;
@@ -128,6 +129,7 @@ package scc_ref_pkg;
       error_entries.delete();
       expected.delete();
       walker_expected.delete();
+      walker_optional.delete();
       quarantine.delete();
       fence_walker.delete();
       fence_open = 0;
@@ -392,6 +394,11 @@ package scc_ref_pkg;
         return;
       end
       result.retry = 1;
+      for (int w = 0; w < WAYS; w++)
+        if (!ways[set_index][w].valid && busy[w]) begin
+          outcomes.push_back(result);
+          return;
+        end
       if (dirty != 0 && free) begin
         choice = oldest(set_index, dirty);
         for (int w = 0; w < WAYS; w++)
@@ -462,6 +469,7 @@ package scc_ref_pkg;
           entry = allocate(victim_line, w, ways[set_index][w].dirty,
                            ways[set_index][w].scope, accept_edge);
           ways[set_index][w].dirty = 0;
+          ways[set_index][w].valid = 0;
         end
         default: ;
       endcase
@@ -483,7 +491,18 @@ package scc_ref_pkg;
       if (installed) begin
         candidate[set_index][w] = 0;
         candidate_dirty[set_index][w] = 0;
+        if (fence_release && contested[set_index] && fits_fence && walker_entry(line) == null) begin
+          writeback entry;
+          entry = new(line, w, state.dirty, fence_scope, 1, fence_accept_edge);
+          walker_optional[line] = entry;
+        end
         return;
+      end
+      if (walker_optional.exists(line)) begin
+        if (!fits_fence || state.dirty == 0)
+          walker_optional.delete(line);
+        else
+          walker_optional[line].mask = state.dirty;
       end
       if (fence_release ? !contested[set_index] : !candidate[set_index][w])
         return;
@@ -647,6 +666,7 @@ package scc_ref_pkg;
     function void resolve(allocation record, writeback choice);
       if (choice != null) begin
         ways[choice.set_index][choice.way].dirty = 0;
+        ways[choice.set_index][choice.way].valid = 0;
         entries.push_back(choice);
       end else begin
         deferred_none++;
@@ -680,12 +700,16 @@ package scc_ref_pkg;
           if (entry != null)
             break;
         end
-        if (walker_expected.exists(line)) begin
-          entry = walker_expected[line];
+        if (walker_expected.exists(line) || walker_optional.exists(line)) begin
+          if (walker_expected.exists(line))
+            entry = walker_expected[line];
+          else
+            entry = walker_optional[line];
           if (!entry.fits(line, first, length))
             return $sformatf("walker writeback of %s seen as first sector %0d length %0d", entry.describe(), first,
                              length);
           walker_expected.delete(line);
+          walker_optional.delete(line);
           entry.alloc_edge = stamp;
           entries.push_back(entry);
           fence_walker.push_back(entry);
@@ -747,6 +771,7 @@ package scc_ref_pkg;
       fence_accept_edge = stamp;
       fence_walker.delete();
       walker_expected.delete();
+      walker_optional.delete();
       for (int s = 0; s < SETS; s++) begin
         contested[s] = 0;
         for (int w = 0; w < WAYS; w++) begin
@@ -834,6 +859,7 @@ package scc_ref_pkg;
       for (int s = 0; s < SETS; s++)
         contested[s] = 0;
       walker_expected.delete();
+      walker_optional.delete();
       fence_open = 0;
       last_done_edge = stamp;
       return text;

@@ -8,6 +8,7 @@ module scc_tb;
   logic clk;
   logic pclk;
   logic rst_n;
+  logic por_n;
   logic presetn;
   longint cycle;
 
@@ -72,6 +73,7 @@ module scc_tb;
   scc dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .por_n              (por_n),
     .pclk               (pclk),
     .presetn            (presetn),
     .scan_en            (scan_en),
@@ -204,6 +206,9 @@ module scc_tb;
   bit drive_fence_valid;
   bit drive_done_ready;
   item pending[$];
+  intent scheduled[$];
+  longint walker_slots[$];
+  bit acquire_previous;
   int inflight_sets [SETS];
   int guard_sets [SETS];
   bit xbar_hold;
@@ -268,6 +273,9 @@ module scc_tb;
 
   // reset tracking
   bit checking;
+  bit por_previous;
+  longint por_rise_edge;
+  longint ports_open_edge;
   bit in_core_reset;
   longint reset_fall_edge;
   bit rst_previous;
@@ -450,6 +458,8 @@ module scc_tb;
     end
     if (fence_wanted && wanted_release && it.dirties(wanted_scope))
       return null;
+    if (it.remote && it.kind != INTENT_READ && acquire_waiting(scope))
+      return null;
 
     // one WRITE of a line outstanding at a time, so that a replay never lands after a newer WRITE
     if (it.kind == INTENT_WRITE || it.kind == INTENT_FILL)
@@ -463,6 +473,8 @@ module scc_tb;
   function automatic intent choose();
     intent found;
     found = null;
+    if (scheduled.size() != 0 && scheduled_due(scheduled[0]))
+      return scheduled.pop_front();
     if (random_traffic && draw(100) >= issue_percent)
       return null;
     foreach (intents[i]) begin
@@ -532,7 +544,8 @@ module scc_tb;
       INTENT_READ: begin
         if (!retry) begin
           it.done = 1;
-          if (!hit && random_new && draw(5) < 2 && open_intents() < open_limit + 4) begin
+          if (!hit && random_new && draw(5) < 2 && open_intents() < open_limit + 4 &&
+              !(it.remote && acquire_waiting(it.scope))) begin
             intent fill;
             fill = new(INTENT_FILL, it.remote ? OP_FILL_REMOTE : OP_FILL_LOCAL, it.line, 4'b0000, it.scope,
                        it.remote, cycle);
@@ -595,6 +608,32 @@ module scc_tb;
       if (!intents[i].done && intents[i].dirties(scope))
         return 1;
     return 0;
+  endfunction
+
+  // A remote miss stays open from its miss answer until its FILL_REMOTE is answered without retry. No
+  // acquire of its scope may be sent meanwhile, because the fill could carry data fetched before the acquire.
+  function automatic bit remote_miss_open(logic [1:0] scope);
+    foreach (intents[i])
+      if (!intents[i].done && intents[i].next_op == OP_FILL_REMOTE && intents[i].scope == scope)
+        return 1;
+    return 0;
+  endfunction
+
+  // an acquire of the scope is wanted or waits to be sent, so new remote misses of that scope are dropped
+  function automatic bit acquire_waiting(logic [1:0] scope);
+    if (fence_wanted && !wanted_release && wanted_scope == scope)
+      return 1;
+    if (fence_queue.size() != 0 && !fence_queue[0].is_release && fence_queue[0].scope == scope)
+      return 1;
+    return fence_active && !fence_accepted && !fence_release && fence_scope == scope;
+  endfunction
+
+  function automatic bit scheduled_due(intent it);
+    if (it.anchor != null)
+      return it.anchor.accepted_at >= 0 && cycle >= it.anchor.accepted_at + it.offset;
+    if (it.anchor_slot >= 0)
+      return walker_slots.size() > it.anchor_slot && cycle >= walker_slots[it.anchor_slot] + it.offset;
+    return 1;
   endfunction
 
   // per-edge work: results, fabric events, fences, then the next requests
@@ -918,6 +957,7 @@ module scc_tb;
       fence_presented = 0;
       fence_accepted = 1;
       fence_accept_edge = cycle;
+      walker_slots.delete();
       last_fence_accept = cycle;
       status_release = fence_release;
       status_scope = fence_scope;
@@ -961,7 +1001,8 @@ module scc_tb;
       wanted_release = draw(10) < 7;
       wanted_scope = 2'(draw(4));
     end
-    if (fence_wanted && !fence_active && !dirtying_open(wanted_scope)) begin
+    if (fence_wanted && !fence_active && !dirtying_open(wanted_scope) &&
+        !(!wanted_release && remote_miss_open(wanted_scope))) begin
       fence_request_t request;
       request.is_release = wanted_release;
       request.scope = wanted_scope;
@@ -971,7 +1012,8 @@ module scc_tb;
     end
     if (!fence_active && fence_queue.size() != 0 && !model.fence_open && done_events.size() == 0 &&
         !model.unresolved() && !presenting && !in_core_reset && !xbar_hold &&
-        !(fence_queue[0].is_release && dirtying_open(fence_queue[0].scope))) begin
+        !(fence_queue[0].is_release && dirtying_open(fence_queue[0].scope)) &&
+        !(!fence_queue[0].is_release && remote_miss_open(fence_queue[0].scope))) begin
       bit guarded;
       guarded = 0;
       for (int s = 0; s < SETS; s++)
@@ -986,6 +1028,7 @@ module scc_tb;
         fence_release = request.is_release;
         fence_scope = request.scope;
         drive_fence_valid = 1;
+        walker_slots.delete();
       end
     end
     // sets the walk may change, kept until the completion; ops already on the way count as contested
@@ -1007,8 +1050,16 @@ module scc_tb;
           pending[i].dropped = 1;
     end
     rst_previous = rst_n;
-    if (!checking)
+    if (por_n && !por_previous)
+      por_rise_edge = cycle;
+    por_previous = por_n;
+    if (!checking) begin
+      // the core flops take the power-on reset at the next edges, so a read command may still leave then
+      if (axi_awvalid || axi_wvalid || (bank_wb_valid && cycle > reset_fall_edge + 2))
+        bench_error(cycle, $sformatf("write traffic before the ports open after power-on (AW %0d W %0d read %0d)",
+                                     axi_awvalid, axi_wvalid, bank_wb_valid));
       return;
+    end
     if (axi_awvalid && !aw_pending_previous)
       aw_first_seen = cycle;
     aw_pending_previous = axi_awvalid && !axi_awready;
@@ -1017,6 +1068,8 @@ module scc_tb;
     while (fill_slots.size() != 0 && fill_slots[0] < cycle)
       void'(fill_slots.pop_front());
     fill_slot = fill_slots.size() != 0 && fill_slots[0] == cycle;
+    if (!in_core_reset && fence_accepted && !fill_slot && !xbar_req_ready)
+      walker_slots.push_back(cycle);
     if (!in_core_reset && !axi_bready)
       bench_error(cycle, "axi_bready low out of reset");
     if (!in_core_reset && fill_slot && xbar_req_ready)
@@ -1082,6 +1135,8 @@ module scc_tb;
     fence_accepted = 0;
     done_held = 0;
     fill_slots.delete();
+    scheduled.delete();
+    walker_slots.delete();
     status_release = 0;
     status_scope = 0;
     quiet_head = -1;
@@ -1103,6 +1158,7 @@ module scc_tb;
 
   // the ports open for the first time after power-on, or again after a core reset
   function automatic void ports_open();
+    ports_open_edge = cycle;
     if (checking) begin
       if (cycle < reset_fall_edge + 131)
         bench_error(cycle, $sformatf("ports open %0d cycles after the core reset, before a state clear could end",
@@ -1132,6 +1188,10 @@ module scc_tb;
         cycle > reset_fall_edge + 8)
       ports_open();
     if (checking) begin
+      if (fence_req_valid && !fence_req_release && !acquire_previous && !in_core_reset)
+        assert (!remote_miss_open(fence_req_scope))
+          else $error("bench: acquire of scope %0d sent with a remote miss of that scope open", fence_req_scope);
+      acquire_previous = fence_req_valid && !fence_req_release;
       fence_markers();
       lookup_result();
       fence_markers();
@@ -1154,6 +1214,8 @@ module scc_tb;
         if (in_core_reset && cycle >= reset_fall_edge + 3)
           bench_error(cycle, "op accepted during core reset");
         accepted.guarded = presented_guard;
+        if (presenting)
+          presented.accepted_at = cycle;
         if (fill_op(presented_op))
           fill_slots.push_back(cycle + 2);
         if (trace)
@@ -1396,14 +1458,39 @@ module scc_tb;
   endtask
 
   // resets
+  // From the fall of por_n the write channels, the ready outputs and axi_bready are 0, with no clock edge
+  // needed, so the check samples between edges as well.
+  task automatic watch_power_on_reset();
+    bit seen;
+    seen = 0;
+    #0.001;
+    while (!por_n) begin
+      if (!seen && (axi_awvalid || axi_wvalid || axi_bready || xbar_req_ready || fence_req_ready)) begin
+        bench_error(cycle, $sformatf("por_n low at %0.3f ns with AW %0d W %0d B ready %0d crossbar ready %0d fence ready %0d",
+                                     $realtime, axi_awvalid, axi_wvalid, axi_bready, xbar_req_ready, fence_req_ready));
+        seen = 1;
+      end
+      #0.05;
+    end
+  endtask
+
+  function automatic void read_entries(logic [31:0] status);
+    entries_total = int'(status[21:16]);
+    if (entries_total < 16 || entries_total > 48) begin
+      bench_error(cycle, $sformatf("STATUS gives %0d tracker entries", entries_total));
+      entries_total = 32;
+    end
+    model.entries_total = entries_total;
+    fabric.entries_total = entries_total;
+  endfunction
+
+  // Every run starts with por_n, rst_n and presetn low. por_n rises first, and rst_n, still low, then starts a
+  // drain from the idle state that the power-on reset left, which ends at once.
   task automatic power_on();
-    rst_n = 1;
-    presetn = 1;
+    longint released;
     wait_cycles(8);
-    rst_n <= 0;
-    presetn <= 0;
-    wait_cycles(1040);
-    repeat (60) begin
+    por_n <= 1;
+    repeat (12) begin
       @(posedge clk);
       if (xbar_req_ready || fence_req_ready)
         bench_error(cycle, "a port is ready at the end of the power-on reset");
@@ -1411,19 +1498,17 @@ module scc_tb;
     queue_probe(make_line(3, 900));
     rst_n <= 1;
     presetn <= 1;
+    released = cycle + 1;
     while (!checking)
       @(posedge clk);
+    if (ports_open_edge - released < 128 || ports_open_edge - released > 160)
+      bench_error(cycle, $sformatf("ports open %0d cycles after rst_n rose at power-on, expected the state clear alone",
+                                   ports_open_edge - released));
     begin
       logic [31:0] status;
       check_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
       apb_read(REG_STATUS, status);
-      entries_total = int'(status[21:16]);
-      if (entries_total < 16 || entries_total > 48) begin
-        bench_error(cycle, $sformatf("STATUS gives %0d tracker entries", entries_total));
-        entries_total = 32;
-      end
-      model.entries_total = entries_total;
-      fabric.entries_total = entries_total;
+      read_entries(status);
     end
   endtask
 
@@ -1463,8 +1548,8 @@ module scc_tb;
     scan_en = 0;
     scan_mode = 0;
     scan_in = 0;
-    rst_n = 1;
-    presetn = 1;
+    rst_n = 0;
+    presetn = 0;
     xbar_req_valid = 0;
     xbar_req_addr = 0;
     xbar_req_op = 0;
@@ -1490,6 +1575,10 @@ module scc_tb;
     drive_fence_valid = 0;
     drive_done_ready = 1;
     xbar_hold = 0;
+    acquire_previous = 0;
+    share_check = 0;
+    share_walker_slots = 0;
+    share_crossbar_run = 0;
     random_traffic = 0;
     random_new = 0;
     issue_percent = 100;
@@ -1526,6 +1615,9 @@ module scc_tb;
     in_core_reset = 0;
     reset_fall_edge = -100;
     rst_previous = 1;
+    por_previous = 0;
+    por_rise_edge = -1;
+    ports_open_edge = -1;
     aw_pending_previous = 0;
     aw_first_seen = 0;
     quiet_cycles = 0;
@@ -1560,11 +1652,21 @@ module scc_tb;
       "errors": test_errors();
       "registers": test_registers();
       "workload": test_workload();
+      "power_up": test_power_up();
       default: begin
         bench_error(cycle, {"unknown test ", test_name});
         finish_run();
       end
     endcase
+  end
+
+  // por_n falls two picoseconds after time 0, because the simulator triggers no edge at time 0 and a start value
+  // of 0 would leave the asynchronous clear unseen
+  initial begin
+    por_n = 1;
+    #0.002;
+    por_n = 0;
+    watch_power_on_reset();
   end
 
   // watchdog

@@ -240,6 +240,12 @@ package scc_tb_pkg;
     logic retry;
     logic [2:0] way;
     longint accept_edge;
+    longint accepted_at;
+
+    // a directed op held back until a given edge after another op's acceptance or after a walker slot
+    intent anchor;
+    int anchor_slot;
+    int offset;
 
     function new(int kind, logic [2:0] op, logic [32:0] line, logic [3:0] mask, logic [1:0] scope, bit remote,
                  longint start);
@@ -258,6 +264,10 @@ package scc_tb_pkg;
       this.retry = 0;
       this.way = 0;
       this.accept_edge = -1;
+      this.accepted_at = -1;
+      this.anchor = null;
+      this.anchor_slot = -1;
+      this.offset = 0;
     endfunction
 
     function bit dirties(logic [1:0] fence_scope);

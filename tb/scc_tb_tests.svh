@@ -115,7 +115,7 @@
     read_victim = queue_op(OP_READ, make_line(s, 5), 4'b0000, 2'd0);
     wait_intent(read_victim);
     check_result(fill, 0, 1, -1, "DR-1 FILL into a dirty set is retried");
-    check_result(read_victim, 1, 0, 5, "DR-1 victim stays valid");
+    check_result(read_victim, 0, 1, -1, "DR-1 victim invalid and its line pending");
     fill_line(make_line(s, 20), 4'b0000, 2'd2, 0);
     raw_op(OP_READ, make_line(s, 20), 4'b0000, 2'd0, read_fill);
     check_result(read_fill, 1, 0, 5, "DR-1 FILL takes the victim's way after its writeback");
@@ -424,21 +424,260 @@
     wait_idle();
   endtask
 
+  // A READ first presented at the second edge after a FILL waits for the next edge, and then hits its line in
+  // the way of another set whose tag macro the FILL wrote at that second edge.
+  task automatic directed_read_behind_fill_slot();
+    logic [32:0] line_x;
+    logic [32:0] line_y;
+    intent fill;
+    intent read;
+    line_x = make_line(5, 2);
+    line_y = make_line(9, 2);
+    fill_set(9, 0, 2, 4'b0000, 2'd0, 0);
+    fill_set(9, 2, 1, 4'b1111, 2'd0, 0);
+    fill_set(5, 0, 2, 4'b0000, 2'd0, 0);
+    wait_idle();
+    fill = queue_op(OP_FILL_LOCAL, line_x, 4'b0000, 2'd0);
+    read = new(INTENT_RAW, OP_READ, line_y, 4'b0000, 2'd0, 0, cycle);
+    read.anchor = fill;
+    read.offset = 1;
+    scheduled.push_back(read);
+    wait_intent(read);
+    check_result(fill, 1, 0, 2, "FILL slot: FILL into way 2 of set 5");
+    check_result(read, 1, 0, 2, "FILL slot: READ of the dirty line in way 2 of set 9");
+    if (read.accept_edge != fill.accept_edge + 3)
+      bench_error(cycle, $sformatf("FILL slot: FILL accepted at %0d, READ presented for %0d and accepted at %0d",
+                                   fill.accept_edge, fill.accept_edge + 2, read.accept_edge));
+    wait_idle();
+  endtask
+
+  // A FILL accepted one edge behind another FILL into the same set must see the line that the first one put
+  // in the oldest clean way. Way 2 holds the only clean line and the oldest age, so with a stale age or tag
+  // the second FILL would write back way 2 under the replaced line's address.
+  task automatic directed_fill_behind_fill();
+    logic error;
+    logic [32:0] line_x;
+    logic [32:0] line_z;
+    logic [32:0] line_oldest;
+    intent fill_x;
+    intent fill_z;
+    intent it;
+    line_x = make_line(15, 10);
+    line_z = make_line(15, 11);
+    line_oldest = make_line(15, 3);
+    fill_set(15, 0, 2, 4'b0000, 2'd3, 1);
+    fill_set(15, 2, 1, 4'b0000, 2'd0, 0);
+    fill_set(15, 3, 5, 4'b1111, 2'd0, 0);
+    fence(0, 2'd3, error);
+    fill_set(15, 8, 2, 4'b1111, 2'd0, 0);
+    wait_idle();
+    fill_x = queue_op(OP_FILL_LOCAL, line_x, 4'b1111, 2'd0);
+    fill_z = queue_op(OP_FILL_LOCAL, line_z, 4'b0000, 2'd0);
+    wait_intent(fill_z);
+    if (fill_z.accept_edge != fill_x.accept_edge + 1)
+      bench_error(cycle, $sformatf("FILL behind FILL: accepted at %0d and %0d", fill_x.accept_edge,
+                                   fill_z.accept_edge));
+    check_result(fill_x, 1, 0, 2, "FILL behind FILL: first FILL takes the clean way 2");
+    check_result(fill_z, 0, 1, -1, "FILL behind FILL: second FILL finds every way dirty");
+    wait_idle();
+    if (fabric.read_memory(sector_address(line_oldest, 0)) != sector_data(sector_address(line_oldest, 0),
+                                                                           latest_version[sector_address(line_oldest, 0)]))
+      bench_error(cycle, "FILL behind FILL: way 3, the oldest dirty line, was not written back");
+    raw_op(OP_READ, line_x, 4'b0000, 2'd0, it);
+    check_result(it, 1, 0, 2, "FILL behind FILL: first FILL's line stays in way 2");
+    fill_line(line_z, 4'b0000, 2'd0, 0);
+    raw_op(OP_READ, line_z, 4'b0000, 2'd0, it);
+    check_result(it, 1, 0, 3, "FILL behind FILL: replay takes way 3 after its writeback");
+    expect_fence(1, 2'd0, 0, "FILL behind FILL: release of the first FILL's dirty line");
+    for (int sector = 0; sector < SECTORS; sector++)
+      if (fabric.read_memory(sector_address(line_x, sector)) !=
+          sector_data(sector_address(line_x, sector), latest_version[sector_address(line_x, sector)]))
+        bench_error(cycle, $sformatf("FILL behind FILL: sector %0d of the first FILL's line lost", sector));
+    wait_idle();
+  endtask
+
+  // The walker op in the slot behind a crossbar FILL into the same set. Set 16 holds one line dirty under
+  // scope 2 and set 17 another in way 5, so a release of scope 2 visits set 16 and then set 17. Under a
+  // request in every cycle the walker takes every fourth slot, and the FILL goes in the third crossbar slot
+  // after the visit of set 16, into the only clean way of set 17 (way 2) and dirty under scope 2. The visit
+  // of set 17 right behind it must write back the FILL's line from way 2 before way 5.
+  task automatic directed_walker_behind_fill();
+    logic error;
+    logic [32:0] line_x;
+    logic [32:0] line_recorded;
+    intent fill_x;
+    intent last;
+    int order_x;
+    int order_recorded;
+    line_x = make_line(17, 10);
+    line_recorded = make_line(17, 5);
+    fence(1, 2'd2, error);
+    fill_set(16, 0, 1, 4'b0011, 2'd2, 0);
+    fill_set(17, 0, 2, 4'b1111, 2'd1, 0);
+    fill_set(17, 2, 1, 4'b0000, 2'd1, 0);
+    fill_set(17, 3, 2, 4'b1111, 2'd1, 0);
+    fill_set(17, 5, 1, 4'b1111, 2'd2, 0);
+    fill_set(17, 6, 2, 4'b1111, 2'd1, 0);
+    fill_set(18, 0, 4, 4'b0000, 2'd0, 0);
+    wait_idle();
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    for (int i = 0; i < 80; i++)
+      last = queue_op(OP_READ, make_line(18, i % 4), 4'b0000, 2'd0);
+    fill_x = new(INTENT_RAW, OP_FILL_LOCAL, line_x, 4'b1111, 2'd2, 0, cycle);
+    fill_x.anchor_slot = 0;
+    fill_x.offset = 2;
+    scheduled.push_back(fill_x);
+    wait_intent(fill_x);
+    check_result(fill_x, 1, 0, 2, "walker behind FILL: FILL takes way 2");
+    if (fill_x.accept_edge != walker_slots[0] + 3)
+      bench_error(cycle, $sformatf("walker behind FILL: first walker slot %0d, FILL accepted at %0d", walker_slots[0],
+                                   fill_x.accept_edge));
+    while (walker_slots.size() < 2 && fence_active)
+      @(posedge clk);
+    if (walker_slots.size() < 2 || walker_slots[1] != fill_x.accept_edge + 1)
+      bench_error(cycle, $sformatf("walker behind FILL: no walker slot at %0d, right behind the FILL",
+                                   fill_x.accept_edge + 1));
+    wait_intent(last);
+    while (fence_active)
+      @(posedge clk);
+    order_x = -1;
+    order_recorded = -1;
+    foreach (model.fence_walker[i]) begin
+      if (model.fence_walker[i].line == line_x)
+        order_x = i;
+      if (model.fence_walker[i].line == line_recorded)
+        order_recorded = i;
+    end
+    if (order_x < 0)
+      bench_error(cycle, "walker behind FILL: the walk did not write back the FILL's line");
+    else if (order_recorded >= 0 && order_recorded < order_x)
+      bench_error(cycle, "walker behind FILL: way 5 written back before way 2, so the visit missed the FILL");
+    wait_idle();
+  endtask
+
+  // Every way of set 170 is dirty and each line is written every 100 cycles. A FILL into the set, replayed
+  // after each retry, must be installed within 2,000 cycles while the writes go on.
+  task automatic directed_fill_among_writes();
+    logic [32:0] line_w;
+    intent attempt;
+    longint started;
+    int tries;
+    int victims;
+    bit stop;
+    bit installed;
+    line_w = make_line(170, 20);
+    installed = 0;
+    tries = 0;
+    stop = 0;
+    fabric.jitter = 0;
+    fill_set(170, 0, 8, 4'b1111, 2'd0, 0);
+    wait_idle();
+    victims = count_writebacks;
+    started = cycle;
+    fork
+      begin
+        for (int n = 0; !stop; n++) begin
+          void'(queue_op(OP_WRITE, make_line(170, n % 8), 4'b0001 << ((n / 8) % 4), 2'd0));
+          wait_cycles(12 + n % 2);
+        end
+      end
+      begin
+        while (cycle < started + 2000 && !installed) begin
+          raw_op(OP_FILL_LOCAL, line_w, 4'b0000, 2'd0, attempt);
+          tries++;
+          installed = attempt.hit;
+          if (!installed)
+            wait_cycles(4);
+        end
+        stop = 1;
+      end
+    join
+    $display("directed: FILL among writes ended after %0d cycles and %0d tries, hit %0d, %0d write addresses",
+             cycle - started, tries, installed, count_writebacks - victims);
+    if (!installed)
+      bench_error(cycle, $sformatf("FILL among writes: not installed after %0d cycles and %0d tries", cycle - started,
+                                   tries));
+    else
+      check_result(attempt, 1, 0, 0, "FILL among writes: FILL takes way 0 after its writeback");
+    wait_idle();
+    fabric.jitter = 60;
+  endtask
+
+  // A FILL's writeback of a line dirty under scope 1 gets SLVERR. The next release of scope 1 finds nothing
+  // dirty and reports the error, and the release after it does not.
+  task automatic directed_fill_victim_error();
+    logic error;
+    logic [32:0] line_x;
+    logic [32:0] line_w;
+    intent it;
+    line_x = make_line(180, 0);
+    line_w = make_line(180, 20);
+    fence(1, 2'd1, error);
+    fill_set(180, 0, 1, 4'b0000, 2'd1, 0);
+    raw_op(OP_WRITE, line_x, 4'b0011, 2'd1, it);
+    check_result(it, 1, 0, 0, "FILL victim error: WRITE of the line");
+    fill_set(180, 1, 7, 4'b1111, 2'd0, 0);
+    wait_idle();
+    fabric.error_plan[line_x] = RESP_SLVERR;
+    raw_op(OP_FILL_LOCAL, line_w, 4'b0000, 2'd0, it);
+    check_result(it, 0, 1, -1, "FILL victim error: FILL writes back the line and is retried");
+    wait_idle();
+    if (fabric.error_plan.exists(line_x))
+      bench_error(cycle, "FILL victim error: no writeback of the line");
+    raw_op(OP_FILL_LOCAL, line_w, 4'b0000, 2'd0, it);
+    check_result(it, 1, 0, 0, "FILL victim error: replay takes way 0");
+    expect_fence(1, 2'd1, 1, "FILL victim error: release after the failed writeback");
+    check_register(REG_ERR_ADDR_LO, expect_err_address[31:0], 32'hffff_ffff, "FILL victim error: ERR_ADDR_LO");
+    check_register(REG_ERR_INFO, {14'd0, expect_err_info}, {14'h3fff, expect_err_info_mask},
+                   "FILL victim error: ERR_INFO");
+    expect_fence(1, 2'd1, 0, "FILL victim error: next release of the scope");
+    wait_idle();
+  endtask
+
+  // +part=NAME runs one sequence of the directed run alone
   task automatic test_directed();
+    string part;
+    if (!$value$plusargs("part=%s", part))
+      part = "";
     watchdog_ns = 60_000;
     power_on();
     fabric.latency = 120;
     fabric.jitter = 60;
-    directed_fill_then_read();
-    directed_dirty_victim();
-    directed_second_writeback();
-    directed_retried_write();
-    directed_other_cases();
-    directed_entry_for_crossbar();
-    directed_fill_slot();
-    directed_late_response();
-    directed_walker_gets_entries();
-    directed_retagged_line();
+    if (part == "" || part == "fill_then_read")
+      directed_fill_then_read();
+    if (part == "" || part == "dirty_victim")
+      directed_dirty_victim();
+    if (part == "" || part == "second_writeback")
+      directed_second_writeback();
+    if (part == "" || part == "retried_write")
+      directed_retried_write();
+    if (part == "" || part == "other_cases")
+      directed_other_cases();
+    if (part == "" || part == "entry_for_crossbar")
+      directed_entry_for_crossbar();
+    if (part == "" || part == "fill_slot")
+      directed_fill_slot();
+    if (part == "" || part == "late_response")
+      directed_late_response();
+    if (part == "" || part == "walker_gets_entries")
+      directed_walker_gets_entries();
+    if (part == "" || part == "retagged_line")
+      directed_retagged_line();
+    if (part == "" || part == "read_behind_fill_slot")
+      directed_read_behind_fill_slot();
+    if (part == "" || part == "fill_behind_fill")
+      directed_fill_behind_fill();
+    if (part == "" || part == "walker_behind_fill")
+      directed_walker_behind_fill();
+    if (part == "" || part == "fill_among_writes")
+      directed_fill_among_writes();
+    if (part == "" || part == "fill_victim_error")
+      directed_fill_victim_error();
     flush_and_check();
     check_counters();
     finish_run();
@@ -1004,6 +1243,98 @@
       bench_error(cycle, $sformatf("release_cycles %0d over the goal of 8600", release_cycles));
     if (acquire_cycles > 275)
       bench_error(cycle, $sformatf("acquire_cycles %0d over the goal of 275", acquire_cycles));
+    check_counters();
+    finish_run();
+  endtask
+
+  // Power-up from random flop values with por_n alone, then por_n again in mid-traffic with the fabric reset
+  // alongside. While por_n is low the write channels stay idle, no drain is waited for, and the ports open
+  // once the state clear has run.
+  task automatic test_power_up();
+    logic [31:0] value;
+    intent probe;
+    intent it;
+    watchdog_ns = 30_000;
+    rst_n = 1;
+    reset_fall_edge = 0;
+    #0.001;
+    $display("power_up: before por_n falls AW valid %0d W valid %0d", axi_awvalid, axi_wvalid);
+    wait_cycles(8);
+    probe = new(INTENT_RAW, OP_READ, make_line(3, 900), 4'b0000, 2'd0, 0, cycle);
+    intents.push_front(probe);
+    por_n <= 1;
+    presetn <= 1;
+    while (!checking)
+      @(posedge clk);
+    $display("power_up: ports open %0d cycles after por_n rose", ports_open_edge - por_rise_edge);
+    if (ports_open_edge - por_rise_edge < 128 || ports_open_edge - por_rise_edge > 160)
+      bench_error(cycle, $sformatf("ports open %0d cycles after por_n rose, expected the state clear alone",
+                                   ports_open_edge - por_rise_edge));
+    wait_intent(probe);
+    check_result(probe, 0, 0, -1, "READ in the first cycle after power-up");
+    if (probe.accept_edge != ports_open_edge)
+      bench_error(cycle, $sformatf("first READ accepted at %0d, the ports opened at %0d", probe.accept_edge,
+                                   ports_open_edge));
+    check_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after power-up");
+    check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL after power-up");
+    apb_read(REG_STATUS, value);
+    read_entries(value);
+
+    // traffic after power-up
+    fabric.latency = 120;
+    fabric.jitter = 40;
+    for (int s = 0; s < 24; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'(s % 4), s % 3 == 0);
+    for (int s = 0; s < 24; s++)
+      void'(queue_op(OP_WRITE, make_line(s, s % 8), 4'b0100, 2'(s % 4)));
+    fill_line(make_line(2, 20), 4'b0001, 2'd2, 0);
+    expect_fence(1, 2'd1, 0, "release after power-up");
+    expect_fence(0, 2'd0, 0, "acquire after power-up");
+    raw_op(OP_READ, make_line(0, 1), 4'b0000, 2'd0, it);
+    check_result(it, 0, 0, -1, "READ of a remote line of scope 0 after the acquire");
+
+    // por_n between edges while the release drains, with the fabric reset too
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() >= 4 && axi_wvalid))
+      @(posedge clk);
+    xbar_hold = 1;
+    #(period_ns / 4.0);
+    $display("power_up: por_n falls with AW valid %0d W valid %0d and %0d bursts open", axi_awvalid, axi_wvalid,
+             fabric.busy_count());
+    por_n = 0;
+    fabric.in_reset = 1;
+    fabric.enabled = 0;
+    bank.enabled = 0;
+    checking = 0;
+    reset_fall_edge = cycle;
+    fork
+      watch_power_on_reset();
+    join_none
+    wait_cycles(6);
+    probe = new(INTENT_RAW, OP_READ, make_line(3, 901), 4'b0000, 2'd0, 0, cycle);
+    intents.push_front(probe);
+    xbar_hold = 0;
+    por_n <= 1;
+    fabric.in_reset = 0;
+    while (!checking)
+      @(posedge clk);
+    $display("power_up: ports open %0d cycles after the second por_n rose", ports_open_edge - por_rise_edge);
+    if (ports_open_edge - por_rise_edge < 128 || ports_open_edge - por_rise_edge > 160)
+      bench_error(cycle, $sformatf("ports open %0d cycles after the second por_n rose, expected the state clear alone",
+                                   ports_open_edge - por_rise_edge));
+    wait_intent(probe);
+    check_result(probe, 0, 0, -1, "READ in the first cycle after por_n in mid-traffic");
+    check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL after por_n in mid-traffic");
+    for (int s = 30; s < 38; s++)
+      fill_set(s, 0, 8, 4'b0011, 2'd2, 0);
+    expect_fence(1, 2'd2, 0, "release after por_n in mid-traffic");
+    flush_and_check();
     check_counters();
     finish_run();
   endtask
