@@ -9,7 +9,7 @@ include flow/flow.mk
 include model/model.mk
 
 # the project's own checks
-.PHONY: ci bench early check-fourstate check-scan signoff clean
+.PHONY: ci bench early check-fourstate check-scan signoff power-sources check-power-sources clean
 
 # what continuous integration runs
 ci: bench check-fourstate place early check_floorplan
@@ -20,8 +20,17 @@ bench:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
+# the check, then each bad case, which must fail on an unknown output
 check-fourstate:
 	scripts/check_fourstate.sh
+	@for case in tests/cases/fourstate_*.args; do \
+	    if scripts/check_fourstate.sh $$case > build/checks/fourstate/$$(basename $$case .args).out 2>&1; then \
+	        echo "check_fourstate: FAIL: bad case $$case passed"; exit 1; \
+	    fi; \
+	    grep -q "check_fourstate: FAIL ($$(basename $$case .args))" build/checks/fourstate/$$(basename $$case .args).out \
+	        || { echo "check_fourstate: FAIL: bad case $$case failed for another reason"; exit 1; }; \
+	    echo "check_fourstate: bad case $$case fails as it should"; \
+	done
 
 check-scan: $(FLOW_BUILD)/6_final.v
 	scripts/check_scan.sh $<
@@ -32,3 +41,19 @@ clean:
 # bump sites of the floorplan as sign-off power sources
 power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	DATABASE=$< OUTPUT=signoff/scc_power.toml openroad -exit -no_init scripts/power_sources.tcl
+
+# the committed sources must be those of the floorplan that was built
+check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
+	DATABASE=$< OUTPUT=$(FLOW_BUILD)/scc_power.toml openroad -exit -no_init scripts/power_sources.tcl
+	diff signoff/scc_power.toml $(FLOW_BUILD)/scc_power.toml
+
+# The whole sign-off: every stage from the RTL to GDS, then the command and the
+# project's own checks. Every check runs even when an earlier one fails.
+SIGNOFF_JOBS ?= 12
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scc || status=1; \
+	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt check-cases; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

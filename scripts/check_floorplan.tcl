@@ -208,17 +208,23 @@ set crashed [catch {
     verdict [expr {[list $low $high] eq $target_signal_layers}] "routing layers" "$low-$high"
 
     # scan: every flop replaced, then the chains traced from each scan_in to its scan_out
+    # The power-on synchronizer's two flops have an asynchronous clear, which no scan
+    # flop of the kit has, so they stay plain. scan_mode bypasses their output.
     set plain 0
+    set cleared 0
     set scan {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^DFF|^DHL|^DLL} $master]} {
+        if {[string match DFFASR* $master] && [string match power_on_reset* [$inst getName]]} {
+            incr cleared
+        } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
             incr plain
         } elseif {[string match SDFH* $master]} {
             dict set scan [$inst getId] 0
         }
     }
-    verdict [expr {!$plain && [dict size $scan]}] "scan flops" "[dict size $scan] scan flops, $plain plain flops"
+    verdict [expr {!$plain && $cleared <= 2 && [dict size $scan]}] "scan flops" \
+        "[dict size $scan] scan flops, $plain plain flops, $cleared power-on synchronizer flops"
     set lengths {}
     set broken {}
     for {set chain 0} {$chain < $target_chains} {incr chain} {

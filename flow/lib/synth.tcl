@@ -29,8 +29,12 @@ set dont_use_args {}
 foreach pattern $dont_use {
     lappend dont_use_args -dont_use $pattern
 }
+set flop_dont_use_args {}
+foreach pattern $flop_dont_use {
+    lappend flop_dont_use_args -dont_use $pattern
+}
 synth -top $design -run fine: -noabc -extra-map +/choices/kogge-stone.v
-dfflibmap -liberty $flop_lib {*}$dont_use_args
+dfflibmap -liberty $flop_lib {*}$flop_dont_use_args
 abc {*}$lib_args {*}$dont_use_args
 opt_clean -purge
 set unit_stat [tee -q -s result.string stat -top $design {*}$lib_args]
@@ -45,7 +49,7 @@ synth -top $design -run fine: -noabc -extra-map +/choices/kogge-stone.v
 splitnets
 yosys rename -wire t:*DFF*
 
-dfflibmap -liberty $flop_lib {*}$dont_use_args
+dfflibmap -liberty $flop_lib {*}$flop_dont_use_args
 opt
 
 set constraints $build/abc.constr

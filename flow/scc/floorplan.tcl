@@ -168,7 +168,7 @@ set apb [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslv
     [bits apb_pwdata 32] [bits apb_prdata 32]]
 set fence [concat fence_req_valid fence_req_ready fence_req_release [bits fence_req_scope 2] \
     fence_done_valid fence_done_ready fence_done_release [bits fence_done_scope 2] fence_done_error]
-place_edge_pins {clk rst_n scan_en scan_mode} south [expr {($south_free + 0.01) * $die_width}] [expr {($south_free + 0.03) * $die_width}]
+place_edge_pins {clk rst_n por_n scan_en scan_mode} south [expr {($south_free + 0.01) * $die_width}] [expr {($south_free + 0.03) * $die_width}]
 place_edge_pins $apb south [expr {($south_free + 0.05) * $die_width}] [expr {0.86 * $die_width}]
 place_edge_pins $fence south [expr {0.88 * $die_width}] [expr {0.96 * $die_width}]
 

@@ -40,6 +40,10 @@ set clock_period 1111
 set synth_libs [lrange [stdcell_libs SS] 0 4]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# The two flops of the power-on synchronizer have an asynchronous clear, so the flop
+# map may use DFFASRHQNx1. Resizing and repair still leave it alone.
+set flop_dont_use [lsearch -all -inline -not $dont_use DFFASR*]
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set abc_driver BUFx2_ASAP7_75t_L
