@@ -11,7 +11,8 @@ and each is covered by a testbench run, a protocol model or a timing run. A
 later change of the architecture is reviewed in the same way and added to the
 table. DR-12 and DR-13 are such later findings, the first from a
 counterexample of the pipeline model and the second from placed timing. The
-message model refined DR-7.
+message model refined DR-7. DR-14 to DR-19 come from a second reading of the
+plan, and each was run as a directed test on the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ message model refined DR-7.
      - serious
      - A FILL never replaces a dirty way. It takes an invalid way or the oldest
        clean way without a writeback, and otherwise starts the writeback of the
-       oldest dirty way and answers retry.
+       oldest dirty way and answers retry (refined by DR-18).
      - ``+test=directed`` (FILL into a fully dirty set, against the reference
        model), pipeline model
    * - DR-2
@@ -161,6 +162,63 @@ message model refined DR-7.
        for it.
      - placed timing at SS (the path report), ``+test=workload`` (the three
        figures)
+   * - DR-14
+     - Line Y is dirty in set 9, way 2. A FILL of X into set 5, way 2 is
+       accepted at edge *k* and a READ of Y at *k*\+2. The FILL writes tag
+       macro 2 while the READ needs it, and the READ misses a present line.
+     - serious
+     - Already handled by DR-12: the slot at *k*\+2 stays empty, so the READ
+       is accepted at *k*\+3 and hits.
+     - ``+test=directed`` (read_behind_fill_slot)
+   * - DR-15
+     - A FILL of X takes the clean way 2 of a set whose other ways are dirty.
+       A FILL of Z to the same set, accepted one edge later, read the tags
+       before X's was written. With only the match forwarded, Z would write
+       back way 2 to Y's address with X's data and leave X clean.
+     - serious
+     - Already handled: the op behind a FILL in its set takes the filled
+       way's tag, stamp and match from the FILL, whether it comes from the
+       crossbar or the walker.
+     - ``+test=directed`` (fill_behind_fill, walker_behind_fill)
+   * - DR-16
+     - A remote miss of scope 1 reads the old X, the other die writes X and
+       releases it, an acquire of scope 1 completes here, and the delayed
+       FILL_REMOTE then installs the old X, which a later READ hits.
+     - serious
+     - The requester completes or discards every outstanding remote miss of
+       a scope before it sends an acquire of that scope (*Kaitaia-SCC
+       Interface*, section Fences).
+     - message model (fails without the rule), bench requester keeps the rule
+       under an assertion
+   * - DR-17
+     - At power-up every core flop is random. A tracker entry waiting for a B
+       that never comes holds the drain until its timeout, and random flops
+       may drive ``axi_awvalid`` or ``axi_wvalid`` while the fabric is in
+       reset.
+     - serious
+     - The drain timeout already ended such a drain. A power-on reset input
+       ``por_n`` now resets the core at once without a drain and holds the
+       handshake outputs low from its fall, before any clock edge.
+     - ``+test=power_up`` (random start), four-state check
+   * - DR-18
+     - Every way of a set is dirty and written every 100 cycles. A FILL
+       writes back way 0, which stays valid and clean, a WRITE dirties it
+       again before its response, and every replay does the same to another
+       way, so the FILL is refused for as long as the writes go on.
+     - serious
+     - The way that a FILL writes back becomes invalid, and accesses to it
+       are answered with retry until its response. While a set has such a
+       way, a FILL starts no other writeback there.
+     - ``+test=directed`` (fill_among_writes, which failed on the old rule),
+       both models
+   * - DR-19
+     - A writeback of scope 1 started by a FILL gets SLVERR and its entry is
+       freed. A later release of scope 1 finds nothing dirty and a zero
+       counter, and would report success.
+     - serious
+     - Already handled: each scope and epoch keeps an error flag until the
+       fence that closes that epoch reports it.
+     - ``+test=directed`` (fill_victim_error)
 
 Coverage still to come
 ======================

@@ -148,10 +148,10 @@ hit would return.
      - after an acquire of scope *s* completes, a valid way of scope *s* holds
        a line older than the other die's release of *s* that preceded the
        acquire
-     -
+     - DR-16
    * - remote miss starts at most one victim writeback
      - the FILL of one miss allocates a second victim writeback
-     -
+     - DR-18
 
 The model also stops on a state without any enabled rule.
 
