@@ -18,15 +18,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 straps run in the gaps between the M6 pairs, VDD and VSS in turn, so that the
-# stacks from M5 cross no M6 strap. Offsets are to a strap's centre.
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {5.4 - $top_strap_width}] \
-    -pitch 10.8 -offset 3.405 -starts_with POWER
+# A pair of M8 straps, VDD then VSS, fills each gap between the M6 pairs, so that the
+# stacks from M5 cross no M6 strap. The 1 um space inside a pair is the kit's minimum
+# beside straps wider than 1 um. Offsets are to a strap's centre.
+set m8_space 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_space \
+    -pitch 5.4 -offset [expr {3.405 - ($m8_strap_width + $m8_space) / 2}] -starts_with POWER
 
-# M9 straps pass the bump sites: VDD at x = 25 + 50k um and VSS 25 um east of them.
+# M9 straps repeat every bump pitch, in the order of m9_straps from the VDD bump column
+# east. The kit allows no M9 wider than 2 um, so each bump lands on the five straps of
+# its own rail under its pad. pdngen drops, without a message, an M9 strap that stands
+# 2 um or less from another, so the straps are 4.17 um apart.
 set core_x [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$bump_offset - $top_strap_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset - $core_x}] -starts_with POWER
+set m9_slot [expr {double($bump_pitch) / [llength $m9_straps]}]
+set x [expr {$bump_pitch / 2.0}]
+foreach net $m9_straps {
+    set offset [expr {fmod($x - $core_x + $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $offset -nets $net
+    set x [expr {$x + $m9_slot}]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -37,12 +47,15 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# M5 straps across each macro take its M4 supply stripes up to the core's M6.
+# M5 straps across each macro take its M4 supply stripes up to the core's M6 and M8.
+# Without the stacks to M8 a macro drew its current sideways over M6 from the core
+# straps beside it, a drop of 5% of the supply at the state macros.
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 
