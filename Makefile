@@ -53,7 +53,7 @@ SIGNOFF_JOBS ?= 12
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scc || status=1; \
-	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt check-cases; do \
+	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt review-paths check-cases; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

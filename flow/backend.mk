@@ -1,7 +1,7 @@
 THREADS ?= 4
 FLOW_PICTURE ?= runs/$(FLOW_DESIGN)_layout.png
 
-.PHONY: cts route final gds check-clock check-vt check-cases
+.PHONY: cts route final gds check-clock check-vt check-cases review-paths
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -37,6 +37,10 @@ check-clock: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 check-vt: $(FLOW_BUILD)/6_final.odb
 	CHECK_VT_INPUT=$< openroad -exit -no_init scripts/check_vt.tcl
 
+# routed slack of the paths that the design review named (DR-6, DR-10, DR-11)
+review-paths: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
+	$(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) scripts/review_paths.tcl
+
 # Each check must fail on its bad case, and for the reason that the case sets up, not
 # because it could not run.
 check-cases: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
@@ -45,3 +49,5 @@ check-cases: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 	grep -q "skew .* (limit 5), .*: FAIL" $(FLOW_BUILD)/logs/check_clock_tight.log
 	! CHECK_VT_INPUT=tests/cases/vt_slvt_heavy.v openroad -exit -no_init scripts/check_vt.tcl > $(FLOW_BUILD)/logs/check_vt_heavy.log 2>&1
 	grep -q "check_vt: FAIL: SLVT share over the limit" $(FLOW_BUILD)/logs/check_vt_heavy.log
+	! REVIEW_MARGIN=1000 $(FLOW_ENV) openroad -exit -no_init -threads $(THREADS) scripts/review_paths.tcl > $(FLOW_BUILD)/logs/review_paths_margin.log 2>&1
+	grep -q "DR-11 SS setup slack .* (required 1000), .*: FAIL" $(FLOW_BUILD)/logs/review_paths_margin.log
