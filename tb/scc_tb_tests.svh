@@ -639,6 +639,69 @@
     wait_idle();
   endtask
 
+  // Way 5 of a full clean set holds the oldest line, whose age is 255 below the fill counter, the largest
+  // difference that the counter can hold. Its age is therefore above the counter and has bit 2 set, and the
+  // FILL must still take way 5 rather than the youngest way.
+  task automatic directed_stamp_wrap();
+    logic [7:0] age;
+    int padding;
+    int advance;
+    intent last;
+    intent it;
+    padding = (258 - int'(model.fill_counter)) % 8;
+    for (int i = 0; i < padding; i++)
+      last = queue_op(OP_FILL_LOCAL, make_line(232 + i, 300), 4'b0000, 2'd0);
+    if (padding != 0)
+      wait_intent(last);
+    fill_set(230, 0, 8, 4'b0000, 2'd0, 0);
+    wait_idle();
+    age = model.ways[230][5].age;
+    if (age[2:0] != 3'd7)
+      bench_error(cycle, $sformatf("stamp wrap: way 5 has age %0d", age));
+    advance = int'(8'(age - 8'd1 - model.fill_counter));
+    for (int i = 0; i < advance; i++)
+      last = queue_op(OP_FILL_LOCAL, make_line(232 + i % 16, 310 + i / 16), 4'b0000, 2'd0);
+    wait_intent(last);
+    wait_idle();
+    if (model.fill_counter != age - 8'd1)
+      bench_error(cycle, $sformatf("stamp wrap: %0d fills in between, counter %0d and age %0d", advance,
+                                   model.fill_counter, age));
+    raw_op(OP_FILL_LOCAL, make_line(230, 8), 4'b0000, 2'd0, it);
+    check_result(it, 1, 0, 5, "stamp wrap: FILL replaces the line 255 fills older than the counter");
+    raw_op(OP_READ, make_line(230, 6), 4'b0000, 2'd0, it);
+    check_result(it, 1, 0, 6, "stamp wrap: way 6 kept");
+    wait_idle();
+  endtask
+
+  // DR-7 without a refusal: a release walk that took its one entry at once holds no reservation, so after
+  // it a crossbar op takes the last free entry. The acquire before it has nothing to write back.
+  task automatic directed_last_entry_after_walk();
+    int lines;
+    int walked;
+    intent it;
+    lines = entries_total;
+    for (int i = 0; i < lines; i++)
+      void'(queue_op(OP_FILL_LOCAL, make_line(212 + i / 8, i % 8), 4'b0001, 2'd0));
+    wait_idle();
+    expect_fence(1, 2'd2, 0, "last entry: release that empties scope 2");
+    fill_set(218, 0, 1, 4'b1111, 2'd2, 0);
+    expect_fence(0, 2'd2, 0, "last entry: acquire with nothing to write back");
+    walked = walker_writebacks;
+    expect_fence(1, 2'd2, 0, "last entry: release with one line");
+    if (walker_writebacks - walked != 1)
+      bench_error(cycle, $sformatf("last entry: release wrote back %0d lines, not 1", walker_writebacks - walked));
+    wait_idle();
+    fabric.hold_responses = 1;
+    for (int i = 0; i < lines - 1; i++)
+      void'(queue_op(OP_WRITE, make_line(212 + i / 8, i % 8), 4'b0001, 2'd3));
+    while (open_intents() != 0 || pending.size() != 0)
+      @(posedge clk);
+    raw_op(OP_WRITE, make_line(212 + (lines - 1) / 8, (lines - 1) % 8), 4'b0001, 2'd3, it);
+    check_result(it, 1, 0, (lines - 1) % 8, "last entry: scope change takes the last free entry after the walk");
+    fabric.hold_responses = 0;
+    wait_idle();
+  endtask
+
   // +part=NAME runs one sequence of the directed run alone
   task automatic test_directed();
     string part;
@@ -678,6 +741,10 @@
       directed_fill_among_writes();
     if (part == "" || part == "fill_victim_error")
       directed_fill_victim_error();
+    if (part == "" || part == "stamp_wrap")
+      directed_stamp_wrap();
+    if (part == "" || part == "last_entry_after_walk")
+      directed_last_entry_after_walk();
     flush_and_check();
     check_counters();
     finish_run();
