@@ -105,7 +105,9 @@ plan, and each was run as a directed test on the design as it then stood.
        walker's claim.
      - ``+test=workload`` (``release_cycles``) at the chosen
        ``TRACKER_ENTRIES``, ``+test=directed`` (an entry for a refused crossbar
-       request), message model (neither side starved of entries)
+       request, and last_entry_after_walk, the last entry for the crossbar after
+       a walk that was never refused), message model (neither side starved of
+       entries)
    * - DR-8
      - Blocking acceptance for two cycles after every FILL gives 0.75 requests
        per cycle when a fifth of the requests are FILLs.
