@@ -18,12 +18,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# A pair of M8 straps, VDD then VSS, fills each gap between the M6 pairs, so that the
-# stacks from M5 cross no M6 strap. The 1 um space inside a pair is the kit's minimum
-# beside straps wider than 1 um. Offsets are to a strap's centre.
-set m8_space 1.0
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_space \
-    -pitch 5.4 -offset [expr {3.405 - ($m8_strap_width + $m8_space) / 2}] -starts_with POWER
+# M8 straps run in the gaps between the M6 pairs, VDD and VSS in turn, so that the
+# stacks from M5 cross no M6 strap. A VDD and VSS pair in every gap halved the drop on
+# M8, but its stacks took so much of M6 and M7 that global routing detoured the clock
+# nets, and hold at FF fell to -75 ps. Offsets are to a strap's centre.
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {5.4 - $m8_strap_width}] \
+    -pitch 10.8 -offset 3.405 -starts_with POWER
 
 # M9 straps repeat every bump pitch, in the order of m9_straps from the VDD bump column
 # east. The kit allows no M9 wider than 2 um, so each bump lands on the five straps of
