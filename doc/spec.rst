@@ -956,6 +956,14 @@ The grid has rails on M1 and M2 under the cell rows, straps on M5 and M6,
 straps over the macros that reach their M4 power pins, and meshes on M8 and M9.
 Signals route on M2 to M7.
 
+M5 straps cross each macro and are stacked up to M8, so that a macro draws its
+current from above and not sideways over M6. M8 carries one 1.6 um strap in
+each gap between the M6 strap pairs, VDD and VSS in turn, so that the stacks
+from M5 meet no M6 strap. M9 carries 2 um straps every 4.17 um, the widest the
+kit allows, and each rail holds the half of every 50 um bump pitch around its
+own bump column. A bump lands on the five straps of its rail under an 18 um
+pad, and the analysis feeds the rail over the pad's area on those straps.
+
 Static IR drop is limited to 2% of the supply on each rail, 12.6 mV at 0.63 V,
 with the drop of VDD and the rise of VSS counted separately. This limit belongs
 to this level alone, because the chip grid above adds its own drop. For the
@@ -971,7 +979,9 @@ testbench.
 Scan
 ====
 
-Every flop is a scan flop. Full scan uses 12 chains. Chains 0 to 10 hold the
+Every flop is a scan flop, except the two flops of the power-on synchronizer,
+which have an asynchronous clear that no scan flop of the kit has. With
+``scan_mode`` at 1 their output is bypassed. Full scan uses 12 chains. Chains 0 to 10 hold the
 ``clk`` flops, balanced in length, and chain 11 holds the ``pclk`` flops. Chains
 are stitched after placement in placement order, and no chain ends on the first
 stage of a synchronizer. ``scan_en`` drives the scan enables and the test
@@ -1079,3 +1089,11 @@ The floorplan and placement were run at 48 entries.
 The setup figures were taken with ideal clocks and estimated wires, against the
 typical-only macro model, so they are estimates. The scan chain lengths and the
 standard-cell power at the workload activity have not been measured yet.
+
+Design freeze
+=============
+
+The RTL is frozen at commit 657e3a8, after the first pass from RTL to GDS and
+the review cases DR-14 to DR-19. A later change of the RTL needs a reason from a
+report, a review finding or a failing test, and is recorded with it in the run
+records.

@@ -1,10 +1,11 @@
 THREADS ?= 4
 FLOW_PICTURE ?= runs/$(FLOW_DESIGN)_layout.png
 
-.PHONY: cts route final gds check-clock check-vt check-cases review-paths
+.PHONY: cts route eco final gds check-clock check-vt check-cases review-paths
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -22,7 +23,14 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb flow_force
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/route.tcl,5_route)
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_route.odb flow_force
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow_force
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/eco.tcl \
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call flow_run,$(FLOW_OPENROAD) flow/lib/eco.tcl,5_eco)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_eco.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/final.tcl \
 	    flow/lib/stream.py flow/lib/picture.py $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),FLOW_PICTURE=$(FLOW_PICTURE))
 

@@ -41,3 +41,27 @@ proc set_parasitics {} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
+
+# Filler cells of every flavour in use, since each must match its neighbours' implant.
+# Decap cells are left out because their M1 could meet wires that are already routed.
+proc place_fillers {} {
+    global flavours
+    set fillers {}
+    foreach flavour $flavours {
+        lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+    filler_placement $fillers
+    global_connect
+}
+
+# The platform has one set of extraction rules, so one SPEF serves every corner.
+proc extract_spef {file} {
+    global platform_dir corners
+    set_parasitics
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $file
+    foreach corner $corners {
+        read_spef -corner $corner $file
+    }
+}

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] report.tcl]
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 read_libraries
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 file delete $reports/final_timing.txt
 
@@ -42,14 +42,7 @@ exec klayout -zz \
     -r $here/picture.py >@ stdout 2>@ stderr
 
 # parasitics
-# The platform has one set of extraction rules, so one SPEF serves both corners.
-set_parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/6_final.spef
-}
+extract_spef $build/6_final.spef
 
 # timing
 # The constraints are read once the parasitics are in, because the port delays count

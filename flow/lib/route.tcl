@@ -60,14 +60,7 @@ if {$markers} {
 }
 
 # fill
-# Filler cells of every flavour in use, since each must match its neighbours' implant.
-# Decap cells are left out because their M1 could meet wires that are already routed.
-set fillers {}
-foreach flavour $flavours {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
+place_fillers
 if {[catch {check_placement -verbose -report_file_name $reports/route_fill_check.rpt} message]} {
     utl::error FLW 212 "placement is not legal after fill: $message"
 }

@@ -44,3 +44,9 @@ set cts_hold_margin 5
 set route_setup_margin 0
 set route_hold_margin 15
 set route_slew_margin 10
+
+# repair on the routed database
+# Whatever extraction still finds below these margins is repaired in place before the
+# final stage.
+set eco_setup_margin 5
+set eco_hold_margin 5
