@@ -227,7 +227,11 @@ Coverage still to come
 
 The routed-timing items are later work. The ready input paths of DR-6 and the
 whole of DR-10, DR-11 and DR-13 are covered only when the placed and routed
-design is timed at the slow corner. The first runs have placed timing with
+design is timed at the slow corner. ``scripts/review_paths.tcl`` reports the
+three groups. On the placed design of run route-48-d (ideal clocks, estimated
+wires, SS) it read +68.2 ps for the ready inputs (DR-6, worst from
+``axi_awready``), +60.7 ps for the U stage (DR-10) and +545.2 ps from the tag
+macros to their compare registers (DR-11). The first runs have placed timing with
 ideal clocks and estimated wires (*Kaitaia-SCC Specification*, section Figures
 from the first runs), and until routed timing their figures are estimates that
 rest on the typical-only macro model. DR-7 is covered at the

@@ -16,12 +16,18 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb flow_force
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/cts.tcl,4_cts)
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb flow_force
-	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/route.tcl \
+$(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/4_cts.odb flow_force
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/global_route.tcl \
 	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
 
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.stamp
+	$(call flow_run,$(FLOW_OPENROAD) flow/lib/global_route.tcl,5_1_global_route)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_1_grt.odb flow_force
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/route.tcl $(FLOW_BLOCK)/setup.tcl,)
+
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
-	$(call flow_run,$(FLOW_OPENROAD) flow/lib/route.tcl,5_route)
+	$(call flow_run,$(FLOW_OPENROAD) flow/lib/route.tcl,5_2_route)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/eco.tcl \

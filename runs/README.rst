@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow on this machine at four threads. Slack is in ps at SS for setup and at FF
-for hold; placement figures use ideal clocks and estimated wires. A record of each run that decided
-something is beside this table.
+Each row is one run of the flow on this machine, at four threads unless the row says eight. Slack is in
+ps at SS for setup and at FF for hold; placement figures use ideal clocks and estimated wires. A record of
+each run that decided something is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,58 @@ something is beside this table.
      - 13,276 router markers after the first pass, 4,170 during the third
      - 
      - `route_48.rst`
+   * - place-48-c
+     - 657e3a8 without its AW head register
+     - 48
+     - detailed placement
+     - -53.1
+     - -510.8
+     - -10.5 (before the tree)
+     - not run
+     - not run
+     - 36,973, 52.89%
+     - `aw_head.rst`
+   * - place-48-d
+     - 657e3a8
+     - 48
+     - detailed placement
+     - +45.1
+     - 0
+     - -10.5 (before the tree)
+     - not run
+     - not run
+     - 36,974, 52.89%
+     - `aw_head.rst`
+   * - route-48-b
+     - 56ff207 (grid B, eight threads)
+     - 48
+     - global route; hold repair stopped, not converging
+     - -82.0 before repair
+     - -2,630.6 before repair
+     - -74.7 before repair, stuck at -51.1
+     - 0 after 12 rounds
+     - not run
+     - 37,011, 52.89% at placement (+40.2 ps)
+     - `power_grid.rst`
+   * - route-48-c
+     - grid C, eight threads
+     - 48
+     - global route; stopped
+     - -123.3 before repair
+     - -2,581.1 before repair
+     - -118.1 before repair
+     - 0 after 8 rounds
+     - not run
+     - 
+     - `power_grid.rst`
+   * - route-48-d
+     - a82d3ab (grid D, eight threads)
+     - 48
+     - global route and repair; detailed route in its second pass when stopped
+     - +1.7 (-13.1 before repair)
+     - 0 (-71.9 before)
+     - +20.2 at SS, +14.5 at FF
+     - 0 after 2 rounds
+     - 13,329 router markers after the first pass, 3,939 during the second
+     - 37,018 at placement (+12.3 ps), 45,755 after repair
+     - `power_grid.rst`
