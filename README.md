@@ -48,7 +48,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - `signoff run signoff/scc.toml --early build/scc/3_place.odb`,
 - `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets.
 
-Other targets: `make model` runs the two Murphi protocol models (needs the Debian package `rumur`), `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off with the project's own checks.
+Other targets: `make model` runs the two Murphi protocol models (needs the Debian package `rumur`). `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage on the extracted routed database, final), then runs `signoff run signoff/scc.toml` and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). Set `THREADS` for the layout stages (default 4).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
