@@ -32,7 +32,7 @@ Figures come from runs of the frozen RTL (commit 657e3a8, `TRACKER_ENTRIES` = 48
 
 ## Status
 
-- Closed: RTL of every unit, frozen at 657e3a8 after the cases DR-14 to DR-19 of a second review of the plan (power-on reset, FILL victim invalidated at its writeback, AW queue head in a register); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; and the flow through placement, clock tree and global routing at full size. The sign-off checks that need no routed layout pass on the placed netlist: gatesim (synthesized and placed netlists, every run from three random starts and all ones), equiv, crossings, structure, and the early checks.
+- Closed: RTL of every unit, frozen at 657e3a8 after the cases DR-14 to DR-19 of a second review of the plan (power-on reset, FILL victim invalidated at its writeback, AW queue head in a register); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; and the flow through placement, clock tree and global routing at full size. The sign-off checks that need no routed layout pass on placed databases of the frozen RTL (runs route-48-b and route-48-d, with the placed database standing in for the final one): gatesim (synthesized and placed netlists, every run from three random starts and all ones), equiv, crossings, structure, size, and the early checks.
 - Open: detailed routing, GDS and the whole sign-off run in both modes. Clock skew at SS reads 92.1 ps after the tree and 95.6 ps with global-route wires, over the 80 ps limit; the first layout (old grid, earlier RTL) read 71.0 ps, so the tree of this placement is to be balanced again. The power grid is expected to miss the 2% IR limit: a grid that met it in trial analysis (1.41% and 2.19%) took so much of M6 and M7 that routing detoured the clock nets (runs/power_grid.rst). The cell count is about a tenth under the requirements' estimate after repair. `signoff/pending` lists the open items.
 - The global-route and detailed-route steps are now two stages (5_1_grt and 5_route), and a repair stage on the extracted routed database (5_eco) comes before the final stage. Neither change has run yet.
 - Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
