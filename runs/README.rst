@@ -132,11 +132,11 @@ each run that decided something is beside this table.
    * - route-48-d
      - a82d3ab (grid D, eight threads)
      - 48
-     - global route and repair; detailed route in its third pass when stopped
+     - global route and repair; detailed route in its fourth pass when stopped
      - +1.7 (-13.1 before repair)
      - 0 (-71.9 before)
      - +20.2 at SS, +14.5 at FF
      - 0 after 2 rounds
-     - 13,329 router markers after the first pass, 1,711 after the second
+     - 13,329, 1,711 and 988 router markers after the first three passes
      - 37,018 at placement (+12.3 ps), 45,755 after repair
      - `power_grid.rst`

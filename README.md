@@ -8,7 +8,7 @@ Run route-48-d after the clock tree: the eight tag macros in four mirrored pairs
 
 ## Targets and results
 
-Figures come from runs of the frozen RTL (commit 657e3a8, `TRACKER_ENTRIES` = 48) with the flow at commit a82d3ab (runs/README.rst names each run; run route-48-d is the present layout). The block is **not signed off**: the layout has been taken through the clock tree and global routing with timing met, detailed routing of run route-48-d was in its third pass (1,711 router markers after the second, down from 13,329 after the first) when this commit was made, and no whole sign-off run has been made on a routed GDS yet.
+Figures come from runs of the frozen RTL (commit 657e3a8, `TRACKER_ENTRIES` = 48) with the flow at commit a82d3ab (runs/README.rst names each run; run route-48-d is the present layout). The block is **not signed off**: the layout has been taken through the clock tree and global routing with timing met, detailed routing of run route-48-d was in its fourth pass (988 router markers after the third, down from 13,329 after the first and 1,711 after the second) when this commit was made, and no whole sign-off run has been made on a routed GDS yet.
 
 | target (Kaitaia-SCC requirements, items 5 and 8) | limit | measured | run |
 | --- | --- | --- | --- |
