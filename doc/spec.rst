@@ -944,6 +944,13 @@ clock pin loads 25 fF in the typical model, as much as about 54 flop clock pins,
 so every macro gets its own leaf buffer. The macros stand together in the west
 half and the centre, which keeps their branches short.
 
+The tree builder balances gated branches against free ones only coarsely. It
+left the walker summary and counter groups about 90 ps ahead of the latest
+tracker entries, whose gated leaves are long. After the tree is built, each leaf
+net whose earliest sink lies more than 65 ps ahead of the latest sink at SS gets
+a buffer ahead of its driver, in up to three rounds. The remaining 15 ps of the
+skew limit is kept for the routed wires.
+
 Clock gates come from ``scc_clock_gate`` and drive groups of 16 or more flops
 with a common enable (tracker entries, staging slots, summary groups and
 registers). They are placed at the leaves and count within the insertion limit.
@@ -957,7 +964,8 @@ straps over the macros that reach their M4 power pins, and meshes on M8 and M9.
 Signals route on M2 to M7.
 
 M5 straps cross each macro and are stacked up to M8, so that a macro draws its
-current from above and not sideways over M6. M8 carries one 1.6 um strap in
+current from above and not sideways over M6. They are 0.792 um wide, so that
+each stack over a macro holds enough cuts for a state macro's 6 mW. M8 carries one 1.6 um strap in
 each gap between the M6 strap pairs, VDD and VSS in turn, so that the stacks
 from M5 meet no M6 strap. M9 carries 2 um straps every 4.17 um, the widest the
 kit allows, and each rail holds the half of every 50 um bump pitch around its
@@ -968,8 +976,12 @@ Static IR drop is limited to 2% of the supply on each rail, 12.6 mV at 0.63 V,
 with the drop of VDD and the rise of VSS counted separately. This limit belongs
 to this level alone, because the chip grid above adds its own drop. For the
 analysis each rail is fed at sites on M9 every 50 um in x and y, with the VSS
-sites offset by 25 um in both. On the planned outline that is about 12 VDD and
-9 VSS sites, and no point is more than about 50 um from a site of either rail.
+sites offset by 25 um in both. The block is placed on that lattice with a VDD
+site 14 um east and 13 um north of its origin, which the chip floorplan must
+keep (modulo 50 um). On the built outline that gives 9 VDD and 6 VSS sites
+whose pads lie over the core, and puts a VSS column 35 um from the west edge,
+where the first choice of 25 um in both left the western tag macros 50 um from
+the nearest VSS site.
 A tag macro draws 4 mW and a state macro 6 mW at full load, 44 mW for the ten,
 or about 70 mA at 0.63 V. Each tag macro concentrates 4 mW on 375 um², the
 densest load of the block, so the straps over the macros are sized for it. The
@@ -984,7 +996,10 @@ which have an asynchronous clear that no scan flop of the kit has. With
 ``scan_mode`` at 1 their output is bypassed. Full scan uses 12 chains. Chains 0 to 10 hold the
 ``clk`` flops, balanced in length, and chain 11 holds the ``pclk`` flops. Chains
 are stitched after placement in placement order, and no chain ends on the first
-stage of a synchronizer. ``scan_en`` drives the scan enables and the test
+stage of a synchronizer. Once the clock tree is built, each chain keeps its
+flops and its last flop, and the others are regrouped so that the flops of one
+leaf net follow each other. A shift between neighbours on one leaf sees no
+skew, which leaves hold repair about one hop per leaf instead of one per flop. ``scan_en`` drives the scan enables and the test
 enables of the clock gates. Both clocks shift at 100 MHz. The macros are not on
 the chains, so the logic between the macro outputs and the first flops is tested
 only by functional patterns.

@@ -52,3 +52,60 @@ routing detours nets, the clock nets among them. D keeps the first grid's M8 and
 and macro stacks, and routes like the first grid. Its trial drop is over the 2% limit. The sign-off
 figure, from the workload's own activity, is in the run table; the worst points of the trial lie at
 the south-west tag macros, whose nearest VSS bump is 50 um away in both directions.
+
+Bump lattice and macro straps
+-----------------------------
+
+The trial map of grid D showed two separate causes. VSS was worst along the whole west edge (3.5% to
+3.8% from x = 0 to 20 um), since with the VDD sites at 25 um from the origin the first VSS column
+stood at 50 um and the first VSS row at 50 um. VDD was worst at single points on the two state macros
+(2.6%), where each M5 strap over a macro, 0.12 um wide, took one cut per via layer in its stacks to M8.
+
+The requirements fix the lattice's pitch and the VSS offset, not where the block sits on it. With
+the VDD sites at 14 um east and 13 um north of the block's origin, VSS gets a column at 39 um and rows
+at 38 and 88 um, and VDD gets three rows. Each variant below was built by rebuilding the grid alone on
+the placed database of run route-48-d, with the same trial analysis as above (91.9 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD site origin (um)
+     - M5 over the macros
+     - trial drop VDD / VSS
+     - worst point
+   * - D (as built before)
+     - 25, 25
+     - 0.12 um every 2.16 um
+     - 2.62% / 3.82%
+     - VSS at tag macro way[4], south-west
+   * - E1
+     - 14, 13
+     - 0.12 um every 2.16 um
+     - 1.66% / 2.68%
+     - VSS at state macro 0
+   * - E3
+     - 14, 13
+     - 0.312 um every 2.16 um
+     - 1.36% / 2.38%
+     - VSS at state macro 0
+   * - E2
+     - 14, 13
+     - 0.504 um every 2.16 um
+     - 1.31% / 2.13%
+     - VSS at state macro 0
+   * - E5
+     - 14, 13
+     - 0.408 um every 1.08 um
+     - 1.19% / 1.98%
+     - VSS at state macro 0
+   * - E4 (chosen)
+     - 14, 13
+     - 0.792 um every 2.16 um
+     - 1.20% / 1.94%
+     - VSS at state macro 0
+
+Neither change touches the layers that carry signals below M5 or the core straps, so the placement
+and routing of the logic are unaffected apart from M5 over the macros, which E4 takes to three
+quarters. The margin under 2% in this trial is small, and the trial's activity (0.1 at every input)
+is not the workload's. The sign-off figure is in the run table.

@@ -32,7 +32,7 @@ proc straps {block name unit} {
 # A bump lands on the straps of its own net under its pad. Each strap under the pad
 # gets points one strap width apart, so that the sources cover the pad's area and
 # not a single node.
-proc sites {net other first} {
+proc sites {net other first_x first_y} {
     global block unit core_box bump_pitch bump_pad
     lassign $core_box left bottom right top
     set own [straps $block $net $unit]
@@ -40,9 +40,9 @@ proc sites {net other first} {
     set half [expr {$bump_pad / 2.0}]
     set points {}
     set missed {}
-    for {set x $first} {$x <= $right} {set x [expr {$x + $bump_pitch}]} {
+    for {set x [expr {fmod($first_x, $bump_pitch)}]} {$x <= $right} {set x [expr {$x + $bump_pitch}]} {
         if {$x < $left} continue
-        for {set y $first} {$y <= $top} {set y [expr {$y + $bump_pitch}]} {
+        for {set y [expr {fmod($first_y, $bump_pitch)}]} {$y <= $top} {set y [expr {$y + $bump_pitch}]} {
             if {$y < $bottom} continue
             set pad [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
             set under {}
@@ -83,8 +83,9 @@ proc sites {net other first} {
     return $points
 }
 
-set vdd [sites VDD VSS [expr {$bump_pitch / 2.0}]]
-set vss [sites VSS VDD [expr {$bump_pitch / 2.0 + $bump_offset}]]
+lassign $bump_origin origin_x origin_y
+set vdd [sites VDD VSS $origin_x $origin_y]
+set vss [sites VSS VDD [expr {$origin_x + $bump_offset}] [expr {$origin_y + $bump_offset}]]
 if {![llength $vdd] || ![llength $vss]} {
     puts stderr "power_sources: no bump site inside the core"
     exit 1

@@ -27,7 +27,7 @@ model = ["sim/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and stitched after placement"
+reason = "scan flops are swapped in after synthesis, stitched after placement and regrouped by clock leaf after the tree"
 
 [[crossing]]
 scheme = "reset"

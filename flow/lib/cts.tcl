@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 read_libraries
@@ -35,6 +37,12 @@ set_propagated_clock [all_clocks]
 macro_clock::hang $cts_macro_lead $cts_macro_reach $cts_macro_buffer $cts_macro_stages
 global_connect
 detailed_placement
+
+# early leaves
+clock_balance::delay_leaves clk $cts_balance_window $cts_balance_guard $cts_balance_buffer $cts_balance_rounds
+
+# scan chains by leaf net
+scan_reorder::run $scan_chains_clk $scan_chains $reports/scan_chains.txt
 estimate_parasitics -placement
 
 # constraints after the tree

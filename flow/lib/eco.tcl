@@ -62,7 +62,8 @@ if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     }
     puts "eco: [dict size $touched] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
     if {![design_is_routed]} {
         utl::error FLW 221 "nets are left unrouted after the eco"
     }

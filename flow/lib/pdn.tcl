@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {5.4 -
 # 2 um or less from another, so the straps are 4.17 um apart.
 set core_x [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
 set m9_slot [expr {double($bump_pitch) / [llength $m9_straps]}]
-set x [expr {$bump_pitch / 2.0}]
+set x [lindex $bump_origin 0]
 foreach net $m9_straps {
     set offset [expr {fmod($x - $core_x + $bump_pitch, $bump_pitch)}]
     add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $offset -nets $net
@@ -49,10 +49,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro grid
 # M5 straps across each macro take its M4 supply stripes up to the core's M6 and M8.
 # Without the stacks to M8 a macro drew its current sideways over M6 from the core
-# straps beside it, a drop of 5% of the supply at the state macros.
+# straps beside it, a drop of 5% of the supply at the state macros. The straps are
+# 0.792 um wide, since with 0.12 um the stacks above a state macro took too few cuts
+# and added 1.4% of drop there.
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.792 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}

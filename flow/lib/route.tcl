@@ -20,6 +20,11 @@ if {$markers} {
     utl::warn FLW 213 "detailed route left $markers violations, listed in $reports/route_drc.rpt"
 }
 
+# antennas
+# The kit's technology LEF has no antenna rules, so this check can only pass and no
+# diodes are inserted. It stays in to show that the rules were looked for.
+check_antennas -report_file $reports/route_antenna.rpt
+
 # fill
 place_fillers
 if {[catch {check_placement -verbose -report_file_name $reports/route_fill_check.rpt} message]} {

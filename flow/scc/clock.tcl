@@ -27,6 +27,15 @@ set cts_macro_stages 2
 set cts_macro_lead 10
 set cts_macro_reach 40
 
+# leaf balance
+# Gated groups that the builder leaves early are delayed by a buffer ahead of their leaf
+# driver until every sink lies within the window of the latest at the slow corner. The
+# window leaves 15 ps of the 80 ps skew limit for the routed wires, which added 3.5 ps at global route in run route-48-d.
+set cts_balance_window 65
+set cts_balance_guard 25
+set cts_balance_buffer BUFx4f_ASAP7_75t_SL
+set cts_balance_rounds 3
+
 # port registers
 # Their arrivals are reported against this distance from the mean, which the port
 # budgets count from.

@@ -70,9 +70,11 @@ set scan_chains_clk 11
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # power grid
-# VDD bumps stand at x, y = 25 + 50k um and VSS bumps 25 um east and north of them.
+# VDD bumps stand at the origin plus 50k um in x and y, and VSS bumps 25 um east and
+# north of them.
 set bump_pitch 50
 set bump_offset 25
+set bump_origin {14 13}
 set bump_pad 18
 set m8_strap_width 1.6
 set m9_strap_width 2.0

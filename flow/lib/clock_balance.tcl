@@ -1,0 +1,76 @@
+# The tree builder balances gated branches against free ones only coarsely, and leaves
+# some gated groups (walker summaries, counters) up to 90 ps ahead of the latest
+# registers. Leaf nets whose earliest sink lands more than a window ahead of the clock's
+# latest sink at the slow corner get a buffer ahead of their driver, in rounds. A leaf
+# whose own latest sink is within guard of the clock's latest is left alone.
+
+namespace eval clock_balance {
+    variable count 0
+}
+
+# the clock input of a tree cell: A of a buffer, CLK of a clock gate
+proc clock_balance::input_of {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc clock_balance::delay_leaves {clock window guard buffer rounds} {
+    global corners
+    variable count
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set slow [lindex $corners 0]
+
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set sinks [clock_sinks $clock]
+        set arrivals [dict get [clock_arrivals $clock $sinks] $slow]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set floor [expr {$latest - $window * 1e-12}]
+
+        # earliest and latest sink of each leaf net
+        set leaves {}
+        dict for {name time} $arrivals {
+            set net [[lindex [sta::sta_to_db_pin [dict get $sinks $name]] 0] getNet]
+            set key [$net getName]
+            if {![dict exists $leaves $key]} {
+                dict set leaves $key [list $net $time $time]
+            }
+            lassign [dict get $leaves $key] net first last
+            dict set leaves $key [list $net [expr {min($first, $time)}] [expr {max($last, $time)}]]
+        }
+
+        set delayed 0
+        dict for {key leaf} $leaves {
+            lassign $leaf net first last
+            if {$first >= $floor || $last > $latest - $guard * 1e-12} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set input [input_of [$driver getInst]]
+            if {$input eq "NULL"} continue
+            set feed [$input getNet]
+            incr count
+            set inst [odb::dbInst_create $block $master clkbuf_balance_$count]
+            set output [odb::dbNet_create $block clknet_balance_$count]
+            $output setSigType CLOCK
+            [$inst findITerm A] connect $feed
+            [$inst findITerm Y] connect $output
+            $input disconnect
+            $input connect $output
+            $inst setLocation {*}[[$driver getInst] getLocation]
+            $inst setPlacementStatus PLACED
+            incr delayed
+        }
+        utl::info FLW 220 [format "round %d: %d leaf nets delayed, latest sink %.1f ps at %s" \
+            $round $delayed [expr {$latest * 1e12}] $slow]
+        if {$delayed == 0} break
+        global_connect
+        detailed_placement
+    }
+    estimate_parasitics -placement
+}
