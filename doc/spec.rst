@@ -949,7 +949,9 @@ left the walker summary and counter groups about 90 ps ahead of the latest
 tracker entries, whose gated leaves are long. After the tree is built, each leaf
 net whose earliest sink lies more than 65 ps ahead of the latest sink at SS gets
 a buffer ahead of its driver, in up to three rounds. The remaining 15 ps of the
-skew limit is kept for the routed wires.
+skew limit is kept for the routed wires. Where the extracted skew of the routed
+block is still over 78 ps, the repair stage on the routed database delays the
+early leaves once more against a window of 72 ps.
 
 Clock gates come from ``scc_clock_gate`` and drive groups of 16 or more flops
 with a common enable (tracker entries, staging slots, summary groups and

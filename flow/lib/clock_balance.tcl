@@ -2,7 +2,8 @@
 # some gated groups (walker summaries, counters) up to 90 ps ahead of the latest
 # registers. Leaf nets whose earliest sink lands more than a window ahead of the clock's
 # latest sink at the slow corner get a buffer ahead of their driver, in rounds. A leaf
-# whose own latest sink is within guard of the clock's latest is left alone.
+# whose own latest sink is within guard of the clock's latest is left alone. Parasitics
+# are estimated again before each round by the given command, or kept when it is empty.
 
 namespace eval clock_balance {
     variable count 0
@@ -19,7 +20,7 @@ proc clock_balance::input_of {inst} {
     return "NULL"
 }
 
-proc clock_balance::delay_leaves {clock window guard buffer rounds} {
+proc clock_balance::delay_leaves {clock window guard buffer rounds {estimate {estimate_parasitics -placement}}} {
     global corners
     variable count
     set block [ord::get_db_block]
@@ -27,7 +28,7 @@ proc clock_balance::delay_leaves {clock window guard buffer rounds} {
     set slow [lindex $corners 0]
 
     for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
+        {*}$estimate
         set sinks [clock_sinks $clock]
         set arrivals [dict get [clock_arrivals $clock $sinks] $slow]
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -72,5 +73,5 @@ proc clock_balance::delay_leaves {clock window guard buffer rounds} {
         global_connect
         detailed_placement
     }
-    estimate_parasitics -placement
+    {*}$estimate
 }

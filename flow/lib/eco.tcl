@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 read_libraries
@@ -25,9 +26,21 @@ proc worst {side} {
     return $worst
 }
 
+proc skew {clock} {
+    global corners
+    set worst 0
+    dict for {corner pins} [clock_arrivals $clock [clock_sinks $clock]] {
+        set times [dict values $pins]
+        set worst [expr {max($worst, ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12)}]
+    }
+    return $worst
+}
+set clock_skew [skew clk]
+puts [format "eco: clk skew %.1f ps on the extracted wires" $clock_skew]
+
 # Routed misses are repaired in place. New and moved cells lose the wires of their nets,
 # which are then routed again, and every other wire stays as it is.
-if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
+if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin || $clock_skew > $eco_skew_limit} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getLocation]
@@ -39,6 +52,11 @@ if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     set_global_routing_layer_adjustment M4-M7 0.2
     remove_fillers
     global_route -start_incremental
+
+    # early leaves, timed on the extracted wires
+    if {$clock_skew > $eco_skew_limit} {
+        clock_balance::delay_leaves clk $eco_skew_window $cts_balance_guard $cts_balance_buffer 1 {}
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -verbose
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
     detailed_placement
@@ -62,8 +80,7 @@ if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
     }
     puts "eco: [dict size $touched] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     if {![design_is_routed]} {
         utl::error FLW 221 "nets are left unrouted after the eco"
     }

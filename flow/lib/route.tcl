@@ -3,10 +3,10 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $build/5_1_grt.odb
 
 # detailed route
-# The guides of the global route are kept in the database. The layer range is given
+# The guides of the global route are kept in the database. The layer range is set
 # again, since it is not.
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 211 "nets are left unrouted"
 }

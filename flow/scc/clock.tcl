@@ -59,3 +59,8 @@ set route_slew_margin 10
 # final stage.
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# Where extracted skew is over the limit, early leaves are delayed once more against the
+# latest sink, with one buffer each, before the timing repair.
+set eco_skew_limit 78
+set eco_skew_window 72
