@@ -55,7 +55,8 @@ proc clock_balance::delay_leaves {clock window guard buffer rounds {estimate {es
             set input [input_of [$driver getInst]]
             if {$input eq "NULL"} continue
             set feed [$input getNet]
-            incr count
+            # names stay unique across stages, since an earlier stage may have used some
+            while {[$block findInst clkbuf_balance_[incr count]] ne "NULL" || [$block findNet clknet_balance_$count] ne "NULL"} {}
             set inst [odb::dbInst_create $block $master clkbuf_balance_$count]
             set output [odb::dbNet_create $block clknet_balance_$count]
             $output setSigType CLOCK
