@@ -30,5 +30,5 @@ for source, colour in colours.items():
     view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
-view.save_image(png_file, 640, 520)
+view.save_image(png_file, 1280, 1040)
 print(f"picture: wrote {png_file}")
