@@ -24,3 +24,9 @@ set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# resets during shift
+# Shift patterns hold rst_n, por_n and presetn inactive, because a reset edge in mid-shift
+# would clear the power-on synchronizer and disturb the chains. Their hold and removal
+# checks have no event to time in this mode.
+set_false_path -hold -from [get_ports {rst_n por_n presetn}]

@@ -222,19 +222,20 @@ plan, and each was run as a directed test on the design as it then stood.
        fence that closes that epoch reports it.
      - ``+test=directed`` (fill_victim_error)
 
-Coverage still to come
-======================
+Coverage by routed timing
+=========================
 
-The routed-timing items are later work. The ready input paths of DR-6 and the
-whole of DR-10, DR-11 and DR-13 are covered only when the placed and routed
-design is timed at the slow corner. ``scripts/review_paths.tcl`` reports the
-three groups. On the placed design of run route-48-d (ideal clocks, estimated
-wires, SS) it read +68.2 ps for the ready inputs (DR-6, worst from
-``axi_awready``), +60.7 ps for the U stage (DR-10) and +545.2 ps from the tag
-macros to their compare registers (DR-11). The first runs have placed timing with
-ideal clocks and estimated wires (*Kaitaia-SCC Specification*, section Figures
-from the first runs), and until routed timing their figures are estimates that
-rest on the typical-only macro model. DR-7 is covered at the
+The ready input paths of DR-6 and the whole of DR-10, DR-11 and DR-13 are
+covered by timing the placed and routed design at the slow corner.
+``scripts/review_paths.tcl`` reports the three groups. On the routed and
+extracted design of run route-48-e (propagated clocks, SS) it read +48.6 ps for
+the ready inputs (DR-6, worst from ``axi_wready``), +45.4 ps for the U stage
+(DR-10) and +533.5 ps from the tag macros to their compare registers (DR-11). On
+the placed design of run route-48-d (ideal clocks, estimated wires) the same
+script had read +68.2, +60.7 and +545.2 ps. Every path that touches a macro
+rests on the typical-only macro model, so DR-11 remains an estimate. The same
+layout misses setup at SS by 12.2 ps elsewhere (``burst_line``), which the run
+record lists. DR-7 is covered at the
 ``TRACKER_ENTRIES`` chosen at the first synthesis. The other findings are
 covered by the testbench runs and the two models named in the table, whose
 results are kept with the run records.

@@ -140,3 +140,25 @@ each run that decided something is beside this table.
      - 13,329, 1,711 and 988 router markers after the first three passes
      - 37,018 at placement (+12.3 ps), 45,755 after repair
      - `power_grid.rst`
+   * - route-48-e
+     - 3e6bbe1, route stage bd2792a (fourteen threads for detailed route)
+     - 48
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - -12.2 extracted (+3.4 at global route after repair)
+     - -32.4 extracted
+     - +19.5 at SS, +7.6 at FF, extracted
+     - 0 after 5 rounds
+     - router: 12,765, 1,684, 1,103, 25, 0 markers; sign-off drc: 186 markers in 42 sampled windows
+     - 36,993 at placement (+51.8 ps), 42,201 at the end, 56.1%
+     - `route_48_e.rst`, `clock_skew.rst`
+   * - route-48-f
+     - route-48-e with a second driver for long leaves at the tree
+     - 48
+     - global route; stopped
+     - -123.9 before repair
+     - -4,565.8 before repair
+     - -69.3 at FF before repair
+     - 0
+     - not run
+     - 
+     - `clock_skew.rst`

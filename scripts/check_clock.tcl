@@ -27,19 +27,29 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
 # macro clock pins
-# Every macro must be reached by the clock, or the check has not seen what it is for.
+# Every clock pin of every macro must be on the clk tree, or the check has not seen what
+# it is for.
 set macro_pins 0
+set missing {}
+set reached [clock_sinks clk]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {$pin ne "" && [$iterm getSigType] ni {POWER GROUND} && [get_property $pin is_clock]} {
             incr macro_pins
+            if {![dict exists $reached [get_full_name $pin]]} {
+                lappend missing [get_full_name $pin]
+            }
         }
     }
 }
 if {$macro_pins == 0} {
     puts "check_clock: FAIL: no macro clock pin is reached by a clock"
+    exit 1
+}
+if {[llength $missing]} {
+    puts "check_clock: FAIL: [llength $missing] of $macro_pins macro clock pins are not on the clk tree: [join $missing {, }]"
     exit 1
 }
 

@@ -2,8 +2,7 @@
 # some gated groups (walker summaries, counters) up to 90 ps ahead of the latest
 # registers. Leaf nets whose earliest sink lands more than a window ahead of the clock's
 # latest sink at the slow corner get a buffer ahead of their driver, in rounds. A leaf
-# whose own latest sink is within guard of the clock's latest is left alone. Parasitics
-# are estimated again before each round by the given command, or kept when it is empty.
+# whose own latest sink is within guard of the clock's latest is left alone.
 
 namespace eval clock_balance {
     variable count 0
@@ -20,7 +19,7 @@ proc clock_balance::input_of {inst} {
     return "NULL"
 }
 
-proc clock_balance::delay_leaves {clock window guard buffer rounds {estimate {estimate_parasitics -placement}}} {
+proc clock_balance::delay_leaves {clock window guard buffer rounds} {
     global corners
     variable count
     set block [ord::get_db_block]
@@ -28,7 +27,7 @@ proc clock_balance::delay_leaves {clock window guard buffer rounds {estimate {es
     set slow [lindex $corners 0]
 
     for {set round 0} {$round < $rounds} {incr round} {
-        {*}$estimate
+        estimate_parasitics -placement
         set sinks [clock_sinks $clock]
         set arrivals [dict get [clock_arrivals $clock $sinks] $slow]
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -74,5 +73,78 @@ proc clock_balance::delay_leaves {clock window guard buffer rounds {estimate {es
         global_connect
         detailed_placement
     }
-    {*}$estimate
+    estimate_parasitics -placement
+}
+
+# A footprint-only balance for a routed block: every cell of the tree whose sinks all lie
+# early takes the slower flavour of the same cell, which has the same layout, so that no
+# wire changes. A cell qualifies while its earliest sink is more than window (ps) ahead of
+# the clock's latest and its latest sink more than guard ahead of it, in rounds.
+proc clock_balance::slow_early_cells {clock window guard rounds from to} {
+    global corners
+    set slow [lindex $corners 0]
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set sinks [clock_sinks $clock]
+        set arrivals [dict get [clock_arrivals $clock $sinks] $slow]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set floor [expr {$latest - $window * 1e-12}]
+        set ceiling [expr {$latest - $guard * 1e-12}]
+
+        # earliest and latest sink below every cell of the tree
+        set below {}
+        dict for {name time} $arrivals {
+            set net [[lindex [sta::sta_to_db_pin [dict get $sinks $name]] 0] getNet]
+            for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                set key [$inst getName]
+                if {[dict exists $below $key]} {
+                    lassign [dict get $below $key] cell first last
+                    dict set below $key [list $inst [expr {min($first, $time)}] [expr {max($last, $time)}]]
+                } else {
+                    dict set below $key [list $inst $time $time]
+                }
+                set input [input_of $inst]
+                if {$input eq "NULL"} break
+                set net [$input getNet]
+            }
+        }
+
+        # the lowest cell on each sink's path that qualifies, one stage a round
+        set chosen {}
+        dict for {name time} $arrivals {
+            set net [[lindex [sta::sta_to_db_pin [dict get $sinks $name]] 0] getNet]
+            for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                lassign [dict get $below [$inst getName]] cell first last
+                if {$first >= $floor || $last >= $ceiling} break
+                set master [[$inst getMaster] getName]
+                if {[string match *$from $master]} {
+                    set other [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+                    if {$other ne "NULL"} {
+                        dict set chosen [$inst getName] [list $inst $other]
+                        break
+                    }
+                }
+                set input [input_of $inst]
+                if {$input eq "NULL"} break
+                set net [$input getNet]
+            }
+        }
+        # through the resizer, which keeps its own view of every instance's cell
+        set changed [dict size $chosen]
+        dict for {key entry} $chosen {
+            lassign $entry inst other
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$other getName]] 0]
+        }
+        utl::info FLW 222 [format "round %d: %d tree cells to the slower flavour, latest sink %.1f ps at %s" \
+            $round $changed [expr {$latest * 1e12}] $slow]
+        incr swapped $changed
+        if {$changed == 0} break
+    }
+    return $swapped
 }

@@ -16,6 +16,7 @@ read_constraints $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 timing_summary $reports/eco_timing.txt "routed, extracted"
+clock_summary $reports/eco_timing.txt clk
 
 proc worst {side} {
     global corners
@@ -27,7 +28,6 @@ proc worst {side} {
 }
 
 proc skew {clock} {
-    global corners
     set worst 0
     dict for {corner pins} [clock_arrivals $clock [clock_sinks $clock]] {
         set times [dict values $pins]
@@ -35,62 +35,53 @@ proc skew {clock} {
     }
     return $worst
 }
-set clock_skew [skew clk]
-puts [format "eco: clk skew %.1f ps on the extracted wires" $clock_skew]
 
-# Routed misses are repaired in place. New and moved cells lose the wires of their nets,
-# which are then routed again, and every other wire stays as it is.
-if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin || $clock_skew > $eco_skew_limit} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [$inst getLocation]
-    }
+# Routed misses are repaired by swapping cells for another flavour of the same cell,
+# which has the same layout, so that no cell moves and no wire changes. An incremental
+# global and detailed route of the touched nets left 578,920 router markers at 30% of
+# its first pass in run route-48-e and was given up.
 
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M3 0.3
-    set_global_routing_layer_adjustment M4-M7 0.2
-    remove_fillers
-    global_route -start_incremental
+# skew: early tree cells to the slower flavour
+if {[skew clk] > $eco_skew_limit} {
+    clock_balance::slow_early_cells clk $eco_skew_window $eco_skew_guard $eco_skew_rounds _ASAP7_75t_SL _ASAP7_75t_L
+}
 
-    # early leaves, timed on the extracted wires
-    if {$clock_skew > $eco_skew_limit} {
-        clock_balance::delay_leaves clk $eco_skew_window $cts_balance_guard $cts_balance_buffer 1 {}
-    }
-    repair_timing -setup -setup_margin $eco_setup_margin -verbose
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
-    detailed_placement
-
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+# setup: data path cells to the faster flavour
+# repair_timing with only its flavour move crashed here after the tree's swaps, so the
+# cells of every path under the margin are swapped directly, in rounds.
+proc speed_up_paths {margin rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set cells {}
+        set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+            -slack_max [expr {$margin * 1e-12}]]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm in {NULL ""}} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG)} $master]} continue
+                set faster [string range $master 0 end-1]SL
+                if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+                    dict set cells [$inst getName] $faster
+                }
             }
         }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        dict for {name faster} $cells {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
         }
+        utl::info FLW 224 "round $round: [llength $ends] endpoints under the margin, [dict size $cells] cells to the faster flavour"
+        if {![dict size $cells]} break
     }
-    puts "eco: [dict size $touched] nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    if {![design_is_routed]} {
-        utl::error FLW 221 "nets are left unrouted after the eco"
-    }
+}
+if {[worst max] < $eco_setup_margin} {
+    speed_up_paths $eco_setup_margin 4
+}
 
-    place_fillers
-    if {[catch {check_placement -verbose -report_file_name $reports/eco_check.rpt} message]} {
-        utl::error FLW 222 "placement is not legal after the eco: $message"
-    }
-} else {
-    puts "eco: routed timing meets the margins, nothing to repair"
+timing_summary $reports/eco_timing.txt "after the swaps"
+clock_summary $reports/eco_timing.txt clk
+if {[worst min] < $eco_hold_margin} {
+    utl::warn FLW 223 "hold is under its margin after the swaps, and the stage adds no cells"
 }
 
 write_db $build/5_eco.odb

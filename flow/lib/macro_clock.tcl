@@ -118,7 +118,10 @@ proc macro_clock::hang {lead reach buffer stages} {
         lassign $entry iterm port
         set name [[$iterm getInst] getName]
         dict set macros $name port $port
-        dict lappend macros $name iterms $iterm
+        # dict lappend would append to the macro's own entry, not to its iterms, and a
+        # state macro's second clock pin (wclk) was left unconnected that way
+        set pins [expr {[dict exists $macros $name iterms] ? [dict get $macros $name iterms] : {}}]
+        dict set macros $name iterms [concat $pins [list $iterm]]
         if {![dict exists $targets $port]} {
             set times [dict values [arrivals [clock_sinks $port] $port]]
             dict set targets $port [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $lead * 1e-12}]

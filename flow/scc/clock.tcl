@@ -55,12 +55,13 @@ set route_hold_margin 15
 set route_slew_margin 10
 
 # repair on the routed database
-# Whatever extraction still finds below these margins is repaired in place before the
-# final stage.
+# Whatever extraction still finds below these margins is repaired by flavour swaps, which
+# move no cell. Where skew is over the limit, tree cells whose sinks all lie early take the
+# slower flavour, one stage a round, against a window of 74 ps; the guard keeps every cell
+# that reaches within 12 ps of the latest sink. One stage from SLVT to LVT adds about 4 ps.
 set eco_setup_margin 5
 set eco_hold_margin 5
-
-# Where extracted skew is over the limit, early leaves are delayed once more against the
-# latest sink, with one buffer each, before the timing repair.
-set eco_skew_limit 78
-set eco_skew_window 72
+set eco_skew_limit 76
+set eco_skew_window 74
+set eco_skew_guard 12
+set eco_skew_rounds 6

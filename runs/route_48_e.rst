@@ -1,0 +1,87 @@
+First routed layout and whole sign-off (run route-48-e)
+=======================================================
+
+Run route-48-e took the frozen RTL (657e3a8) from the grid to a routed GDS with the flow of commit
+3e6bbe1 (leaf balance and scan regrouping after the tree, VDD bump origin at 14, 13 um, 0.792 um M5
+straps over the macros), and the route stage of commit bd2792a. Synthesis and the floorplan before
+the grid came from run route-48-d, whose inputs are the same. Stages ran one at a time at eight
+threads, and detailed routing at fourteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - 36,993 cells, 52.89%, setup +51.8 ps at SS
+   * - clock tree and repair
+     - skew 64.8 ps (SS) and 51.2 ps (FF), insertion 281.4 ps; setup +5.9 ps, hold +9.4 ps (SS) and +5.0 ps (FF); 1,851 hold buffers
+   * - global route and repair
+     - no overflow, 24.1% of resources; setup +3.4 ps, hold +17.2 / +14.1 ps; skew 82.2 ps at SS with global-route wires
+   * - detailed route
+     - 12,765, 1,684, 1,103 and 25 router markers after the first four passes, none after the fifth; 1 h 44 min at fourteen threads; no antenna violation (the kit's LEF has no antenna rules)
+   * - extracted, before any repair
+     - setup -12.2 ps at SS on 5 endpoints (TNS -32.4 ps), hold +19.5 ps (SS) and +7.6 ps (FF); skew 85.2 ps (SS) and 74.2 ps (FF), insertion 279.8 ps
+   * - repair on the routed database
+     - given up: after 92 leaf delay buffers and 23 flavour swaps, the incremental global and detailed route of the 501 touched nets showed 578,920 router markers at 30% of its first pass; the final stage ran on the routed database instead
+   * - final
+     - 42,201 placed cells, 56.1% of the core, 344.8 mm of wire, 476,104 vias
+
+The whole sign-off (``signoff run signoff/scc.toml -j 12 --record``, all checks, both modes, SS, TT and
+FF) then read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scc (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, power, ir, drc,
+   slack, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  equiv        macros: 2 of 652 macro inputs differ from the synthesised netlist:
+                      lookup.state_bank[1].state_ram.macro/wclk, lookup.state_bank[0].state_ram.macro/wclk
+   FAIL  drc          rule/M6.W.2: 149 of 'Max. vertical width of M6 : 640nm'; stock blocks have none
+                      rule/M7.W.2: 37 of 'Max. horizontal width of M7 : 640nm'; stock blocks have none
+   FAIL  clocks       slew/func/TT: 181.5 ps (at most 60), tracker.entries[6].line[29]$_DFF_P_/CLK;
+                      240 of 7162 pins over
+   FAIL  slack        setup/func/SS: -0.012226 ns, _65527_/QN to burst_line[6]$_DFF_P_/D
+   PASS  lvs, routing (no router marker), placement, grid, crossings, bench, coverage, mutants, sdc,
+         exceptions, corners, parasitics, macros, size, design, goals
+
+Most of the failures have one cause. The flow's macro clock step took both clock pins of each state
+macro off the net before the tree, but kept only the last of them in its table, so that ``wclk`` of
+both state macros was never connected again. The final netlist therefore fails every gate-level run
+(gatesim, and the workload behind power and ir), equivalence, the structure check's undriven nets, and
+leaves the 144 write inputs of the state macros unconstrained. The table is fixed, and the project's
+clock check now fails when any macro clock pin is missing from the tree; on this run it reports
+``2 of 12 macro clock pins are not on the clk tree``. Detailed routing, LVS, the routing trace and the
+placement checks pass on this layout.
+
+The rest are separate faults, each with a row in signoff/pending: the M6 and M7 landing pads of the
+grid's via stacks are wider than the deck's 640 nm (the M8 straps are 1.6 um wide and the M5 straps
+over the macros 0.792 um), the long gated leaves of the tracker entries give clock slews of up to
+181.5 ps at TT, the scan outputs have no port buffer, and shift mode timed hold and removal from the
+reset inputs, which shift holds inactive. None of these was seen before this run, because no earlier
+run had reached a routed GDS.
+
+The project's own checks on the same layout (the commands of ``make signoff``, run one by one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - power sources against the floorplan
+     - pass (390 VDD and 270 VSS points)
+   * - floorplan, pins and scan chains on the placed database
+     - pass; 12 chains of 644 to 645 flops and one of 72, no flop outside them
+   * - scan shift through every chain of the final netlist
+     - pass
+   * - four-state reset simulation and its two bad cases
+     - pass; both bad cases fail as they should
+   * - clock insertion delay and skew, macro clock pins included
+     - fail: ``2 of 12 macro clock pins are not on the clk tree`` (the state macros' wclk); the check
+       gained this test in this pass, and this layout is the bad input it was seen to fail on
+   * - SLVT share
+     - pass, 1,099 of 42,201 cells (2.6%)
+   * - routed slack of the review's paths at SS
+     - pass: DR-6 +48.6 ps, DR-10 +45.4 ps, DR-11 +533.5 ps
+   * - bad cases of the clock, SLVT and review-path checks
+     - fail: the clock check's tight-limit case stops on the missing macro clock pins before it
+       reaches the skew line that the case looks for, so that case could not be shown on this layout

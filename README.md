@@ -4,40 +4,39 @@
 
 ![layout](runs/scc_layout.png)
 
-Run route-48-d after the clock tree: the eight tag macros in four mirrored pairs, the two state macros east of them, the M5 to M8 grid and the placed cells. Signal wires are not drawn; detailed routing had not finished. The picture was made from that database with the final stage's own streaming and picture scripts.
+Run route-48-e after detailed routing and fill: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
 
 ## Targets and results
 
-Figures come from runs of the frozen RTL (commit 657e3a8, `TRACKER_ENTRIES` = 48) with the flow at commit a82d3ab (runs/README.rst names each run; run route-48-d is the present layout). The block is **not signed off**: the layout has been taken through the clock tree and global routing with timing met, detailed routing of run route-48-d was in its fourth pass (988 router markers after the third, down from 13,329 after the first and 1,711 after the second) when this commit was made, and no whole sign-off run has been made on a routed GDS yet.
+Figures come from run route-48-e: the frozen RTL (commit 657e3a8, `TRACKER_ENTRIES` = 48), the flow of commit 3e6bbe1 with the route stage of bd2792a, and one whole sign-off run on its routed GDS (runs/route_48_e.rst). The block is **not signed off**: the whole run ended in SIGNOFF FAIL, and every failure stands in `signoff/pending` with its figure and cause. The main one is a flow fault, fixed since: the flow left the write clock pins of both state macros unconnected, so the gate-level runs, equivalence and the power run fail on that layout.
 
 | target (Kaitaia-SCC requirements, items 5 and 8) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +1.7 ps after repair at global route (-13.1 ps before repair); +12.3 ps at placement | route-48-d |
-| hold at FF | slack >= 0 | +14.5 ps at global route after repair (+20.2 ps at SS) | route-48-d |
-| APB clock | 10 ns, asynchronous | timed with the core clock in the same runs; crossings bounded at 1.111 ns; the sign-off crossing check passes on the placed netlist | route-48-d |
-| scan shift | 100 MHz, 12 chains | 12 chains (11 of 644 or 645 flops on clk, 72 on pclk); shift simulation through every chain passes on the netlist after the clock tree | route-48-d |
-| uncertainty | 30 ps setup, 10 ps hold | in the SDC; the early sign-off run passes sdc | route-48-d (early) |
-| clock insertion delay | <= 350 ps | 291.2 ps at SS, 197.7 ps at FF with global-route wires (281.5 and 189.1 ps after the tree), macro clock pins included | route-48-d |
-| clock skew | <= 80 ps | 95.6 ps at SS and 73.4 ps at FF with global-route wires, 92.1 and 69.4 ps after the tree (earliest sink `walker.summary[537]`): **over the limit at SS** | route-48-d |
-| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; met at global route | route-48-d |
-| SLVT share | <= 35% of cells | 2.5% after the clock tree (the tree's buffers), first layout | cts-48 |
-| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um, 52.02% at floorplan | route-48-d |
-| pin edges | crossbar W, banks E, fabric N, fence and APB S | held by scripts/check_floorplan.tcl | route-48-d |
-| layers | signals M2 to M7, M8 and M9 power | global route on M2 to M7, zero overflow | route-48-d |
-| static IR drop | <= 2% per rail | not yet measured by sign-off; a trial analysis of the chosen grid at 91.9 mW read 2.62% (VDD) and 3.82% (VSS): **expected over the limit** | power_grid.rst |
-| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | bench workload |
-| release drain | 8,192 beats in <= 8,600 cycles | 8,219 | bench workload |
-| acquire | <= 275 cycles | 267 | bench workload |
-| size | about 50,000 cells | 37,018 at placement, 45,755 after repair at global route (4,490 hold buffers) | route-48-d |
+| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | -12.2 ps on 5 endpoints (TNS -32.4 ps), extracted; +150.0 ps at TT, +213.9 ps at FF: **missed at SS** | route-48-e, sign-off |
+| hold | slack >= 0 | func: +19.5 ps (SS), +17.7 ps (TT), +7.6 ps (FF); shift: -69.8 ps removal and -42.3 ps hold from the reset inputs, which shift holds inactive (constraint added since) | route-48-e, sign-off |
+| APB clock | 10 ns, asynchronous | crossings check passes; APB paths timed at 10 ns | route-48-e, sign-off |
+| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk, 72 flops on pclk), regrouped by clock leaf after the tree; shift setup +509.9 ps at SS | route-48-e |
+| clock insertion delay | <= 350 ps | 279.8 ps at SS, 200.4 ps at FF, extracted, macro clock pins included | route-48-e |
+| clock skew | <= 80 ps | 85.2 ps at SS, 74.2 ps at FF, extracted (64.8 and 51.2 ps after the tree): **over the limit at SS** | route-48-e |
+| clock slew at TT | sign-off's 60 ps | 181.5 ps on the long tracker-entry leaves, 240 of 7,162 clock pins over: **missed** | route-48-e, sign-off |
+| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 45.0 ps of the mean at FF | route-48-e |
+| SLVT share | <= 35% of cells | see runs/route_48_e.rst (scripts/check_vt.tcl) | route-48-e |
+| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um; 52.89% at placement, 56.1% of the core at the end | route-48-e |
+| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, no router marker; LVS passes | route-48-e, sign-off |
+| DRC | no class of error beyond a stock block's | 149 M6.W.2 and 37 M7.W.2 markers (via stack pads of the grid wider than 640 nm) in 42 sampled windows: **failed** | route-48-e, sign-off |
+| static IR drop | <= 2% per rail | not measured by sign-off (its workload run fails on the unconnected write clocks); trial analysis of the grid as built 1.20% (VDD) and 1.94% (VSS) at 91.9 mW | power_grid.rst |
+| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | sign-off bench |
+| release drain | 8,192 beats in <= 8,600 cycles | 8,219 | sign-off bench |
+| acquire | <= 275 cycles | 267 | sign-off bench |
+| size | about 50,000 cells | 37,470 synthesised, 42,201 placed at the end | route-48-e, sign-off |
 
 ## Status
 
-- Closed: RTL of every unit, frozen at 657e3a8 after the cases DR-14 to DR-19 of a second review of the plan (power-on reset, FILL victim invalidated at its writeback, AW queue head in a register); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; and the flow through placement, clock tree and global routing at full size. The sign-off checks that need no routed layout pass on placed databases of the frozen RTL (runs route-48-b and route-48-d, with the placed database standing in for the final one): gatesim (synthesized and placed netlists, every run from three random starts and all ones), equiv, crossings, structure, size, and the early checks.
-- Open: detailed routing, GDS and the whole sign-off run in both modes. Clock skew at SS reads 92.1 ps after the tree and 95.6 ps with global-route wires, over the 80 ps limit; the first layout (old grid, earlier RTL) read 71.0 ps, so the tree of this placement is to be balanced again. The power grid is expected to miss the 2% IR limit: a grid that met it in trial analysis (1.41% and 2.19%) took so much of M6 and M7 that routing detoured the clock nets (runs/power_grid.rst). The cell count is about a tenth under the requirements' estimate after repair. `signoff/pending` lists the open items.
-- The global-route and detailed-route steps are now two stages (5_1_grt and 5_route), and a repair stage on the extracted routed database (5_eco) comes before the final stage. Neither change has run yet.
+- Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing in the whole sign-off run; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size, with detailed routing clean (no router marker) and LVS passing.
+- Open, each with a row in `signoff/pending`: the state macros' write clocks in the layout (flow fixed, layout being rebuilt from the tree); setup at SS (-12.2 ps); clock skew at SS (85.2 ps) and clock slew at TT (181.5 ps), both from the long gated leaves of the tracker entries; DRC width rules on the grid's via stack pads on M6 and M7; port buffers on the scan outputs; the shift-mode reset checks (constraint added, not yet judged); IR drop, which sign-off has not measured. `make signoff` has not run end to end; its stages were run one by one for run route-48-e.
+- The repair stage on the routed database now swaps cell flavours only, which needs no routing: an incremental reroute of 501 nets after a timing repair did not converge.
 - Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
 - Known weakness: RTL assertions in the tracker, walker and data path are disabled only by the core reset flop, which is itself random until the first clock edge after `por_n` falls, so from some random starts they fire at that edge (13 of 40 seeds of the power-up run). The bench's power-up run uses a seed where they do not.
-
 
 ## Using the repository
 
