@@ -8,9 +8,7 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] scc_common.sdc]
 
 # core ports, 40% of clk
-# With scan_mode the resets bypass their synchronizers, and the tester drives them in
-# step with its clocks, so they are timed like any other input here.
-set core_inputs [get_ports -filter "direction == input" {xbar_* bank_* axi_* fence_* scan_in[0:10] scan_en scan_mode rst_n por_n}]
+set core_inputs [get_ports -filter "direction == input" {xbar_* bank_* axi_* fence_* scan_in[0:10] scan_en scan_mode}]
 set core_outputs [get_ports -filter "direction == output" {xbar_* bank_* axi_* fence_* scan_out[0:10]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -18,7 +16,7 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # apb ports and chain 11, 40% of pclk
-set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[11] presetn}]
+set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[11]}]
 set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[11]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
@@ -27,6 +25,10 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # resets during shift
 # Shift patterns hold rst_n, por_n and presetn inactive, because a reset edge in mid-shift
-# would clear the power-on synchronizer and disturb the chains. Their hold and removal
-# checks have no event to time in this mode.
+# would clear the power-on synchronizer and disturb the chains. They are bounded like
+# asynchronous inputs, to the core period as in function mode, and have no hold or
+# removal event to time.
+set_input_delay {*}$core 0 [get_ports {rst_n por_n}]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n por_n presetn}]
 set_false_path -hold -from [get_ports {rst_n por_n presetn}]
