@@ -109,3 +109,10 @@ Neither change touches the layers that carry signals below M5 or the core straps
 and routing of the logic are unaffected apart from M5 over the macros, which E4 takes to three
 quarters. The margin under 2% in this trial is small, and the trial's activity (0.1 at every input)
 is not the workload's. The sign-off figure is in the run table.
+
+The first sign-off DRC of a layout with this grid (run route-48-e) found the pads of the M5-to-M8 via
+stacks too wide: 'Max. vertical width of M6 : 640nm' (M6.W.2) and 'Max. horizontal width of M7 :
+640nm' (M7.W.2). On the database the M6 pads under the 1.6 um M8 straps are 1.57 um tall (401 pads),
+and the pads on the 0.792 um straps over the macros are 0.71 um wide (32 stacks). With the stacks'
+via arrays capped at 7 rows and 2 columns no pad exceeds 640 nm, but the same trial analysis then read
+1.41% (VDD) and 2.36% (VSS). That grid has not been taken further.
