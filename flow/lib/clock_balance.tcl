@@ -80,6 +80,21 @@ proc clock_balance::delay_leaves {clock window guard buffer rounds} {
 # early takes the slower flavour of the same cell, which has the same layout, so that no
 # wire changes. A cell qualifies while its earliest sink is more than window (ps) ahead of
 # the clock's latest and its latest sink more than guard ahead of it, in rounds.
+# the tree cells from a sink's driver up to the clock port
+proc clock_balance::cells_above {pin} {
+    set cells {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lappend cells [$driver getInst]
+        set input [input_of [$driver getInst]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
+}
+
 proc clock_balance::slow_early_cells {clock window guard rounds from to} {
     global corners
     set slow [lindex $corners 0]
@@ -92,47 +107,35 @@ proc clock_balance::slow_early_cells {clock window guard rounds from to} {
         set ceiling [expr {$latest - $guard * 1e-12}]
 
         # earliest and latest sink below every cell of the tree
+        set paths {}
         set below {}
         dict for {name time} $arrivals {
-            set net [[lindex [sta::sta_to_db_pin [dict get $sinks $name]] 0] getNet]
-            for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set inst [$driver getInst]
+            set path [cells_above [dict get $sinks $name]]
+            dict set paths $name $path
+            foreach inst $path {
                 set key [$inst getName]
                 if {[dict exists $below $key]} {
-                    lassign [dict get $below $key] cell first last
-                    dict set below $key [list $inst [expr {min($first, $time)}] [expr {max($last, $time)}]]
+                    lassign [dict get $below $key] first last
+                    dict set below $key [list [expr {min($first, $time)}] [expr {max($last, $time)}]]
                 } else {
-                    dict set below $key [list $inst $time $time]
+                    dict set below $key [list $time $time]
                 }
-                set input [input_of $inst]
-                if {$input eq "NULL"} break
-                set net [$input getNet]
             }
         }
 
         # the lowest cell on each sink's path that qualifies, one stage a round
         set chosen {}
-        dict for {name time} $arrivals {
-            set net [[lindex [sta::sta_to_db_pin [dict get $sinks $name]] 0] getNet]
-            for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set inst [$driver getInst]
-                lassign [dict get $below [$inst getName]] cell first last
+        dict for {name path} $paths {
+            foreach inst $path {
+                lassign [dict get $below [$inst getName]] first last
                 if {$first >= $floor || $last >= $ceiling} break
                 set master [[$inst getMaster] getName]
-                if {[string match *$from $master]} {
-                    set other [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
-                    if {$other ne "NULL"} {
-                        dict set chosen [$inst getName] [list $inst $other]
-                        break
-                    }
+                if {![string match *$from $master]} continue
+                set other [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+                if {$other ne "NULL"} {
+                    dict set chosen [$inst getName] [list $inst $other]
+                    break
                 }
-                set input [input_of $inst]
-                if {$input eq "NULL"} break
-                set net [$input getNet]
             }
         }
         # through the resizer, which keeps its own view of every instance's cell
