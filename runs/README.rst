@@ -162,3 +162,14 @@ each run that decided something is beside this table.
      - not run
      - 
      - `clock_skew.rst`
+   * - route-48-g
+     - 8c631ae (tree, routes), cddaac2 (repair, final); fourteen threads for detailed route
+     - 48
+     - GDS; no sign-off run yet
+     - +13.5 extracted after flavour swaps (-12.8 before)
+     - 0 (-25.0 before)
+     - +17.0 at SS, +5.3 at FF, extracted
+     - 0 after 5 rounds
+     - router: 13,157, 1,806, 1,099, 24, 6, 6, 0 markers
+     - 7,102 clock sinks with both wclk pins
+     - `route_48_e.rst`

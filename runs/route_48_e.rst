@@ -85,3 +85,35 @@ The project's own checks on the same layout (the commands of ``make signoff``, r
    * - bad cases of the clock, SLVT and review-path checks
      - fail: the clock check's tight-limit case stops on the missing macro clock pins before it
        reaches the skew line that the case looks for, so that case could not be shown on this layout
+
+Run route-48-g
+--------------
+
+Run route-48-g repeats route-48-e from its placed database with the fixed macro clock step (flow of
+commit 8c631ae for the tree, global and detailed route, and of cddaac2 for the repair and final
+stages). The tree now has 7,102 sinks, the two wclk pins included. Global routing ended with no
+overflow after 5 rounds, setup -3.2 ps and hold +17.0 / +14.5 ps after repair, and skew 79.1 ps at SS on
+global-route wires. Detailed routing converged in seven passes (13,157, 1,806, 1,099, 24, 6, 6 and 0
+markers) in 1 h 38 min at fourteen threads. On the extracted wires, before the repair stage:
+
+.. code-block:: text
+
+   SS setup: wns -12.8 ps, tns -25.0 ps
+   SS hold: wns 17.0 ps, tns 0.0 ps
+   FF hold: wns 5.3 ps, tns 0.0 ps
+   SS clk: 7102 sinks, insertion 267.5 ps, skew 72.3 ps
+   FF clk: 7102 sinks, insertion 184.8 ps, skew 58.3 ps
+
+The repair stage swapped the data path cells of the failing paths to SLVT, which gave +13.5 ps at SS
+with hold unchanged; skew was under its limit, so no tree cell was swapped. These are OpenROAD figures.
+The final stage read the same, and the project's clock check passes on the final database at every
+corner:
+
+.. code-block:: text
+
+   check_clock: SS insertion 267.5 ps (limit 350), skew 72.3 ps (limit 80), 7102 clock pins with 12 of macros: pass
+   check_clock: TT insertion 211.7 ps (limit 350), skew 61.4 ps (limit 80), 7102 clock pins with 12 of macros: pass
+   check_clock: FF insertion 184.8 ps (limit 350), skew 58.3 ps (limit 80), 7102 clock pins with 12 of macros: pass
+
+No sign-off run has been made on this layout yet, so the via pad widths, the clock slew of the long
+leaves and the scan output buffers, which this run does not change, are still expected to fail there.

@@ -4,7 +4,7 @@
 
 ![layout](runs/scc_layout.png)
 
-Run route-48-e after detailed routing and fill: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
+Run route-48-g after detailed routing and fill: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
 
 ## Targets and results
 
@@ -33,7 +33,8 @@ Figures come from run route-48-e: the frozen RTL (commit 657e3a8, `TRACKER_ENTRI
 ## Status
 
 - Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing in the whole sign-off run; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size, with detailed routing clean (no router marker) and LVS passing.
-- Open, each with a row in `signoff/pending`: the state macros' write clocks in the layout (flow fixed, layout being rebuilt from the tree); setup at SS (-12.2 ps); clock skew at SS (85.2 ps) and clock slew at TT (181.5 ps), both from the long gated leaves of the tracker entries; DRC width rules on the grid's via stack pads on M6 and M7; port buffers on the scan outputs; the shift-mode reset checks (constraint added, not yet judged); IR drop, which sign-off has not measured. `make signoff` has not run end to end; its stages were run one by one for run route-48-e.
+- Run route-48-g rebuilt the layout from the tree with the fixed macro clock step: detailed routing clean, and on its extracted wires (OpenROAD, not yet sign-off) setup +13.5 ps at SS after the repair stage's flavour swaps, hold +17.0 ps (SS) and +5.3 ps (FF), skew 72.3 ps (SS) and 58.3 ps (FF), insertion 267.5 ps (SS). The project's clock check passes on it at every corner (insertion 267.5, 211.7 and 184.8 ps, skew 72.3, 61.4 and 58.3 ps at SS, TT and FF, all 12 macro clock pins on the tree). No sign-off run has been made on it yet.
+- Open, each with a row in `signoff/pending`: the state macros' write clocks (flow fixed, layout rebuilt in run route-48-g, not yet signed off); setup at SS (-12.2 ps); clock skew at SS (85.2 ps) and clock slew at TT (181.5 ps), both from the long gated leaves of the tracker entries; DRC width rules on the grid's via stack pads on M6 and M7; port buffers on the scan outputs; the shift-mode reset checks (constraint added, not yet judged); IR drop, which sign-off has not measured. `make signoff` has not run end to end; its stages were run one by one for run route-48-e.
 - The repair stage on the routed database now swaps cell flavours only, which needs no routing: an incremental reroute of 501 nets after a timing repair did not converge.
 - Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
 - Known weakness: RTL assertions in the tracker, walker and data path are disabled only by the core reset flop, which is itself random until the first clock edge after `por_n` falls, so from some random starts they fire at that edge (13 of 40 seeds of the power-up run). The bench's power-up run uses a seed where they do not.
