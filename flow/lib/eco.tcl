@@ -7,7 +7,17 @@ read_libraries
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use
-file delete $reports/eco_timing.txt
+file delete $reports/eco_timing.txt $build/eco_swaps.txt
+
+# Extraction drops the router's patches from the database in memory, so this session
+# writes no database: it lists its swaps, and eco_apply.tcl makes them on the routed
+# database in a session of its own. Run route-48-g, whose repair stage wrote the
+# extracted database, lost the patches and read 14,503 minimum-area markers on M2 at
+# sign-off.
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # extracted timing of the routed design
 extract_spef $build/5_route.spef
@@ -84,4 +94,22 @@ if {[worst min] < $eco_hold_margin} {
     utl::warn FLW 223 "hold is under its margin after the swaps, and the stage adds no cells"
 }
 
-write_db $build/5_eco.odb
+set swaps {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before [$inst getName]]} {
+        utl::error FLW 225 "the repair stage added [$inst getName], and may only swap flavours"
+    }
+    if {$master ne [dict get $masters_before [$inst getName]]} {
+        lappend swaps [list [$inst getName] $master]
+    }
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    utl::error FLW 226 "the repair stage removed cells, and may only swap flavours"
+}
+set channel [open $build/eco_swaps.txt w]
+foreach swap $swaps {
+    puts $channel $swap
+}
+close $channel
+utl::info FLW 227 "[llength $swaps] flavour swaps listed in $build/eco_swaps.txt"

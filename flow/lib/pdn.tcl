@@ -43,7 +43,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the default cuts between M6 and M7 stand closer than the V6 spacing rule allows,
 # and those between M8 and M9 break the GDS wire rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The stacks from M5 to M8 take single cuts 0.12 um apart on M6 and M7. As whole arrays
+# their M6 pads were 1.57 um tall under the 1.6 um M8 straps, and their M6 and M7 pads
+# 0.71 um wide on the 0.792 um macro straps, against the kit's 640 nm maximum width of
+# both layers (M6.W.2, M7.W.2; 186 markers at sign-off in run route-48-e). Arrays capped
+# at 7 rows raised the trial drop from 1.20% to 1.41% (VDD) and from 1.94% to 2.36%
+# (VSS); single cuts left it at 1.40% and 1.91%, against 1.42% and 1.94% with whole
+# arrays on the same placement (runs/power_grid.rst).
+set stack_cuts {M6 0.12 M7 0.12}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -split_cuts $stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
@@ -57,7 +65,7 @@ define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
 add_pdn_stripe -grid macros -layer M5 -width 0.792 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -split_cuts $stack_cuts
 
 pdngen
 

@@ -134,8 +134,20 @@ foreach flops $chains {
         $input disconnect
         $input connect $previous
     } else {
+        # A tied port gets no buffer from buffer_ports, so the chain's port gets its own,
+        # at the pin, as every other output port has one.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+        set net [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
         $bterm disconnect
-        $bterm connect $previous
+        $bterm connect $net
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $previous
+        set pin [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
     while {$old ne "NULL" && [llength [loads_of $old]] == 0 && [llength [$old getBTerms]] == 0} {
         set driver [driver_of $old]

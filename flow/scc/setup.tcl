@@ -68,6 +68,8 @@ set tap_distance 25
 set scan_chains 12
 set scan_chains_clk 11
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# the port buffer of each scan_out, the cell that buffer_ports gives the other outputs
+set scan_out_buffer BUFx4_ASAP7_75t_L
 
 # power grid
 # VDD bumps stand at the origin plus 50k um in x and y, and VSS bumps 25 um east and
