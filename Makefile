@@ -52,7 +52,7 @@ check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
 SIGNOFF_JOBS ?= 12
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/scc || status=1; \
 	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt review-paths check-cases; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

@@ -25,11 +25,12 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # resets during shift
 # Shift patterns hold rst_n, por_n and presetn inactive, because a reset edge in mid-shift
-# would clear the power-on synchronizer and disturb the chains. They are bounded like
-# asynchronous inputs, to the shift period, and have no hold or removal event to time.
-# A bound of one core period, as in function mode, left por_n's paths to the handshake
-# outputs 3.4 ns short, since the outputs keep 40% of the shift period for the receiver.
+# would clear the power-on synchronizer and disturb the chains. Their paths to registers
+# are bounded like asynchronous inputs, to one core period as in function mode, and have
+# no hold or removal event to time. por_n's paths to the handshake outputs keep the
+# output budget of the shift period: under the core period bound as well, they were
+# 3.4 ns short of the 4 ns that the outputs keep for the receiver.
 set_input_delay {*}$core 0 [get_ports {rst_n por_n}]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n por_n presetn}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n por_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n por_n presetn}]
