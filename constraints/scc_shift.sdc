@@ -25,12 +25,11 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # resets during shift
 # Shift patterns hold rst_n, por_n and presetn inactive, because a reset edge in mid-shift
-# would clear the power-on synchronizer and disturb the chains. Their paths to registers
-# are bounded like asynchronous inputs, to one core period as in function mode, and have
-# no hold or removal event to time. por_n's paths to the handshake outputs keep the
-# output budget of the shift period: under the core period bound as well, they were
-# 3.4 ns short of the 4 ns that the outputs keep for the receiver.
+# would clear the power-on synchronizer and disturb the chains, so this mode holds them
+# at 1 as it holds scan_en and scan_mode. Bounded like asynchronous inputs instead, to one
+# core period as in function mode, por_n's paths to the handshake outputs were 3.4 ns
+# short of the 4 ns that the outputs keep for the receiver in this mode (run route-48-g),
+# and bounded to registers only, sign-off took por_n for a clocked input with hold cut.
 set_input_delay {*}$core 0 [get_ports {rst_n por_n}]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n por_n presetn}] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_n por_n presetn}]
+set_case_analysis 1 [get_ports {rst_n por_n presetn}]

@@ -587,6 +587,10 @@ shift mode. The state macros are not reset, which is why the walker clears
 them. With ``scan_mode`` at 1 the reset ports bypass the synchronizer outputs,
 so that the tester controls reset directly.
 
+The reset ports are asynchronous. In ``func`` their paths are bounded by one core period and have
+no hold or removal check. In ``shift`` the tester holds them inactive, and the mode holds them at 1
+by case analysis, as it holds ``scan_en`` and ``scan_mode``.
+
 Core reset
 ----------
 
@@ -949,9 +953,18 @@ left the walker summary and counter groups about 90 ps ahead of the latest
 tracker entries, whose gated leaves are long. After the tree is built, each leaf
 net whose earliest sink lies more than 65 ps ahead of the latest sink at SS gets
 a buffer ahead of its driver, in up to three rounds. The remaining 15 ps of the
-skew limit is kept for the routed wires. Where the extracted skew of the routed
-block is still over 78 ps, the repair stage on the routed database delays the
-early leaves once more against a window of 72 ps.
+skew limit is kept for the routed wires. The repair stage on the routed
+database moves no cell and changes no wire: where the extracted skew is over
+76 ps, tree cells whose sinks all lie more than 74 ps ahead of the latest take
+the slower (LVT) flavour of the same buffer, and cells of paths under 5 ps of
+setup slack take the faster (SLVT) flavour. It lists the swaps from an
+extracted session and makes them in a session of its own on the routed
+database, because extraction drops the router's patches.
+
+The tree builder stops a gated branch at 15 sinks a leaf wherever they stand.
+Each tracker entry's 43 registers spread over about 110 x 80 um, so its leaves
+reach registers up to 110 um apart and their clock slew at TT is over the
+60 ps that sign-off allows. This is open (signoff/pending).
 
 Clock gates come from ``scc_clock_gate`` and drive groups of 16 or more flops
 with a common enable (tracker entries, staging slots, summary groups and
@@ -969,7 +982,9 @@ M5 straps cross each macro and are stacked up to M8, so that a macro draws its
 current from above and not sideways over M6. They are 0.792 um wide, so that
 each stack over a macro holds enough cuts for a state macro's 6 mW. M8 carries one 1.6 um strap in
 each gap between the M6 strap pairs, VDD and VSS in turn, so that the stacks
-from M5 meet no M6 strap. M9 carries 2 um straps every 4.17 um, the widest the
+from M5 meet no M6 strap. The stacks from M5 to M8 take single cuts 0.12 um
+apart on M6 and M7, each with its own pad, because whole via arrays there
+would leave M6 and M7 pads wider than the kit's 640 nm maximum width. M9 carries 2 um straps every 4.17 um, the widest the
 kit allows, and each rail holds the half of every 50 um bump pitch around its
 own bump column. A bump lands on the five straps of its rail under an 18 um
 pad, and the analysis feeds the rail over the pad's area on those straps.
@@ -1001,7 +1016,8 @@ are stitched after placement in placement order, and no chain ends on the first
 stage of a synchronizer. Once the clock tree is built, each chain keeps its
 flops and its last flop, and the others are regrouped so that the flops of one
 leaf net follow each other. A shift between neighbours on one leaf sees no
-skew, which leaves hold repair about one hop per leaf instead of one per flop. ``scan_en`` drives the scan enables and the test
+skew, which leaves hold repair about one hop per leaf instead of one per flop.
+Each ``scan_out`` port has a buffer at its pin, as every other output has. ``scan_en`` drives the scan enables and the test
 enables of the clock gates. Both clocks shift at 100 MHz. The macros are not on
 the chains, so the logic between the macro outputs and the first flops is tested
 only by functional patterns.

@@ -10,7 +10,7 @@ final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb flow_force
-	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/cts.tcl \
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/gate_clone.tcl flow/lib/cts.tcl \
 	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp

@@ -165,11 +165,34 @@ each run that decided something is beside this table.
    * - route-48-g
      - 8c631ae (tree, routes), cddaac2 (repair, final); fourteen threads for detailed route
      - 48
-     - GDS; no sign-off run yet
-     - +13.5 extracted after flavour swaps (-12.8 before)
+     - GDS, whole sign-off (SIGNOFF FAIL: its repair stage had dropped the router's patches)
+     - +13.4 sign-off (-12.8 extracted before the flavour swaps)
      - 0 (-25.0 before)
-     - +17.0 at SS, +5.3 at FF, extracted
+     - +17.0 at SS, +5.3 at FF, sign-off
      - 0 after 5 rounds
-     - router: 13,157, 1,806, 1,099, 24, 6, 6, 0 markers
+     - router: 13,157, 1,806, 1,099, 24, 6, 6, 0 markers; sign-off routing: 14,503 Min_Area on M2 and
+       more, since the patches were lost
      - 7,102 clock sinks with both wclk pins
      - `route_48_e.rst`
+   * - route-48-h
+     - route-48-g's routed database, repair and final stages of 7bc1837
+     - 48
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - +13.4 (TT +139.3, FF +206.2), sign-off
+     - 0
+     - +17.0 at SS, +14.4 at TT, +5.3 at FF, sign-off
+     - 0
+     - routing 0 violations, LVS pass; drc 149 M6.W.2 and 37 M7.W.2 in 42 windows
+     - 34,433 logic cells, 42,239 placed, 56.1%; IR 1.31% / 1.32% at 83.35 mW
+     - `route_48_e.rst`
+   * - tree-48-split
+     - route-48-g's placed database, a split of 109 long leaves after the tree
+     - 48
+     - global route; stopped in hold repair
+     - -159.9 before repair
+     - -5,816.8 before repair
+     - -50.9 at FF before repair, stalled at -39.0
+     - 0
+     - not run
+     - clock pins over 60 ps (estimate) 283 -> 27
+     - `clock_skew.rst`

@@ -96,3 +96,86 @@ without it.
 
 The real cure for the long entry leaves would be one clock gate for each group of an entry's flops that
 stand together (gate cloning by placement), which the flow does not do.
+
+Sign-off on the rebuilt tree
+----------------------------
+
+With both state macro write clocks on the tree (runs route-48-g and route-48-h), sign-off's clock check
+passed skew (72.3 ps at SS, port registers within 35.2 ps of the mean) and failed only the clock slew
+at TT: 116.5 ps against 60 ps, 226 of 7,162 clock pins over, all on tracker-entry leaves.
+
+Clock slew of the tracker leaves
+--------------------------------
+
+The builder's log shows the cause. Each entry's gated clock has 43 sinks over about 110 x 80 um; the
+builder draws an H-tree of two levels over that box and stops at 'Max number of sinks is 15', so each of
+the four leaves holds 10 or 11 registers anywhere in a quarter of the box:
+
+.. code-block:: text
+
+   [INFO CTS-0027] Generating H-Tree topology for net tracker.entries\[37\].entry_clk.
+   [INFO CTS-0028]  Total number of sinks: 43.
+    Level 2
+       Sinks per sub-region: 11
+       Sub-region size: 42.3400 X 29.9041
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+On the final database of route-48-g, 23 leaves had a sink box of 80 um or more (half-perimeter), 242
+sinks in all, which matches the 226 pins over the limit. Three trials from route-48-g's placed database,
+with slews estimated from the placement at the corners that the flow loads (SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clock pins over 60 ps (estimate)
+     - result
+   * - tree as built
+     - 283, worst 93.1 ps
+     - 
+   * - sink clustering 10 / 30 um and 8 / 25 um (``-sink_clustering_size``,
+       ``-sink_clustering_max_diameter``)
+     - the entry leaves unchanged
+     - the options reach only the registers on ungated branches
+   * - split after the tree: each leaf longer than 60 um into two, a buffer of the same cell at the
+       centre of each half, fed from the leaf driver's input (109 leaves)
+     - 27, worst 89.6 ps (drivers left 20 to 50 um from their sinks)
+     - skew 64.9 ps after the tree as before; at global route, before repair, setup -159.9 ps and hold
+       -50.9 ps at FF against -109.1 and -13.7 ps without it, and hold repair stalled at -39.0 ps on
+       tracker scan inputs; stopped, not taken
+
+The split is kept out of the flow: it left each entry's first tree buffer with a net twice as long
+(half-perimeter 131 um on average against 66 um, up to 196 um), since the new leaf buffers stood at
+their sinks and not at the builder's branch points.
+
+Clock gate clones
+-----------------
+
+A fourth trial cloned the clock gates ahead of the tree instead (``flow/lib/gate_clone.tcl``): every
+gate that drives 8 or more registers whose box is longer than 30 um gets one clone of the same cell on
+the same inputs for each further 30 um, up to eight in all; the registers are shared out by location and
+each gate stands at the centre of its share. On route-48-g's placed database it cloned 81 gates (318
+clones), and the builder then drew each share's branch itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree from route-48-g's placement
+     - as built (route-48-g)
+     - with gate clones
+   * - clock pins over 60 ps, worst slew (estimate, placement wires)
+     - 283, 93.1 ps
+     - 0, 29.2 ps
+   * - after the tree: skew SS / FF, latest sink SS
+     - 64.8 / 51.2 ps, 281.4 ps
+     - 58.1 / 46.5 ps, 262.0 ps (no leaf needed delaying)
+   * - after the tree's repair: setup SS, hold SS / FF
+     - +5.9 ps, +6.6 ps at SS
+     - +5.1 ps, +14.6 / +4.9 ps
+   * - global route, before repair: setup SS, hold FF
+     - -109.1 ps, -13.7 ps
+     - -81.1 ps, -27.0 ps
+
+Setup after the tree read -327.5 ps before repair, from the gates' enable inputs, which now stand
+further from their enable logic; the tree's repair took it to +5.1 ps. The flow clones the gates, and
+the first layout with clones is run route-48-i, the make signoff run of a clean checkout.

@@ -116,3 +116,45 @@ stacks too wide: 'Max. vertical width of M6 : 640nm' (M6.W.2) and 'Max. horizont
 and the pads on the 0.792 um straps over the macros are 0.71 um wide (32 stacks). With the stacks'
 via arrays capped at 7 rows and 2 columns no pad exceeds 640 nm, but the same trial analysis then read
 1.41% (VDD) and 2.36% (VSS). That grid has not been taken further.
+
+Pads of the via stacks
+----------------------
+
+Trials on the placed database of run route-48-g, each a rebuild of the grid and the same static
+analysis (activity 0.1 at every input, the macro powers of the requirements, bump sites as sources), with
+a count of M6 and M7 pads wider than 640 nm on the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - M5-to-M8 stacks
+     - trial drop VDD / VSS
+     - pads over 640 nm
+   * - as built (E4)
+     - whole arrays under 1.6 um M8 straps
+     - 1.42% / 1.94%
+     - 401 (M6), 32 stacks (M7)
+   * - C
+     - two 0.64 um M8 straps a gap in place of one 1.6 um (a third, between them, was dropped by
+       pdngen without a message); 0.6 um macro straps at 1.44 um
+     - 1.54% / 2.29%
+     - 0
+   * - S1
+     - whole straps; single cuts 0.16 um apart on M6 and M7 (``-split_cuts``)
+     - 1.44% / 2.01%
+     - 0
+   * - S2 (chosen)
+     - whole straps; single cuts 0.12 um apart on M6 and M7
+     - 1.40% / 1.91%
+     - 0
+
+Narrower M8 straps lost M8 and cuts alike, since pdngen kept only two straps a gap whatever their
+spacing (three of 0.6 um at 0.3 um or 0.5 um gaps, four of 0.48 um at 0.08 um). Single cuts keep every
+strap and more cuts than the arrays did (14,673 a via layer on VDD against 13,356), and each cut has its
+own pad. OpenROAD's rule check of the S2 grid found no marker in three windows of 40 x 40 um, 30 x 30 um
+and 40 x 30 um (two over logic, one over the state macros); the kit's deck has not been run on it before
+the rebuild. The flow uses S2 from commit 7bc1837.
+
+The sign-off's own IR figure for the grid as built, on the routed layout of run route-48-h with the
+workload's activity (83.35 mW), is 1.31% on VDD and 1.32% on VSS; the trial analysis reads VSS higher.

@@ -117,3 +117,71 @@ corner:
 
 No sign-off run has been made on this layout yet, so the via pad widths, the clock slew of the long
 leaves and the scan output buffers, which this run does not change, are still expected to fail there.
+
+Sign-off of route-48-g
+----------------------
+
+The whole sign-off (``signoff run signoff/scc.toml -j 12 --record``, signoff 1.6d) on the final database
+and GDS of route-48-g ended in SIGNOFF FAIL. With both write clocks on the tree, the gate-level runs,
+equivalence, the RTL comparison, structure, the power run (83.35 mW at TT), IR drop and the constrained
+check all passed; they failed only on their pending rows, which no longer had anything to hold. Setup at
+SS passed at +13.4 ps. The new failures were:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 17 items passed
+           fail rules/Min_Area/M2: 14503 ...
+           fail rules/Corner_Spacing/M3: 2871 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 142.494 5.823 um, ...
+   FAIL  drc          2 of 9 items passed
+           fail rule/V1.M2.EN.2: 9644 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  slack        39 of 43 items passed
+           fail output_setup/shift/SS: -3.4306 ns (at least 0), por_n to xbar_req_ready; 5 of 416 endpoints miss
+
+Diagnosis: the repair stage extracted the routed database and then wrote it as 5_eco.odb, and
+extraction drops the router's patches, so the minimum-area and enclosure patches of every net were
+lost (route-48-e had no such markers, since its repair stage did not run). The repair stage now lists
+its flavour swaps and makes them on the routed database in a session of its own
+(``flow/lib/eco_apply.tcl``). The shift-mode miss came from the core-period bound on por_n, which also
+bounded its paths to the five handshake outputs, against their output delay of 4 ns in shift mode; the
+bound now ends at registers (a bound of the shift period broke the locked limit on set_max_delay).
+
+Run route-48-h
+--------------
+
+Run route-48-h is route-48-g's routed database through the repair stage as it is now (commit 7bc1837:
+35 flavour swaps listed, then made on the routed database) and the final stage. The whole sign-off on it
+(``-j 8 --record``; the shift constraints still had the shift-period bound, since replaced) ended in
+SIGNOFF FAIL with routing (no violation), LVS and the GDS wire comparison passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-48-h (sign-off)
+   * - setup WNS, func, SS / TT / FF
+     - +13.4 / +139.3 / +206.2 ps
+   * - hold WNS, func, SS / TT / FF
+     - +17.0 / +14.4 / +5.3 ps
+   * - shift setup and hold
+     - +508.3 ps setup at SS; hold as in func
+   * - clock skew, mean arrival (SS)
+     - 72.3 ps, 226.2 ps; port registers within 35.2 ps of the mean
+   * - clock slew at TT
+     - 116.5 ps at tracker.entries[10].line[25]/CLK, 226 of 7,162 pins over 60 ps
+   * - DRC (42 sampled windows)
+     - 149 M6.W.2 and 37 M7.W.2 (the grid's via stack pads); no other judged rule
+   * - power, IR drop
+     - 83.35 mW at TT (74.49 mW of it the macros); 1.31% VDD, 1.32% VSS
+   * - cells, area
+     - 34,433 logic cells (42,239 placed), 56.1% of the core
+   * - electrical
+     - port_buffers: 11 scan_out ports with no buffer
+
+The remaining failures were the sdc limit on set_max_delay (the shift-period bound, 10 ns against
+1.111 ns; replaced by the bound to registers, which a sign-off run of sdc, slack, constrained and
+exceptions on the same database accepted), the clock slew at TT, the grid's pad widths and the scan
+output buffers, and eight pending rows with nothing left to hold. The grid and the scan output buffers are
+changed in the flow (commit 7bc1837) and need a rebuild from the floorplan.

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] gate_clone.tcl]
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 read_libraries
@@ -18,6 +19,10 @@ unset_case_analysis [get_ports scan_en]
 
 # macro clock pins off
 macro_clock::take $cts_macro_masters
+
+# wide clock gates cloned, and the clones legalized
+gate_clone::run $cts_clone_length $cts_clone_parts
+detailed_placement
 
 # tree
 # With both corners loaded the builder picks its balancing loads from the fast library,

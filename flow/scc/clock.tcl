@@ -14,6 +14,14 @@ set cts_wire_layer M5
 # clusters. Buffers stand at most 40 um apart; 30 and 50 um gave more skew.
 set cts_buffer_distance 40
 
+# clock gate clones
+# A gate whose registers' box is longer than 30 um (half-perimeter) is cloned, into at
+# most eight. On the placed database of run route-48-g this cloned 81 gates (318 clones),
+# and the estimated clock slew fell from 93.1 ps with 283 pins over 60 ps to 29.2 ps with
+# none, while skew after the tree fell from 64.8 to 58.1 ps (runs/clock_skew.rst).
+set cts_clone_length 30
+set cts_clone_parts 8
+
 # macro clock pins
 # The builder would put the SRAMs on a tree of their own, clocked well apart from the
 # registers, so their clock pins are taken off before the tree is built. Each macro then
