@@ -228,14 +228,14 @@ Coverage by routed timing
 The ready input paths of DR-6 and the whole of DR-10, DR-11 and DR-13 are
 covered by timing the placed and routed design at the slow corner.
 ``scripts/review_paths.tcl`` reports the three groups. On the routed and
-extracted design of run route-48-e (propagated clocks, SS) it read +48.6 ps for
-the ready inputs (DR-6, worst from ``axi_wready``), +45.4 ps for the U stage
-(DR-10) and +533.5 ps from the tag macros to their compare registers (DR-11). On
+extracted design of run route-48-h (propagated clocks, SS) it read +5.8 ps for
+the ready inputs (DR-6, from ``axi_wready`` to a staging slot's clock gate
+enable; sign-off read +13.4 ps for the same path), +39.1 ps for the U stage
+(DR-10) and +527.4 ps from the tag macros to their parity registers (DR-11). On
+run route-48-e it had read +48.6, +45.4 and +533.5 ps. On
 the placed design of run route-48-d (ideal clocks, estimated wires) the same
 script had read +68.2, +60.7 and +545.2 ps. Every path that touches a macro
-rests on the typical-only macro model, so DR-11 remains an estimate. The same
-layout misses setup at SS by 12.2 ps elsewhere (``burst_line``), which the run
-record lists. DR-7 is covered at the
+rests on the typical-only macro model, so DR-11 remains an estimate. DR-7 is covered at the
 ``TRACKER_ENTRIES`` chosen at the first synthesis. The other findings are
 covered by the testbench runs and the two models named in the table, whose
 results are kept with the run records.

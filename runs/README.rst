@@ -185,6 +185,30 @@ each run that decided something is beside this table.
      - routing 0 violations, LVS pass; drc 149 M6.W.2 and 37 M7.W.2 in 42 windows
      - 34,433 logic cells, 42,239 placed, 56.1%; IR 1.31% / 1.32% at 83.35 mW
      - `route_48_e.rst`
+   * - release-738cb5d
+     - make signoff on a clean checkout of 738cb5d (fourteen threads); stopped at global route when
+       gate clones were taken into the flow
+     - 48
+     - global route, before repair
+     - -58.0 (+12.7 at placement, +0.8 after the tree's repair)
+     - -1,029.8
+     - -11.1 at FF
+     - 0
+     - not run
+     - 37,020, 52.91% at placement; skew 64.5 ps at SS after the tree
+     - 
+   * - route-48-i
+     - make signoff on a clean checkout of 727b2f7 (fourteen threads, sign-off at twelve)
+     - 48
+     - see `route_48_i.rst`
+     - -5.7 at global route after repair (+1.5 after the tree's repair)
+     - -39.9 at global route
+     - +20.2 at SS, +14.7 at FF at global route
+     - 0
+     - router: 18,221 markers after the first pass (13,157 in route-48-g), most of the excess on M6
+       and M7 around the grid's single-cut stacks
+     - 37,020, 52.91% at placement; 81 gates cloned (316 clones); skew 55.4 ps at SS at global route
+     - `route_48_i.rst`
    * - tree-48-split
      - route-48-g's placed database, a split of 109 long leaves after the tree
      - 48

@@ -181,7 +181,10 @@ SIGNOFF FAIL with routing (no violation), LVS and the GDS wire comparison passin
      - port_buffers: 11 scan_out ports with no buffer
 
 The remaining failures were the sdc limit on set_max_delay (the shift-period bound, 10 ns against
-1.111 ns; replaced by the bound to registers, which a sign-off run of sdc, slack, constrained and
-exceptions on the same database accepted), the clock slew at TT, the grid's pad widths and the scan
-output buffers, and eight pending rows with nothing left to hold. The grid and the scan output buffers are
+1.111 ns), the clock slew at TT, the grid's pad widths and the scan output buffers, and eight pending
+rows with nothing left to hold. A bound to registers only, tried next, failed the early sign-off in
+continuous integration: sign-off then took por_n for a clocked input with its hold cut (constrained
+port_hold) and wanted a 4 ns input delay for it (sdc input_delay/shift). Shift mode now holds the three
+reset inputs at 1 by case analysis, as it holds scan_en and scan_mode, and the early sign-off on
+route-48-g's placed database passes sdc, constrained and exceptions with it. The grid and the scan output buffers are
 changed in the flow (commit 7bc1837) and need a rebuild from the floorplan.
