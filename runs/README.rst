@@ -200,13 +200,13 @@ each run that decided something is beside this table.
    * - route-48-i
      - make signoff on a clean checkout of 727b2f7 (fourteen threads, sign-off at twelve)
      - 48
-     - see `route_48_i.rst`
+     - detailed route, seventh pass (5 markers after the sixth) when the session stopped; no sign-off
      - -5.7 at global route after repair (+1.5 after the tree's repair)
      - -39.9 at global route
      - +20.2 at SS, +14.7 at FF at global route
      - 0
-     - router: 18,221 markers after the first pass (13,157 in route-48-g), most of the excess on M6
-       and M7 around the grid's single-cut stacks
+     - router: 18,221, 2,670, 1,730, 61, 5, 5 markers (13,157, 1,806, 1,099, 24, 6, 6 in route-48-g),
+       the excess on M6 and M7 around the grid's single-cut stacks; 2 h 44 min for four passes
      - 37,020, 52.91% at placement; 81 gates cloned (316 clones); skew 55.4 ps at SS at global route
      - `route_48_i.rst`
    * - tree-48-split

@@ -30,3 +30,16 @@ Stages
        route-48-g; the excess is on M6 and M7 (metal spacing 1,082 against 80 on M6, end-of-line
        keep-out 702 against 36, shorts 445 against 61; V6 cut spacing 287 against 48), around the
        grid's single-cut stacks
+
+Detailed routing took 35 min 49 s, 55 min 38 s, 44 min 19 s and 27 min 55 s for its first four passes
+(18,221, 2,670, 1,730 and 61 markers) at fourteen threads, against 23 min 45 s, 32 min 54 s, 20 min 10 s
+and 11 min 39 s (13,157, 1,806, 1,099 and 24 markers) for route-48-g. The single-cut stacks of the grid
+thus slowed detailed routing by about half. The fifth and sixth passes left 5 markers each, and the
+seventh was under way at 00:04 on 2026-12-21.
+
+The run had not reached the repair stage when this session had to stop: the sign-off and the
+project's checks of ``make signoff`` did not run, so this run gives no sign-off figure, and the
+whole sign-off of a layout with gate clones, single-cut stacks and scan_out buffers is still to be made.
+A next run should first cut the single cuts' cost to the router (a wider cut pitch on M6 and M7 read
+1.44% / 2.01% in the trial at 0.16 um, against 1.40% / 1.91% at 0.12 um, and sign-off's own IR figure
+for the grid was 0.6 points under the trial's on VSS).
