@@ -200,14 +200,15 @@ each run that decided something is beside this table.
    * - route-48-i
      - make signoff on a clean checkout of 727b2f7 (fourteen threads, sign-off at twelve)
      - 48
-     - detailed route, seventh pass (5 markers after the sixth) when the session stopped; no sign-off
-     - -5.7 at global route after repair (+1.5 after the tree's repair)
-     - -39.9 at global route
-     - +20.2 at SS, +14.7 at FF at global route
+     - GDS; sign-off running when the session stopped (see the record)
+     - +10.0 extracted after 57 flavour swaps (-19.9 before; -5.7 at global route)
+     - 0 (-79.4 before the swaps)
+     - +20.7 at SS, +8.1 at FF, extracted
      - 0
      - router: 18,221, 2,670, 1,730, 61, 5, 5 markers (13,157, 1,806, 1,099, 24, 6, 6 in route-48-g),
-       the excess on M6 and M7 around the grid's single-cut stacks; 2 h 44 min for four passes
-     - 37,020, 52.91% at placement; 81 gates cloned (316 clones); skew 55.4 ps at SS at global route
+       0 after the seventh; the excess on M6 and M7 around the grid's single-cut stacks; 3 h 16 min
+     - 37,020, 52.91% at placement; 81 gates cloned (316 clones); skew 53.3 / 45.5 ps at SS / FF,
+       extracted
      - `route_48_i.rst`
    * - tree-48-split
      - route-48-g's placed database, a split of 109 long leaves after the tree
