@@ -91,7 +91,21 @@ for the grid of route-48-h was 0.6 points under the trial's on VSS.
    PASS  equiv        6 of 6 items passed, 342 s
    PASS  coverage     3 of 3 items passed, 372 s
 
+Reported at 00:33, before the stop:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 568 s
+   PASS  exceptions   3 of 3 items passed, 731 s
+   PASS  constrained  19 of 19 items passed, 732 s
+   PASS  clocks       16 of 16 items passed, 732 s
+   PASS  sdc          23 of 23 items passed, 735 s
+   PASS  ir           2 of 2 items passed, 738 s
+   PASS  gatesim      24 of 24 items passed, 805 s
+   PASS  mutants      2 of 2 items passed, 839 s
+
 So on this layout sign-off passed timing in both modes at SS, TT and FF (its hold reports read
-+28.8, +19.2 and +8.1 ps at SS, TT and FF), the scan_out port buffers (electrical), LVS, and
-equivalence with the gate clones. Clock slew, DRC, routing, IR drop, power, the gate-level runs and the
-RTL comparison had not reported when the session stopped.
++28.8, +19.2 and +8.1 ps at SS, TT and FF), the clock checks with the clock slew at TT (the gate
+clones), the scan_out port buffers (electrical), LVS, equivalence with the gate clones, power, IR
+drop and the gate-level runs. DRC, routing and the RTL comparison had not reported when the session
+stopped, so the pad widths on M6 and M7 are still unjudged and the run has no verdict.

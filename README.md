@@ -33,8 +33,8 @@ Figures come from run route-48-h: the frozen RTL (commit 657e3a8, `TRACKER_ENTRI
 ## Status
 
 - Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing in the whole sign-off run; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size. On route-48-h sign-off passes timing in both modes at SS, TT and FF, routing, LVS, gate-level simulation, equivalence, the RTL comparison, power and IR drop.
-- Changed in the flow since route-48-h, and not yet judged by sign-off on a routed layout: clock gates whose registers spread wide are cloned by location ahead of the tree (on route-48-g's placement the estimated clock slew fell from 93.1 ps, 283 pins over 60 ps, to 29.2 ps, none over; runs/clock_skew.rst); the grid's stacks take single cuts on M6 and M7 (no pad over 640 nm); each scan_out port has a buffer; shift mode holds the reset inputs at 1. Run route-48-i, `make signoff` on a clean checkout of 727b2f7, built the first layout with all of them through the tree (skew 56.1 ps at SS), global route (no overflow, setup -5.7 ps and hold +14.7 ps at FF after repair, skew 55.4 ps) and detailed routing, clean after seven passes in 3 h 16 min (twice route-48-g's time, from the single-cut stacks). On its extracted wires (OpenROAD) setup was +10.0 ps at SS after 57 flavour swaps, hold +20.7 ps (SS) and +8.1 ps (FF), skew 53.3 ps (SS) and 45.5 ps (FF), latest sink 242.8 ps. Its final stage read setup +23.1 ps (SS), hold +28.8 ps (SS) and +8.1 ps (FF), port registers within 22.3 ps of the mean. The session had to stop while its sign-off ran, before the project's checks. By then sign-off had passed timing in both modes at SS, TT and FF, the scan_out port buffers, LVS, equivalence (gate clones included), structure and the bench; clock slew, DRC, routing, IR, power, the gate-level runs and the RTL comparison had not reported (runs/route_48_i.rst). `make signoff` has therefore not yet completed end to end.
-- Open, each with a row in `signoff/pending`: the clock slew at TT and the pad widths, until a sign-off run on a rebuilt layout passes them; the locked cell count, which misstates the requirements (row `locked_cells`). Also open: `make signoff` end to end (run route-48-i stopped in its sign-off), and the detailed-routing time of the single-cut grid stacks (twice that with whole arrays).
+- Changed in the flow since route-48-h, and not yet judged by sign-off on a routed layout: clock gates whose registers spread wide are cloned by location ahead of the tree (on route-48-g's placement the estimated clock slew fell from 93.1 ps, 283 pins over 60 ps, to 29.2 ps, none over; runs/clock_skew.rst); the grid's stacks take single cuts on M6 and M7 (no pad over 640 nm); each scan_out port has a buffer; shift mode holds the reset inputs at 1. Run route-48-i, `make signoff` on a clean checkout of 727b2f7, built the first layout with all of them through the tree (skew 56.1 ps at SS), global route (no overflow, setup -5.7 ps and hold +14.7 ps at FF after repair, skew 55.4 ps) and detailed routing, clean after seven passes in 3 h 16 min (twice route-48-g's time, from the single-cut stacks). On its extracted wires (OpenROAD) setup was +10.0 ps at SS after 57 flavour swaps, hold +20.7 ps (SS) and +8.1 ps (FF), skew 53.3 ps (SS) and 45.5 ps (FF), latest sink 242.8 ps. Its final stage read setup +23.1 ps (SS), hold +28.8 ps (SS) and +8.1 ps (FF), port registers within 22.3 ps of the mean. The session had to stop while its sign-off ran, before the project's checks. By then sign-off had passed timing in both modes at SS, TT and FF, the clock checks including the slew at TT, the scan_out port buffers, LVS, equivalence (gate clones included), power, IR drop, the gate-level runs, structure and the bench; DRC, routing and the RTL comparison had not reported, so the run has no verdict (runs/route_48_i.rst). `make signoff` has therefore not yet completed end to end.
+- Open, each with a row in `signoff/pending`: the pad widths on M6 and M7, until a sign-off DRC on a rebuilt layout passes them; the locked cell count, which misstates the requirements (row `locked_cells`). Also open: `make signoff` end to end (run route-48-i stopped in its sign-off), and the detailed-routing time of the single-cut grid stacks (twice that with whole arrays).
 - The repair stage on the routed database swaps cell flavours only, which needs no routing, and makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
 - Known weakness: hold at FF is +5.3 ps on route-48-h, and the repair stage adds no hold buffers; a rebuilt layout may miss hold there.
 - Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
