@@ -17,8 +17,8 @@ Figures come from run route-48-h: the frozen RTL (commit 657e3a8, `TRACKER_ENTRI
 | APB clock | 10 ns, asynchronous | crossings check passes; APB paths timed at 10 ns | route-48-h, sign-off |
 | scan shift | 100 MHz, 12 chains | 12 chains (11 on clk, 72 flops on pclk), regrouped by clock leaf after the tree; shift setup +508.3 ps at SS | route-48-h, sign-off |
 | clock insertion delay | <= 350 ps | 267.5 ps at SS, 184.8 ps at FF (latest sink), macro clock pins included; mean arrival 226.2 ps at SS | route-48-g, project check; route-48-h, sign-off |
-| clock skew | <= 80 ps | 72.3 ps at SS (sign-off), 61.4 ps at TT and 58.3 ps at FF (project check) | route-48-h, route-48-g |
-| clock slew at TT | sign-off's 60 ps | 116.5 ps on the long tracker-entry leaves, 226 of 7,162 clock pins over: **missed** | route-48-h, sign-off |
+| clock skew | <= 80 ps | 72.3 ps at SS (sign-off), 61.4 ps at TT and 58.3 ps at FF (project check) on route-48-h; 53.3 ps at SS and 45.5 ps at FF extracted (OpenROAD) on route-48-i, where sign-off's clocks check passes | route-48-h, route-48-g, route-48-i |
+| clock slew at TT | sign-off's 60 ps | 116.5 ps on the long tracker-entry leaves, 226 of 7,162 clock pins over (route-48-h); passes on route-48-i with the gate clones (clocks 16 of 16) | route-48-h and route-48-i, sign-off |
 | port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 35.2 ps of the mean at SS | route-48-h, sign-off |
 | SLVT share | <= 35% of cells | see runs/route_48_e.rst (scripts/check_vt.tcl) | route-48-e |
 | outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um; 52.89% at placement, 56.1% of the core at the end | route-48-h, sign-off |
