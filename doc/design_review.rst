@@ -227,8 +227,13 @@ Coverage by routed timing
 
 The ready input paths of DR-6 and the whole of DR-10, DR-11 and DR-13 are
 covered by timing the placed and routed design at the slow corner.
-``scripts/review_paths.tcl`` reports the three groups. On the routed and
-extracted design of run route-48-h (propagated clocks, SS) it read +5.8 ps for
+``scripts/review_paths.tcl`` reports the three groups. On the signed-off
+layout of run route-48-i (``make signoff``, propagated clocks, SS, extracted
+wires) it read +28.6 ps for the ready inputs (DR-6, ``axi_wready`` to the clock
+gate enable of staging slot 0), +24.6 ps for the U stage (DR-10, to a state
+macro's write data) and +515.9 ps from the tag macros to their parity registers
+(DR-11); the whole sign-off passed the same layout. On the routed and
+extracted design of run route-48-h it read +5.8 ps for
 the ready inputs (DR-6, from ``axi_wready`` to a staging slot's clock gate
 enable; sign-off read +13.4 ps for the same path), +39.1 ps for the U stage
 (DR-10) and +527.4 ps from the tag macros to their parity registers (DR-11). On

@@ -200,15 +200,16 @@ each run that decided something is beside this table.
    * - route-48-i
      - make signoff on a clean checkout of 727b2f7 (fourteen threads, sign-off at twelve)
      - 48
-     - GDS; sign-off running when the session stopped (see the record)
-     - +10.0 extracted after 57 flavour swaps (-19.9 before; -5.7 at global route)
+     - GDS, whole sign-off (**SIGNOFF PASS**), the project's checks all pass; the sign-off stage of
+       ``make signoff`` ran again in the next session, from the built stages
+     - +23.1 (TT +148.5, FF +216.7), sign-off (+10.0 extracted after 57 flavour swaps, -19.9 before)
      - 0 (-79.4 before the swaps)
-     - +20.7 at SS, +8.1 at FF, extracted
+     - +28.8 at SS, +19.2 at TT, +8.1 at FF, sign-off
      - 0
      - router: 18,221, 2,670, 1,730, 61, 5, 5 markers (13,157, 1,806, 1,099, 24, 6, 6 in route-48-g),
        0 after the seventh; the excess on M6 and M7 around the grid's single-cut stacks; 3 h 16 min
-     - 37,020, 52.91% at placement; 81 gates cloned (316 clones); skew 53.3 / 45.5 ps at SS / FF,
-       extracted
+     - 34,433 logic cells, 43,093 placed, 57.9%; 81 gates cloned (316 clones); skew 53.3 ps at SS;
+       IR 1.27% / 1.90% at 84.98 mW; sign-off drc and routing 0
      - `route_48_i.rst`
    * - tree-48-split
      - route-48-g's placed database, a split of 109 long leaves after the tree

@@ -179,3 +179,9 @@ clones), and the builder then drew each share's branch itself:
 Setup after the tree read -327.5 ps before repair, from the gates' enable inputs, which now stand
 further from their enable logic; the tree's repair took it to +5.1 ps. The flow clones the gates, and
 the first layout with clones is run route-48-i, the make signoff run of a clean checkout.
+
+On run route-48-i, sign-off's clock check passed all 16 items: clock slew at TT 27.2 ps with none of
+7,162 register clock pins over 60 ps (116.5 ps and 226 pins on route-48-h), skew 53.3 ps at SS, and
+port registers within 22.3 ps of the mean arrival of 215.9 ps. The project's check read insertion
+delays of 242.8, 190.5 and 168.5 ps and skews of 53.3, 44.5 and 45.5 ps at SS, TT and FF, macro clock
+pins included.

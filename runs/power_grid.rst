@@ -158,3 +158,9 @@ the rebuild. The flow uses S2 from commit 7bc1837.
 
 The sign-off's own IR figure for the grid as built, on the routed layout of run route-48-h with the
 workload's activity (83.35 mW), is 1.31% on VDD and 1.32% on VSS; the trial analysis reads VSS higher.
+
+On run route-48-i, the first layout routed with the S2 grid, sign-off's DRC found no M6.W.2 or M7.W.2
+marker in its 42 sampled windows and passed, and its IR check read 1.27% on VDD and 1.90% on VSS at
+84.98 mW (worst VSS drop 13.3 mV at a clock buffer near (99.7, 67.5) um). The VSS figure is now at the
+trial's 1.91%, so S1's coarser pitch (2.01% in the trial) is not taken, though it would ease detailed
+routing.
