@@ -1,7 +1,7 @@
 THREADS ?= 4
 FLOW_PICTURE ?= runs/$(FLOW_DESIGN)_layout.png
 
-.PHONY: cts route eco final gds check-clock check-vt check-cases review-paths
+.PHONY: cts route eco final gds views check-clock check-vt check-cases review-paths
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -44,6 +44,23 @@ $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_eco.odb flow_force
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds \
     $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/final.stamp
 	$(call flow_run,FLOW_PICTURE=$(FLOW_PICTURE) $(FLOW_OPENROAD) flow/lib/final.tcl,6_final)
+
+# hand-off views of the final database: abstract, netlist, parasitics, layout, pin
+# order, constraints by mode and a timing model by corner
+FLOW_VIEWS = $(FLOW_BUILD)/views
+FLOW_FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.gds flow/lib/views.tcl
+
+views: $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN)_func.sdc $(FLOW_VIEWS)/$(FLOW_DESIGN)_shift.sdc \
+    $(FLOW_VIEWS)/$(FLOW_DESIGN)_SS.lib $(FLOW_VIEWS)/$(FLOW_DESIGN)_TT.lib $(FLOW_VIEWS)/$(FLOW_DESIGN)_FF.lib
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN).lef: $(FLOW_FINAL)
+	$(call flow_run,$(FLOW_ENV) openroad -exit -no_init flow/lib/views.tcl,7_views)
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(FLOW_FINAL) $(FLOW_CONSTRAINTS)
+	$(call flow_run,VIEWS_MODE=$* $(FLOW_ENV) openroad -exit -no_init flow/lib/views.tcl,7_views_$*)
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_FINAL) $(FLOW_CONSTRAINTS)
+	$(call flow_run,VIEWS_CORNER=$* $(FLOW_ENV) openroad -exit -no_init flow/lib/views.tcl,7_views_$*)
 
 # own checks on the final database
 check-clock: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
