@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 include model/model.mk
 
 # the project's own checks
@@ -48,12 +49,14 @@ check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	diff signoff/scc_power.toml $(FLOW_BUILD)/scc_power.toml
 
 # The whole sign-off: every stage from the RTL to GDS, then the command and the
-# project's own checks. Every check runs even when an earlier one fails.
+# project's own checks, then the kit update ECO with its sign-off, its checks and the
+# hand-off views. Every check runs even when an earlier one fails.
 SIGNOFF_JOBS ?= 12
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/scc || status=1; \
-	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt review-paths check-cases; do \
+	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt review-paths check-cases \
+	    eco-signoff eco-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -227,23 +227,35 @@ holds no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the
 raised wire capacitance, so the chip must use the updated kit with these views.
 Each delivery states the sign-off result of the database it comes from.
 
+``make eco-views`` writes them into ``build/scc_eco/views``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 25 55
 
    * - view
+     - file
      - content
    * - GDS
-     - full layout of the block
+     - ``scc.gds``
+     - full layout of the block; the SRAM macros are empty cells with their LEF pins
    * - abstract LEF
+     - ``scc.lef``
      - outline, signal pins, power pins and routing blockages
    * - netlist
-     - Verilog netlist with the scan chains stitched
+     - ``scc.v``
+     - Verilog netlist with the scan chains stitched, without filler and tap cells
    * - constraints
-     - SDC for the function and shift modes
+     - ``scc_func.sdc``, ``scc_shift.sdc``
+     - SDC for the function and shift modes, with the port budgets of this layout
    * - pin order
-     - order and position of the pins on each edge
+     - ``scc_pins.csv``
+     - edge, order, layer and position of every pin
    * - timing model
-     - Liberty model of the block at each sign-off corner
+     - ``scc_SS.lib``, ``scc_TT.lib``, ``scc_FF.lib``
+     - Liberty model of the block at each sign-off corner, each written in a
+       session of its own and without the input driving cell
    * - parasitics
-     - SPEF of the routed block
+     - ``scc.spef``
+     - SPEF of the routed block with the raised wire capacitance; one
+       extraction serves every corner

@@ -1123,6 +1123,36 @@ The setup figures were taken with ideal clocks and estimated wires, against the
 typical-only macro model, so they are estimates. The scan chain lengths and the
 standard-cell power at the workload activity have not been measured yet.
 
+Kit update ECO
+==============
+
+The kit update is applied by ``flow/lib/kit_update.py`` to a run-time copy of
+the installed platform in ``build/kit``. The copy links every file of the
+platform except three. The layer RC script and the extraction rules get wire
+capacitance raised by 10% on M1 to M3 and by 6% on M4 to M7 (the coupling and
+fringe capacitance of every row of those layers' tables, with resistance
+unchanged), and ``config.mk`` adds every xp33 cell and XOR2xp5 and XNOR2xp5 in
+all flavours to its dont-use list. The flow's own dont-use list has excluded
+every xp cell since the first synthesis, so the signed-off database holds no
+banned cell and the ECO has none to swap.
+
+The ECO starts from the signed-off database (``build/scc/6_final.odb``) and
+runs the repair stage again under the updated kit (``make eco``). The stage
+extracts the routed wires with the raised capacitance and swaps cells on every
+path under its 5 ps setup margin to the faster flavour. A second step
+(``flow/lib/eco_slew.tcl``) swaps the drivers of nets with a pin over its slew
+limit in the same way. A swap keeps the cell's layout, so no cell, macro or pin
+moves, no wire changes and no net is rerouted. The final stage then writes the
+database, the netlist, the GDS and the parasitics, and ``make eco-views``
+writes the hand-off views from them.
+
+Sign-off of the ECO database uses ``signoff/scc_eco.toml``. It has the block's
+limits, modes and settings, gives every corner the raised extraction rules, and
+holds the database to the signed-off one in a ``[frozen]`` table (ports, logic,
+placement, pins, pin order and outline). ``make eco-checks`` runs the project's
+checks on it, with ``scripts/check_banned.py``, which counts instances of the
+cells that the updated kit adds to its dont-use list.
+
 Design freeze
 =============
 

@@ -45,22 +45,23 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
     $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/final.stamp
 	$(call flow_run,FLOW_PICTURE=$(FLOW_PICTURE) $(FLOW_OPENROAD) flow/lib/final.tcl,6_final)
 
-# hand-off views of the final database: abstract, netlist, parasitics, layout, pin
-# order, constraints by mode and a timing model by corner
-FLOW_VIEWS = $(FLOW_BUILD)/views
-FLOW_FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.gds flow/lib/views.tcl
+# hand-off views of a final database: abstract, netlist, parasitics, layout, pin order,
+# constraints by mode and a timing model by corner
+# $(1): build folder, $(2): settings of its environment
+flow_views = $(addprefix $(1)/views/$(FLOW_DESIGN),.lef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
+define flow_views_rules
+$(1)/views/$(FLOW_DESIGN).lef: $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.gds flow/lib/views.tcl
+	$$(call flow_run,$(2) FLOW_BLOCK_DIR=$(FLOW_BLOCK) FLOW_BUILD_DIR=$(1) openroad -exit -no_init flow/lib/views.tcl,7_views,$(1))
 
-views: $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN)_func.sdc $(FLOW_VIEWS)/$(FLOW_DESIGN)_shift.sdc \
-    $(FLOW_VIEWS)/$(FLOW_DESIGN)_SS.lib $(FLOW_VIEWS)/$(FLOW_DESIGN)_TT.lib $(FLOW_VIEWS)/$(FLOW_DESIGN)_FF.lib
+$(1)/views/$(FLOW_DESIGN)_%.sdc: $(1)/6_final.odb $(1)/6_final.spef flow/lib/views.tcl $(FLOW_CONSTRAINTS)
+	$$(call flow_run,$(2) VIEWS_MODE=$$* FLOW_BLOCK_DIR=$(FLOW_BLOCK) FLOW_BUILD_DIR=$(1) openroad -exit -no_init flow/lib/views.tcl,7_views_$$*,$(1))
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN).lef: $(FLOW_FINAL)
-	$(call flow_run,$(FLOW_ENV) openroad -exit -no_init flow/lib/views.tcl,7_views)
+$(1)/views/$(FLOW_DESIGN)_%.lib: $(1)/6_final.odb $(1)/6_final.spef flow/lib/views.tcl $(FLOW_CONSTRAINTS)
+	$$(call flow_run,$(2) VIEWS_CORNER=$$* FLOW_BLOCK_DIR=$(FLOW_BLOCK) FLOW_BUILD_DIR=$(1) openroad -exit -no_init flow/lib/views.tcl,7_views_$$*,$(1))
+endef
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(FLOW_FINAL) $(FLOW_CONSTRAINTS)
-	$(call flow_run,VIEWS_MODE=$* $(FLOW_ENV) openroad -exit -no_init flow/lib/views.tcl,7_views_$*)
-
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_FINAL) $(FLOW_CONSTRAINTS)
-	$(call flow_run,VIEWS_CORNER=$* $(FLOW_ENV) openroad -exit -no_init flow/lib/views.tcl,7_views_$*)
+views: $(call flow_views,$(FLOW_BUILD))
+$(eval $(call flow_views_rules,$(FLOW_BUILD)))
 
 # own checks on the final database
 check-clock: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef

@@ -18,9 +18,10 @@ define flow_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# runs a tool into the stage's log and shows the end of it on failure
+# runs a tool into the stage's log and shows the end of it on failure; the log goes to
+# the build folder of the third argument if one is given
 define flow_run
-$(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
+$(1) > $(or $(3),$(FLOW_BUILD))/logs/$(2).log 2>&1 || { tail -40 $(or $(3),$(FLOW_BUILD))/logs/$(2).log; exit 1; }
 endef
 
 .PHONY: synth floorplan place flow_force
