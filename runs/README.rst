@@ -222,3 +222,40 @@ each run that decided something is beside this table.
      - not run
      - clock pins over 60 ps (estimate) 283 -> 27
      - `clock_skew.rst`
+   * - route-48-j
+     - make signoff on a clean checkout of 37aeea5 (fourteen threads), to repeat route-48-i in one
+       invocation; stopped in the second pass of detailed routing, since it could not end before
+       the session's landing
+     - 48
+     - detailed route, second pass
+     - -5.7 at global route after repair, as route-48-i
+     - -39.9, as route-48-i
+     - +14.7 at FF at global route, as route-48-i
+     - 0
+     - router: 18,221 markers after the first pass, as route-48-i
+     - netlist, floorplan, placed and tree databases bit-identical to route-48-i's
+     - `route_48_i.rst`
+   * - eco-48-i-a
+     - ECO of da8fcdf without the slew step: the kit update on route-48-i's signed-off database
+       (four threads, sign-off at six)
+     - 48
+     - GDS, whole sign-off of scc_eco (SIGNOFF FAIL: slew at SS on one net, no record yet)
+     - +3.4 after 17 flavour swaps (-14.0 with the raised capacitance before them)
+     - 0
+     - +29.1 at SS, +8.8 at FF, sign-off
+     - 0
+     - sign-off drc, routing and LVS pass; frozen: no cell moved, 17 resized, no net rerouted
+     - IR 1.28% / 1.93% at 85.10 mW
+     - `eco_48_i.rst`
+   * - eco-48-i-b
+     - ECO of da8fcdf (``make eco``, ``make eco-signoff``) on route-48-i's signed-off database, with
+       the slew step (four threads, sign-off at six)
+     - 48
+     - GDS, whole sign-off of scc_eco (**SIGNOFF PASS**), the project's checks pass, hand-off views
+     - +3.4 after 18 flavour swaps (TT +142.5, FF +212.3), sign-off
+     - 0
+     - +29.1 at SS, +19.1 at TT, +8.8 at FF, sign-off
+     - 0
+     - sign-off drc, routing and LVS pass; frozen: no cell moved, 18 resized, no net rerouted
+     - IR 1.28% / 1.93% at 85.10 mW; no banned instance
+     - `eco_48_i.rst`

@@ -1,5 +1,5 @@
-Runs eco-48-i: kit update ECO on run route-48-i
-================================================
+Runs eco-48-i-a and eco-48-i-b: kit update ECO on run route-48-i
+================================================================
 
 The kit update raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7 and bans every
 xp33 cell and XOR2xp5 and XNOR2xp5. It was applied with ``flow/lib/kit_update.py`` to a run-time
@@ -12,8 +12,8 @@ its wires extracted with the raised rules (OpenROAD) setup at SS fell from +23.1
 one path, from ``tracker.b_in_id[0]`` through a chain of placement buffers to
 ``tracker.write_error_line[25]``. Hold at FF moved from +8.1 to +8.8 ps.
 
-First run
----------
+First run (eco-48-i-a)
+----------------------
 
 The repair stage, run again on that database under the updated kit, swapped 17 cells to the
 faster flavour in one round:
@@ -48,3 +48,79 @@ records its figures in runs/signoff.csv under the name scc_eco.
 The project's checks on the first run's database passed: no banned instance, the scan shift through
 all 12 chains, insertion delay 246.1, 193.6 and 170.3 ps and skew 54.1, 45.9 and 45.8 ps at SS, TT and
 FF (macro clock pins included), SLVT 4.7%, and the review paths.
+
+Second run (eco-48-i-b)
+-----------------------
+
+``make eco`` and ``make eco-signoff`` of commit da8fcdf, with the slew step, a clock tree entry in
+the ``[frozen]`` table and goals of no moved and no removed cell. The slew step swapped one driver:
+
+.. code-block:: text
+
+   [INFO FLW-0240] round 0: 5 pins over their slew limit, 1 drivers to the faster flavour
+   [INFO FLW-0240] round 1: 0 pins over their slew limit, 0 drivers to the faster flavour
+   [INFO FLW-0242] 1 slew swaps added, 18 swaps listed in build/scc_eco/eco_swaps.txt
+
+Sign-off ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   signoff 1.6d: scc_eco (block, asap7)
+   PASS  electrical   13 of 13 items passed, 225 s
+   PASS  slack        39 of 39 items passed, 230 s
+   PASS  frozen       7 of 7 items passed, 312 s
+   PASS  lvs          7 of 7 items passed, 417 s
+   PASS  clocks       16 of 16 items passed, 1156 s
+   PASS  ir           2 of 2 items passed, 1794 s
+   PASS  drc          3 of 3 items passed, 2018 s
+   PASS  gatesim      24 of 24 items passed, 2078 s
+   PASS  rtl          7 of 7 items passed, 2374 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS scc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other checks (lock, size, structure, design, equiv, placement, parasitics, corners, grid,
+crossings, exceptions, constrained, sdc, power, coverage, routing, macros, bench, mutants) passed
+too. Figures of its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-48-i (signed off)
+     - eco-48-i-b (raised capacitance)
+   * - setup slack SS / TT / FF
+     - +23.1 / +148.5 / +216.7 ps
+     - +3.4 / +142.5 / +212.3 ps
+   * - hold slack SS / TT / FF
+     - +28.8 / +19.2 / +8.1 ps
+     - +29.1 / +19.1 / +8.8 ps
+   * - worst slew at SS, limit 320 ps
+     - 
+     - 308.9 ps
+   * - clock skew, mean arrival at SS
+     - 53.3 ps, 215.9 ps
+     - 54.1 ps, 218.5 ps
+   * - clock slew at TT
+     - 27.2 ps
+     - 28.4 ps
+   * - IR drop VDD / VSS
+     - 1.27% / 1.90% at 84.98 mW
+     - 1.28% / 1.93% at 85.10 mW
+   * - SLVT cells
+     - 1,989 (4.6%)
+     - 2,007 (4.7%)
+   * - frozen
+     - 
+     - 0 cells moved, added or removed, 18 resized, 0 nets rerouted
+
+The project's checks on the same database passed: ``check_banned.py`` (43,093 instances of 81 cells,
+none banned, and its bad case of two banned instances fails as it should), the scan shift through
+all 12 chains, insertion delay 246.1, 193.6 and 170.3 ps and skew 54.1, 45.9 and 45.8 ps at SS, TT
+and FF with the macro clock pins, SLVT 4.7%, and the review paths (DR-6 +20.5 ps, DR-10 +3.4 ps,
+DR-11 +513.3 ps at SS). ``make eco-views`` then wrote the hand-off views in 1 min 21 s; the pin
+order file is identical to that of the signed-off database. The layout picture in
+runs/scc_eco_layout.png is this run's.
+
+Setup at SS stays under the repair stage's 5 ps margin: its second round found no path under the
+margin while the summary read +3.4 ps, so the swaps stopped there. The slew step has no margin of
+its own, and the worst slew at SS is 308.9 ps against 320 ps.

@@ -161,3 +161,13 @@ The project's checks, run by the same ``make signoff`` on this layout:
                 make their check fail, as they should
 
 The committed power sources matched those written from the floorplan (``make check-power-sources``).
+
+Repeat
+------
+
+Run route-48-j was ``make signoff THREADS=14`` on another clean checkout (commit 37aeea5, the same
+flow), to show the whole target in one invocation. Its synthesised netlist and its floorplan, placed
+and tree databases were bit-identical to route-48-i's, its global route read the same slack, skew
+and overflow, and its first detailed-routing pass left the same 18,221 markers. It was stopped in
+the second pass, at 03:15 on 2026-12-21, because the rest of detailed routing (about 2 h 40 min)
+and the sign-off could not end before this session had to land.

@@ -2,9 +2,9 @@
 
 `scc` is the scoped acquire-release coherence controller of one memory-side cache slice of a two-die GPU. It holds the tags and line state of a 256 KB slice (256 sets, 8 ways, 128-byte lines of four 32-byte sectors), answers one lookup per cycle from the slice crossbar, and carries out scoped release and acquire fences while ordinary traffic continues. Dirty sectors leave as AXI4 write bursts to the die fabric. The block is implemented flat in ASAP7 at 900 MHz with eight `fakeram7_256x34` tag macros and two `fakeregfile_128x64` state macros.
 
-![layout](runs/scc_layout.png)
+![layout](runs/scc_eco_layout.png)
 
-Run route-48-i after detailed routing and fill, with the clock gate clones and the single-cut grid stacks: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
+The ECO database of run eco-48-i-b, the layout that is handed off. It is run route-48-i's signed-off layout after detailed routing and fill, with 18 cells swapped to the faster flavour for the kit update: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
 
 ## Targets and results
 
@@ -30,14 +30,27 @@ Figures come from run route-48-i: `make signoff THREADS=14 SIGNOFF_JOBS=12` on a
 | acquire | <= 275 cycles | 267 | route-48-i, sign-off bench |
 | size | about 50,000 cells | 37,470 synthesised, 34,433 logic cells and 43,093 placed at the end | route-48-i, sign-off |
 
+## Kit update ECO
+
+The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. Run eco-48-i-b (`make eco` and `make eco-signoff` at commit da8fcdf) took it on route-48-i's signed-off database by 18 flavour swaps, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` (29 checks, the raised extraction rules at every corner, the [frozen] table against the signed-off database), and every project check passed on it (runs/eco_48_i.rst). The hand-off views are written from it by `make eco-views`.
+
+| target (Kaitaia-SCC requirements, item 10) | limit | measured | run |
+| --- | --- | --- | --- |
+| banned instances | none | 0 of 43,093 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | eco-48-i-b |
+| the targets of item 8 | as above | setup +3.4 ps (SS), +142.5 ps (TT), +212.3 ps (FF); hold +29.1, +19.1 and +8.8 ps; skew 54.1 ps and insertion 246.1 ps at SS with the macro pins; clock slew 28.4 ps at TT; IR drop 1.28% (VDD) and 1.93% (VSS) at 85.10 mW; DRC, LVS and routing clean; SLVT 4.7% | eco-48-i-b, sign-off and the project's checks |
+| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 18 resized (flavour), 0 nets rerouted | eco-48-i-b, sign-off |
+
+With the raised capacitance and before the swaps, setup at SS read -14.0 ps on one path (OpenROAD, extracted), and one net's loads were over the slew limit at SS.
+
 ## Status
 
-- Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; `make signoff`, whose run route-48-i ended in SIGNOFF PASS with every project check passing. On the same layout the review's paths read +28.6 ps (DR-6), +24.6 ps (DR-10) and +515.9 ps (DR-11) at SS.
-- How `make signoff` ran: the first invocation built every stage from a clean checkout to GDS in 3 h 58 min (detailed routing 3 h 16 min at fourteen threads) and was stopped with its session 16 minutes into the sign-off; the second, in the same checkout, found every stage up to date by the contents of its inputs and ran the sign-off and the project's checks (35 min 44 s, exit status 0).
+- Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; `make signoff`, whose run route-48-i ended in SIGNOFF PASS with every project check passing. On the same layout the review's paths read +28.6 ps (DR-6), +24.6 ps (DR-10) and +515.9 ps (DR-11) at SS. The kit update ECO (run eco-48-i-b), SIGNOFF PASS with every project check passing, and the hand-off views written from it.
+- How `make signoff` ran: the first invocation built every stage from a clean checkout to GDS in 3 h 58 min (detailed routing 3 h 16 min at fourteen threads) and was stopped with its session 16 minutes into the sign-off; the second, in the same checkout, found every stage up to date by the contents of its inputs and ran the sign-off and the project's checks (35 min 44 s, exit status 0). The ECO targets came later and were run by hand (`make eco`, `make eco-signoff`, `make eco-views`) on that checkout's databases; `make signoff` with the ECO at its end has not yet run in one invocation. Run route-48-j, the same target on another clean checkout, was bit-identical to route-48-i up to the tree and matched it through the first detailed-routing pass, and was stopped there for lack of time.
 - Open, in `signoff/pending`: the locked cell count, which misstates the requirements (row `locked_cells`).
-- Known weakness: the VSS drop is 1.90% against the 2% limit, up from 1.32% on route-48-h's grid, since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm. A heavier load on the block's supply would need more straps rather than fewer cuts.
+- Known weakness: the VSS drop is 1.93% on the ECO database (1.90% before it) against the 2% limit, up from 1.32% on route-48-h's grid, since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm. A heavier load on the block's supply would need more straps rather than fewer cuts.
+- Known weakness: setup at SS on the ECO database is +3.4 ps, under the repair stage's own 5 ps margin; its second round found no path under the margin, so the swaps stopped there.
 - Known weakness: detailed routing takes 3 h 16 min at fourteen threads with the single-cut stacks, twice what it took with whole arrays (runs/route_48_i.rst).
-- Known weakness: hold at FF is +8.1 ps, into a tag macro's write data; the repair stage on the routed database swaps flavours only and adds no hold buffers.
+- Known weakness: hold at FF is +8.1 ps (+8.8 ps after the ECO), into a tag macro's write data; the repair stage on the routed database swaps flavours only and adds no hold buffers.
 - The repair stage on the routed database swaps cell flavours only, which needs no routing, and makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
 - Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
 - Known weakness: RTL assertions in the tracker, walker and data path are disabled only by the core reset flop, which is itself random until the first clock edge after `por_n` falls, so from some random starts they fire at that edge (13 of 40 seeds of the power-up run). The bench's power-up run uses a seed where they do not.
