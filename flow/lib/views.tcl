@@ -7,7 +7,7 @@ file mkdir $views
 
 # timing model of one corner
 # Each corner is written in a session of its own, because with several corners loaded
-# write_timing_model gave every model the slow corner's clock-to-output. The driving
+# write_timing_model gives every model the slow corner's clock-to-output. The driving
 # cell on the inputs is left out, since the model would count it into every arc.
 if {[info exists ::env(VIEWS_CORNER)]} {
     set corner $::env(VIEWS_CORNER)
