@@ -171,3 +171,20 @@ and tree databases were bit-identical to route-48-i's, its global route read the
 and overflow, and its first detailed-routing pass left the same 18,221 markers. It was stopped in
 the second pass, at 03:15 on 2026-12-21, because the rest of detailed routing (about 2 h 40 min)
 and the sign-off could not end before this session had to land.
+
+Sign-off with the ECO
+---------------------
+
+Once ``make signoff`` ended with the kit update ECO, it ran a third time in the same checkout, at
+commit 7d47597, from 04:08 on 2026-12-21 with ``THREADS=14 SIGNOFF_JOBS=12``. Every stage of
+route-48-i and of run eco-48-i-b was up to date by the contents of its inputs, so it ran the two
+sign-offs and the project's checks and wrote the ECO's views again (their script was newer). It ended
+with exit status 0 after 68 min 11 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS scc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures of both runs equal those above and in runs/eco_48_i.rst, and runs/signoff.csv did not
+change.

@@ -45,7 +45,7 @@ With the raised capacitance and before the swaps, setup at SS read -14.0 ps on o
 ## Status
 
 - Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; `make signoff`, whose run route-48-i ended in SIGNOFF PASS with every project check passing. On the same layout the review's paths read +28.6 ps (DR-6), +24.6 ps (DR-10) and +515.9 ps (DR-11) at SS. The kit update ECO (run eco-48-i-b), SIGNOFF PASS with every project check passing, and the hand-off views written from it.
-- How `make signoff` ran: the first invocation built every stage from a clean checkout to GDS in 3 h 58 min (detailed routing 3 h 16 min at fourteen threads) and was stopped with its session 16 minutes into the sign-off; the second, in the same checkout, found every stage up to date by the contents of its inputs and ran the sign-off and the project's checks (35 min 44 s, exit status 0). The ECO targets came later and were run by hand (`make eco`, `make eco-signoff`, `make eco-views`) on that checkout's databases; `make signoff` with the ECO at its end has not yet run in one invocation. Run route-48-j, the same target on another clean checkout, was bit-identical to route-48-i up to the tree and matched it through the first detailed-routing pass, and was stopped there for lack of time.
+- How `make signoff` ran: the first invocation built every stage from a clean checkout to GDS in 3 h 58 min (detailed routing 3 h 16 min at fourteen threads) and was stopped with its session 16 minutes into the sign-off; the second, in the same checkout, found every stage up to date by the contents of its inputs and ran the sign-off and the project's checks (35 min 44 s, exit status 0). A third invocation in the same checkout at commit 7d47597, whose `make signoff` ends with the ECO, rebuilt nothing but the ECO's views and ended with exit status 0 after 68 min: SIGNOFF PASS for scc and for scc_eco, and every project check on both databases passed. `make signoff` has therefore not yet built the whole chain, ECO included, from a clean checkout in a single invocation. Run route-48-j, the same target on another clean checkout, was bit-identical to route-48-i up to the tree and matched it through the first detailed-routing pass, and was stopped there for lack of time.
 - Open, in `signoff/pending`: the locked cell count, which misstates the requirements (row `locked_cells`).
 - Known weakness: the VSS drop is 1.93% on the ECO database (1.90% before it) against the 2% limit, up from 1.32% on route-48-h's grid, since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm. A heavier load on the block's supply would need more straps rather than fewer cuts.
 - Known weakness: setup at SS on the ECO database is +3.4 ps, under the repair stage's own 5 ps margin; its second round found no path under the margin, so the swaps stopped there.
