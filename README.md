@@ -8,7 +8,7 @@ The ECO database of run eco-48-i-b, the layout that is handed off. It is run rou
 
 ## Targets and results
 
-Figures come from run route-48-i: `make signoff THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit 727b2f7 (the frozen RTL of commit 657e3a8, `TRACKER_ENTRIES` = 48), which built every stage from the RTL to GDS, and whose sign-off stage ran again from the built stages at commit 37aeea5 (only records, docs and `signoff/pending` differ) after a session stop had cut the first one off (runs/route_48_i.rst). **The block is signed off: SIGNOFF PASS**, 28 checks passed in both modes at SS, TT and FF, and every check of the project's own passed on the same layout. `runs/signoff.csv` is that run's record.
+Figures come from run route-48-i: `make signoff THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit 727b2f7 (the frozen RTL of commit 657e3a8, `TRACKER_ENTRIES` = 48), which built every stage from the RTL to GDS, and whose sign-off stage ran again from the built stages at commit 37aeea5 (only records, docs and `signoff/pending` differ) after a session stop had cut the first one off (runs/route_48_i.rst). **The block is signed off: SIGNOFF PASS**, 28 checks passed in both modes at SS, TT and FF, and every check of the project's own passed on the same layout. `runs/signoff.csv` holds the figures of this sign-off (name scc) and of the ECO's (name scc_eco).
 
 | target (Kaitaia-SCC requirements, items 5 and 8) | limit | measured | run |
 | --- | --- | --- | --- |
