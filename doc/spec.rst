@@ -26,6 +26,12 @@ standard cells and ten SRAM macros. No partition is hardened. The ports,
 results, registers and cycle conventions are specified in *Kaitaia-SCC
 Interface*.
 
+The block is estimated at 50,000 cells. With 48 tracker entries, the top of the
+parameter's range, synthesis gives 37,470 cells, and the sign-off accepts at
+most 75,000. From the RTL freeze on, the die is 158.4 x 126.6 um (20,055.9 um²),
+the outline at which the frozen RTL fills 52% of the core, and the sign-off caps
+the die area at 20,100 um².
+
 Units
 =====
 
@@ -848,8 +854,9 @@ macros and the standard cells of the synthesized netlist fill 52% of it at the
 start of placement. The ten macros cover 3,562 um² (eight tag macros of 8.93 x
 42.0 um and two state macros of 8.36 x 33.6 um), which is more than a third of
 the area that they and the cells take. The plan sized a core of 170 x 136 um for
-50,000 cells at an average of 0.17 um². The synthesized design is smaller, and
-the outline and utilization of the first runs are given in `Figures from the
+50,000 cells at an average of 0.17 um². The synthesized design is smaller, so
+the die of the frozen RTL is 158.4 x 126.6 um with a core of 149.7 x 118.0 um.
+The outline and utilization of the first runs are given in `Figures from the
 first runs`_. The pin table and the grid figures below still use the planned
 outline.
 
