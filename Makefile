@@ -50,13 +50,28 @@ check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
 
 # The whole sign-off: every stage from the RTL to GDS, then the command and the
 # project's own checks, then the kit update ECO with its sign-off, its checks and the
-# hand-off views. Every check runs even when an earlier one fails.
+# hand-off views. Every check runs even when an earlier one fails. The sign-off compares
+# its figures with runs/signoff.csv and does not rewrite it.
 SIGNOFF_JOBS ?= 12
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/scc || status=1; \
-	for check in check-power-sources check_floorplan check-scan check-fourstate check-clock check-vt review-paths check-cases \
-	    eco-signoff eco-views; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scc || status=1; \
+	for check in check-power-sources check_floorplan check-scan check-fourstate check-power-up check-clock check-vt \
+	    review-paths check-cases eco-signoff eco-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	exit $$status
+
+# renews runs/signoff.csv from both databases, only after a change that moves the figures
+.PHONY: record release
+record: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_scc
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_$(FLOW_DESIGN)_eco
+
+# the whole sign-off, then both databases at the release bars, with nothing open
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_scc || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_$(FLOW_DESIGN)_eco || status=1; \
 	exit $$status

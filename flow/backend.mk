@@ -1,4 +1,3 @@
-THREADS ?= 4
 FLOW_PICTURE ?= runs/$(FLOW_DESIGN)_layout.png
 
 .PHONY: cts route eco final gds views check-clock check-vt check-cases review-paths
@@ -11,27 +10,27 @@ gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/gate_clone.tcl flow/lib/cts.tcl \
-	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/cts.tcl,4_cts)
 
 $(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/4_cts.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/global_route.tcl \
-	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/global_route.tcl,5_1_global_route)
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_1_grt.odb flow_force
-	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/route.tcl $(FLOW_BLOCK)/setup.tcl,)
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/route.tcl $(FLOW_BLOCK)/setup.tcl,THREADS=$(THREADS))
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/route.tcl,5_2_route)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_balance.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
-	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/eco.tcl,5_eco)
@@ -39,7 +38,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_eco.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/final.tcl \
-	    flow/lib/stream.py flow/lib/picture.py $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),FLOW_PICTURE=$(FLOW_PICTURE))
+	    flow/lib/stream.py flow/lib/picture.py $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),FLOW_PICTURE=$(FLOW_PICTURE) THREADS=$(THREADS))
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds \
     $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/final.stamp

@@ -26,7 +26,7 @@ $(ECO_PLATFORM)/rcx_patterns.rules: $(ECO_KIT)/kit.stamp
 $(ECO_BUILD)/eco.stamp: $(FLOW_BUILD)/6_final.odb $(ECO_PLATFORM)/rcx_patterns.rules flow_force
 	$(call flow_stamp,$(FLOW_BUILD)/6_final.odb $(addprefix $(ECO_PLATFORM)/,setRC.tcl rcx_patterns.rules config.mk) \
 	    flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_balance.tcl flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_apply.tcl \
-	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),)
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/eco.stamp
 	cp $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/5_route.odb
@@ -36,7 +36,7 @@ $(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/eco.stamp
 
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/5_eco.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/final.tcl \
-	    flow/lib/stream.py flow/lib/picture.py $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),FLOW_PICTURE=$(ECO_PICTURE))
+	    flow/lib/stream.py flow/lib/picture.py $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),FLOW_PICTURE=$(ECO_PICTURE) THREADS=$(THREADS))
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds \
     $(ECO_BUILD)/6_final.spef &: $(ECO_BUILD)/final.stamp
@@ -65,6 +65,6 @@ eco-checks: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_fi
 # sign-off of the ECO database with the raised capacitance, then the project's checks
 eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
 	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

@@ -1,5 +1,7 @@
 TRACKER_ENTRIES ?= 48
-THREADS ?= 4
+# The router's result depends on the thread count, so the count is pinned to that of the
+# signed-off layout and is part of every OpenROAD stage's stamp.
+THREADS ?= 14
 FLOW_DESIGN ?= scc
 FLOW_BLOCK ?= flow/$(FLOW_DESIGN)
 FLOW_BUILD ?= build/$(FLOW_DESIGN)
@@ -38,26 +40,26 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/1_synth.v flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan_replace.tcl \
-	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/floorplan.tcl $(FLOW_CONSTRAINTS),)
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/floorplan.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/floorplan.tcl,2_1_floorplan)
 
 $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/2_1_floorplan.odb flow_force
-	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/pdn.tcl $(FLOW_BLOCK)/setup.tcl,)
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/pdn.tcl $(FLOW_BLOCK)/setup.tcl,THREADS=$(THREADS))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/pdn.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/pdn.tcl,2_2_pdn)
 
 $(FLOW_BUILD)/global_place.stamp: $(FLOW_BUILD)/2_floorplan.odb flow_force
-	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/global_place.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),)
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/global_place.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/3_1_place_gp.odb: $(FLOW_BUILD)/global_place.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/global_place.tcl,3_1_global_place)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/3_1_place_gp.odb flow_force
 	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl \
-	    $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),)
+	    $(FLOW_BLOCK)/setup.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/place.tcl,3_2_place)
