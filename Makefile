@@ -33,6 +33,20 @@ check-fourstate:
 	    echo "check_fourstate: bad case $$case fails as it should"; \
 	done
 
+# power_up from 40 random starts, then each bad case, which must fail on an assertion
+.PHONY: check-power-up
+check-power-up:
+	scripts/check_power_up.sh
+	@for case in tests/cases/power_up_*.patch; do \
+	    if scripts/check_power_up.sh $$case > build/checks/power_up/$$(basename $$case .patch).out 2>&1; then \
+	        echo "check_power_up: FAIL: bad case $$case passed"; exit 1; \
+	    fi; \
+	    grep -q "check_power_up: FAIL ($$(basename $$case .patch)) .*; assertion at seeds" build/checks/power_up/$$(basename $$case .patch).out \
+	        || { echo "check_power_up: FAIL: bad case $$case failed for another reason"; exit 1; }; \
+	    grep "check_power_up: FAIL ($$(basename $$case .patch))" build/checks/power_up/$$(basename $$case .patch).out; \
+	    echo "check_power_up: bad case $$case fails as it should"; \
+	done
+
 check-scan: $(FLOW_BUILD)/6_final.v
 	scripts/check_scan.sh $<
 

@@ -68,7 +68,7 @@
       "+test=errors",
       "+test=registers",
       "+test=workload",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -180,15 +180,17 @@ module scc_fence #(
   end
 
   // checks
+  // core_rst is random until the first clock edge, so the checks also wait for the power-on
+  // reset, read by name from scc because a port would change the synthesized netlist
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       for (int counter = 0; counter < 8; counter++) begin
-        assert (!(b_valid && {b_scope, b_epoch} == 3'(counter) && pending[counter] == '0));
-        assert (!(alloc_valid && {alloc_scope, alloc_epoch} == 3'(counter)
+        assert (scc.power_on_reset || !(b_valid && {b_scope, b_epoch} == 3'(counter) && pending[counter] == '0));
+        assert (scc.power_on_reset || !(alloc_valid && {alloc_scope, alloc_epoch} == 3'(counter)
           && pending[counter] == COUNT_WIDTH'(TRACKER_ENTRIES)));
       end
-      assert (!(phase == WALK && walk_done && pending[{fence_done_scope, !old_epoch}] != '0));
-      assert (!(fence_done_valid && phase != DONE));
+      assert (scc.power_on_reset || !(phase == WALK && walk_done && pending[{fence_done_scope, !old_epoch}] != '0));
+      assert (scc.power_on_reset || !(fence_done_valid && phase != DONE));
     end
   end
 

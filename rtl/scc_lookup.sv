@@ -723,14 +723,19 @@ module scc_lookup (
   assign state_write_data = history_data;
 
   // hazard rules
-  tag_port_free: assert property (@(posedge clk) disable iff (core_rst) !(a_valid && (|tag_write_enable)));
-  one_source: assert property (@(posedge clk) disable iff (core_rst) !(xbar_accept && walk_op_taken));
-  no_entry_twice: assert property (@(posedge clk) disable iff (core_rst)
+  // core_rst is random until the first clock edge, so the checks also wait for the power-on
+  // reset, read by name from scc because a port would change the synthesized netlist
+  tag_port_free: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    !(a_valid && (|tag_write_enable)));
+  one_source: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    !(xbar_accept && walk_op_taken));
+  no_entry_twice: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     !alloc_now || ((alloc_ways_now & busy) == 8'd0));
-  entry_free: assert property (@(posedge clk) disable iff (core_rst) !alloc_now || free_valid);
-  victim_single: assert property (@(posedge clk) disable iff (core_rst)
+  entry_free: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    !alloc_now || free_valid);
+  victim_single: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     !(live && install) || ((victim != 8'd0) && ((victim & (victim - 8'd1)) == 8'd0)));
-  victim_clean: assert property (@(posedge clk) disable iff (core_rst)
+  victim_clean: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     !(live && install) || ((victim & ((way_valid & way_dirty_any) | busy)) == 8'd0));
 
 endmodule

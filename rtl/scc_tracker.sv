@@ -436,15 +436,17 @@ module scc_tracker #(
   assign tracker_idle = !axi_awvalid && outstanding_count == '0;
 
   // checks
+  // core_rst is random until the first clock edge, so the checks also wait for the power-on
+  // reset, read by name from scc because a port would change the synthesized netlist
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!(alloc_valid && alloc_index >= 6'(TRACKER_ENTRIES)));
-      assert (!(axi_bvalid && axi_bid >= 6'(TRACKER_ENTRIES)));
-      assert (!(alloc_valid && entry_valid[alloc_slot]));
-      assert (!(alloc_valid && !(offer_valid && alloc_slot == offer_index)));
-      assert (!(b_in_valid && !b_known));
-      assert (!(b_known && outstanding_count == '0));
-      assert (!(aw_handshake && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
+      assert (scc.power_on_reset || !(alloc_valid && alloc_index >= 6'(TRACKER_ENTRIES)));
+      assert (scc.power_on_reset || !(axi_bvalid && axi_bid >= 6'(TRACKER_ENTRIES)));
+      assert (scc.power_on_reset || !(alloc_valid && entry_valid[alloc_slot]));
+      assert (scc.power_on_reset || !(alloc_valid && !(offer_valid && alloc_slot == offer_index)));
+      assert (scc.power_on_reset || !(b_in_valid && !b_known));
+      assert (scc.power_on_reset || !(b_known && outstanding_count == '0));
+      assert (scc.power_on_reset || !(aw_handshake && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
     end
   end
 

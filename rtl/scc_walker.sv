@@ -326,9 +326,11 @@ module scc_walker (
   assign walk_done = (phase == WALK) & finished;
 
   // bookkeeping
-  queue_bound: assert property (@(posedge clk) disable iff (core_rst)
+  // core_rst is random until the first clock edge, so the checks also wait for the power-on
+  // reset, read by name from scc because a port would change the synthesized netlist
+  queue_bound: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     ({1'b0, queue_count} + {2'b00, in_flight}) <= 5'(QUEUE_DEPTH));
-  result_expected: assert property (@(posedge clk) disable iff (core_rst)
+  result_expected: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     !walk_result_valid || (in_flight != 3'd0));
 
 endmodule

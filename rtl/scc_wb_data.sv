@@ -452,13 +452,15 @@ module scc_wb_data (
   assign wb_idle = !current_valid && !burst_valid && slots_used == 3'd0;
 
   // checks
+  // core_rst is random until the first clock edge, so the checks also wait for the power-on
+  // reset, read by name from scc because a port would change the synthesized netlist
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (slots_used <= 3'(SLOTS));
-      assert (!(arrive_valid && return_valid && !return_leaves));
-      assert (!(arrive_valid && arrive.read && !bank_ret_valid));
-      assert (!(bank_ret_valid && !(arrive_valid && arrive.read)));
-      assert (!(axi_wvalid && axi_wready && slots_used == 3'd0));
+      assert (scc.power_on_reset || slots_used <= 3'(SLOTS));
+      assert (scc.power_on_reset || !(arrive_valid && return_valid && !return_leaves));
+      assert (scc.power_on_reset || !(arrive_valid && arrive.read && !bank_ret_valid));
+      assert (scc.power_on_reset || !(bank_ret_valid && !(arrive_valid && arrive.read)));
+      assert (scc.power_on_reset || !(axi_wvalid && axi_wready && slots_used == 3'd0));
     end
   end
 
