@@ -204,7 +204,7 @@ each run that decided something is beside this table.
        ``make signoff`` ran again in the next session, from the built stages
      - +23.1 (TT +148.5, FF +216.7), sign-off (+10.0 extracted after 57 flavour swaps, -19.9 before)
      - 0 (-79.4 before the swaps)
-     - +28.8 at SS, +19.2 at TT, +8.1 at FF, sign-off
+     - +28.8 at SS, +19.2 at TT, +8.1 at FF (estimate: into a tag macro, typical-only view), sign-off
      - 0
      - router: 18,221, 2,670, 1,730, 61, 5, 5 markers (13,157, 1,806, 1,099, 24, 6, 6 in route-48-g),
        0 after the seventh; the excess on M6 and M7 around the grid's single-cut stacks; 3 h 16 min
@@ -242,7 +242,7 @@ each run that decided something is beside this table.
      - GDS, whole sign-off of scc_eco (SIGNOFF FAIL: slew at SS on one net, no record yet)
      - +3.4 after 17 flavour swaps (-14.0 with the raised capacitance before them)
      - 0
-     - +29.1 at SS, +8.8 at FF, sign-off
+     - +29.1 at SS, +8.8 at FF (estimate: into a tag macro, typical-only view), sign-off
      - 0
      - sign-off drc, routing and LVS pass; frozen: no cell moved, 17 resized, no net rerouted
      - IR 1.28% / 1.93% at 85.10 mW
@@ -254,8 +254,21 @@ each run that decided something is beside this table.
      - GDS, whole sign-off of scc_eco (**SIGNOFF PASS**), the project's checks pass, hand-off views
      - +3.4 after 18 flavour swaps (TT +142.5, FF +212.3), sign-off
      - 0
-     - +29.1 at SS, +19.1 at TT, +8.8 at FF, sign-off
+     - +29.1 at SS, +19.1 at TT, +8.8 at FF (estimate: into a tag macro, typical-only view), sign-off
      - 0
      - sign-off drc, routing and LVS pass; frozen: no cell moved, 18 resized, no net rerouted
      - IR 1.28% / 1.93% at 85.10 mW; no banned instance
+     - `eco_48_i.rst`
+   * - eco-48-i-c
+     - the ECO and final stages of the fixed repair stage (slack bound in the timer's unit, rounds to
+       the 5 ps margin) on route-48-i's signed-off database, fourteen threads; sign-off at twelve
+       jobs with ``--record``
+     - 48
+     - GDS, whole sign-off of scc_eco (**SIGNOFF PASS**)
+     - +6.0 after 31 flavour swaps (TT +142.5, FF +212.3), sign-off
+     - 0
+     - +29.1 at SS, +19.1 at TT, +8.8 at FF (estimate: into a tag macro, typical-only view), sign-off
+     - 0
+     - sign-off drc, routing and LVS pass; frozen: no cell moved, 31 resized, no net rerouted
+     - IR 1.28% / 1.93% at 85.10 mW; worst slew at SS 308.9 ps
      - `eco_48_i.rst`

@@ -26,8 +26,8 @@ scc_eco,exceptions,11
 scc_eco,hold_slack_ns,0.008824
 scc_eco,max_delays_ns,1.111
 scc_eco,period_ns,1.111
-scc_eco,power_mw,85.0995
-scc_eco,setup_slack_ns,0.003396
+scc_eco,power_mw,85.0999
+scc_eco,setup_slack_ns,0.006046
 scc_eco,synth_cells,37470
 scc_eco,timed_endpoints,31481
 scc_eco,wire_length_um,342297

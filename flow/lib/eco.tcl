@@ -58,31 +58,63 @@ if {[skew clk] > $eco_skew_limit} {
 
 # setup: data path cells to the faster flavour
 # repair_timing with only its flavour move crashed here after the tree's swaps, so the
-# cells of every path under the margin are swapped directly, in rounds.
-proc speed_up_paths {margin rounds} {
-    for {set round 0} {$round < $rounds} {incr round} {
-        set cells {}
-        set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-            -slack_max [expr {$margin * 1e-12}]]
-        foreach end $ends {
-            foreach pin [[$end path] pins] {
-                set iterm [sta::sta_to_db_pin $pin]
-                if {$iterm in {NULL ""}} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG)} $master]} continue
-                set faster [string range $master 0 end-1]SL
-                if {[[ord::get_db] findMaster $faster] ne "NULL"} {
-                    dict set cells [$inst getName] $faster
-                }
+# cells of every path under the target are swapped directly, in rounds. The first round
+# takes the paths that miss, and later rounds those still under the margin. Slack bounds
+# are given to the timer in its own unit, which the Liberty files set to picoseconds.
+proc paths_under {target} {
+    return [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]]
+}
+
+proc faster_cells {ends} {
+    set cells {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm in {NULL ""}} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG)} $master]} continue
+            set faster [string range $master 0 end-1]SL
+            if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+                dict set cells [$inst getName] $faster
             }
         }
+    }
+    return $cells
+}
+
+proc speed_up_paths {margin rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set target [expr {$round ? $margin : 0}]
+        set ends [paths_under $target]
+        set cells [faster_cells $ends]
         dict for {name faster} $cells {
             replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
         }
-        utl::info FLW 224 "round $round: [llength $ends] endpoints under the margin, [dict size $cells] cells to the faster flavour"
-        if {![dict size $cells]} break
+        utl::info FLW 224 "round $round: [llength $ends] endpoints under $target ps, [dict size $cells] cells to the faster flavour"
+        if {![dict size $cells] && $target == $margin} break
     }
+
+    # what is left under the margin, and why
+    set lines {}
+    foreach end [paths_under $margin] {
+        set slack [expr {[$end slack] * 1e12}]
+        set line [format "%s: slack %.1f ps under the %s ps margin" [get_full_name [$end pin]] $slack $margin]
+        if {[dict size [faster_cells [list $end]]]} {
+            append line ", with cells left to swap after $rounds rounds"
+        } else {
+            append line ", with no cell left to swap: every cell on the path is a register, a clock gate, a macro or already of the faster flavour"
+        }
+        utl::warn FLW 232 $line
+        lappend lines $line
+    }
+    set channel [open $::reports/eco_timing.txt a]
+    puts $channel "endpoints under the setup margin after the swaps: [llength $lines]"
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
 }
 if {[worst max] < $eco_setup_margin} {
     speed_up_paths $eco_setup_margin 4
