@@ -240,7 +240,9 @@ enable; sign-off read +13.4 ps for the same path), +39.1 ps for the U stage
 run route-48-e it had read +48.6, +45.4 and +533.5 ps. On
 the placed design of run route-48-d (ideal clocks, estimated wires) the same
 script had read +68.2, +60.7 and +545.2 ps. Every path that touches a macro
-rests on the typical-only macro model, so DR-11 remains an estimate. DR-7 is covered at the
-``TRACKER_ENTRIES`` chosen at the first synthesis. The other findings are
+rests on the typical-only macro model, so DR-10, which ends at a state macro's
+write data, and DR-11, which starts at a tag macro's read data, remain
+estimates. DR-7 is covered at the ``TRACKER_ENTRIES`` chosen at the first
+synthesis. The other findings are
 covered by the testbench runs and the two models named in the table, whose
 results are kept with the run records.

@@ -162,6 +162,13 @@ The project's checks, run by the same ``make signoff`` on this layout:
 
 The committed power sources matched those written from the floorplan (``make check-power-sources``).
 
+Three figures of this run are estimates, because the macros have typical-only timing views that
+the sign-off uses at SS and FF alike. Hold at FF (+8.1 ps) ends at a tag macro's write data
+(``lookup.u_tag[11]`` to ``lookup.way[4].tag_way.ram.macro/wd_in[11]``) and is held to the typical
+hold requirement of the macro. DR-10 (+24.6 ps) ends at a state macro's write data, and DR-11
+(+515.9 ps) starts at a tag macro's read data, whose clock-to-output delay is the typical one with
+a 10% derate. The sign-off notes that every path touching either macro is an estimate.
+
 Repeat
 ------
 
