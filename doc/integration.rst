@@ -225,37 +225,51 @@ Hand-off views
 The views are written from the ECO database, which carries the kit update. It
 holds no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the
 raised wire capacitance, so the chip must use the updated kit with these views.
-Each delivery states the sign-off result of the database it comes from.
+Release 1.0 hands off the views of the ECO database that its release run built
+from a clean checkout, and each delivery states the release, the run and the
+sign-off result of the database that it comes from.
 
-``make eco-views`` writes them into ``build/scc_eco/views``.
+``make eco-views`` writes every view into ``build/scc_eco/views``. ``make views``
+writes the same set from the database before the kit update into
+``build/scc/views``, for comparison only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 16 22 22 40
 
    * - view
      - file
+     - modes and corners
      - content
    * - GDS
      - ``scc.gds``
-     - full layout of the block; the SRAM macros are empty cells with their LEF pins
+     - layout
+     - full layout of the block; the SRAM macros are empty cells with their LEF
+       pins
    * - abstract LEF
      - ``scc.lef``
+     - layout
      - outline, signal pins, power pins and routing blockages
    * - netlist
      - ``scc.v``
-     - Verilog netlist with the scan chains stitched, without filler and tap cells
+     - both modes
+     - Verilog netlist with the scan chains stitched, without filler and tap
+       cells
    * - constraints
      - ``scc_func.sdc``, ``scc_shift.sdc``
+     - ``func`` and ``shift``
      - SDC for the function and shift modes, with the port budgets of this layout
    * - pin order
      - ``scc_pins.csv``
+     - layout
      - edge, order, layer and position of every pin
    * - timing model
      - ``scc_SS.lib``, ``scc_TT.lib``, ``scc_FF.lib``
+     - ``func`` at SS, TT and FF
      - Liberty model of the block at each sign-off corner, each written in a
        session of its own and without the input driving cell
    * - parasitics
      - ``scc.spef``
+     - SS, TT and FF
      - SPEF of the routed block with the raised wire capacitance; one
        extraction serves every corner

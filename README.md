@@ -4,7 +4,7 @@
 
 ![layout](runs/scc_eco_layout.png)
 
-The ECO database of run eco-48-i-b, the layout that is handed off. It is run route-48-i's signed-off layout after detailed routing and fill, with 18 cells swapped to the faster flavour for the kit update: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
+The ECO database of run eco-48-i-c, the layout that is handed off. It is run route-48-i's signed-off layout after detailed routing and fill, with 31 cells swapped to the faster flavour for the kit update: the eight tag macros in four mirrored pairs west of centre, the two state macros east of them, and the signal wires on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the final stage from the streamed GDS.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Figures come from run route-48-i: `make signoff THREADS=14 SIGNOFF_JOBS=12` on a
 | target (Kaitaia-SCC requirements, items 5 and 8) | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +23.1 ps at SS, +148.5 ps at TT, +216.7 ps at FF; TNS 0 | route-48-i, sign-off |
-| hold | slack >= 0 | +28.8 ps (SS), +19.2 ps (TT), +8.1 ps (FF), func and shift | route-48-i, sign-off |
+| hold | slack >= 0 | +28.8 ps (SS), +19.2 ps (TT), +8.1 ps (FF, an estimate: into a tag macro's write data, whose timing view is typical only), func and shift | route-48-i, sign-off |
 | APB clock | 10 ns, asynchronous | crossings check passes; APB paths timed at 10 ns | route-48-i, sign-off |
 | scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 644 or 645 flops, 72 flops on pclk); shift setup +459.4 ps at SS; shift simulation through every chain of the final netlist passes | route-48-i, sign-off and `make check-scan` |
 | clock insertion delay | <= 350 ps | 242.8 ps at SS, 190.5 ps at TT, 168.5 ps at FF (latest sink, macro clock pins included); mean arrival 215.9 ps at SS | route-48-i, `make check-clock` and sign-off |
@@ -32,13 +32,13 @@ Figures come from run route-48-i: `make signoff THREADS=14 SIGNOFF_JOBS=12` on a
 
 ## Kit update ECO
 
-The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. Run eco-48-i-b (`make eco` and `make eco-signoff` at commit da8fcdf) took it on route-48-i's signed-off database by 18 flavour swaps, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` (29 checks, the raised extraction rules at every corner, the [frozen] table against the signed-off database), and every project check passed on it (runs/eco_48_i.rst). The hand-off views are written from it by `make eco-views`.
+The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. Run eco-48-i-c (the ECO and final stages of commit 4508610 on route-48-i's signed-off database, and `signoff run signoff/scc_eco.toml --record`) took it by 31 flavour swaps, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` (29 checks, the raised extraction rules at every corner, the [frozen] table against the signed-off database) (runs/eco_48_i.rst). Its repair stage now works up to its 5 ps setup margin: the earlier run eco-48-i-b stopped at +3.4 ps with 18 swaps, because the stage gave the timer its slack bound in seconds where the timer reads picoseconds, so it only ever selected the paths that missed. The project's checks ran on eco-48-i-b's database and all passed; on eco-48-i-c they run as part of the release run. The hand-off views are written from the ECO database by `make eco-views`.
 
 | target (Kaitaia-SCC requirements, item 10) | limit | measured | run |
 | --- | --- | --- | --- |
 | banned instances | none | 0 of 43,093 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | eco-48-i-b |
-| the targets of item 8 | as above | setup +3.4 ps (SS), +142.5 ps (TT), +212.3 ps (FF); hold +29.1, +19.1 and +8.8 ps; skew 54.1 ps and insertion 246.1 ps at SS with the macro pins; clock slew 28.4 ps at TT; IR drop 1.28% (VDD) and 1.93% (VSS) at 85.10 mW; DRC, LVS and routing clean; SLVT 4.7% | eco-48-i-b, sign-off and the project's checks |
-| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 18 resized (flavour), 0 nets rerouted | eco-48-i-b, sign-off |
+| the targets of item 8 | as above | setup +6.0 ps (SS), +142.5 ps (TT), +212.3 ps (FF); hold +29.1, +19.1 and +8.8 ps (FF an estimate, into a tag macro's write data, whose timing view is typical only); skew 54.1 ps at SS; clock slew 28.4 ps at TT; worst slew 308.9 ps at SS against 320 ps; IR drop 1.28% (VDD) and 1.93% (VSS) at 85.10 mW; DRC, LVS and routing clean | eco-48-i-c, sign-off |
+| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 31 resized (flavour), 0 nets rerouted | eco-48-i-c, sign-off |
 
 With the raised capacitance and before the swaps, setup at SS read -14.0 ps on one path (OpenROAD, extracted), and one net's loads were over the slew limit at SS.
 
