@@ -272,3 +272,14 @@ each run that decided something is beside this table.
      - sign-off drc, routing and LVS pass; frozen: no cell moved, 31 resized, no net rerouted
      - IR 1.28% / 1.93% at 85.10 mW; worst slew at SS 308.9 ps
      - `eco_48_i.rst`
+   * - release-1.0
+     - make release on a clean checkout of ebed15f (fourteen threads, sign-off at twelve jobs)
+     - 48
+     - detailed route, in progress
+     - -5.7 at global route after repair, as route-48-i
+     - -39.9, as route-48-i
+     - +14.7 at FF at global route, as route-48-i
+     - 0
+     - 
+     - netlist, floorplan, placed and tree databases bit-identical to route-48-i's
+     - `release_1_0.rst`

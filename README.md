@@ -44,16 +44,18 @@ With the raised capacitance and before the swaps, setup at SS read -14.0 ps on o
 
 ## Status
 
-- Closed: RTL of every unit, frozen at 657e3a8; the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; `make signoff`, whose run route-48-i ended in SIGNOFF PASS with every project check passing. On the same layout the review's paths read +28.6 ps (DR-6), +24.6 ps (DR-10) and +515.9 ps (DR-11) at SS. The kit update ECO (run eco-48-i-b), SIGNOFF PASS with every project check passing, and the hand-off views written from it.
-- How `make signoff` ran: the first invocation built every stage from a clean checkout to GDS in 3 h 58 min (detailed routing 3 h 16 min at fourteen threads) and was stopped with its session 16 minutes into the sign-off; the second, in the same checkout, found every stage up to date by the contents of its inputs and ran the sign-off and the project's checks (35 min 44 s, exit status 0). A third invocation in the same checkout at commit 7d47597, whose `make signoff` ends with the ECO, rebuilt nothing but the ECO's views and ended with exit status 0 after 68 min: SIGNOFF PASS for scc and for scc_eco, and every project check on both databases passed. `make signoff` has therefore not yet built the whole chain, ECO included, from a clean checkout in a single invocation. Run route-48-j, the same target on another clean checkout, was bit-identical to route-48-i up to the tree and matched it through the first detailed-routing pass, and was stopped there for lack of time.
-- Open, in `signoff/pending`: the locked cell count, which misstates the requirements (row `locked_cells`).
+- Closed: RTL of every unit, frozen at 657e3a8 (the assertions alone changed since, and the synthesized netlist is bit-identical to route-48-i's); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; run route-48-i, SIGNOFF PASS with every project check passing. On the same layout the review's paths read +28.6 ps (DR-6), +24.6 ps (DR-10) and +515.9 ps (DR-11) at SS, the last two estimates since they end or start at a macro whose timing view is typical only. The kit update ECO, SIGNOFF PASS in run eco-48-i-c.
+- Closed since route-48-i: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin (+6.0 ps at SS against +3.4 ps in eco-48-i-b) and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
+- The locked limits now estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²), and `signoff/pending` is empty.
+- Release 1.0, in progress: run release-1.0 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit ebed15f, with `build/` an empty folder, started at 06:52 on 2026-12-21. Its netlist and its floorplan, placed and tree databases are bit-identical to route-48-i's, and its global route holds the same cells, nets and route guides. It has not yet been judged (runs/release_1_0.rst).
+- Before the release run, `signoff run signoff/scc_eco.toml --release` on eco-48-i-c's database passed at the release bars (30 checks, `record` among them), and the checks that read the RTL (design, structure, crossings, equiv, bench, coverage, gatesim, mutants, rtl) passed on the changed assertions.
 - Known weakness: the VSS drop is 1.93% on the ECO database (1.90% before it) against the 2% limit, up from 1.32% on route-48-h's grid, since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm. A heavier load on the block's supply would need more straps rather than fewer cuts.
-- Known weakness: setup at SS on the ECO database is +3.4 ps, under the repair stage's own 5 ps margin; its second round found no path under the margin, so the swaps stopped there.
+- Known weakness: setup at SS on the ECO database is +6.0 ps, one round of swaps over the repair stage's 5 ps margin, and the worst slew at SS is 308.9 ps against 320 ps.
+- Known weakness: hold at FF is +8.1 ps (+8.8 ps after the ECO), into a tag macro's write data, and is an estimate; the repair stage on the routed database swaps flavours only and adds no hold buffers.
 - Known weakness: detailed routing takes 3 h 16 min at fourteen threads with the single-cut stacks, twice what it took with whole arrays (runs/route_48_i.rst).
-- Known weakness: hold at FF is +8.1 ps (+8.8 ps after the ECO), into a tag macro's write data; the repair stage on the routed database swaps flavours only and adds no hold buffers.
 - The repair stage on the routed database swaps cell flavours only, which needs no routing, and makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
 - Known weakness: one mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
-- Known weakness: RTL assertions in the tracker, walker and data path are disabled only by the core reset flop, which is itself random until the first clock edge after `por_n` falls, so from some random starts they fire at that edge (13 of 40 seeds of the power-up run). The bench's power-up run uses a seed where they do not.
+- The unit assertions read the power-on reset by its hierarchical name in `scc`, because a port for it changed the synthesized netlist, so the units' assertions elaborate only inside `scc`.
 
 ## Using the repository
 
