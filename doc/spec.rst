@@ -963,15 +963,20 @@ a buffer ahead of its driver, in up to three rounds. The remaining 15 ps of the
 skew limit is kept for the routed wires. The repair stage on the routed
 database moves no cell and changes no wire: where the extracted skew is over
 76 ps, tree cells whose sinks all lie more than 74 ps ahead of the latest take
-the slower (LVT) flavour of the same buffer, and cells of paths under 5 ps of
-setup slack take the faster (SLVT) flavour. It lists the swaps from an
-extracted session and makes them in a session of its own on the routed
-database, because extraction drops the router's patches.
+the slower (LVT) flavour of the same buffer. Cells of the paths that miss setup
+take the faster (SLVT) flavour, and then, round by round, cells of the paths
+still under 5 ps of setup slack. Any endpoint left under 5 ps is listed with
+its slack and whether a cell on its path could still be swapped. The stage
+lists the swaps from an extracted session and makes them in a session of its
+own on the routed database, because extraction drops the router's patches.
 
 The tree builder stops a gated branch at 15 sinks a leaf wherever they stand.
 Each tracker entry's 43 registers spread over about 110 x 80 um, so its leaves
-reach registers up to 110 um apart and their clock slew at TT is over the
-60 ps that sign-off allows. This is open (signoff/pending).
+would reach registers up to 110 um apart, with a clock slew at TT over the 60 ps
+that sign-off allows. Before the tree is built, a clock gate whose registers span
+more than 30 um (half-perimeter) is therefore cloned, into at most eight gates
+that each drive a compact group. The released layout has 316 clones of 81 gates,
+and its clock slew at TT is 27.2 ps.
 
 Clock gates come from ``scc_clock_gate`` and drive groups of 16 or more flops
 with a common enable (tracker entries, staging slots, summary groups and
@@ -1128,7 +1133,10 @@ The floorplan and placement were run at 48 entries.
 
 The setup figures were taken with ideal clocks and estimated wires, against the
 typical-only macro model, so they are estimates. The scan chain lengths and the
-standard-cell power at the workload activity have not been measured yet.
+power at the workload activity were not measured in those runs. The released
+layout has 12 scan chains, 11 of 644 or 645 flops on ``clk`` and one of 72 on
+``pclk``, and draws
+84.98 mW on the workload (run route-48-i).
 
 Kit update ECO
 ==============
@@ -1145,8 +1153,9 @@ banned cell and the ECO has none to swap.
 
 The ECO starts from the signed-off database (``build/scc/6_final.odb``) and
 runs the repair stage again under the updated kit (``make eco``). The stage
-extracts the routed wires with the raised capacitance and swaps cells on every
-path under its 5 ps setup margin to the faster flavour. A second step
+extracts the routed wires with the raised capacitance and swaps cells to the
+faster flavour, first on the paths that miss and then on those under its 5 ps
+setup margin. A second step
 (``flow/lib/eco_slew.tcl``) swaps the drivers of nets with a pin over its slew
 limit in the same way. A swap keeps the cell's layout, so no cell, macro or pin
 moves, no wire changes and no net is rerouted. The final stage then writes the
@@ -1166,4 +1175,9 @@ Design freeze
 The RTL is frozen at commit 657e3a8, after the first pass from RTL to GDS and
 the review cases DR-14 to DR-19. A later change of the RTL needs a reason from a
 report, a review finding or a failing test, and is recorded with it in the run
-records.
+records. One change has been made since: the assertions in the lookup, walker,
+tracker, data path and fence also wait for the power-on reset, because the core
+reset flop is random until the first clock edge and they fired at that edge
+from 13 of 40 random starts of the power-up run. The change is confined to the
+assertions, and the synthesized netlist is bit-identical to that of the frozen
+RTL.
