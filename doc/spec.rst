@@ -1135,8 +1135,7 @@ The setup figures were taken with ideal clocks and estimated wires, against the
 typical-only macro model, so they are estimates. The scan chain lengths and the
 power at the workload activity were not measured in those runs. The released
 layout has 12 scan chains, 11 of 644 or 645 flops on ``clk`` and one of 72 on
-``pclk``, and draws
-84.98 mW on the workload (run route-48-i).
+``pclk``, and draws 84.98 mW on the workload (run route-48-i).
 
 Kit update ECO
 ==============
