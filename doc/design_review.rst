@@ -201,7 +201,8 @@ plan, and each was run as a directed test on the design as it then stood.
      - The drain timeout already ended such a drain. A power-on reset input
        ``por_n`` now resets the core at once without a drain and holds the
        handshake outputs low from its fall, before any clock edge.
-     - ``+test=power_up`` (random start), four-state check
+     - ``+test=power_up`` (random start), ``make check-power-up`` (the same
+       run from 40 random starts), four-state check
    * - DR-18
      - Every way of a set is dirty and written every 100 cycles. A FILL
        writes back way 0, which stays valid and clean, a WRITE dirties it
