@@ -195,6 +195,16 @@ The sign-off's frozen check found no port, logic, clock tree, placement, pin, pi
 change, and the goals of no moved and no removed cell passed. Its figures replace eco-48-i-b's under
 the name scc_eco in runs/signoff.csv.
 
+The project's checks of ``make eco-checks`` then ran on the same database, called one by one with
+the same arguments, since this build folder has no stamps. All passed: no banned instance (43,093
+instances of 86 cells), the scan shift through all 12 chains, insertion delay 246.1, 193.6 and
+170.3 ps and skew 54.1, 45.9 and 45.8 ps at SS, TT and FF with the macro clock pins, SLVT 4.7%
+(2,020 cells), and the review paths at SS: DR-6 +20.5 ps, DR-10 +22.4 ps (+3.4 ps in eco-48-i-b)
+and DR-11 +513.3 ps, the last two estimates.
+
+``signoff run signoff/scc_eco.toml --release`` on the same database, with ``signoff/pending``
+empty, ended in SIGNOFF PASS (30 checks, ``record`` among them with 18 of 18 figures within 2%).
+
 The report of what stays under the margin was run once on a bad input: with the margin raised to
 150 ps in a copy of the block settings, four rounds left 560 endpoints, each listed, such as
 
