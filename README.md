@@ -48,7 +48,7 @@ With the raised capacitance and before the swaps, setup at SS read -14.0 ps on o
 - Closed since route-48-i: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin (+6.0 ps at SS against +3.4 ps in eco-48-i-b) and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
 - The locked limits now estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²), and `signoff/pending` is empty.
 - Release 1.0, in progress: run release-1.0 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit ebed15f, with `build/` an empty folder, started at 06:52 on 2026-12-21. Its netlist and its floorplan, placed and tree databases are bit-identical to route-48-i's, and its global route holds the same cells, nets and route guides. It has not yet been judged (runs/release_1_0.rst).
-- Before the release run, `signoff run signoff/scc_eco.toml --release` on eco-48-i-c's database passed at the release bars (30 checks, `record` among them), and the checks that read the RTL (design, structure, crossings, equiv, bench, coverage, gatesim, mutants, rtl) passed on the changed assertions.
+- Before the release run, both sign-offs passed at the release bars on the existing databases, with `signoff/pending` empty and `record` among the checks: `signoff run signoff/scc.toml --release` on route-48-i's (29 checks) and `signoff run signoff/scc_eco.toml --release` on eco-48-i-c's (30 checks). The sign-off's checks that read the RTL also passed with the changed assertions.
 - Known weakness: the VSS drop is 1.93% on the ECO database (1.90% before it) against the 2% limit, up from 1.32% on route-48-h's grid, since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm. A heavier load on the block's supply would need more straps rather than fewer cuts.
 - Known weakness: setup at SS on the ECO database is +6.0 ps, one round of swaps over the repair stage's 5 ps margin, and the worst slew at SS is 308.9 ps against 320 ps.
 - Known weakness: hold at FF is +8.1 ps (+8.8 ps after the ECO), into a tag macro's write data, and is an estimate; the repair stage on the routed database swaps flavours only and adds no hold buffers.
