@@ -275,11 +275,12 @@ each run that decided something is beside this table.
    * - release-1.0
      - make release on a clean checkout of ebed15f (fourteen threads, sign-off at twelve jobs)
      - 48
-     - detailed route, in progress
-     - -5.7 at global route after repair, as route-48-i
-     - -39.9, as route-48-i
-     - +14.7 at FF at global route, as route-48-i
+     - GDS; cut off in the sign-off of scc by the end of the session
+     - +10.0 extracted after the same 57 swaps, as route-48-i
+     - 0, as route-48-i
+     - +8.1 at FF extracted (estimate), as route-48-i
      - 0
-     - 
-     - netlist, floorplan, placed and tree databases bit-identical to route-48-i's
+     - router: 18,221, 2,670, 1,730, 61, 5, 5 and 0 markers, as route-48-i; 3 h 44 min
+     - netlist, floorplan, placed and tree databases bit-identical to route-48-i's, and the final
+       DEF and netlist identical
      - `release_1_0.rst`

@@ -47,7 +47,7 @@ With the raised capacitance and before the swaps, setup at SS read -14.0 ps on o
 - Closed: RTL of every unit, frozen at 657e3a8 (the assertions alone changed since, and the synthesized netlist is bit-identical to route-48-i's); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; run route-48-i, SIGNOFF PASS with every project check passing. On the same layout the review's paths read +28.6 ps (DR-6), +24.6 ps (DR-10) and +515.9 ps (DR-11) at SS, the last two estimates since they end or start at a macro whose timing view is typical only. The kit update ECO, SIGNOFF PASS in run eco-48-i-c.
 - Closed since route-48-i: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin (+6.0 ps at SS against +3.4 ps in eco-48-i-b) and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
 - The locked limits now estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²), and `signoff/pending` is empty.
-- Release 1.0, in progress: run release-1.0 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit ebed15f, with `build/` an empty folder, started at 06:52 on 2026-12-21. Its netlist and its floorplan, placed and tree databases are bit-identical to route-48-i's, and its global route holds the same cells, nets and route guides. It has not yet been judged (runs/release_1_0.rst).
+- Release 1.0, in progress: run release-1.0 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit ebed15f, with `build/` an empty folder, started at 06:52 on 2026-12-21. It built every stage to GDS in 4 h 32 min, detailed routing taking 3 h 44 min, and its layout is route-48-i's: the netlist and the floorplan, placed and tree databases are bit-identical, and the final DEF and netlist are identical, with the same markers after every routing pass and the same 57 repair swaps. The end of the session cut it off in its first sign-off, so neither database has yet been judged by it, and the ECO, the project's checks, the views and the runs at the release bars are still to run in the same checkout (runs/release_1_0.rst).
 - Before the release run, both sign-offs passed at the release bars on the existing databases, with `signoff/pending` empty and `record` among the checks: `signoff run signoff/scc.toml --release` on route-48-i's (29 checks) and `signoff run signoff/scc_eco.toml --release` on eco-48-i-c's (30 checks). The sign-off's checks that read the RTL also passed with the changed assertions.
 - Known weakness: the VSS drop is 1.93% on the ECO database (1.90% before it) against the 2% limit, up from 1.32% on route-48-h's grid, since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm. A heavier load on the block's supply would need more straps rather than fewer cuts.
 - Known weakness: setup at SS on the ECO database is +6.0 ps, one round of swaps over the repair stage's 5 ps margin, and the worst slew at SS is 308.9 ps against 320 ps.
