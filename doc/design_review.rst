@@ -233,7 +233,10 @@ layout of run route-48-i (``make signoff``, propagated clocks, SS, extracted
 wires) it read +28.6 ps for the ready inputs (DR-6, ``axi_wready`` to the clock
 gate enable of staging slot 0), +24.6 ps for the U stage (DR-10, to a state
 macro's write data) and +515.9 ps from the tag macros to their parity registers
-(DR-11); the whole sign-off passed the same layout. On the routed and
+(DR-11); the whole sign-off passed the same layout. Release 1.0's run
+release-1.0 rebuilt that layout from a clean checkout and read the same three
+figures on it, and +20.5, +22.4 and +513.3 ps on its kit update ECO database,
+the one handed off. On the routed and
 extracted design of run route-48-h it read +5.8 ps for
 the ready inputs (DR-6, from ``axi_wready`` to a staging slot's clock gate
 enable; sign-off read +13.4 ps for the same path), +39.1 ps for the U stage

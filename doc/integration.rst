@@ -194,6 +194,12 @@ by 25 um. This share belongs to the block alone. The drop of the chip grid down
 to those sites adds to it and must fit in the chip's own share. The chip's M9
 connections must be at least as dense as those sites.
 
+Release 1.0 measures, with the workload's power, 1.28% on VDD and 1.93% on VSS
+at the typical corner (0.7 V), which the sign-off judges, and 1.47% on VDD and
+2.0035% on VSS (12.62 mV) at the slow corner (0.63 V), over the 2% by 0.02 mV.
+A chip budget for the slow corner should take the block's VSS rise as 12.7 mV
+until a later layout adds to its VSS grid.
+
 Scan
 ====
 
@@ -225,9 +231,14 @@ Hand-off views
 The views are written from the ECO database, which carries the kit update. It
 holds no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the
 raised wire capacitance, so the chip must use the updated kit with these views.
-Release 1.0 hands off the views of the ECO database that its release run built
-from a clean checkout, and each delivery states the release, the run and the
-sign-off result of the database that it comes from.
+Release 1.0 is commit ebed15f. Its views come from the ECO database
+``build/scc_eco/6_final.odb`` of run release-1.0, which built every stage from a
+clean checkout of that commit with ``make release THREADS=14 SIGNOFF_JOBS=12``
+and whose sign-off of that database (``signoff/scc_eco.toml``) ended in SIGNOFF
+PASS at the release bars. The views cover the modes ``func`` and ``shift`` and
+the corners SS (0.63 V, 100 C), TT and FF of the sign-off. Each later delivery
+states the release, the run and the sign-off result of the database that it
+comes from.
 
 ``make eco-views`` writes every view into ``build/scc_eco/views``. ``make views``
 writes the same set from the database before the kit update into

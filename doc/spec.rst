@@ -1002,7 +1002,13 @@ own bump column. A bump lands on the five straps of its rail under an 18 um
 pad, and the analysis feeds the rail over the pad's area on those straps.
 
 Static IR drop is limited to 2% of the supply on each rail, 12.6 mV at 0.63 V,
-with the drop of VDD and the rise of VSS counted separately. This limit belongs
+with the drop of VDD and the rise of VSS counted separately. The sign-off judges
+it at its typical corner, TT at 0.7 V with the workload's power, where 2% is
+14 mV. At the slow corner's 0.63 V the kit update ECO database of release 1.0
+misses it on VSS: 12.62 mV (2.0035%) at a clock buffer near the centre, with
+1.47% on VDD, while the database before the ECO reads 1.97% and 1.46% there.
+This is open; a second cut in the VSS stacks on M6 and M7 near the centre, or
+one more VSS strap there, is the remedy for the next layout. This limit belongs
 to this level alone, because the chip grid above adds its own drop. For the
 analysis each rail is fed at sites on M9 every 50 um in x and y, with the VSS
 sites offset by 25 um in both. The block is placed on that lattice with a VDD
@@ -1135,7 +1141,8 @@ The setup figures were taken with ideal clocks and estimated wires, against the
 typical-only macro model, so they are estimates. The scan chain lengths and the
 power at the workload activity were not measured in those runs. The released
 layout has 12 scan chains, 11 of 644 or 645 flops on ``clk`` and one of 72 on
-``pclk``, and draws 84.98 mW on the workload (run route-48-i).
+``pclk``, and draws 84.98 mW on the workload (run route-48-i, and the same in
+release 1.0's run release-1.0; 85.10 mW on its kit update ECO database).
 
 Kit update ECO
 ==============

@@ -273,14 +273,33 @@ each run that decided something is beside this table.
      - IR 1.28% / 1.93% at 85.10 mW; worst slew at SS 308.9 ps
      - `eco_48_i.rst`
    * - release-1.0
-     - make release on a clean checkout of ebed15f (fourteen threads, sign-off at twelve jobs)
+     - make release on a clean checkout of ebed15f (fourteen threads, sign-off at twelve jobs); run
+       again in the same checkout after a session stop, rebuilding no stage
      - 48
-     - GDS; cut off in the sign-off of scc by the end of the session
-     - +10.0 extracted after the same 57 swaps, as route-48-i
-     - 0, as route-48-i
-     - +8.1 at FF extracted (estimate), as route-48-i
+     - GDS, both sign-offs at the release bars (**SIGNOFF PASS** for scc and scc_eco, record 18 of
+       18 each), every project check passes, hand-off views of the ECO database
+     - scc +23.1 (TT +148.5, FF +216.7); scc_eco +6.0 after the same 31 swaps as eco-48-i-c
+       (TT +142.5, FF +212.3); sign-off
      - 0
-     - router: 18,221, 2,670, 1,730, 61, 5, 5 and 0 markers, as route-48-i; 3 h 44 min
-     - netlist, floorplan, placed and tree databases bit-identical to route-48-i's, and the final
-       DEF and netlist identical
+     - scc +28.8 at SS, +19.2 at TT, +8.1 at FF; scc_eco +29.1, +19.1, +8.8 (FF an estimate);
+       sign-off
+     - 0
+     - router: 18,221, 2,670, 1,730, 61, 5, 5 and 0 markers, as route-48-i; 3 h 44 min; sign-off
+       drc and routing 0
+     - netlist, floorplan, placed and tree databases bit-identical to route-48-i's, the final DEF
+       and netlist identical, and every sign-off figure the same but for the RTL simulation's wall
+       time; IR 1.27% / 1.90% (scc) and 1.28% / 1.93% (scc_eco) at TT
+     - `release_1_0.rst`
+   * - ir-ss
+     - ``signoff run --only power,ir`` on release-1.0's two databases, with ``[power]`` set to the
+       SS corner in an uncommitted working copy
+     - 48
+     - IR drop at SS (0.63 V)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scc VDD 1.46%, VSS 1.97% (pass) at 84.55 mW; scc_eco VDD 1.47%, VSS 2.0035% (**over 2%**,
+       12.62 mV) at 84.66 mW
      - `release_1_0.rst`
