@@ -196,9 +196,11 @@ connections must be at least as dense as those sites.
 
 Release 1.0 measures, with the workload's power, 1.28% on VDD and 1.93% on VSS
 at the typical corner (0.7 V), which the sign-off judges, and 1.47% on VDD and
-2.0035% on VSS (12.62 mV) at the slow corner (0.63 V), over the 2% by 0.02 mV.
-A chip budget for the slow corner should take the block's VSS rise as 12.7 mV
-until a later layout adds to its VSS grid.
+2.0035% on VSS (12.62 mV) at the slow corner (0.63 V), over the 2% by 0.02 mV,
+and 1.29% on VDD and 2.0187% on VSS (15.5 mV) at the fast corner (0.77 V), over
+the 2% by 0.14 mV. A chip budget should take the block's VSS rise as 12.7 mV at
+the slow corner and 15.6 mV at the fast corner until a later layout adds to its
+VSS grid.
 
 Scan
 ====

@@ -1007,7 +1007,8 @@ it at its typical corner, TT at 0.7 V with the workload's power, where 2% is
 14 mV. At the slow corner's 0.63 V the kit update ECO database of release 1.0
 misses it on VSS: 12.62 mV (2.0035%) at a clock buffer near the centre, with
 1.47% on VDD, while the database before the ECO reads 1.97% and 1.46% there.
-This is open; a second cut in the VSS stacks on M6 and M7 near the centre, or
+At the fast corner's 0.77 V the ECO database reads 2.0187% (15.5 mV) on VSS
+and 1.29% on VDD. This is open; a second cut in the VSS stacks on M6 and M7 near the centre, or
 one more VSS strap there, is the remedy for the next layout. This limit belongs
 to this level alone, because the chip grid above adds its own drop. For the
 analysis each rail is fed at sites on M9 every 50 um in x and y, with the VSS

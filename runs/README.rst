@@ -303,3 +303,16 @@ each run that decided something is beside this table.
      - scc VDD 1.46%, VSS 1.97% (pass) at 84.55 mW; scc_eco VDD 1.47%, VSS 2.0035% (**over 2%**,
        12.62 mV) at 84.66 mW
      - `release_1_0.rst`
+   * - ir-ff
+     - ``signoff run --only power,ir`` on release-1.0's ECO database, with ``[power]`` set to the
+       FF corner in an uncommitted working copy
+     - 48
+     - IR drop at FF (0.77 V)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scc_eco VDD 1.29% (9.91 mV), VSS 2.0187% (**over 2%**, 15.5 mV) at 88.75 mW; scc not
+       measured (cut off by a machine shutdown)
+     - `release_1_0.rst`

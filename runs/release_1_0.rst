@@ -326,6 +326,20 @@ sites, on the grid whose stacks from M5 to M8 take single cuts on M6 and M7. The
 leave the grid as it is, and the remedy, one more VSS strap or a second cut in the VSS stacks near the
 centre, changes the grid and so needs a new layout. It is open at release 1.0.
 
+Run ir-ff made the same measurement at the fast corner, with ``corner = "FF"`` in the same
+uncommitted copy, on the ECO database:
+
+.. code-block:: text
+
+   scc_eco  FAIL  ir  drop/VDD: 1.2875 % (at most 2), 9.91 mV
+                      drop/VSS: 2.0187 % (at most 2), 15.5 mV
+                      power_mw=88.751
+
+At FF, 0.77 V, the 2% is 15.4 mV, and the ECO database's VSS rise is over it by 0.14 mV. The
+same run on the database before the ECO was cut off when the machine was shut down, and the
+release databases went with that machine, so ``scc`` has no figure at FF. The place of the worst
+point at FF was not kept either.
+
 Not run
 -------
 

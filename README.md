@@ -33,7 +33,7 @@ All are written by `make eco-views` from the ECO database `build/scc_eco/6_final
 
 ### Open at release 1.0
 
-- **Unmet at the slow corner: static IR drop on VSS.** The sign-off judges IR drop at its typical corner (TT, 0.7 V), where both databases pass. The specification also gives the 2% as 12.6 mV at 0.63 V, and run ir-ss, the sign-off's `power` and `ir` checks at SS on release-1.0's databases, reads 12.62 mV (2.0035%) on VSS on the ECO database, over by 0.02 mV, at the clock buffer `clkbuf_2_2_0_clk_regs` near the centre (1.47% on VDD; 1.97% and 1.46% before the ECO). The remedy, one more VSS strap or a second cut in the VSS stacks on M6 and M7 near the centre, needs a new grid and so a new layout, and is not in release 1.0.
+- **Unmet at the slow and fast corners: static IR drop on VSS.** The sign-off judges IR drop at its typical corner (TT, 0.7 V), where both databases pass. The specification also gives the 2% as 12.6 mV at 0.63 V, and run ir-ss, the sign-off's `power` and `ir` checks at SS on release-1.0's databases, reads 12.62 mV (2.0035%) on VSS on the ECO database, over by 0.02 mV, at the clock buffer `clkbuf_2_2_0_clk_regs` near the centre (1.47% on VDD; 1.97% and 1.46% before the ECO). Run ir-ff, the same checks at FF (0.77 V) on the ECO database, reads 2.0187% (15.5 mV) on VSS, over by 0.14 mV, and 1.29% on VDD at 88.75 mW; the database before the ECO was not measured at FF, because that run was cut off by a machine shutdown that also took the release databases. The remedy, one more VSS strap or a second cut in the VSS stacks on M6 and M7 near the centre, needs a new grid and so a new layout, and is not in release 1.0.
 - Thin margins, all on the ECO database unless named: setup at SS +6.0 ps (one round of swaps over the repair stage's 5 ps margin); the VSS drop 1.93% against 2% at the typical corner (1.90% before the ECO), since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm, so a heavier load on the block's supply would need more straps; the worst slew at SS 308.9 ps against 320 ps (319.2 ps on the database before the ECO); hold at FF +8.8 ps (+8.1 ps before the ECO), into a tag macro's write data, an estimate.
 - Estimates: every figure on a path to or from a macro rests on the macros' typical-only timing views, among them hold at FF above and the review paths DR-10 (+22.4 ps) and DR-11 (+513.3 ps); the macros' power, and so the IR drop, rests on what their views state.
 - The repair stage on the routed database swaps cell flavours only; it adds no hold buffers.
@@ -60,7 +60,7 @@ Figures come from run release-1.0's sign-off of scc (the layout before the kit u
 | outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.02% at floorplan, 57.9% of the core at the end; every prefixed port on its edge | release-1.0, floorplan check and sign-off |
 | layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.0, sign-off |
 | DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.0, sign-off |
-| static IR drop | <= 2% per rail | 1.27% (VDD), 1.90% (VSS) at 84.98 mW on the workload, at the sign-off's typical corner (TT, 0.7 V); 1.46% and 1.97% at SS (0.63 V) | release-1.0, sign-off; ir-ss |
+| static IR drop | <= 2% per rail | 1.27% (VDD), 1.90% (VSS) at 84.98 mW on the workload, at the sign-off's typical corner (TT, 0.7 V); 1.46% and 1.97% at SS (0.63 V); FF not measured | release-1.0, sign-off; ir-ss |
 | lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | release-1.0, sign-off bench |
 | release drain | 8,192 beats in <= 8,600 cycles | 8,219 | release-1.0, sign-off bench |
 | acquire | <= 275 cycles | 267 | release-1.0, sign-off bench |
@@ -73,7 +73,7 @@ The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and
 | target (Kaitaia-SCC requirements, item 10) | limit | measured | run |
 | --- | --- | --- | --- |
 | banned instances | none | 0 of 43,093 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.0 |
-| the targets of item 8 | as above | setup +6.0 ps (SS), +142.5 ps (TT), +212.3 ps (FF); hold +29.1, +19.1 and +8.8 ps (FF an estimate, into a tag macro's write data, whose timing view is typical only); insertion 246.1, 193.6 and 170.3 ps and skew 54.1, 45.9 and 45.8 ps at SS, TT and FF; clock slew 28.4 ps at TT; worst slew 308.9 ps at SS against 320 ps; SLVT 4.7%; IR drop 1.28% (VDD) and 1.93% (VSS) at 85.10 mW at the sign-off's typical corner, and 1.47% and **2.0035% (VSS, over 2%)** at SS; DRC, LVS and routing clean | release-1.0, sign-off and the project's checks; ir-ss |
+| the targets of item 8 | as above | setup +6.0 ps (SS), +142.5 ps (TT), +212.3 ps (FF); hold +29.1, +19.1 and +8.8 ps (FF an estimate, into a tag macro's write data, whose timing view is typical only); insertion 246.1, 193.6 and 170.3 ps and skew 54.1, 45.9 and 45.8 ps at SS, TT and FF; clock slew 28.4 ps at TT; worst slew 308.9 ps at SS against 320 ps; SLVT 4.7%; IR drop 1.28% (VDD) and 1.93% (VSS) at 85.10 mW at the sign-off's typical corner, 1.47% and **2.0035% (VSS, over 2%)** at SS, and 1.29% and **2.0187% (VSS, over 2%)** at FF; DRC, LVS and routing clean | release-1.0, sign-off and the project's checks; ir-ss, ir-ff |
 | macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 31 resized (flavour), 0 nets rerouted | release-1.0, sign-off |
 
 With the raised capacitance and before the swaps, setup at SS read -14.0 ps on one path (OpenROAD, extracted), and one net's loads were over the slew limit at SS.
