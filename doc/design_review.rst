@@ -223,6 +223,125 @@ plan, and each was run as a directed test on the design as it then stood.
        fence that closes that epoch reports it.
      - ``+test=directed`` (fill_victim_error)
 
+Power grid of release 1.1
+=========================
+
+The grid of release 1.1 (*Kaitaia-SCC Specification*, section Power grid)
+replaced the stacks from M5 to M8 by M7 straps and doubled the M8 mesh. Its plan
+was reviewed in the same way, by working the current at the worst macro and at
+the densest cells, the cut counts of every array, the tracks that the grid takes
+from M5 to M7 in the macro channels and along the 288-bit return path, and the
+hold risk of the earlier grid B, against the requirements alone. The reviewer
+ran small test layouts through the kit's KLayout deck and a resistor mesh of
+each rail. DR-29 comes from the trial analysis of the first placement with the
+new grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - The M5 straps over the macros are 0.792 um wide, and the deck limits
+       M5 to 0.48 um (M5.W.2). The square V4 cuts under them break
+       V4.M5.AUX.2, about 50,000 markers in all.
+     - low
+     - None. The sign-off counts M5.W.2 and the AUX.2 rules of every via
+       layer as classes that stock blocks break, in the platform's own grids,
+       so the requirements' rule for ASAP7 (no class of error beyond a stock
+       block's) holds. Straps of 0.408 um would take fewer V4 and V5 cuts and
+       raise the drop at the state macros.
+     - the sign-off's drc on each layout (stock markers counted apart)
+   * - DR-21
+     - The M6 to M7 arrays of 2 x 2 square cuts inside 0.288 um straps break
+       V6.M7.AUX.2, 4,928 markers. The kit has a bar via for this crossing.
+     - low
+     - None, as DR-20. The bar via was not taken, because the IR analysis
+       counts a bar as one cut, so its three bars would read higher than four
+       cuts.
+     - the sign-off's drc on each layout
+   * - DR-22
+     - The plan put the step from a state macro's supply stripes to M8 at
+       about 2 mV. The 6 to 12 V6 arrays over the macro alone carry its
+       15.7 mA at 2.7 to 5.4 mV, and a resistor mesh of the rail gives 4.3 mV
+       for the step. V6 is the weakest link of both rails.
+     - medium
+     - The specification's budget now takes 4.3 mV for the step and sums to
+       7.8 mV, against the trial's 8.8 mV. The margin to the 1.8% aim
+       (11.3 mV at SS) covers the step.
+     - trial analysis (runs/vss_rise.rst), the sign-off's IR check at SS, TT
+       and FF (``make check-ir``)
+   * - DR-23
+     - The deck flags every V7 cut whatever its shape (V7.M8.AUX.2 looks for
+       vertical M8 edges on a horizontal layer), 73,920 markers.
+     - low
+     - None, as DR-20: the sign-off counts the AUX.2 class as a stock one.
+       Release 1.0's 29,168 V7 cuts passed its drc.
+     - the sign-off's drc on each layout
+   * - DR-24
+     - The plan counted a bump site when its 18 um pad lies over the core. The
+       southern VDD pads hang 0.32 um below the core, so by that wording VDD
+       would have 6 sites, and a resistor mesh then reads 17.6 mV on VDD at the
+       southern macros, over the limit at TT.
+     - high (wording)
+     - The analysis counts a site when its centre lies over the core and a
+       strap of its rail passes under it, and feeds it on those straps within
+       the core, so VDD has 9 sites. The specification now states that rule.
+       No change of outline is needed.
+     - ``make check-power-sources`` (sources from the floorplan), the
+       sign-off's IR check
+   * - DR-25
+     - The disc of mean area for the spreading drop gives 3.2 mV on VSS, but
+       the core's west corners lie 48 um from their VSS site, where a mesh
+       with the same uniform load reads about 7 mV.
+     - low
+     - The specification gives the farthest points too. The worst point of
+       the trial is the state macro at 8.8 mV.
+     - trial analysis (runs/vss_rise.rst)
+   * - DR-26
+     - The plan says that the 2% belongs to this level alone, while the
+       requirements share the IR limit between the levels of a hierarchy.
+     - low
+     - The specification now says that the chip grid's drop comes on top of
+       the block's and that the 1.8% aim leaves 0.2% of the supply for it.
+     - *Kaitaia-SCC Integration Notes*, section IR drop share
+   * - DR-27
+     - The plan said that M6 keeps every track outside its straps. A 0.288 um
+       strap needs 0.072 um to a signal wire, so a pair blocks 13.25 of 84.4
+       tracks per 5.4 um (16%).
+     - low
+     - Figure corrected in the specification. Global routing is judged with
+       the grid in place.
+     - global route of the first layout with the grid (runs/route_48_k.rst)
+   * - DR-28
+     - The table gave 4,042 crossings from M2 to M5 on VSS, while 110 VSS rails
+       and 28 VSS straps allow at most 3,080.
+     - none
+     - No fault: the VSS rails are 0.54 um apart, 219 of them, and the count
+       is read from the database.
+     - database count in runs/vss_rise.rst
+   * - DR-29
+     - With the grid's halo equal to the cells' 2 um keep-out, the core's M5
+       straps stopped at the edge of the row above each tag macro, so its rail
+       met an M5 strap only every 21.6 um. Placement put a cluster of buffers
+       there above way 0, and the trial read 2.18% on VDD.
+     - serious
+     - The grid's halo is 1 um, so that the row's rail meets every M5 strap.
+       The trial then read 1.42% on VDD on the same placement.
+     - trial analysis (runs/vss_rise.rst), the sign-off's IR check
+
+The same review found sound the macros' loads (9.39 mA for a tag macro and
+15.7 mA for a state macro at TT), the fit of every array in its crossing, the
+640 nm width of every M6 and M7 shape, the M8 and M9 wide-metal spacing, the
+M7 track share (14 to 15%), the tracks left in the 10.08 um channels between
+macros (190 to 200 of 210 on M5, 131 to 144 of 157 on M7) and along the return
+path, and the parity of the bump lattice. With no pad on M6 or M7 it found no
+case of grid B's detours.
+
 Coverage by routed timing
 =========================
 

@@ -986,43 +986,186 @@ registers). They are placed at the leaves and count within the insertion limit.
 Power grid
 ==========
 
-The grid has rails on M1 and M2 under the cell rows, straps on M5 and M6,
+The grid has rails on M1 and M2 under the cell rows, straps on M5, M6 and M7,
 straps over the macros that reach their M4 power pins, and meshes on M8 and M9.
-Signals route on M2 to M7.
+Signals route on M2 to M7. Every via between straps lies inside the two straps
+that it joins, so no via has a pad of its own on M6 or M7 and every array holds
+several cuts within the kit's 640 nm maximum width of both layers (M6.W.2,
+M7.W.2).
 
-M5 straps cross each macro and are stacked up to M8, so that a macro draws its
-current from above and not sideways over M6. They are 0.792 um wide, so that
-each stack over a macro holds enough cuts for a state macro's 6 mW. M8 carries one 1.6 um strap in
-each gap between the M6 strap pairs, VDD and VSS in turn, so that the stacks
-from M5 meet no M6 strap. The stacks from M5 to M8 take single cuts 0.12 um
-apart on M6 and M7, each with its own pad, because whole via arrays there
-would leave M6 and M7 pads wider than the kit's 640 nm maximum width. M9 carries 2 um straps every 4.17 um, the widest the
-kit allows, and each rail holds the half of every 50 um bump pitch around its
-own bump column. A bump lands on the five straps of its rail under an 18 um
-pad, and the analysis feeds the rail over the pad's area on those straps.
+.. list-table::
+   :header-rows: 1
 
-Static IR drop is limited to 2% of the supply on each rail, 12.6 mV at 0.63 V,
-with the drop of VDD and the rise of VSS counted separately. The sign-off judges
-it at its typical corner, TT at 0.7 V with the workload's power, where 2% is
-14 mV. At the slow corner's 0.63 V the kit update ECO database of release 1.0
-misses it on VSS: 12.62 mV (2.0035%) at a clock buffer near the centre, with
-1.47% on VDD, while the database before the ECO reads 1.97% and 1.46% there.
-At the fast corner's 0.77 V the ECO database reads 2.0187% (15.5 mV) on VSS
-and 1.29% on VDD. This is open; a second cut in the VSS stacks on M6 and M7 near the centre, or
-one more VSS strap there, is the remedy for the next layout. This limit belongs
-to this level alone, because the chip grid above adds its own drop. For the
-analysis each rail is fed at sites on M9 every 50 um in x and y, with the VSS
-sites offset by 25 um in both. The block is placed on that lattice with a VDD
-site 14 um east and 13 um north of its origin, which the chip floorplan must
-keep (modulo 50 um). On the built outline that gives 9 VDD and 6 VSS sites
-whose pads lie over the core, and puts a VSS column 35 um from the west edge,
-where the first choice of 25 um in both left the western tag macros 50 um from
-the nearest VSS site.
-A tag macro draws 4 mW and a state macro 6 mW at full load, 44 mW for the ten,
-or about 70 mA at 0.63 V. Each tag macro concentrates 4 mW on 375 um², the
-densest load of the block, so the straps over the macros are sized for it. The
-standard-cell power comes from the activity of the workload run of the
-testbench.
+   * - layer
+     - straps
+     - width
+     - pitch (each rail)
+     - role
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um
+     - cell supply
+   * - M5
+     - VDD and VSS pairs, 0.072 um apart
+     - 0.12 um
+     - 5.4 um
+     - takes the rails up through stacked vias at every crossing
+   * - M5 over the macros
+     - pairs
+     - 0.792 um
+     - 2.16 um
+     - takes the macros' M4 supply stripes up to M6
+   * - M6
+     - pairs, 0.096 um apart
+     - 0.288 um
+     - 5.4 um
+     - joins the M5 straps across the rows
+   * - M7
+     - pairs over the M5 pairs, 0.072 um apart
+     - 0.288 um
+     - 5.4 um
+     - takes M6 up to M8
+   * - M8
+     - VDD and VSS in turn, 1.1 um apart
+     - 1.6 um
+     - 5.4 um
+     - spreads the current east and west
+   * - M9
+     - 12 straps a bump pitch, six for each rail around its bump column
+     - 2.0 um
+     - 6 in 50 um
+     - spreads the current north and south and carries the bumps
+
+.. list-table:: Vias of each rail
+   :header-rows: 1
+
+   * - layers
+     - where
+     - cuts a crossing
+     - crossings (VSS)
+   * - M2 to M5
+     - each rail under each M5 strap
+     - 3, 2 and 2 (V2, V3, V4)
+     - 4,042
+   * - M4 to M5 over the macros
+     - each macro supply stripe under each macro strap
+     - 11 or 13
+     - 2,112
+   * - M5 to M6
+     - each M5 strap under each M6 strap
+     - 2 (core), 14 (macros)
+     - 394 and 308
+   * - M6 to M7
+     - each M6 strap under each M7 strap
+     - 4
+     - 616
+   * - M7 to M8
+     - each M7 strap under each M8 strap
+     - 60
+     - 616
+   * - M8 to M9
+     - each M8 strap under each M9 strap
+     - 252
+     - 396
+
+The M6 to M7 and M7 to M8 arrays take a cut pitch of 0.08 um, and the M8 to M9
+arrays 0.114 um, since the tool's defaults break the V6 and V7 spacing rules
+and the GDS wire rules. The kit's deck flags square cuts inside a wide strap on
+V4, V6 and V7 (its AUX.2 rules) and M5 wider than 0.48 um (M5.W.2), as it does
+in the platform's own grids, and the sign-off counts these classes as those of
+a stock block. The kit's bar vias for M6 to M7 were not taken, because the
+analysis counts a bar as one cut. The core's straps stop 1 um from each macro,
+inside the cells' 2 um keep-out, so that the rail of the row along a macro's
+north or south edge meets every M5 strap. The M7 pairs take about 14% of the M7
+tracks and the M6 pairs 16% of the M6 tracks, counting the 0.072 um that a
+wide strap needs to a signal wire. The grid of release 1.0 instead
+stacked M5 to M8 at each crossing of an M5 and an M8 strap, with single cuts
+0.12 um apart on M6 and M7, each on a pad of its own, because whole arrays
+there left pads up to 1.57 um wide. Those pads cut 30% of the M6 tracks every
+5.4 um, and detailed routing around them took twice as long as around whole
+arrays.
+
+Bump lattice
+------------
+
+For the analysis each rail is fed at sites on M9 every 50 um in x and y, with
+the VSS sites offset by 25 um in both. The block is placed on that lattice with
+a VDD site 14 um east and 13 um north of its origin, which the chip floorplan
+must keep (modulo 50 um). A site counts when its centre lies over the core and
+a strap of its rail passes under it. The core of 149.7 x 118.0 um holds six
+columns 25 um apart and five rows 25 um apart, so VDD has 3 x 3 = 9 sites and
+VSS 3 x 2 = 6. No origin gives VSS more
+sites without taking them from VDD, since a sixth row would need a core 125 um
+tall. VSS therefore carries 1.5 times the current of a VDD site at each of its
+sites. The M8 mesh is twice as dense as in release 1.0 to make up for that.
+
+A bump lands on the five straps of its rail under the pad, and the analysis
+feeds the rail at points one strap width apart along those straps, within the
+pad and the core (``signoff/scc_power.toml``, written from the floorplan by
+``scripts/power_sources.tcl``).
+
+Load and analysis basis
+-----------------------
+
+The requirements give a tag macro 4 mW and a state macro 6 mW at full load,
+44 mW for the ten. The sign-off counts more. It adds the limits' macro power
+(4.0 and 6.0 mW) to each macro's own Liberty power on the workload, 2.57 mW for
+a tag macro and 4.98 mW for a state macro, so it loads a tag macro with
+6.57 mW and a state macro with 10.98 mW. On the layout of release 1.0 the
+macros thus make up 74.5 of the 85.0 mW that the sign-off puts on the grid at
+TT, about 30 mW more than the requirements' basis. The targets below stand on
+the sign-off's basis.
+
+Static IR drop is limited to 2% of the supply on each rail at every corner,
+12.6 mV at SS (0.63 V), 14 mV at TT (0.70 V) and 15.4 mV at FF (0.77 V), with
+the drop of VDD and the rise of VSS counted separately. The grid aims at 1.8% on
+each rail at the worst corner, so that the chip grid above keeps a tenth of the
+budget. The sign-off judges the drop at TT, and its own power and IR checks are
+run at SS and FF as well (``signoff/scc_ir_ss.toml``, ``scc_ir_ff.toml`` and
+their ECO twins). The drops of the block and of the chip grid above it add, and
+the plan gives this level the whole 2%, so the chip grid's own drop must be
+budgeted on top of the block's figures. The 1.8% aim leaves 0.2% of the
+supply for it.
+
+Expected drop
+-------------
+
+At TT the sign-off's 85 mW is 121 mA on each rail. Three parts add up at the
+worst point, which is a state macro (15.7 mA on 281 um²).
+
+The M8 and M9 meshes spread the current from each pad. Each rail has 1.6 um of
+M8 in every 5.4 um and 12 um of M9 in every 50 um, which at 0.4 ohm a square
+act as 1.35 and 1.67 ohm a square, or about 1.5 ohm a square together. A VSS
+site serves 2,944 um² of core (a disc of 30.6 um radius) at 6.9 uA/um², fed
+from a pad of about 10 um radius, and the drop across a uniformly loaded disc
+is
+
+.. math::
+
+   \Delta V = \frac{\rho J}{2}\left(R^2 \ln\frac{R}{r_0} - \frac{R^2 - r_0^2}{2}\right)
+
+which gives 3.2 mV for VSS. A VDD site serves 1,963 um² (25.0 um), which gives
+1.6 mV. Release 1.0's M8 of 1.6 um in every 10.8 um made the mesh 2.1 ohm a
+square and VSS 4.5 mV. The disc of mean area understates the farthest points.
+The core's west corners lie 48 um from their VSS site, and a resistor mesh of
+the rail with the same uniform load puts them at about 7 mV.
+
+Under a state macro the current rises from its 44 VSS supply stripes through
+about 2,300 cuts on V4 (0.1 mV) and 336 on V5 (0.6 mV) to six M6 straps. Each
+meets one or two VSS M7 straps over the macro, so 6 to 12 V6 arrays of 4 cuts
+(2.05 ohm each) carry the 15.7 mA, 2.7 to 5.4 mV before the M7 straps beside the
+macro share it. V6 is thus the weakest link of both rails. A resistor mesh puts
+the whole step from the macro's stripes to M8 at 4.3 mV, of which M6 and V6 take
+2.9 mV.
+
+The cell rails add about 0.3 mV at the mean cell density: a 5.4 um rail segment
+between two M5 straps carries about 6 uA into a 20 ohm via stack.
+
+At the state macro, 15 um from its VSS site, the sum is about 3.2 + 4.3 + 0.3 =
+7.8 mV (1.1%) on VSS. The trial analysis reads 8.8 mV (1.26%) on VSS at the
+state macro and 8.5 mV (1.22%) on VDD, against 12.4 mV (1.77%) and 9.8 mV
+(1.40%) for the grid of release 1.0 on the same placement (runs/vss_rise.rst).
 
 Scan
 ====

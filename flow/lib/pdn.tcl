@@ -9,21 +9,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails on M1 and M2 under every row, M5 and M6 straps, and an M8 and M9 mesh with
-# the block's supply pins on M9. M7 holds only the via stacks from M5 to M8, so it
-# stays free for signals.
+# Rails on M1 and M2 under every row, M5, M6 and M7 straps, and an M8 and M9 mesh with
+# the block's supply pins on M9. Every via between the straps lies inside both of
+# the straps that it joins, so no via needs a pad of its own on M6 or M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 straps run in the gaps between the M6 pairs, VDD and VSS in turn, so that the
-# stacks from M5 cross no M6 strap. A VDD and VSS pair in every gap halved the drop on
-# M8, but its stacks took so much of M6 and M7 that global routing detoured the clock
-# nets, and hold at FF fell to -75 ps. Offsets are to a strap's centre.
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {5.4 - $m8_strap_width}] \
-    -pitch 10.8 -offset 3.405 -starts_with POWER
+# M7 pairs stand over the M5 pairs and take the current from M6 up to M8. They replace
+# stacks from M5 to M8, whose pads on M6 and M7 were either wider than the kit's
+# 640 nm maximum (M6.W.2, M7.W.2) or split into single cuts that doubled detailed
+# routing. With M7 pairs every 10.8 um the trial drop on VSS rose from 1.26% to 1.96%.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 5.4 -offset 0.2
+
+# M8 straps alternate VDD and VSS every 2.7 um. M8 carries no signals, and 1.1 um
+# between 1.6 um straps keeps the wide-metal spacing of 1 um.
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {2.7 - $m8_strap_width}] \
+    -pitch 5.4 -offset 0.705 -starts_with POWER
 
 # M9 straps repeat every bump pitch, in the order of m9_straps from the VDD bump column
 # east. The kit allows no M9 wider than 2 um, so each bump lands on the five straps of
@@ -38,34 +42,28 @@ foreach net $m9_straps {
     set x [expr {$x + $m9_slot}]
 }
 
+# pdngen's default cuts on V6 and V7 stand closer than their spacing rules allow, and
+# those between M8 and M9 break the GDS wire rules
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the default cuts between M6 and M7 stand closer than the V6 spacing rule allows,
-# and those between M8 and M9 break the GDS wire rules
-# The stacks from M5 to M8 take single cuts 0.12 um apart on M6 and M7. As whole arrays
-# their M6 pads were 1.57 um tall under the 1.6 um M8 straps, and their M6 and M7 pads
-# 0.71 um wide on the 0.792 um macro straps, against the kit's 640 nm maximum width of
-# both layers (M6.W.2, M7.W.2; 186 markers at sign-off in run route-48-e). Arrays capped
-# at 7 rows raised the trial drop from 1.20% to 1.41% (VDD) and from 1.94% to 2.36%
-# (VSS); single cuts left it at 1.40% and 1.91%, against 1.42% and 1.94% with whole
-# arrays on the same placement (runs/power_grid.rst).
-set stack_cuts {M6 0.12 M7 0.12}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -split_cuts $stack_cuts
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# M5 straps across each macro take its M4 supply stripes up to the core's M6 and M8.
-# Without the stacks to M8 a macro drew its current sideways over M6 from the core
-# straps beside it, a drop of 5% of the supply at the state macros. The straps are
-# 0.792 um wide, since with 0.12 um the stacks above a state macro took too few cuts
-# and added 1.4% of drop there.
+# M5 straps across each macro take its M4 supply stripes up to the core's M6, which
+# meets the M7 pairs above. They are 0.792 um wide, since with 0.12 um the vias above
+# a state macro took too few cuts and added 1.4% of drop there.
+# The core's M5 straps stop at the grid's halo, which is narrower than the cells' keep-out
+# so that the rail along a macro's edge row meets them. With the two equal, the first row
+# above a tag macro met an M5 strap only every 21.6 um, and the trial drop there was 2.18%.
+set grid_halo 1
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.792 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -split_cuts $stack_cuts
 
 pdngen
 
