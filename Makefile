@@ -57,6 +57,22 @@ clean:
 power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	DATABASE=$< OUTPUT=signoff/scc_power.toml openroad -exit -no_init scripts/power_sources.tcl
 
+# trial IR analysis of the placed design at each corner, with the macros loaded as the
+# sign-off loads them and as the requirements give them; estimates, before routing
+.PHONY: ir-trial
+ir-trial: $(FLOW_BUILD)/3_place.odb
+	@mkdir -p build/ir_trial; \
+	for corner in SS TT FF; do for basis in signoff requirements; do \
+	    rm -rf build/ir_trial/$${corner}_$$basis; \
+	    DATABASE=$< SOURCES=signoff/scc_power.toml CORNER=$$corner BASIS=$$basis OUTPUT=build/ir_trial/$${corner}_$$basis \
+	        openroad -exit -no_init -threads 2 scripts/ir_trial.tcl > build/ir_trial/$${corner}_$$basis.log 2>&1 & \
+	done; done; \
+	wait; \
+	for corner in SS TT FF; do for basis in signoff requirements; do \
+	    grep -q '^VSS' build/ir_trial/$${corner}_$$basis/summary.txt || { echo "ir-trial: $$corner $$basis did not finish"; exit 1; }; \
+	    cat build/ir_trial/$${corner}_$$basis/summary.txt; \
+	done; done
+
 # the committed sources must be those of the floorplan that was built
 check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	DATABASE=$< OUTPUT=$(FLOW_BUILD)/scc_power.toml openroad -exit -no_init scripts/power_sources.tcl
@@ -71,9 +87,36 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scc || status=1; \
 	for check in check-power-sources check_floorplan check-scan check-fourstate check-power-up check-clock check-vt \
-	    review-paths check-cases eco-signoff eco-views; do \
+	    review-paths check-cases eco-signoff eco-views check-ir; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	exit $$status
+
+# The sign-off judges static IR drop at its typical corner. Its own power and IR checks
+# run here at the slow and fast corners on both databases, each into a folder of its
+# own, and the bad case, which feeds each rail at one point, must fail on IR.
+IR_CONFIGS := $(addprefix signoff/,scc_ir_ss.toml scc_ir_ff.toml scc_eco_ir_ss.toml scc_eco_ir_ff.toml)
+IR_BAD_CASE := tests/cases/scc_ir_one_site.toml
+.PHONY: check-ir
+check-ir: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
+	@mkdir -p $(SIGNOFF_OUT); \
+	for config in $(IR_CONFIGS) $(IR_BAD_CASE); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config --only power,ir -j 3 --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for config in $(IR_CONFIGS); do \
+	    log=$(SIGNOFF_OUT)/$$(basename $$config .toml).log; \
+	    grep -E '^ *(PASS|FAIL|ERROR|OPEN) +(power|ir) |^ +(fail|pass)? *.*(ir_drop|VDD|VSS)' $$log; \
+	    if [ $$(grep -cE '^PASS +(power|ir) ' $$log) -ne 2 ]; then echo "check-ir: FAIL: $$config"; status=1; fi; \
+	done; \
+	log=$(SIGNOFF_OUT)/$$(basename $(IR_BAD_CASE) .toml).log; \
+	if grep -qE '^FAIL +ir ' $$log && grep -qE '^PASS +power ' $$log; then \
+	    echo "check-ir: bad case $(IR_BAD_CASE) fails on IR as it should"; \
+	else \
+	    echo "check-ir: FAIL: bad case $(IR_BAD_CASE) did not fail on IR"; status=1; \
+	fi; \
 	exit $$status
 
 # renews runs/signoff.csv from both databases, only after a change that moves the figures

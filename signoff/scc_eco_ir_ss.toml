@@ -1,0 +1,5 @@
+include = ["signoff/scc_eco.toml"]
+name = "scc_eco-ir-ss"
+
+[power]
+corner = "SS"

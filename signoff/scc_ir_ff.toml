@@ -1,0 +1,5 @@
+include = ["signoff/scc.toml"]
+name = "scc-ir-ff"
+
+[power]
+corner = "FF"

@@ -1,0 +1,5 @@
+include = ["signoff/scc.toml"]
+name = "scc-ir-ss"
+
+[power]
+corner = "SS"
