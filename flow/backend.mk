@@ -29,11 +29,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/route.tcl,5_2_route)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow_force
-	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_balance.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+	$(call flow_stamp,$< flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_balance.tcl flow/lib/eco.tcl flow/lib/eco_slew.tcl flow/lib/eco_apply.tcl \
 	    $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/eco.tcl,5_eco)
+	$(call flow_run,$(FLOW_OPENROAD) flow/lib/eco_slew.tcl,5_eco_slew)
 	$(call flow_run,$(FLOW_OPENROAD) flow/lib/eco_apply.tcl,5_eco_apply)
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_eco.odb flow_force

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 read_libraries
 read_db $build/5_route.odb
@@ -27,8 +28,9 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
+set_max_transition [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}] [current_design]
 
-# slew: drivers of the nets with a pin over its limit to the faster flavour
+# slew: drivers of the nets with a pin over the margin to the faster flavour
 # The raised wire capacitance of the kit update takes a few long nets over the slew
 # limit at SS. The faster flavour has the same layout, so no wire changes.
 proc slew_violators {} {

@@ -69,6 +69,12 @@ set route_slew_margin 10
 # that reaches within 12 ps of the latest sink. One stage from SLVT to LVT adds about 4 ps.
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# Drivers of routed nets whose slew comes within 10% of the kit's 320 ps limit at SS take
+# the faster flavour too. Release 1.0 left one net at 319.2 ps on the layout before the kit
+# update.
+set eco_slew_limit 320
+set eco_slew_margin 10
 set eco_skew_limit 76
 set eco_skew_window 74
 set eco_skew_guard 12
