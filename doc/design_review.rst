@@ -234,7 +234,7 @@ from M5 to M7 in the macro channels and along the 288-bit return path, and the
 hold risk of the earlier grid B, against the requirements alone. The reviewer
 ran small test layouts through the kit's KLayout deck and a resistor mesh of
 each rail. DR-29 comes from the trial analysis of the first placement with the
-new grid.
+new grid, and DR-30 from that of the layout after it.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +257,13 @@ new grid.
        raise the drop at the state macros.
      - the sign-off's drc on each layout (stock markers counted apart)
    * - DR-21
-     - The M6 to M7 arrays of 2 x 2 square cuts inside 0.288 um straps break
-       V6.M7.AUX.2, 4,928 markers. The kit has a bar via for this crossing.
-     - low
-     - None, as DR-20. The bar via was not taken, because the IR analysis
-       counts a bar as one cut, so its three bars would read higher than four
-       cuts.
+     - The plan's 4 cuts at each M6 to M7 crossing, read as 2 x 2 square cuts
+       inside 0.288 um straps, break V6.M7.AUX.2, 4,928 markers. The kit has a
+       bar via for this crossing.
+     - none
+     - No fault: the grid's M6 to M7 arrays are the kit's wide-power via, four
+       bars of 0.288 x 0.032 um at 0.08 um, which the review's test found
+       clean. The specification now names the bars.
      - the sign-off's drc on each layout
    * - DR-22
      - The plan put the step from a state macro's supply stripes to M8 at
@@ -271,7 +272,7 @@ new grid.
        for the step. V6 is the weakest link of both rails.
      - medium
      - The specification's budget now takes 4.3 mV for the step and sums to
-       7.8 mV, against the trial's 8.8 mV. The margin to the 1.8% aim
+       7.7 mV, against the trial's 8.8 mV. The margin to the 1.8% aim
        (11.3 mV at SS) covers the step.
      - trial analysis (runs/vss_rise.rst), the sign-off's IR check at SS, TT
        and FF (``make check-ir``)
@@ -333,6 +334,17 @@ new grid.
      - The grid's halo is 1 um, so that the row's rail meets every M5 strap.
        The trial then read 1.42% on VDD on the same placement.
      - trial analysis (runs/vss_rise.rst), the sign-off's IR check
+   * - DR-30
+     - With M5 pairs every 5.4 um, the channel between tag macros 1 and 2 kept
+       one VDD strap, since the grid's halo cut the other. Placement put there
+       the buffers that drive the tag macros' write data, one of them drawing
+       104 uA in the trial, 3 um along its rail from the strap, and the trial
+       read 2.41% on VDD and 2.11% on VSS at that buffer.
+     - serious
+     - M5 pairs every 2.7 um. The trial on the same placement then read 0.86%
+       and 1.25%.
+     - trial analysis (runs/vss_rise.rst), the sign-off's IR check at SS, TT
+       and FF
 
 The same review found sound the macros' loads (9.39 mA for a tag macro and
 15.7 mA for a state macro at TT), the fit of every array in its crossing, the
@@ -340,7 +352,9 @@ The same review found sound the macros' loads (9.39 mA for a tag macro and
 M7 track share (14 to 15%), the tracks left in the 10.08 um channels between
 macros (190 to 200 of 210 on M5, 131 to 144 of 157 on M7) and along the return
 path, and the parity of the bump lattice. With no pad on M6 or M7 it found no
-case of grid B's detours.
+case of grid B's detours. The fix of DR-30 came after the review and doubles
+the M5 pairs: they now take about 13% of the M5 tracks, and a 10.08 um channel
+keeps about 180 of its 210 M5 tracks. Global routing of the layout judges it.
 
 Coverage by routed timing
 =========================

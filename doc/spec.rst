@@ -1009,7 +1009,7 @@ M7.W.2).
    * - M5
      - VDD and VSS pairs, 0.072 um apart
      - 0.12 um
-     - 5.4 um
+     - 2.7 um
      - takes the rails up through stacked vias at every crossing
    * - M5 over the macros
      - pairs
@@ -1022,7 +1022,7 @@ M7.W.2).
      - 5.4 um
      - joins the M5 straps across the rows
    * - M7
-     - pairs over the M5 pairs, 0.072 um apart
+     - pairs over every other M5 pair, 0.072 um apart
      - 0.288 um
      - 5.4 um
      - takes M6 up to M8
@@ -1047,18 +1047,18 @@ M7.W.2).
    * - M2 to M5
      - each rail under each M5 strap
      - 3, 2 and 2 (V2, V3, V4)
-     - 4,042
+     - 8,234
    * - M4 to M5 over the macros
      - each macro supply stripe under each macro strap
      - 11 or 13
      - 2,112
    * - M5 to M6
      - each M5 strap under each M6 strap
-     - 2 (core), 14 (macros)
-     - 394 and 308
+     - 2 (core), 14 (macros), bars of 0.024 x 0.288 um
+     - 892 and 308
    * - M6 to M7
      - each M6 strap under each M7 strap
-     - 4
+     - 4 bars of 0.288 x 0.032 um
      - 616
    * - M7 to M8
      - each M7 strap under each M8 strap
@@ -1069,17 +1069,18 @@ M7.W.2).
      - 252
      - 396
 
-The M6 to M7 and M7 to M8 arrays take a cut pitch of 0.08 um, and the M8 to M9
-arrays 0.114 um, since the tool's defaults break the V6 and V7 spacing rules
-and the GDS wire rules. The kit's deck flags square cuts inside a wide strap on
-V4, V6 and V7 (its AUX.2 rules) and M5 wider than 0.48 um (M5.W.2), as it does
-in the platform's own grids, and the sign-off counts these classes as those of
-a stock block. The kit's bar vias for M6 to M7 were not taken, because the
-analysis counts a bar as one cut. The core's straps stop 1 um from each macro,
-inside the cells' 2 um keep-out, so that the rail of the row along a macro's
-north or south edge meets every M5 strap. The M7 pairs take about 14% of the M7
-tracks and the M6 pairs 16% of the M6 tracks, counting the 0.072 um that a
-wide strap needs to a signal wire. The grid of release 1.0 instead
+V5 and V6 take the kit's wide-power vias, bars as long as the 0.288 um strap
+that they meet, and V7 and V8 arrays of square cuts. The M6 to M7 and M7 to M8
+arrays take a cut pitch of 0.08 um, and the M8 to M9 arrays 0.114 um, since the
+tool's defaults break the V6 and V7 spacing rules and the GDS wire rules. The
+kit's deck flags square cuts inside a wide strap on V4 and V7 (its AUX.2 rules)
+and M5 wider than 0.48 um (M5.W.2), as it does in the platform's own grids, and
+the sign-off counts these classes as those of a stock block. The core's straps
+stop 1 um from each macro, inside the cells' 2 um keep-out, so that the rail of
+the row along a macro's north or south edge meets every M5 strap. The M5 pairs
+take about 13% of the M5 tracks, the M6 pairs 16% of the M6 tracks and the M7
+pairs 14% of the M7 tracks, counting the space that a wide strap needs to a
+signal wire. The grid of release 1.0 instead
 stacked M5 to M8 at each crossing of an M5 and an M8 strap, with single cuts
 0.12 um apart on M6 and M7, each on a pad of its own, because whole arrays
 there left pads up to 1.57 um wide. Those pads cut 30% of the M6 tracks every
@@ -1159,13 +1160,20 @@ macro share it. V6 is thus the weakest link of both rails. A resistor mesh puts
 the whole step from the macro's stripes to M8 at 4.3 mV, of which M6 and V6 take
 2.9 mV.
 
-The cell rails add about 0.3 mV at the mean cell density: a 5.4 um rail segment
-between two M5 straps carries about 6 uA into a 20 ohm via stack.
+The cell rails add about 0.2 mV at the mean cell density: a 2.7 um rail segment
+between two M5 straps of a rail carries about 3 uA into a 20 ohm via stack. A
+single strong cell counts for more. A buffer that draws 104 uA halfway between
+two straps sees 1.35 um of rail on each side (M1 and M2 in parallel, 28 ohm/um)
+and a 20 ohm via stack at each end, 29 ohm in all, or 3 mV. Straps every
+5.4 um gave it 4.9 mV, and the single strap 3 um from it in a channel between
+tag macros 10.7 mV.
 
-At the state macro, 15 um from its VSS site, the sum is about 3.2 + 4.3 + 0.3 =
-7.8 mV (1.1%) on VSS. The trial analysis reads 8.8 mV (1.26%) on VSS at the
-state macro and 8.5 mV (1.22%) on VDD, against 12.4 mV (1.77%) and 9.8 mV
-(1.40%) for the grid of release 1.0 on the same placement (runs/vss_rise.rst).
+At the state macro, 15 um from its VSS site, the sum is about 3.2 + 4.3 + 0.2 =
+7.7 mV (1.1%) on VSS. The trial analysis of the grid with M5 pairs every 5.4 um
+read 8.8 mV (1.26%) on VSS at the state macro and 8.5 mV (1.22%) on VDD on
+release 1.0's placement, against 12.4 mV (1.77%) and 9.8 mV (1.40%) for the
+grid of release 1.0 (runs/vss_rise.rst). The figures of the layout are in
+runs/route_48_k.rst.
 
 Scan
 ====

@@ -142,3 +142,43 @@ F2 shows that the M7 pairs must stand over every M5 pair: with half of them, M6 
 of the other M5 straps sideways. F4 and F7 gain little for their M7 tracks. On F1 the worst VSS
 point moves to state macro 0 (8.8 mV), and scaling each part to 1% reads: rails and their stacks
 1.26 to 0.94, M7 to 1.09, M8 to 1.14, M9 with V8 to 1.14, V5 to V7 to 1.14, V6 alone to 1.22.
+
+Placements with the new grid
+----------------------------
+
+Each grid was then placed by the flow, and the trial read on its own placement (TT, sign-off
+basis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid on its own placement
+     - VDD / VSS, %
+     - worst VDD point
+   * - F1, grid halo 2 um (as the cells' keep-out)
+     - 2.18 / 1.26
+     - a row of buffers above tag macro 0 at y = 102.33 um
+   * - the same placement, grid rebuilt with a halo of 1 um
+     - 1.42 / 1.26
+     - cells at (147.3, 104.0) um, 33 um east of the nearest VDD column
+   * - F1, grid halo 1 um (placed anew)
+     - 2.41 / 2.11
+     - ``place4914`` at (50.9, 93.7) um, both rails
+   * - the same placement, grid rebuilt with a halo of 0
+     - 2.40 / 2.11
+     - the same buffer
+   * - the same placement, grid rebuilt with M5 pairs every 2.7 um
+     - 0.86 / 1.25
+     - VSS at state macro 0
+
+With the grid's halo equal to the cells' keep-out, the core's M5 straps ended at the edge of the
+first row above each tag macro, and that row's VDD rail met a strap only at 10.2 and 31.8 um, the
+two ends of the macro's shadow. ``place4914``, a BUFx5 that drives bit 33 of the tag macros' write
+data to five loads, draws 104 uA in the trial (0.1 activity at every input), the largest current of
+any cell near it. It stands in the channel between tag macros 1 and 2, where the grid's halo had
+cut the second VDD strap of the channel, 3 um along its rail from the one that was left. M5 pairs
+every 2.7 um put a strap of each rail within 1.35 um of every cell, and the trial fell to 0.86% and
+1.25%. The layout was built with that grid (run route-48-k). Its first placement with M5 pairs every
+5.4 um had reached detailed routing, whose first pass took 13 min 13 s and left 14,238 markers; it
+was stopped there for the denser M5 pairs.
+

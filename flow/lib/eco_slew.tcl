@@ -33,8 +33,8 @@ set_max_transition [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}] [
 # slew: drivers of the nets with a pin over the margin to the faster flavour
 # The raised wire capacitance of the kit update takes a few long nets over the slew
 # limit at SS. The faster flavour has the same layout, so no wire changes.
-proc slew_violators {} {
-    set file [file join $::reports eco_slew_violators.rpt]
+proc slew_violators {{round last}} {
+    set file [file join $::reports eco_slew_violators_$round.rpt]
     report_check_types -max_slew -violators > $file
     set channel [open $file]
     set pins {}
@@ -49,7 +49,7 @@ proc slew_violators {} {
 
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
-    set pins [slew_violators]
+    set pins [slew_violators $round]
     set cells {}
     foreach pin $pins {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {

@@ -15,11 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 pairs stand over the M5 pairs and take the current from M6 up to M8. They replace
-# stacks from M5 to M8, whose pads on M6 and M7 were either wider than the kit's
+# M5 pairs every 2.7 um, so that no cell lies more than 1.35 um along its rails from a
+# strap. With pairs every 5.4 um a buffer of 104 uA between two channels of the tag
+# array read 2.41% on VDD in the trial, and 0.86% with the denser pairs.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+
+# M7 pairs stand over every other M5 pair and take the current from M6 up to M8. They
+# replace stacks from M5 to M8, whose pads on M6 and M7 were either wider than the kit's
 # 640 nm maximum (M6.W.2, M7.W.2) or split into single cuts that doubled detailed
 # routing. With M7 pairs every 10.8 um the trial drop on VSS rose from 1.26% to 1.96%.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 5.4 -offset 0.2
