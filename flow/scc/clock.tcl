@@ -57,10 +57,13 @@ set cts_hold_margin 5
 
 # repair at global route
 # After detailed routing, extraction read 6 ps less hold at FF than the global-route
-# estimate and slews up to 4% over the Liberty limit at SS, hence the margins.
+# estimate, hence the hold margin. The scan enable's branches to the tracker's clock
+# gates, 57 loads each, read 293 ps at SS and 309 ps at FF at global route and 361 and
+# 384 ps once routed (run route-48-k), 24% more, so nets are repaired to 25% under the
+# slew and capacitance limits.
 set route_setup_margin 0
 set route_hold_margin 15
-set route_slew_margin 10
+set route_slew_margin 25
 
 # repair on the routed database
 # Whatever extraction still finds below these margins is repaired by flavour swaps, which
