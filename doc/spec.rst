@@ -857,8 +857,8 @@ the area that they and the cells take. The plan sized a core of 170 x 136 um for
 50,000 cells at an average of 0.17 um². The synthesized design is smaller, so
 the die of the frozen RTL is 158.4 x 126.6 um with a core of 149.7 x 118.0 um.
 The outline and utilization of the first runs are given in `Figures from the
-first runs`_. The pin table and the grid figures below still use the planned
-outline.
+first runs`_. The pin table below still uses the planned outline, and the
+grid's figures the built one.
 
 The eight tag macros form four mirrored pairs. Ways 2p and 2p+1 form pair p, and
 the even way is turned MY, so that both pin edges face a shared channel holding

@@ -316,3 +316,39 @@ each run that decided something is beside this table.
      - scc_eco VDD 1.29% (9.91 mV), VSS 2.0187% (**over 2%**, 15.5 mV) at 88.75 mW; scc not
        measured (cut off by a machine shutdown)
      - `release_1_0.rst`
+   * - trial-1.0
+     - ``scripts/ir_trial.tcl`` on the placed database of release 1.0's flow (27cbb92), grid as built and
+       with each part's resistance scaled to 1%, and grid variants F1 to F7 rebuilt on the same placement
+     - 48
+     - trial IR analysis (estimate, 0.1 activity at every input)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.0's grid VDD 1.40%, VSS 1.77% at TT (98.4 mW); SS 1.51% / 2.06%, FF 1.46% / 1.73%; on
+       the requirements' macro power 1.36% / 1.67% (SS), 1.34% / 1.56% (TT), 1.45% / 1.56% (FF); F1
+       1.22% / 1.26% at TT
+     - `vss_rise.rst`
+   * - grid-f1-a
+     - grid F1 (M7 pairs every 5.4 um, M8 every 2.7 um, grid halo 2 um), fourteen threads
+     - 48
+     - global route; stopped during its repair for the grid halo
+     - -45.3 at global route before repair
+     - -1,267.3
+     - -4.3 at FF before repair
+     - 0
+     - not run
+     - trial on its placement 2.18% / 1.26% (VDD at the row above tag macro 0)
+     - `vss_rise.rst`
+   * - grid-f1-b
+     - grid F1 with a grid halo of 1 um, fourteen threads
+     - 48
+     - detailed route, stopped after its first pass for the denser M5 pairs
+     - +0.3 at global route after repair (-40.9 before)
+     - 0
+     - +14.0 at FF at global route after repair
+     - 0
+     - router: 14,238 markers after the first pass, 13 min 13 s (18,221 and 35 min 49 s in route-48-i)
+     - trial on its placement 2.41% / 2.11% at one buffer in a tag-array channel
+     - `vss_rise.rst`
