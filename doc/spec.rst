@@ -1188,7 +1188,9 @@ flops and its last flop, and the others are regrouped so that the flops of one
 leaf net follow each other. A shift between neighbours on one leaf sees no
 skew, which leaves hold repair about one hop per leaf instead of one per flop.
 Each ``scan_out`` port has a buffer at its pin, as every other output has. ``scan_en`` drives the scan enables and the test
-enables of the clock gates. Both clocks shift at 100 MHz. The macros are not on
+enables of the clock gates through a buffer tree whose nets are split at global
+route into groups of at most 16 loads, since a branch of 57 loads across the tracker's clock gates read up to
+384 ps of slew once routed, over the kit's 320 ps. Both clocks shift at 100 MHz. The macros are not on
 the chains, so the logic between the macro outputs and the first flops is tested
 only by functional patterns.
 

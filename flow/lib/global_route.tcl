@@ -14,6 +14,57 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 file delete $reports/route_timing.txt
 
+# scan enable
+# The scan enable reached the tracker's clock gates and their clones over nets of 57
+# loads spread across the tracker, behind a BUFx24. They read 259 ps at global route and
+# up to 353 ps at sign-off in run route-48-l, over the 320 ps limit, and the repair below
+# does not split a net's loads. The loads of each net of the scan enable's tree are split
+# by position into groups of at most scan_enable_fanout, each behind a buffer of its own
+# at the group's centre.
+proc load_groups {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 $half-1] $limit] [load_groups [lrange $sorted $half end] $limit]]
+}
+
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set nets [list [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]]
+set split 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $pin [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    }
+    if {[llength $loads] <= $scan_enable_fanout} continue
+    foreach group [load_groups $loads $scan_enable_fanout] {
+        set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group]}]
+        insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap pin $group { lindex $pin 0 }] \
+            -location [list $x $y] -buffer_name scan_enable_split_$split -net_name scan_enable_split_net_$split
+        incr split
+    }
+}
+if {$split} {
+    global_connect
+    detailed_placement
+    utl::info FLW 212 "$split buffers split the scan enable's loads"
+}
+
 # layers
 # Signals stay on M2 to M7, since M8 and M9 carry the supply mesh. Cell pins and the
 # followpin straps take much of M2 and the pin escapes much of M3, so both are derated

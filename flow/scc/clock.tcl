@@ -64,6 +64,8 @@ set cts_hold_margin 5
 set route_setup_margin 0
 set route_hold_margin 15
 set route_slew_margin 25
+set scan_enable_fanout 16
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
 
 # repair on the routed database
 # Whatever extraction still finds below these margins is repaired by flavour swaps, which
