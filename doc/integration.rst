@@ -199,8 +199,16 @@ at the typical corner (0.7 V), which the sign-off judges, and 1.47% on VDD and
 2.0035% on VSS (12.62 mV) at the slow corner (0.63 V), over the 2% by 0.02 mV,
 and 1.29% on VDD and 2.0187% on VSS (15.5 mV) at the fast corner (0.77 V), over
 the 2% by 0.14 mV. A chip budget should take the block's VSS rise as 12.7 mV at
-the slow corner and 15.6 mV at the fast corner until a later layout adds to its
+the slow corner and 15.6 mV at the fast corner until a later release adds to its
 VSS grid.
+
+The grid of the coming release 1.1 keeps the same lattice and the same origin, so
+the chip's M9 connections need not change. Run route-48-l, the first layout with
+that grid, is not released, since its scan enable breaks the slew limit. The
+sign-off's IR checks read on it 0.73% on VDD and 1.11% on VSS at the slow corner
+(7.0 mV), 0.59% and 0.90% at the typical corner, and 0.51% and 0.75% at the fast
+corner (5.8 mV), the same on its ECO database within 0.01%. Once release 1.1 is
+made, a chip budget can take the block's drop as its release figures.
 
 Scan
 ====

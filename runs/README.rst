@@ -352,3 +352,34 @@ each run that decided something is beside this table.
      - router: 14,238 markers after the first pass, 13 min 13 s (18,221 and 35 min 49 s in route-48-i)
      - trial on its placement 2.41% / 2.11% at one buffer in a tag-array channel
      - `vss_rise.rst`
+   * - route-48-k
+     - ``make gds`` (fourteen threads) at 6cd8733 with the repair stage's slew step: the first layout
+       with the release 1.1 grid (M5 pairs every 2.7 um); sign-off of scc (``make record``, record not
+       kept)
+     - 48
+     - GDS, sign-off of scc: **FAIL** on electrical only (scan enable slew 361.1 ps at SS, 383.8 ps at
+       FF, limit 320)
+     - +26.3 (TT +151.0, FF +217.1), sign-off
+     - 0
+     - +20.4 at SS, +15.8 at TT, +9.4 at FF (estimate), sign-off
+     - 0
+     - router: 16,384, 2,822, 2,112, 55, 5, 5, 0 markers, clean after 1 h 13 min 37 s; sign-off drc 0
+       (40,481 stock markers)
+     - IR 0.59% / 0.90% at TT, 85.07 mW; skew 55.7 ps, port skew 38.2 ps
+     - `route_48_k.rst`
+   * - route-48-l
+     - route-48-k from the clock tree with the repair at global route to 25% under the slew and
+       capacitance limits (35ea610); ``make record`` (record not kept), the project's checks,
+       ``make eco-checks eco-views check-ir``, and the ECO's sign-off
+     - 48
+     - GDS, ECO, views; sign-off of scc **FAIL** on electrical only (scan enable slew 331.9 ps at SS,
+       353.1 ps at FF); every project check and ``make check-ir`` pass
+     - +8.7 (TT +146.9, FF +213.7), sign-off
+     - 0
+     - +21.2 at SS, +16.6 at TT, +8.7 at FF (estimate), sign-off
+     - 0
+     - router: 16,165, 2,811, 1,994, 67, 2, 2, 0 markers, clean after 1 h 4 min 18 s; sign-off drc 0
+       (40,556 stock markers)
+     - 43,368 cells, SLVT 4.8%; IR scc 0.73% / 1.11% (SS), 0.59% / 0.90% (TT), 0.51% / 0.75% (FF);
+       insertion 255.9 / 204.1 / 177.9 ps, skew 56.0 / 50.3 / 48.8 ps
+     - `route_48_l.rst`

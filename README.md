@@ -6,6 +6,27 @@
 
 The ECO database of release 1.0 (run release-1.0), the layout that is handed off: route-48-i's layout after detailed routing and fill, with 31 cells swapped to the faster flavour for the kit update. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS.
 
+## Release 1.1 in preparation
+
+Release 1.1 is to be a new layout of the frozen RTL with the power grid that the specification now gives (section Power grid), then the kit update ECO on it. It is not declared yet: release 1.0 below stays the release that is handed off, and `runs/signoff.csv` keeps its figures.
+
+- The grid keeps release 1.0's bump lattice (9 VDD and 6 VSS sites over the core), rails, M6 pairs and M9, and replaces the single-cut stacks from M5 to M8 by M7 pairs of 0.288 um over every other M5 pair, with M5 pairs every 2.7 um and M8 straps every 2.7 um. Every via lies inside the two straps that it joins, so no M6 or M7 shape is wider than 0.288 um and every array holds several cuts. The causes of release 1.0's VSS rise and the grid trials are in runs/vss_rise.rst, and the review of the grid plan is DR-20 to DR-30 in doc/design_review.rst.
+- Run route-48-l (commit 35ea610, `make gds THREADS=14`, runs/route_48_l.rst): detailed routing was clean after 1 h 4 min at fourteen threads, against 3 h 44 min in release 1.0's run; 342,637 um of wire and 499,119 vias (342,297 um and 493,167).
+- Its sign-off (`signoff run signoff/scc.toml`) passed every check but electrical, and so did every project check and `make check-ir`. Static IR drop at TT on the workload's 85.07 mW is 0.59% (4.14 mV) on VDD and 0.90% (6.33 mV) on VSS, both at state macro 0, against 1.27% and 1.90% in release 1.0. Setup +8.7 ps at SS (+23.1 ps in release 1.0, since the repair stage's margin round ended one path over its 5 ps), hold +21.2, +16.6 and +8.7 ps at SS, TT and FF (FF an estimate; +8.1 ps in release 1.0), insertion 255.9 ps and skew 56.0 ps at SS, SLVT 4.8%, 0 DRC markers outside the stock classes. The kit update ECO on it took 72 flavour swaps, and its sign-off failed on the same electrical items and on record (against release 1.0's figures) and passed the rest, frozen among them.
+- **Open: slew of the scan enable at the tracker's clock gates.** The branches of the scan enable that reach the tracker's clock gates and their clones, 57 loads behind one BUFx24, read 331.9 ps at SS and 353.1 ps at FF against the 320 ps limit (361.1 and 383.8 ps in run route-48-k, before the repair at global route worked to 25% under the limit). The repair cannot split a net's loads, so the flow now splits every scan enable net of more than 16 loads by position behind buffers of its own at global route (commit 6a5fe94). A layout with that split, its sign-off, `make record` and the release run from a clean checkout are still to be made.
+- Static IR drop of route-48-l on both databases, from the sign-off's own power and IR checks (TT in the sign-off, SS and FF by `make check-ir`); the worst VSS point is state macro 0 at every corner. Every figure is under the 1.8% aim.
+
+| database | SS (0.63 V), VDD / VSS | TT (0.70 V), VDD / VSS | FF (0.77 V), VDD / VSS |
+| --- | --- | --- | --- |
+| scc, route-48-l | 0.73% / 1.11% (84.67 mW) | 0.59% / 0.90% (85.07 mW) | 0.51% / 0.75% (88.71 mW) |
+| scc_eco, route-48-l | 0.73% / 1.11% (84.78 mW) | 0.59% / 0.90% (85.20 mW) | 0.51% / 0.76% (88.87 mW) |
+| scc, release 1.0 | 1.46% / 1.97% | 1.27% / 1.90% | not measured |
+| scc_eco, release 1.0 | 1.47% / **2.0035%** | 1.28% / 1.93% | 1.29% / **2.0187%** |
+
+- The sign-off's IR analysis loads each macro with its own Liberty power on the workload plus the limits' macro power, 2.57 + 4.0 = 6.57 mW for a tag macro and 4.98 + 6.0 = 10.98 mW for a state macro, so the macros make up 74.5 of the 85.0 mW on the grid. The requirements give 4 and 6 mW, 44 mW for the ten, about 30 mW less. The targets stand on the sign-off's basis. The trial analysis gives both bases at each corner (estimates, runs/route_48_k.rst).
+
+Release 1.0 is rebuilt by `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit ebed15f.
+
 ## Release 1.0
 
 **Release 1.0 is commit ebed15f.** Run release-1.0 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of that commit, with `build/` an empty folder, started at 06:52 on 2026-12-21 (runs/release_1_0.rst). It built every stage from the RTL to GDS in 4 h 32 min; the end of a session cut it off in its first sign-off, and the same command, run again in the same checkout, rebuilt no stage and carried out the rest: both sign-offs, every project check, the kit update ECO, the hand-off views and both sign-offs at the release bars. The release run took 6 h 40 min 51 s of wall time in all (4 h 32 min to the GDS, 2 h 8 min for the rest).
@@ -33,7 +54,7 @@ All are written by `make eco-views` from the ECO database `build/scc_eco/6_final
 
 ### Open at release 1.0
 
-- **Unmet at the slow and fast corners: static IR drop on VSS.** The sign-off judges IR drop at its typical corner (TT, 0.7 V), where both databases pass. The specification also gives the 2% as 12.6 mV at 0.63 V, and run ir-ss, the sign-off's `power` and `ir` checks at SS on release-1.0's databases, reads 12.62 mV (2.0035%) on VSS on the ECO database, over by 0.02 mV, at the clock buffer `clkbuf_2_2_0_clk_regs` near the centre (1.47% on VDD; 1.97% and 1.46% before the ECO). Run ir-ff, the same checks at FF (0.77 V) on the ECO database, reads 2.0187% (15.5 mV) on VSS, over by 0.14 mV, and 1.29% on VDD at 88.75 mW; the database before the ECO was not measured at FF, because that run was cut off by a machine shutdown that also took the release databases. The remedy, one more VSS strap or a second cut in the VSS stacks on M6 and M7 near the centre, needs a new grid and so a new layout, and is not in release 1.0.
+- **Unmet at the slow and fast corners: static IR drop on VSS.** The sign-off judges IR drop at its typical corner (TT, 0.7 V), where both databases pass. The specification also gives the 2% as 12.6 mV at 0.63 V, and run ir-ss, the sign-off's `power` and `ir` checks at SS on release-1.0's databases, reads 12.62 mV (2.0035%) on VSS on the ECO database, over by 0.02 mV, at the clock buffer `clkbuf_2_2_0_clk_regs` near the centre (1.47% on VDD; 1.97% and 1.46% before the ECO). Run ir-ff, the same checks at FF (0.77 V) on the ECO database, reads 2.0187% (15.5 mV) on VSS, over by 0.14 mV, and 1.29% on VDD at 88.75 mW; the database before the ECO was not measured at FF, because that run was cut off by a machine shutdown that also took the release databases. The remedy needs a new grid and so a new layout, and is not in release 1.0. The grid of the coming release 1.1 reads 1.11% on VSS at SS and 0.75% at FF on run route-48-l (above).
 - Thin margins, all on the ECO database unless named: setup at SS +6.0 ps (one round of swaps over the repair stage's 5 ps margin); the VSS drop 1.93% against 2% at the typical corner (1.90% before the ECO), since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm, so a heavier load on the block's supply would need more straps; the worst slew at SS 308.9 ps against 320 ps (319.2 ps on the database before the ECO); hold at FF +8.8 ps (+8.1 ps before the ECO), into a tag macro's write data, an estimate.
 - Estimates: every figure on a path to or from a macro rests on the macros' typical-only timing views, among them hold at FF above and the review paths DR-10 (+22.4 ps) and DR-11 (+513.3 ps); the macros' power, and so the IR drop, rests on what their views state.
 - The repair stage on the routed database swaps cell flavours only; it adds no hold buffers.
@@ -84,7 +105,7 @@ With the raised capacitance and before the swaps, setup at SS read -14.0 ps on o
 - Closed for release 1.0: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
 - The locked limits estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²).
 - The repair stage on the routed database makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
-- Open: the items under "Open at release 1.0".
+- Open: the items under "Open at release 1.0", and release 1.1 with them (see "Release 1.1 in preparation": the grid that ends the VSS miss is built and measured, and the scan enable's slew on that layout is the open item).
 
 ## Using the repository
 
@@ -95,9 +116,9 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - `signoff run signoff/scc.toml --early build/scc/3_place.odb`,
 - `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets.
 
-Other targets: `make model` runs the two Murphi protocol models (needs the Debian package `rumur`).
+Other targets: `make model` runs the two Murphi protocol models (needs the Debian package `rumur`). `make ir-trial` runs the trial IR analysis of the placed design (`scripts/ir_trial.tcl`, OpenROAD's `analyze_power_grid` with the sign-off's bump sites as sources and 0.1 activity at every input) at SS, TT and FF, with the macros loaded as the sign-off loads them and as the requirements give them; its figures are estimates for judging a grid before routing.
 
-The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. `make release` runs `make signoff` and then both sign-offs again at the release bars (`--release`, with nothing open), into `build/signoff/release_scc` and `build/signoff/release_scc_eco`. `make record` renews `runs/signoff.csv` from both databases, and is used only after a change that moves the figures.
+The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. Last, `make check-ir` runs the sign-off's own power and IR checks at SS and at FF on both databases (`signoff/scc_ir_ss.toml`, `scc_ir_ff.toml`, `scc_eco_ir_ss.toml`, `scc_eco_ir_ff.toml`), each into its own folder under `build/signoff`, since the sign-off judges IR at TT; a miss fails `make signoff`, and a bad case fed at one point of each rail (`tests/cases/scc_ir_one_site.toml`) must fail on IR. `make release` runs `make signoff` and then both sign-offs again at the release bars (`--release`, with nothing open), into `build/signoff/release_scc` and `build/signoff/release_scc_eco`. `make record` renews `runs/signoff.csv` from both databases, and is used only after a change that moves the figures.
 
 `make views` writes the hand-off views of the final database into `build/scc/views`: the abstract LEF, the netlist, the SPEF, the GDS, the pin order along each edge (`scc_pins.csv`), the constraints of each mode with this layout's port budgets, and a Liberty timing model for SS, TT and FF, each written in a session of its own.
 
