@@ -85,8 +85,10 @@ tree database the split, with the rest of the global-route stage, read:
 
 Each was run by the stage's script alone on a copy of this run's ``4_cts.odb``, in a folder of its
 own at four threads. With groups of at most 32, scan flops' SE pins still read up to 240 ps, as much
-as the tracker's gates read at global route in route-48-k, so groups of 16 were taken. The layout
-with the split has not been routed yet.
+as the tracker's gates read at global route in route-48-k, so groups of 16 were taken. The flow's
+own global-route stage at 6a5fe94 (``make build/scc/5_1_grt.odb THREADS=14``, from this run's clock
+tree) then read the same: 652 buffers, no overflow, setup -5.3 ps at SS after repair, hold +26.7 ps
+(SS) and +13.5 ps (FF). The layout with the split has not been routed yet.
 
 
 Project checks and the ECO
