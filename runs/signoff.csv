@@ -2,32 +2,32 @@ name,figure,value
 scc,bench_acquire_cycles,267
 scc,bench_lookup_cycles,4095
 scc,bench_release_cycles,8219
-scc,cell_area_um2,6534.67
+scc,cell_area_um2,6732.29
 scc,core_area_um2,17668.1
 scc,die_area_um2,20055.9
-scc,excepted_endpoints,1510
+scc,excepted_endpoints,1506
 scc,exceptions,11
-scc,hold_slack_ns,0.008057
+scc,hold_slack_ns,0.007556
 scc,max_delays_ns,1.111
 scc,period_ns,1.111
-scc,power_mw,84.9776
-scc,setup_slack_ns,0.023114
+scc,power_mw,85.0925
+scc,setup_slack_ns,0.006713
 scc,synth_cells,37470
-scc,timed_endpoints,31481
-scc,wire_length_um,342297
+scc,timed_endpoints,31487
+scc,wire_length_um,348475
 scc_eco,bench_acquire_cycles,267
 scc_eco,bench_lookup_cycles,4095
 scc_eco,bench_release_cycles,8219
-scc_eco,cell_area_um2,6534.67
+scc_eco,cell_area_um2,6732.29
 scc_eco,core_area_um2,17668.1
 scc_eco,die_area_um2,20055.9
-scc_eco,excepted_endpoints,1510
+scc_eco,excepted_endpoints,1506
 scc_eco,exceptions,11
-scc_eco,hold_slack_ns,0.008824
+scc_eco,hold_slack_ns,0.009143
 scc_eco,max_delays_ns,1.111
 scc_eco,period_ns,1.111
-scc_eco,power_mw,85.0999
-scc_eco,setup_slack_ns,0.006046
+scc_eco,power_mw,85.2169
+scc_eco,setup_slack_ns,0.020181
 scc_eco,synth_cells,37470
-scc_eco,timed_endpoints,31481
-scc_eco,wire_length_um,342297
+scc_eco,timed_endpoints,31487
+scc_eco,wire_length_um,348475
