@@ -383,3 +383,19 @@ each run that decided something is beside this table.
      - 43,368 cells, SLVT 4.8%; IR scc 0.73% / 1.11% (SS), 0.59% / 0.90% (TT), 0.51% / 0.75% (FF);
        insertion 255.9 / 204.1 / 177.9 ps, skew 56.0 / 50.3 / 48.8 ps
      - `route_48_l.rst`
+   * - route-48-m
+     - route-48-l's clock tree database with the scan enable split at global route (flow of 6a5fe94;
+       ``make gds`` and ``make record`` at fourteen threads), the project's checks, ``make eco-checks
+       eco-views check-ir``
+     - 48
+     - GDS, ECO, views; **SIGNOFF PASS** for scc and scc_eco (record written to ``runs/signoff.csv``);
+       every project check and ``make check-ir`` pass
+     - +6.7 (TT +148.8, FF +213.7), sign-off
+     - 0
+     - +25.3 at SS, +17.0 at TT, +7.6 at FF (estimate), sign-off
+     - 0
+     - router: 12,000, 2,319, 1,760, 49, 10, 2, 2, 0 markers, clean after 1 h 14 min 50 s; sign-off drc
+       0 (40,634 stock markers)
+     - 44,024 cells, SLVT 4.8%; worst slew 267.3 ps at SS; IR scc 0.73% / 1.11% (SS), 0.59% / 0.90%
+       (TT), 0.51% / 0.75% (FF); insertion 255.5 / 203.8 / 177.7 ps, skew 56.2 / 50.4 / 48.5 ps
+     - `route_48_m.rst`
