@@ -194,21 +194,23 @@ by 25 um. This share belongs to the block alone. The drop of the chip grid down
 to those sites adds to it and must fit in the chip's own share. The chip's M9
 connections must be at least as dense as those sites.
 
-Release 1.0 measures, with the workload's power, 1.28% on VDD and 1.93% on VSS
-at the typical corner (0.7 V), which the sign-off judges, and 1.47% on VDD and
-2.0035% on VSS (12.62 mV) at the slow corner (0.63 V), over the 2% by 0.02 mV,
-and 1.29% on VDD and 2.0187% on VSS (15.5 mV) at the fast corner (0.77 V), over
-the 2% by 0.14 mV. A chip budget should take the block's VSS rise as 12.7 mV at
-the slow corner and 15.6 mV at the fast corner until a later release adds to its
-VSS grid.
+Release 1.1 measures, with the workload's power, on the ECO database that is
+handed off, 0.73% on VDD and 1.12% on VSS (7.0 mV) at the slow corner (0.63 V),
+0.59% and 0.90% (6.3 mV) at the typical corner (0.7 V), which the sign-off
+judges, and 0.51% and 0.76% (5.8 mV) at the fast corner (0.77 V); the database
+before the kit update reads the same within 0.01%. Every figure is under 1.8%,
+so the chip grid above keeps at least a tenth of the 2% budget. A chip
+budget can take the block's drop as 7.1 mV on VSS and 4.6 mV on VDD at the slow
+corner and 5.9 mV and 4.0 mV at the fast corner.
 
-The grid of the coming release 1.1 keeps the same lattice and the same origin, so
-the chip's M9 connections need not change. Run route-48-l, the first layout with
-that grid, is not released, since its scan enable breaks the slew limit. The
-sign-off's IR checks read on it 0.73% on VDD and 1.11% on VSS at the slow corner
-(7.0 mV), 0.59% and 0.90% at the typical corner, and 0.51% and 0.75% at the fast
-corner (5.8 mV), the same on its ECO database within 0.01%. Once release 1.1 is
-made, a chip budget can take the block's drop as its release figures.
+Release 1.1 keeps release 1.0's lattice and origin: 9 VDD and 6 VSS sites over
+the core, a VDD site 14 um east and 13 um north of the block's origin (modulo 50
+um) and the VSS sites offset by 25 um in x and y, so the chip's M9 connections
+need not change. Its grid inside the block is new (*Kaitaia-SCC Specification*,
+section Power grid). Release 1.0 read up to 1.47% on VDD and 2.0187% on VSS
+(15.5 mV, at the fast corner), over the 2%; a chip that still uses release 1.0's
+views must budget its VSS rise as 12.7 mV at the slow corner and 15.6 mV at the
+fast corner.
 
 Scan
 ====
@@ -241,11 +243,14 @@ Hand-off views
 The views are written from the ECO database, which carries the kit update. It
 holds no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the
 raised wire capacitance, so the chip must use the updated kit with these views.
-Release 1.0 is commit ebed15f. Its views come from the ECO database
-``build/scc_eco/6_final.odb`` of run release-1.0, which built every stage from a
-clean checkout of that commit with ``make release THREADS=14 SIGNOFF_JOBS=12``
-and whose sign-off of that database (``signoff/scc_eco.toml``) ended in SIGNOFF
-PASS at the release bars. The views cover the modes ``func`` and ``shift`` and
+Release 1.1 is commit 3a45e31. Its views come from the ECO database
+``build/scc_eco/6_final.odb`` of run release-1.1, which built every stage from a
+clean checkout with ``make release THREADS=14 SIGNOFF_JOBS=12``, and whose
+sign-off of that database (``signoff/scc_eco.toml``) ended in SIGNOFF PASS at
+the release bars. They replace release 1.0's (commit ebed15f, run release-1.0),
+whose layout differs in the grid, in the buffers that global route adds and in
+every wire; ports, pins, pin order, outline and macro places are the same. The
+views cover the modes ``func`` and ``shift`` and
 the corners SS (0.63 V, 100 C), TT and FF of the sign-off. Each later delivery
 states the release, the run and the sign-off result of the database that it
 comes from.

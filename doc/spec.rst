@@ -1172,10 +1172,10 @@ At the state macro, 15 um from its VSS site, the sum is about 3.2 + 4.3 + 0.2 =
 7.7 mV (1.1%) on VSS. The trial analysis of the grid with M5 pairs every 5.4 um
 read 8.8 mV (1.26%) on VSS at the state macro and 8.5 mV (1.22%) on VDD on
 release 1.0's placement, against 12.4 mV (1.77%) and 9.8 mV (1.40%) for the
-grid of release 1.0 (runs/vss_rise.rst). On the layout of run route-48-l the
-sign-off reads 0.73% on VDD and 1.11% on VSS at SS, 0.59% and 0.90% at TT, and
-0.51% and 0.75% at FF, every worst VSS point at state macro 0
-(runs/route_48_l.rst).
+grid of release 1.0 (runs/vss_rise.rst). On the layout of release 1.1 (run
+route-48-m, runs/route_48_m.rst) the sign-off reads 0.73% on VDD and 1.11% on
+VSS at SS, 0.59% and 0.90% at TT, and 0.51% and 0.75% at FF, every worst VSS
+point at state macro 0, and the ECO database the same within 0.01%.
 
 Scan
 ====

@@ -399,3 +399,23 @@ each run that decided something is beside this table.
      - 44,024 cells, SLVT 4.8%; worst slew 267.3 ps at SS; IR scc 0.73% / 1.11% (SS), 0.59% / 0.90%
        (TT), 0.51% / 0.75% (FF); insertion 255.5 / 203.8 / 177.7 ps, skew 56.2 / 50.4 / 48.5 ps
      - `route_48_m.rst`
+   * - release-1.1
+     - clean clone at 57ac1d2, ``make gds eco`` (fourteen threads); moved on to 3a45e31 (changes under
+       ``runs/`` only) and ``make release THREADS=14 SIGNOFF_JOBS=12``, which rebuilt no stage
+     - 48
+     - GDS, both sign-offs at the release bars (**SIGNOFF PASS** for scc and scc_eco, record 18 of
+       18 items each), every project check and ``make check-ir`` pass, hand-off views of the ECO
+       database
+     - scc +6.7 (TT +148.8, FF +213.7); scc_eco +20.2 after 62 swaps (TT +141.4, FF +208.7);
+       sign-off
+     - 0
+     - scc +25.3 at SS, +17.0 at TT, +7.6 at FF; scc_eco +25.1, +17.0, +9.1 (FF an estimate);
+       sign-off
+     - 0
+     - router: 12,000, 2,319, 1,760, 49, 10, 2, 2 and 0 markers, as route-48-m; 1 h 26 min; sign-off
+       drc and routing 0
+     - netlist, floorplan, placed and tree databases bit-identical to route-48-m's, the final DEF,
+       netlist and SPEF identical, the GDS identical in content, every sign-off figure the same but
+       for the RTL simulation's wall time; IR on scc_eco 0.73% / 1.12% (SS), 0.59% / 0.90% (TT),
+       0.51% / 0.76% (FF); 3 h 59 min in all
+     - `release_1_1.rst`

@@ -4,41 +4,51 @@
 
 ![layout](runs/scc_eco_layout.png)
 
-The ECO database of release 1.0 (run release-1.0), the layout that is handed off: route-48-i's layout after detailed routing and fill, with 31 cells swapped to the faster flavour for the kit update. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS.
+The ECO database of release 1.1 (run release-1.1), the layout that is handed off: the frozen RTL laid out anew on the grid of release 1.1, after detailed routing and fill, with 62 cells swapped to the faster flavour for the kit update. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS; run route-48-m drew the same picture (byte for byte).
 
-## Release 1.1 in preparation
+## Release 1.1
 
-Release 1.1 is to be a new layout of the frozen RTL with the power grid that the specification now gives (section Power grid), then the kit update ECO on it. It is not declared yet: release 1.0 below stays the release that is handed off, and `runs/signoff.csv` keeps its figures.
+**Release 1.1 is commit 3a45e31.** Run release-1.1 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout, with `build/` an empty folder under /var/cache (runs/release_1_1.rst). The checkout was cloned at commit 57ac1d2 at 01:19 on 2026-12-22, and `make gds eco THREADS=14` built every stage of both databases there; it was then moved on to 3a45e31, whose two commits since change only files under `runs/` (the record of the figures that the sign-off compares with among them, written by `make record` on run route-48-m's identical databases), and `make release THREADS=14 SIGNOFF_JOBS=12` rebuilt no stage and carried out both sign-offs, every project check, the hand-off views, `make check-ir` and both sign-offs at the release bars. It ended at 05:18 with exit status 0. The release run took 3 h 59 min of wall time (2 h 50 min to the GDS of both databases, 26 min of it held while another run routed, and 1 h 9 min for `make release`), against 6 h 41 min for release 1.0.
 
-- The grid keeps release 1.0's bump lattice (9 VDD and 6 VSS sites over the core), rails, M6 pairs and M9, and replaces the single-cut stacks from M5 to M8 by M7 pairs of 0.288 um over every other M5 pair, with M5 pairs every 2.7 um and M8 straps every 2.7 um. Every via lies inside the two straps that it joins, so no M6 or M7 shape is wider than 0.288 um and every array holds several cuts. The causes of release 1.0's VSS rise and the grid trials are in runs/vss_rise.rst, and the review of the grid plan is DR-20 to DR-30 in doc/design_review.rst.
-- Run route-48-l (commit 35ea610, `make gds THREADS=14`, runs/route_48_l.rst): detailed routing was clean after 1 h 4 min at fourteen threads, against 3 h 44 min in release 1.0's run; 342,637 um of wire and 499,119 vias (342,297 um and 493,167).
-- Its sign-off (`signoff run signoff/scc.toml`) passed every check but electrical, and so did every project check and `make check-ir`. Static IR drop at TT on the workload's 85.07 mW is 0.59% (4.14 mV) on VDD and 0.90% (6.33 mV) on VSS, both at state macro 0, against 1.27% and 1.90% in release 1.0. Setup +8.7 ps at SS (+23.1 ps in release 1.0, since the repair stage's margin round ended one path over its 5 ps), hold +21.2, +16.6 and +8.7 ps at SS, TT and FF (FF an estimate; +8.1 ps in release 1.0), insertion 255.9 ps and skew 56.0 ps at SS, SLVT 4.8%, 0 DRC markers outside the stock classes. The kit update ECO on it took 72 flavour swaps, and its sign-off failed on the same electrical items and on record (against release 1.0's figures) and passed the rest, frozen among them.
-- **Open: slew of the scan enable at the tracker's clock gates.** The branches of the scan enable that reach the tracker's clock gates and their clones, 57 loads behind one BUFx24, read 331.9 ps at SS and 353.1 ps at FF against the 320 ps limit (361.1 and 383.8 ps in run route-48-k, before the repair at global route worked to 25% under the limit). The repair cannot split a net's loads, so the flow now splits every scan enable net of more than 16 loads by position behind buffers of its own at global route (commit 6a5fe94). A layout with that split, its sign-off, `make record` and the release run from a clean checkout are still to be made.
-- Static IR drop of route-48-l on both databases, from the sign-off's own power and IR checks (TT in the sign-off, SS and FF by `make check-ir`); the worst VSS point is state macro 0 at every corner. Every figure is under the 1.8% aim.
+- **scc (the layout before the kit update): SIGNOFF PASS** at the release bars (`signoff run signoff/scc.toml --release`, 29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and at the ordinary bars (29 checks), with `record` passing all 18 of its items (16 figures within their bounds) against `runs/signoff.csv`.
+- **scc_eco (the kit update ECO, the database handed off): SIGNOFF PASS** at the release bars (`signoff run signoff/scc_eco.toml --release`, 30 checks passed; antenna, rebuilt, levels and faults not applicable), and at the ordinary bars (30 checks), with `record` passing all 18 items.
+- Every project check passed on both databases, among them the sign-off's power and IR checks at SS and FF on both (`make check-ir`, with its bad case failing on IR as it should), and `signoff/pending` holds nothing open (the project has no `tb/pending`).
+- What is new: the grid of the Kaitaia-SCC Specification, section Power grid (M5 pairs every 2.7 um, M7 pairs of 0.288 um over every other M5 pair in place of the single-cut stacks from M5 to M8, M8 straps every 2.7 um, a grid halo of 1 um; every via lies inside the two straps that it joins, so no M6 or M7 shape is wider than 0.288 um and every array holds several cuts), the repair at global route to 25% under the slew and capacitance limits, the split of the scan enable's nets into groups of at most 16 loads at global route, and a slew step in the repair stage. The RTL is frozen: `1_synth.v` is bit-identical to release 1.0's. Outline, pins, pin order, bump lattice and macro places are release 1.0's.
+- The layout is run route-48-m's (runs/route_48_m.rst): the same DEF, netlist, SPEF and GDS content, and every figure of the four sign-off reports equals route-48-m's but for the RTL simulation's wall time.
+- The causes of release 1.0's VSS rise, in order of size, are in runs/vss_rise.rst, and the review of the grid plan is DR-20 to DR-30 in doc/design_review.rst.
+
+Static IR drop of release 1.1, from the sign-off's own power and IR checks (TT in each sign-off, SS and FF by `make check-ir`, each in a folder of its own). Every figure is under the 1.8% aim; the worst VSS point is state macro 0 at every corner.
 
 | database | SS (0.63 V), VDD / VSS | TT (0.70 V), VDD / VSS | FF (0.77 V), VDD / VSS |
 | --- | --- | --- | --- |
-| scc, route-48-l | 0.73% / 1.11% (84.67 mW) | 0.59% / 0.90% (85.07 mW) | 0.51% / 0.75% (88.71 mW) |
-| scc_eco, route-48-l | 0.73% / 1.11% (84.78 mW) | 0.59% / 0.90% (85.20 mW) | 0.51% / 0.76% (88.87 mW) |
+| scc, release 1.1 | 0.73% / 1.11% (84.73 mW) | 0.59% / 0.90% (85.09 mW) | 0.51% / 0.75% (88.73 mW) |
+| scc_eco, release 1.1 | 0.73% / 1.12% (84.84 mW) | 0.59% / 0.90% (85.22 mW) | 0.51% / 0.76% (88.89 mW) |
 | scc, release 1.0 | 1.46% / 1.97% | 1.27% / 1.90% | not measured |
 | scc_eco, release 1.0 | 1.47% / **2.0035%** | 1.28% / 1.93% | 1.29% / **2.0187%** |
 
-- The sign-off's IR analysis loads each macro with its own Liberty power on the workload plus the limits' macro power, 2.57 + 4.0 = 6.57 mW for a tag macro and 4.98 + 6.0 = 10.98 mW for a state macro, so the macros make up 74.5 of the 85.0 mW on the grid. The requirements give 4 and 6 mW, 44 mW for the ten, about 30 mW less. The targets stand on the sign-off's basis. The trial analysis gives both bases at each corner (estimates, runs/route_48_k.rst).
+The sign-off's IR analysis loads each macro with its own Liberty power on the workload plus the limits' macro power, 2.57 + 4.0 = 6.57 mW for a tag macro and 4.98 + 6.0 = 10.98 mW for a state macro, so the macros make up 74.5 of the 85.1 mW on the grid. The requirements give 4 and 6 mW, 44 mW for the ten, about 30 mW less. The targets stand on the sign-off's basis. The trial analysis gives both bases at each corner (estimates, runs/route_48_k.rst).
 
-Release 1.0 is rebuilt by `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of commit ebed15f.
+Against release 1.0 (runs/release_1_1.rst has the whole table for both databases):
 
-## Release 1.0
+| figure | release 1.0 | release 1.1 |
+| --- | --- | --- |
+| detailed routing at fourteen threads | 3 h 44 min (router) | 1 h 26 min (router; 1 h 14 min 50 s in route-48-m), both on a shared machine |
+| wire, vias | 342,297 um, 493,167 | 348,475 um, 505,959 |
+| setup SS / TT / FF, scc | +23.1 / +148.5 / +216.7 ps | +6.7 / +148.8 / +213.7 ps |
+| setup SS, scc_eco | +6.0 ps | +20.2 ps |
+| hold SS / TT / FF, scc (FF an estimate) | +28.8 / +19.2 / +8.1 ps | +25.3 / +17.0 / +7.6 ps |
+| worst slew at SS, scc / scc_eco (limit 320 ps) | 319.2 / 308.9 ps | 267.3 / 283.8 ps |
+| insertion and skew at SS, scc | 242.8 and 53.3 ps | 255.5 and 56.2 ps |
+| cells, SLVT share (scc) | 43,093, 4.6% | 44,024, 4.8% |
+| ECO flavour swaps | 31 | 62 |
 
-**Release 1.0 is commit ebed15f.** Run release-1.0 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of that commit, with `build/` an empty folder, started at 06:52 on 2026-12-21 (runs/release_1_0.rst). It built every stage from the RTL to GDS in 4 h 32 min; the end of a session cut it off in its first sign-off, and the same command, run again in the same checkout, rebuilt no stage and carried out the rest: both sign-offs, every project check, the kit update ECO, the hand-off views and both sign-offs at the release bars. The release run took 6 h 40 min 51 s of wall time in all (4 h 32 min to the GDS, 2 h 8 min for the rest).
-
-- **scc (the layout before the kit update): SIGNOFF PASS** at the release bars (`signoff run signoff/scc.toml --release`, 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable), and at the ordinary bars (29 checks), with `record` passing 18 of 18 figures against `runs/signoff.csv`.
-- **scc_eco (the kit update ECO, the database handed off): SIGNOFF PASS** at the release bars (`signoff run signoff/scc_eco.toml --release`, 30 checks passed, antenna, rebuilt, levels and faults not applicable), and at the ordinary bars (30 checks), with `record` passing 18 of 18.
-- Every project check passed on both databases, and `signoff/pending` holds nothing open (the project has no `tb/pending`).
-- The layout is route-48-i's and the ECO is eco-48-i-c's: the netlist and the floorplan, placed and clock tree databases are bit-identical, the final DEF and netlist are identical, the GDS is identical in content, and every figure of both sign-off reports equals the earlier run's but for the RTL simulation's wall time.
+- Setup at SS on scc is thinner (+6.7 ps against +23.1): the layout has 931 more cells than release 1.0's (the split's 652 buffers among them) and 6,178 um more wire, setup read -9.9 ps after routing, and the repair stage on the routed database swaps flavours until no endpoint is under its 5 ps margin and stops there. On scc_eco it is wider (+20.2 against +6.0 ps), since the ECO's one round of 62 swaps took it past the margin.
+- Hold at FF is +7.6 ps against +8.1, an estimate into a tag macro's address (`lookup.way[3].tag_way.ram.macro/addr_in[0]`), whose timing view is typical only; global route repaired it to +13.5 ps, and extraction after routing read 5.9 ps less, as in release 1.0.
+- The worst slew is 267.3 ps at SS against 319.2 ps. The net behind it in the first layouts on the new grid was the scan enable's branch to the tracker's clock gates, 57 loads behind one BUFx24 (331.9 ps at SS in run route-48-l); the flow now splits every scan enable net of more than 16 loads into groups by position behind buffers of their own.
 
 ### Hand-off views
 
-All are written by `make eco-views` from the ECO database `build/scc_eco/6_final.odb` of run release-1.0 (with its `6_final.spef` and `6_final.gds`), into `build/scc_eco/views`. They carry the kit update: the parasitics use the raised wire capacitance, and no cell is a banned one. doc/integration.rst gives their use.
+All are written by `make eco-views` from the ECO database `build/scc_eco/6_final.odb` of run release-1.1 (with its `6_final.spef` and `6_final.gds`), into `build/scc_eco/views`. They carry the kit update: the parasitics use the raised wire capacitance, and no cell is a banned one. doc/integration.rst gives their use.
 
 | view | file | covers |
 | --- | --- | --- |
@@ -52,60 +62,71 @@ All are written by `make eco-views` from the ECO database `build/scc_eco/6_final
 
 `make views` writes the same set from the database before the kit update into `build/scc/views`, for comparison only.
 
-### Open at release 1.0
+### Open at release 1.1
 
-- **Unmet at the slow and fast corners: static IR drop on VSS.** The sign-off judges IR drop at its typical corner (TT, 0.7 V), where both databases pass. The specification also gives the 2% as 12.6 mV at 0.63 V, and run ir-ss, the sign-off's `power` and `ir` checks at SS on release-1.0's databases, reads 12.62 mV (2.0035%) on VSS on the ECO database, over by 0.02 mV, at the clock buffer `clkbuf_2_2_0_clk_regs` near the centre (1.47% on VDD; 1.97% and 1.46% before the ECO). Run ir-ff, the same checks at FF (0.77 V) on the ECO database, reads 2.0187% (15.5 mV) on VSS, over by 0.14 mV, and 1.29% on VDD at 88.75 mW; the database before the ECO was not measured at FF, because that run was cut off by a machine shutdown that also took the release databases. The remedy needs a new grid and so a new layout, and is not in release 1.0. The grid of the coming release 1.1 reads 1.11% on VSS at SS and 0.75% at FF on run route-48-l (above).
-- Thin margins, all on the ECO database unless named: setup at SS +6.0 ps (one round of swaps over the repair stage's 5 ps margin); the VSS drop 1.93% against 2% at the typical corner (1.90% before the ECO), since the stacks from M5 to M8 take single cuts on M6 and M7 to keep their pads within 640 nm, so a heavier load on the block's supply would need more straps; the worst slew at SS 308.9 ps against 320 ps (319.2 ps on the database before the ECO); hold at FF +8.8 ps (+8.1 ps before the ECO), into a tag macro's write data, an estimate.
-- Estimates: every figure on a path to or from a macro rests on the macros' typical-only timing views, among them hold at FF above and the review paths DR-10 (+22.4 ps) and DR-11 (+513.3 ps); the macros' power, and so the IR drop, rests on what their views state.
+- Thin margins: setup at SS +6.7 ps on scc (the repair stage's 5 ps margin); hold at FF +7.6 ps on scc and +9.1 ps on scc_eco, both estimates into a tag macro's address.
+- Estimates: every figure on a path to or from a macro rests on the macros' typical-only timing views, among them hold at FF above and the review paths DR-10 (+34.2 ps on scc, +38.7 ps on scc_eco) and DR-11 (+520.5 and +517.2 ps); the macros' power, and so the IR drop, rests on what their views state.
+- The release run is two commands in one clean checkout (`make gds eco`, then `make release` once the record of the figures was committed); a single `make release` from a clean checkout of 3a45e31 has not been run.
 - The repair stage on the routed database swaps cell flavours only; it adds no hold buffers.
 - One mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
-- Detailed routing takes 3 h 16 min to 3 h 44 min at fourteen threads (3 h 44 min in the release run), twice what it took with whole via arrays, because of the single-cut stacks.
 - The unit assertions read the power-on reset by its hierarchical name in `scc`, because a port for it changed the synthesized netlist, so the units' assertions elaborate only inside `scc`.
-- The sign-off's DRC judges 42 sampled windows of 208; the kit has no LVS deck, so LVS traces metal and vias to the cells' pins; the RTL-to-netlist comparison rests on random cycles for 1,296 of 22,623 compare points (the tag macros' write data).
+- The sign-off's DRC judges 42 sampled windows of 208; the kit has no LVS deck, so LVS traces metal and vias to the cells' pins; the sign-off's netlist comparison runs with `scan_en` and `scan_mode` at 0 and leaves the scan outputs to `make check-scan`.
+- The sign-off judges IR at TT only; SS and FF are judged by the project's `make check-ir`, which runs the sign-off's own `power` and `ir` checks from committed configurations.
+
+## Release 1.0
+
+**Release 1.0 is commit ebed15f**, and it is rebuilt by `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout of that commit (run release-1.0, runs/release_1_0.rst: 6 h 40 min 51 s of wall time in two invocations, the first cut off by the end of a session). Both databases ended in SIGNOFF PASS at the release bars, with `record` passing 18 of 18 figures, and every project check passed. Release 1.1 replaces it.
+
+Open at release 1.0, and closed by release 1.1:
+
+- **Static IR drop on VSS over 2% at the slow and fast corners.** Run ir-ss, the sign-off's `power` and `ir` checks at SS on release-1.0's databases from an uncommitted working copy, read 12.62 mV (2.0035%) on VSS on the ECO database, over by 0.02 mV, at the clock buffer `clkbuf_2_2_0_clk_regs` near the centre; run ir-ff read 2.0187% (15.5 mV) at FF, over by 0.14 mV. The sign-off judges IR at TT, where it read 1.93%.
+- Detailed routing took 3 h 16 min to 3 h 44 min at fourteen threads, because the stacks from M5 to M8 took single cuts on M6 and M7 to keep their pads within 640 nm.
+- The worst slew at SS was 319.2 ps against 320 ps on scc.
 
 ## Targets and results
 
-Figures come from run release-1.0's sign-off of scc (the layout before the kit update) and the project's checks on it; run route-48-i measured the same figures on the same layout (runs/route_48_i.rst). `runs/signoff.csv` holds the figures of both sign-offs (names scc and scc_eco).
+Figures come from run release-1.1's sign-off of scc (the layout before the kit update) at the release bars and the project's checks on it; run route-48-m measured the same figures on the same layout (runs/route_48_m.rst). `runs/signoff.csv` holds the figures of both sign-offs (names scc and scc_eco).
 
 | target (Kaitaia-SCC requirements, items 5 and 8) | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +23.1 ps at SS, +148.5 ps at TT, +216.7 ps at FF; TNS 0 | release-1.0, sign-off |
-| hold | slack >= 0 | +28.8 ps (SS), +19.2 ps (TT), +8.1 ps (FF, an estimate: into a tag macro's write data, whose timing view is typical only), func and shift | release-1.0, sign-off |
-| APB clock | 10 ns, asynchronous | crossings check passes; APB paths timed at 10 ns | release-1.0, sign-off |
-| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 644 or 645 flops, 72 flops on pclk); shift setup +459.4 ps at SS; shift simulation through every chain of the final netlist passes | release-1.0, sign-off and `make check-scan` |
-| clock insertion delay | <= 350 ps | 242.8 ps at SS, 190.5 ps at TT, 168.5 ps at FF (latest sink, macro clock pins included); mean arrival 215.9 ps at SS | release-1.0, `make check-clock` and sign-off |
-| clock skew | <= 80 ps | 53.3 ps at SS, 44.5 ps at TT, 45.5 ps at FF, macro clock pins included | release-1.0, `make check-clock`; sign-off 53.3 ps |
-| clock slew at TT | sign-off's 60 ps | 27.2 ps, none of 7,162 register clock pins over | release-1.0, sign-off |
-| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 22.3 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.0, sign-off |
-| SLVT share | <= 35% of cells | 4.6% (1,989 of 43,093) | release-1.0, `make check-vt` |
-| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.02% at floorplan, 57.9% of the core at the end; every prefixed port on its edge | release-1.0, floorplan check and sign-off |
-| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.0, sign-off |
-| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.0, sign-off |
-| static IR drop | <= 2% per rail | 1.27% (VDD), 1.90% (VSS) at 84.98 mW on the workload, at the sign-off's typical corner (TT, 0.7 V); 1.46% and 1.97% at SS (0.63 V); FF not measured | release-1.0, sign-off; ir-ss |
-| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | release-1.0, sign-off bench |
-| release drain | 8,192 beats in <= 8,600 cycles | 8,219 | release-1.0, sign-off bench |
-| acquire | <= 275 cycles | 267 | release-1.0, sign-off bench |
-| size | about 50,000 cells | 37,470 synthesised (the specification's cap 75,000), 34,433 logic cells and 43,093 placed at the end | release-1.0, sign-off |
+| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +6.7 ps at SS, +148.8 ps at TT, +213.7 ps at FF; TNS 0 | release-1.1, sign-off |
+| hold | slack >= 0 | +25.3 ps (SS), +17.0 ps (TT), +7.6 ps (FF, an estimate: into a tag macro's address, whose timing view is typical only), func and shift | release-1.1, sign-off |
+| APB clock | 10 ns, asynchronous | crossings check passes; APB paths timed at 10 ns | release-1.1, sign-off |
+| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 644 or 645 flops, 72 flops on pclk); shift setup +459.5 ps at SS; shift simulation through every chain of the final netlist passes | release-1.1, sign-off and `make check-scan` |
+| clock insertion delay | <= 350 ps | 255.5 ps at SS, 203.8 ps at TT, 177.7 ps at FF (latest sink, macro clock pins included); mean arrival 216.7 ps at SS | release-1.1, `make check-clock` and sign-off |
+| clock skew | <= 80 ps | 56.2 ps at SS, 50.4 ps at TT, 48.5 ps at FF, macro clock pins included | release-1.1, `make check-clock`; sign-off 56.2 ps |
+| clock slew at TT | sign-off's 60 ps | 30.8 ps, none of 7,162 register clock pins over | release-1.1, sign-off |
+| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 36.8 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.1, sign-off |
+| SLVT share | <= 35% of cells | 4.8% (2,104 of 44,024) | release-1.1, `make check-vt` |
+| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.02% at floorplan, 59.0% of the core at the end; every prefixed port on its edge | release-1.1, floorplan check and sign-off |
+| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.1, sign-off |
+| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.1, sign-off |
+| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 85.09 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.11% at SS (0.63 V); 0.51% and 0.75% at FF (0.77 V) | release-1.1, sign-off; `make check-ir` |
+| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | release-1.1, sign-off bench |
+| release drain | 8,192 beats in <= 8,600 cycles | 8,219 | release-1.1, sign-off bench |
+| acquire | <= 275 cycles | 267 | release-1.1, sign-off bench |
+| size | about 50,000 cells | 37,470 synthesised (the specification's cap 75,000), 34,433 logic cells and 44,024 placed at the end | release-1.1, sign-off |
 
 ## Kit update ECO
 
-The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. `make eco` applies it to a run-time copy of the platform and runs the ECO on the signed-off database; in run release-1.0 it took the kit update by 31 flavour swaps, the same as run eco-48-i-c, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` (the raised extraction rules at every corner, the [frozen] table against the signed-off database). Its repair stage works up to its 5 ps setup margin: the earlier run eco-48-i-b stopped at +3.4 ps with 18 swaps, because the stage gave the timer its slack bound in seconds where the timer reads picoseconds, so it only ever selected the paths that missed (runs/eco_48_i.rst).
+The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. `make eco` applies it to a run-time copy of the platform and runs the ECO on the signed-off database; in run release-1.1 it took the kit update by 62 flavour swaps, the same as run route-48-m, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` (the raised extraction rules at every corner, the [frozen] table against the signed-off database).
 
 | target (Kaitaia-SCC requirements, item 10) | limit | measured | run |
 | --- | --- | --- | --- |
-| banned instances | none | 0 of 43,093 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.0 |
-| the targets of item 8 | as above | setup +6.0 ps (SS), +142.5 ps (TT), +212.3 ps (FF); hold +29.1, +19.1 and +8.8 ps (FF an estimate, into a tag macro's write data, whose timing view is typical only); insertion 246.1, 193.6 and 170.3 ps and skew 54.1, 45.9 and 45.8 ps at SS, TT and FF; clock slew 28.4 ps at TT; worst slew 308.9 ps at SS against 320 ps; SLVT 4.7%; IR drop 1.28% (VDD) and 1.93% (VSS) at 85.10 mW at the sign-off's typical corner, 1.47% and **2.0035% (VSS, over 2%)** at SS, and 1.29% and **2.0187% (VSS, over 2%)** at FF; DRC, LVS and routing clean | release-1.0, sign-off and the project's checks; ir-ss, ir-ff |
-| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 31 resized (flavour), 0 nets rerouted | release-1.0, sign-off |
+| banned instances | none | 0 of 44,024 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.1 |
+| the targets of item 8 | as above | setup +20.2 ps (SS), +141.4 ps (TT), +208.7 ps (FF); hold +25.1, +17.0 and +9.1 ps (FF an estimate, into a tag macro's address, whose timing view is typical only); insertion 259.3, 206.8 and 180.3 ps and skew 57.3, 51.4 and 49.5 ps at SS, TT and FF; clock slew 33.0 ps at TT; worst slew 283.8 ps at SS against 320 ps; SLVT 4.9%; IR drop 0.59% (VDD) and 0.90% (VSS) at 85.22 mW at the sign-off's typical corner, 0.73% and 1.12% at SS, and 0.51% and 0.76% at FF | release-1.1, sign-off, `make eco-checks` and `make check-ir` |
+| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 62 resized (flavour), 0 nets rerouted | release-1.1, sign-off |
 
-With the raised capacitance and before the swaps, setup at SS read -14.0 ps on one path (OpenROAD, extracted), and one net's loads were over the slew limit at SS.
+With the raised capacitance and before the swaps, setup at SS read -14.1 ps with 9 endpoints under 0 ps (OpenROAD, extracted); no pin was over the slew step's 288 ps.
 
 ## Status
 
-- Closed: RTL of every unit, frozen at 657e3a8 (the assertions alone changed since, and the synthesized netlist is bit-identical to route-48-i's); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; the kit update ECO; release 1.0, both databases signed off at the release bars from a clean checkout.
+- Closed: RTL of every unit, frozen at 657e3a8 (the assertions alone changed since, and the synthesized netlist is bit-identical to route-48-i's and to release 1.0's); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; the kit update ECO; release 1.1, both databases signed off at the release bars from a clean checkout, with static IR drop under 1.8% on both rails at SS, TT and FF.
+- Closed for release 1.1: the grid of the Kaitaia-SCC Specification, section Power grid, with legal via arrays on M6 and M7; `make check-ir` judges IR at SS and FF on both databases from committed configurations inside `make signoff`; the scan enable's slew (split at global route); detailed routing at fourteen threads in 1 h 15 min to 1 h 26 min.
 - Closed for release 1.0: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
 - The locked limits estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²).
 - The repair stage on the routed database makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
-- Open: the items under "Open at release 1.0", and release 1.1 with them (see "Release 1.1 in preparation": the grid that ends the VSS miss is built and measured, and the scan enable's slew on that layout is the open item).
+- Open: the items under "Open at release 1.1".
 
 ## Using the repository
 
