@@ -348,8 +348,10 @@ Not run
 
 - A single ``make release`` from a clean checkout of 3a45e31 was not run; the release run is the
   two commands above in one clean checkout, with no stage rebuilt by the second.
-- The Murphi models are not part of ``make release``, since they do not read the layout, and were
-  not run for this release; the RTL is unchanged since release 1.0, whose run passed them.
+- The Murphi models are not part of ``make release``, since they do not read the layout.
+  ``make model`` ran on its own on a clean clone of a62a75d after the release run and passed:
+  2,711,824 states of the message model in 80 s and 725,674 states of the pipeline model in 10 s,
+  with no error and no deadlock (1 min 41 s in all; ``rumur`` from Debian was installed for it).
 - The sign-off's DRC ran its deck on 42 of the die's 208 windows, as in every run; 40,634 markers
   of stock classes are not judged.
 - The sign-off's comparison of the netlist with the synthesised netlist ran with ``scan_en`` and
