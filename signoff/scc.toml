@@ -1,4 +1,4 @@
-include = ["signoff/scc.limits.toml", "signoff/scc_power.toml", "signoff/scc_design.toml"]
+include = ["signoff/scc.limits.toml", "signoff/scc_power.toml", "signoff/scc_design.toml", "signoff/scc_unread.toml"]
 design = "design.json"
 patience = 4
 
