@@ -779,7 +779,7 @@ ends after a number of wait states that is free.
      - CTRL
      - RW
      - 0x0000_0003
-     - enables
+     - enables and, in release 1.2, the writeback limit
    * - 0x008
      - STATUS
      - RO
@@ -899,6 +899,12 @@ Fields
      - 1
      - ECC_EN
      - returns are checked and corrected
+   * - CTRL
+     - 13:8
+     - WB_LIMIT
+     - release 1.2 only: limit on the tracker entries in use, reset value 0
+       (0 for no limit, 1 acts as 2, 49 to 63 act as 48). Release 1.1 reads
+       these bits as 0 and ignores writes to them.
    * - STATUS
      - 0
      - FENCE_BUSY
@@ -963,6 +969,16 @@ Fields
      - 17:16
      - BRESP
      - the response, for KIND 1
+
+WB_LIMIT reads back as written, including the values 1 and 49 to 63, without an
+error response. The limit *L* that WB_LIMIT sets, the way it enters the
+reservation and when a write of it binds are given in *Kaitaia-SCC
+Specification*, section Writeback limit, and its effect on requests in
+`Requests that meet`_, row tracker full. A write to CTRL sets all of its fields
+at one ``clk`` edge, or none of them when an APB reset ends the write first.
+The write completes only after the ``clk`` side has loaded CTRL, so a read that
+follows returns the new value. TRACKER_USED counts the entries allocated and
+not yet freed by a registered write response.
 
 For an uncorrectable ECC error, ERR_ADDR holds the line address with the beat's
 sector and the low five bits at 0, and ERR_INFO holds ID 0 and BRESP 0. For a
@@ -1095,20 +1111,42 @@ Requests that meet
    * - a fence while a fence runs
      - ``fence_req_ready`` is 0 and the request waits.
    * - tracker full
-     - A request that needs an entry and finds none that it may use is
-       answered with retry and changes nothing. Requests that need no entry go
-       on as usual. The entries are shared under one reservation, which belongs
-       to the side, crossbar or walker, that was refused for want of an entry
-       first. With no reservation, a free entry goes to the first op that
-       needs one, from either side. After a crossbar request has been refused,
-       the walker takes an entry only while at least two are free, so the last
-       free entry goes to a crossbar request, until a crossbar request has
-       been given an entry. After the walker has been refused, a crossbar
-       request that needs an entry is answered with retry unless at least two
-       entries are free, until the walker has been given an entry or has
-       nothing left to write back. If the other side was refused in the
-       meantime and not served since, the reservation then passes to it.
+     - A request that needs an entry and finds none that it may use is answered
+       with retry and changes nothing. Requests that need no entry go on as
+       usual. The entries are shared under one reservation, which belongs to
+       the side, crossbar or walker, that was refused for want of an entry
+       first. With no reservation, a free entry goes to the first op that needs
+       one, from either side. After a crossbar request has been refused, the
+       walker takes an entry only while at least two are free, so the last free
+       entry goes to a crossbar request, until a crossbar request has been
+       given an entry. In release 1.2 this also ends when a FILL or WRITE whose
+       set and low nine tag bits equal those of the last crossbar request
+       refused for want of an entry needs no entry and is answered without
+       retry, for example a replayed FILL that finds a clean way. A request
+       answered with retry for another reason does not end it. A different line
+       with the same set and nine tag bits can end it early, and the refused
+       request then waits for the reservation. Such a request also counts as
+       served while the walker holds the reservation. After the walker has been
+       refused, a crossbar request that needs an entry is answered with retry
+       unless at least two entries are free, until the walker has been given an
+       entry or has nothing left to write back. If the other side was refused
+       in the meantime and not served since, the reservation then passes to it.
        Whether a request near the freeing of an entry finds it free is free.
+
+       In release 1.2, CTRL.WB_LIMIT also limits the entries. With *L* its
+       effective limit, an entry counts as free only while fewer than *L* are
+       in use, and two count as free only while fewer than *L* less one are in
+       use. An entry is in use from the allocation to the cycle after its write
+       response. A request refused by the limit is answered with retry exactly
+       as for a full tracker, and the pipeline does not stall. Lowering *L*
+       frees no entry in use, and nothing is allocated until fewer than *L* are
+       in use, while STATUS.TRACKER_USED may read more than *L*. Once a CTRL
+       write has completed and the entries in use have fallen to *L* or fewer,
+       they do not exceed *L* until the next CTRL write, and neither does the
+       number of bursts whose write address has been handshaken and whose
+       response has not. Requests that pass the U stage before the setup phase
+       of the write see the old limit, and those accepted after its completion
+       see the new one.
    * - staging full
      - Data-bank reads wait for a free slot and W beats wait for the fabric.
        Lookups are not affected until the tracker is full.
@@ -1146,8 +1184,10 @@ drain that ended on its timeout or after a power-on reset.
        completes its beats, and every response is taken. The core flops are
        then reset, with ``axi_bready`` at 0, until ``rst_n`` has risen and been
        synchronized, for one cycle at least. The state clear then runs with
-       STATUS.CLEARING at 1. A fence in progress is lost, and its completion may
-       or may not be handshaken during the drain. The APB side keeps working.
+       STATUS.CLEARING at 1. CTRL returns to 0x0000_0003, so in release 1.2
+       WB_LIMIT is 0 and no limit applies. A fence in progress is lost, and
+       its completion may or may not be handshaken during the drain. The APB
+       side keeps working.
    * - power-on reset
      - ``por_n`` asserted at any time, also during a drain, resets the core
        without a drain. The five handshake outputs above are 0 from the fall of
@@ -1162,8 +1202,12 @@ drain that ended on its timeout or after a power-on reset.
        asserted, ``por_n`` wins.
    * - APB reset alone
      - Any access in flight ends without ``apb_pready``, and a write in flight
-       may or may not take effect. The registers keep their values and traffic
-       and fences go on.
+       either takes effect whole or not at all. A CTRL write never sets one of
+       its fields without the others, so WB_LIMIT is either the value written
+       or the value before. The registers keep their values and traffic and
+       fences go on. This needs ``clk`` running during the APB reset and an
+       APB reset of at least one ``pclk`` cycle, and at power-on both resets
+       asserted together.
    * - both resets
      - Each domain goes through its own sequence. At power-on ``por_n`` and
        ``presetn`` are both asserted.
@@ -1179,7 +1223,10 @@ drain that ended on its timeout or after a power-on reset.
      - An access to a mapped register waits with ``apb_pready`` at 0 through
        the drain and the core reset, and completes after the core flops have
        left reset, on the registers as they are then. A read of CTRL returns
-       0x0000_0003 and a write takes effect after the reset. An access to an
+       0x0000_0003 and a write takes effect after the reset. A write that the
+       ``clk`` side carried out just before the core reset but that had not
+       completed on the APB port is carried out again after it, so CTRL then
+       holds the written value, never a mixture of the two. An access to an
        address not in the map is answered with ``apb_pslverr`` at 1 without
        waiting for the core, even during a core reset.
    * - APB access during the state clear

@@ -399,11 +399,34 @@ write address is sent on allocation. The AW output register holds one address,
 and entries wait for it in allocation order. W beats follow the order of the
 addresses.
 
-An entry is free again when its response arrives. The AW is presented the cycle
-after allocation, the fabric answers 120 cycles after the AW handshake, the
-response is registered, and a walker op needs stages A and T before it can take
-the entry in U. One entry is therefore reused about 125 cycles after it was
-allocated.
+An entry is free again when its response arrives. With the allocation
+registered at edge *a*, the steps to the next allocation of the same entry are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - step
+   * - *a*
+     - allocation registered at the end of U
+   * - *a*\+1
+     - write address presented
+   * - *a*\+2
+     - write address handshake, when ``axi_awready`` is 1
+   * - *a*\+122
+     - write response handshake, 120 cycles after the address handshake, and
+       the response registered
+   * - *a*\+123
+     - the free entry, the entries in use and the limit terms (see `Writeback
+       limit`_) registered without the entry
+   * - *a*\+124
+     - allocation of the entry by the op that was in U in the cycle before
+
+An entry is therefore reused 124 cycles after its allocation when an op that
+needs it is in U at edge *a*\+123. A walk that waits for entries without
+crossbar traffic has one of its ops in U in nearly every cycle, because its
+refused ops come back through its queue.
 
 Crossbar ops and walker ops share the free entries under one reservation, first
 refused first served. A crossbar op needs an entry for a WRITE that changes the
@@ -411,11 +434,38 @@ scope of a dirty line and for a FILL that must write back a dirty way, and a
 walker op needs one for a way that it writes back. A side is refused when one
 of its ops needs an entry and finds none that it may use. The first side to be
 refused holds the reservation, and ops of the other side may then allocate only
-while at least two entries are free. The crossbar's hold ends when a crossbar
-op is given an entry. The walker's hold ends when a walker op is given an entry
-or has nothing left to write back. If the other side was refused during the
-hold and has not been served since, the reservation passes to it. A free entry
-therefore goes to an op as follows:
+while at least two entries are free. The walker's hold ends when a walker op is
+given an entry or has nothing left to write back. The crossbar's hold ends when
+a crossbar op is given an entry, or, in release 1.2, when the line whose
+refusal it waits for completes without one:
+
+* Only a FILL whose victim must be written back and a WRITE that changes the
+  scope of a dirty line can be refused for want of an entry. Every such
+  refusal of a crossbar op loads a record of its line, the set and the low
+  nine bits of the tag, whoever holds the reservation at the time. A hold
+  passed to the crossbar therefore carries the line of the last crossbar op
+  refused during the walker's hold.
+* The hold ends when a crossbar FILL or WRITE whose set and low nine tag bits
+  equal the record passes U, needs no entry and is not answered with retry.
+  Examples are a replayed FILL that finds a clean way and a replayed WRITE
+  that finds the line clean or gone. An op answered with retry for another
+  reason, such as a busy way or a pending line, neither ends the hold nor
+  loads the record.
+* While the walker holds the reservation, such an op clears the crossbar's
+  claim to it in the same way as a crossbar op given an entry, so the
+  reservation does not pass to the crossbar for a line that needs no entry.
+
+If the other side was refused during the hold and has not been served since,
+the reservation passes to it, however the hold ended. A crossbar op that still
+needs an entry later is refused again, and takes the reservation or waits for
+it. A different line that shares the set and the nine tag bits with the record
+can end the hold early. Its refused op then waits for the reservation, which
+is the rule's known limit. Release 1.1 ends the crossbar's hold only when a
+crossbar op is given an entry, and the frozen RTL keeps that rule. A hold whose
+op came back needing none then lasts until some later crossbar op is given an
+entry, and keeps one entry from the walker until then. Under a limit of 2 the
+walker could then allocate only from an empty tracker, so the patched copy ends
+such a hold. A free entry goes to an op as follows:
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +486,80 @@ therefore goes to an op as follows:
 
 Without the crossbar half a crossbar op could be refused for as long as a
 release runs. Without the walker half crossbar evictions could take every freed
-entry and hold a release walk open indefinitely.
+entry and hold a release walk open indefinitely. Both halves read the free
+entries as limited in `Writeback limit`_.
+
+Writeback limit
+---------------
+
+Release 1.2 caps the entries in use with the field WB_LIMIT of CTRL, so that
+the slices of a die can share the fabric's write buffers. Software sets it
+before traffic or changes it while traffic runs. Release 1.1 has no such
+field, and behaves as release 1.2 with WB_LIMIT at 0, its reset value. This
+specification describes the patched copy of release 1.2, and its rules that
+differ from release 1.1 are marked. The effective limit *L* follows from the
+field:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - WB_LIMIT
+     - *L*
+   * - 0
+     - 48, no limit beyond the tracker's own size
+   * - 1
+     - 2
+   * - 2 to 48
+     - the field
+   * - 49 to 63
+     - 48
+
+A field of 1 acts as 2 because the reservation needs two entries to serve
+both sides. An *L* at or above ``TRACKER_ENTRIES`` sets no limit.
+
+An entry is in use from the edge that registers its allocation at the end of U
+to the edge after the one that registers its response. An op in U may allocate
+an entry only while fewer than *L* entries are in use, counting the allocation
+of the op one stage ahead in U. The reservation reads the free count as the
+smaller of the physical free entries and *L* less the entries in use, and as 0
+when the entries in use reach *L* or exceed it, so "at least two free" also
+needs two entries below the limit. A refusal by the limit is a refusal for want
+of an entry and follows the reservation like any other. A crossbar op is
+answered with retry, and a walker op leaves its way recorded and comes back to
+it. The pipeline never stalls for the limit.
+
+Lowering *L* below the entries in use frees nothing early. Those entries
+finish as usual, and no op allocates until fewer than *L* are in use.
+STATUS.TRACKER_USED keeps reporting the entries in use, which may exceed *L*
+for that time.
+
+Each cycle the tracker registers three terms from the number *n* of entries
+that will be in use at the next edge, without the op now in U: *n* < *L*,
+*n* + 1 < *L* and *n* + 2 < *L*. In the next cycle the allocation flop of the
+op ahead selects between them. "One below the limit" is *n* + 1 < *L* if the
+op ahead allocated and *n* < *L* otherwise, and "two below the limit" is
+*n* + 2 < *L* or *n* + 1 < *L* in the same way. The tracker ANDs them into its
+free and two-free outputs, and the reservation reads those outputs as before.
+STATUS.TRACKER_USED is the count of entries allocated and not yet freed by a
+registered response, without the allocation of the op ahead.
+
+A write to CTRL binds as follows. Let edge *E* be the ``clk`` edge at which the
+CTRL register loads it. The terms registered at edge *E*\+1 are the first that
+use the new *L*, so every op in U in a cycle that begins at edge *E*\+1 or
+later obeys the new limit, and an op in U in the cycle from edge *E* to edge
+*E*\+1 may obey either. An op accepted at edge *E*\-1 or later therefore obeys
+the new limit, one accepted at edge *E*\-2 either, and one accepted before
+obeys the old limit. Once an op has obeyed the new limit, every later op obeys
+it until the next write. Seen from the APB port, the request to ``clk`` rises
+at the second ``pclk`` edge after the edge that samples the write's setup
+phase, or later while the acknowledge of the previous access is still up. CTRL
+loads at the third or fourth ``clk`` edge after the request rises, or after a
+core drain and core reset that hold the access back (see `Register file`_).
+``apb_pready`` is sampled at 1 no earlier than the fourth ``pclk`` edge after
+edge *E*. Every op in U before the setup phase of the write therefore obeys the
+old limit, and every op in U after the write has completed obeys the new one.
+A read of CTRL after the write returns the new value.
 
 Writeback data path
 ===================
@@ -494,6 +617,25 @@ synchronized. The registers hold the control bits, the status, the error flags
 and log, and the event counters. Their map is given in *Kaitaia-SCC Interface*,
 section Registers.
 
+A write takes effect whole or not at all, also when an APB reset arrives during
+it. The ``clk`` side writes every field of a register at one edge from the
+held index, direction and data. Those ``pclk`` flops have no reset, and an
+access loads them only while the APB side has no access pending. An APB reset
+clears the request, after which the ``clk`` side may still carry out the write
+once, within three ``clk`` cycles, from the held flops. The next access can
+load them no sooner than the next ``pclk`` edge, 10 ns later. A CTRL write
+therefore never sets some of its fields and not the others. The held data holds
+bits 4 to 0 of the write data in release 1.1, and also bits 13 to 8, for
+WB_LIMIT, in release 1.2. This rests on three conditions of the system: ``clk``
+runs whenever an APB reset is applied, an APB reset lasts at least one ``pclk``
+cycle, and at power-on both resets are asserted together.
+
+A core reset clears the acknowledge on the ``clk`` side. A write whose request
+is still up when the core reset ends is therefore carried out once the core
+reset has ended, even if the ``clk`` side carried it out before the reset, and
+CTRL then holds the written value whole. A write that completed before the
+core reset leaves CTRL at its reset value.
+
 The ``pclk`` side decodes the address. An access to an address outside the map
 is answered by the ``pclk`` side alone with PSLVERR, without a handshake to
 ``clk`` and therefore even during a core reset. An access to a mapped register
@@ -512,45 +654,71 @@ a stream in which every fifth op is a FILL is accepted at five ops in six
 cycles. While a walk has work the walker takes one slot in four under a full
 request load, and every slot after a cycle without a request.
 
-The drain rate of a release is set by the tracker. Each entry carries at most
-four beats and is reused about 125 cycles after its allocation, so the rate is
-the number of beats in flight divided by 125, up to the limit of one beat per
-cycle set by the W channel. A fully dirty slice holds 8,192 dirty sectors. A
-release of it needs about 23 cycles from its acceptance to its first beat, most
-of them for the snapshot wait and the pipeline, and at most one round trip after
-its last beat.
+The drain rate of a release is set by the tracker. The entries allowed, *N*,
+are ``TRACKER_ENTRIES``, or in release 1.2 the effective limit *L* of
+`Writeback limit`_ where it is smaller. Each entry carries at most four beats
+and is reused 124 cycles after its allocation (see `Writeback tracker`_), so the
+rate is 4\ *N* / 124 beats per cycle, up to the limit of one beat per cycle set
+by the W channel, which *N* = 31 reaches. A fully dirty slice holds 8,192 dirty
+sectors, 2,048 bursts of four beats. A release of it needs about 23 cycles from
+its acceptance to its first beat, most of them for the snapshot wait and the
+pipeline, and at most one round trip after its last beat.
+
+Below 31 entries allowed the release runs in rounds of *N* allocations, one a
+cycle, and takes *R* = 2,048 / *N* rounds, rounded up. Its first allocation is
+registered about 11 cycles after the fence is accepted, the first allocation of
+each later round 124 cycles after that of the round before, and the other
+allocations of the last round follow one a cycle. The last response comes 122
+cycles after the last allocation, and the completion is presented about 4
+cycles later. The release thus takes about 11 + (*R* - 1) x 124 + (*m* - 1) +
+126 cycles, where *m* is the number of allocations in the last round. From 31
+entries on it takes at most about 8,192 + 23 + 121 = 8,336 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 22 34
+   :widths: 26 18 18 38
 
-   * - ``TRACKER_ENTRIES``
+   * - entries allowed
      - beats in flight
      - beats per cycle
      - release of a fully dirty slice
+   * - 2 (WB_LIMIT 1 or 2)
+     - 8
+     - 0.065
+     - about 127,000 cycles
+   * - 8
+     - 32
+     - 0.26
+     - about 31,800 cycles
    * - 16
      - 64
-     - 0.51
-     - about 16,100 cycles
+     - 0.52
+     - about 15,900 cycles
    * - 24
      - 96
      - 0.77
-     - about 10,800 cycles
+     - about 10,700 cycles
    * - 32
      - 128
      - 1 (W channel)
      - at most about 8,340 cycles
-   * - 48
+   * - 48 (WB_LIMIT 0 and 48 entries)
      - 192
      - 1 (W channel)
      - at most about 8,340 cycles
 
-The workload goal of 8,600 cycles therefore needs at least 31 entries. With 31
-the rate is 124 / 125 = 0.99 and the release takes about 8,400 cycles. With the
-crossbar sending a request in every cycle the walker still has one slot in four,
-and one op per four cycles writes back four sectors, so a release keeps one beat
-per cycle under full lookup load as long as the crossbar's own writebacks leave
-it entries.
+The workload goal of 8,600 cycles therefore needs 31 entries or more. With 30
+the rate is 120 / 124 = 0.97, and the release takes 69 rounds, about 11 + 68 x
+124 + 7 + 126 = 8,576 cycles, too close to the goal to rely on. With the
+crossbar sending a request in every cycle the walker still has one slot in
+four, and one op per four cycles writes back four sectors, so a release keeps
+one beat per cycle under full lookup load as long as the crossbar's own
+writebacks leave it entries.
+
+With 48 entries and WB_LIMIT at 16, the release of a fully dirty slice takes
+128 rounds of 16 allocations, about 11 + 127 x 124 + 15 + 126 = 15,900 cycles.
+The workload run of release 1.2 reports it as ``release_limit16_cycles``, and
+its other figures with WB_LIMIT at 0, as in release 1.1.
 
 An acquire with no lookups competing gets every slot from edge *k*\+4 after its
 acceptance at edge *k*. Its 256 ops, the depth of the pipeline, the walk end
@@ -695,9 +863,10 @@ APB reset
 
 A reset of the APB domain alone ends any access in flight. ``apb_pready`` stays
 low and the APB side forgets the access, and a write in flight may or may not
-take effect. The core registers keep their values and traffic continues. Before
-it starts the next access, the APB side waits until the handshake with the
-``clk`` side has returned to idle.
+take effect. If it does, it takes effect whole (see `Register file`_). The core
+registers keep their values and traffic continues. Before it starts the next
+access, the APB side waits until the handshake with the ``clk`` side has
+returned to idle.
 
 Timing budgets
 ==============
@@ -771,6 +940,9 @@ the same 10% derate.
      - about 47
    * - left for the launching flop, logic and wire
      - about 900
+   * - added after the allocation decision by the writeback limit (release
+       1.2)
+     - 0
 
 A FILL's victim choice with all ways valid needs the stamp comparison over
 eight ways, the merged state of the victim, the entry check and the tag write
@@ -783,6 +955,17 @@ tracker match as the test for a free invalid way, in parallel with it, and
 gates only the allocation and the state write, not the tag write enable. Flop endpoints in U, such as the result and
 allocation registers, have about 20 ps more than the macro endpoints. This
 budget also rests on the typical-only macro model and is an estimate.
+
+The writeback limit of release 1.2 leaves the stage's depth as it is. Its terms
+are registered in the tracker, and the allocation flop of the op ahead selects
+between them, so the tracker's free and two-free outputs gain one AND gate fed
+by flops. Those outputs start at the clock edge and meet the reservation test
+ahead of the allocation decision, beside the much later tag match and merged
+state. The record of the crossbar's hold is compared in U with the op's set and
+tag registers, beside the allocation logic. After the decision, a refusal for
+want of an entry drives only the record's load enable and one AND-OR into the
+reservation flops, which are flop endpoints. The timing of these endpoints is
+taken from the routed database of release 1.2 at SS.
 
 Tracker match
 -------------
