@@ -2,13 +2,15 @@
 Kaitaia-SCC Protocol Models
 ===========================
 
-The coherence protocol of ``scc`` is checked by two Murphi models at the
+The coherence protocol of ``scc`` is checked by three Murphi models at the
 smallest size at which requests collide. The message model follows the
 messages between the crossbar requester, the lookup, the walker, the writeback
 tracker, the fabric and memory, and carries out each crossbar op whole. The
 pipeline model follows the lookup pipeline edge by edge, with the tables,
 stalls and bypasses of *Kaitaia-SCC Specification*, section Hazards, and
-nothing else. Both are explicit-state models for rumur. ``make model`` builds
+nothing else. The limit model follows the U stage edge by edge with the
+writeback limit of release 1.2 and the entry reservation that the limit acts
+through. All three are explicit-state models for rumur. ``make model`` builds
 and runs them from the repository root and fails when a property fails, a
 cover point is never reached, or the checker cannot run or takes longer than
 five minutes. The generated verifiers and their logs are placed in
@@ -230,12 +232,131 @@ match must equal what the macros and the tracker hold at that edge.
        response
      - DR-2
 
+Limit model
+===========
+
+The limit model checks the writeback limit of release 1.2 (CTRL.WB_LIMIT) and
+the entry reservation between the crossbar and the walker, as given in
+*Kaitaia-SCC Specification*, sections Writeback tracker and Writeback limit.
+One rule is one clock edge, named after the op in U at that edge. The model
+holds the op in U, the allocation register of the op ahead, the tracker entries, the
+registered limit and the reservation registers. Stages A and T are left out.
+U reads the state and tag macros and the tracker directly, which the pipeline
+model shows to equal what U merges from the stages before.
+
+The tracker has three entries. WB_LIMIT takes the values 0, 1 and 2, which
+give a limit of 3 (the tracker's size) and of 2 for both 1 and 2, so the limit
+binds while a physical entry is free. CTRL is written at any time while traffic
+runs. The limit that U uses is registered at the edge after CTRL loads, and U
+selects "one below the limit" and "two below the limit" with the allocation
+register of the op ahead from the count of entries without their response. A
+lowering from 3 to 2 with three entries in use gives the case of a limit below
+the entries in use.
+
+One set of two ways and three lines is followed in full. The requester keeps
+one outstanding miss and replays its FILL until the FILL installs or finds the
+line present, or it discards the miss. It sends WRITEs that need no entry and
+WRITEs of another scope, which need an entry when they hit a dirty line and are
+replayed after a retry. It keeps one WRITE per line outstanding and sends no
+WRITE of the line of its outstanding miss. A second set holds one line whose
+FILL is refused for want of an entry or not, and whose replay may need an
+entry or may find a clean way. A release records both ways of the followed set,
+its walker ops write back the recorded dirty ways one at a time, and the walk
+ends when no way is recorded. After the rule "traffic stops" the requester only
+replays what it still waits for and CTRL is no longer written.
+
+The crossbar's hold follows the release 1.2 rule. Every crossbar op refused
+for want of an entry loads the record with its line. A crossbar FILL or WRITE
+of the recorded line that passes U with no entry and no retry ends the
+crossbar's hold, and clears its claim while the walker holds the reservation.
+A FILL whose replay finds a clean way is such an op. The model compares whole
+tags, where the block compares the set and nine tag bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - size
+   * - sets, ways
+     - 1 set of 2 ways, and one line of another set
+   * - lines
+     - 3 tags in the followed set
+   * - tracker entries
+     - 3
+   * - limit
+     - 3 or 2, from WB_LIMIT 0, 1 and 2
+   * - scopes, epochs
+     - 1 scope, 2 epochs
+   * - state per way
+     - valid and dirty
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - property
+     - failure
+     - finding
+   * - allocation at the limit
+     - an op allocates while the entries in use, with the allocation of the op
+       ahead, have reached the limit that it reads
+     - WL-1
+   * - entries in use exceed the limit
+     - more entries are in use than the limit allows, other than after a
+       lowering and before the excess has drained
+     - WL-1
+   * - crossbar hold without a waiting op
+     - the crossbar holds or waits for the reservation while no refused op of
+       the recorded line still needs an entry, unless the requester discarded
+       that miss
+     - WL-3
+   * - walker is not starved of entries, crossbar is not starved of entries
+     - a side is refused for want of an entry a third time although the other
+       side was given an entry after each of its refusals
+     - DR-7
+   * - walk ends with a dirty way not written back
+     - a way that was dirty when the release started has no writeback when
+       the walk ends, for example because a walker op refused by the limit
+       cleaned it
+     - WL-2
+   * - release completes (liveness)
+     - a state from which the release cannot complete
+     - WL-3
+   * - crossbar ops get through (liveness)
+     - a state from which the outstanding FILL or WRITE cannot complete
+     - WL-3
+   * - allocation to a busy entry, one entry per line and way, release done
+       with an entry of its epoch, release done with an allocation of its epoch
+       in flight
+     - as in the pipeline model
+     - DR-2, DR-3
+
+The liveness properties of rumur require that the goal can be reached from
+every reachable state. The requester can stop at any point, so the check covers
+every state in which traffic stops with the limit fixed, and a deadlock that
+only more traffic or a new limit could end is reported.
+
+Three points were settled while the model was written, and the specification
+states them. Every refusal of a crossbar op for want of an entry loads the
+record, also while the walker holds the reservation, so a hold that passes to
+the crossbar carries the last refused line. While the walker holds the
+reservation, an op of the recorded line that passes with no entry clears the
+crossbar's claim as a crossbar op given an entry does (C11). An op answered
+with retry for another reason, such as a busy way or a pending line, neither
+ends the hold nor loads the record. The crossbar's count for the starvation
+check restarts when its hold ends on an op that needs no entry, because that
+op then counts as served. Counted from its first refusal instead, the crossbar
+can lose its turn to the walker while a second refused op of its own still
+waits (C12), which the specification accepts.
+
 Results
 =======
 
-Both models pass with the rules given below. The time is the verifier's own
-figure on four threads, from ``make model``. The message model spends about
-half its time proving its liveness property, which runs on one thread.
+The three models pass with the rules given below. The time is the verifier's
+own figure on four threads, from ``make model``. The message model and the
+limit model spend most of their time proving their liveness properties, which
+run on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +377,11 @@ half its time proving its liveness property, which runs on one thread.
      - 6,327,730
      - 13 s
      - pass, 5 of 5 cover points reached
+   * - limit
+     - 1,916,442
+     - 17,687,700
+     - 119 s
+     - pass, 7 of 7 cover points reached
 
 Before the remote miss and the other die were added, the message model allowed
 three WRITEs and two writebacks of other sets per run and passed with 3,057,236
@@ -341,6 +467,59 @@ others on the version before the remote miss was added.
      - remote miss starts at most one victim writeback
      - 22,696
 
+The limit model was run in the following variants, each once and on one
+thread. None is kept in the repository. The release 1.1 rule ends the
+crossbar's hold only when a crossbar op is given an entry. "WB_LIMIT 1 taken
+literally" gives a limit of 1 for the field 1. Where the check for a hold
+without a waiting op would stop the run first, it was removed to reach the
+liveness property.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - variant
+     - result
+     - states
+   * - terms without the allocation of the op ahead
+     - allocation at the limit (C7)
+     - 207
+   * - release 1.1 rule, WB_LIMIT 1 taken literally, no discarded miss, no
+       check for a hold without a waiting op
+     - release completes violated (C8)
+     - 3,023,316
+   * - release 1.1 rule
+     - crossbar hold without a waiting op (C9)
+     - 472
+   * - release 1.1 rule, no discarded miss, no check for a hold without a
+       waiting op
+     - pass, in 227 s
+     - 2,072,412
+   * - release 1.2 rule, WB_LIMIT 1 taken literally
+     - release completes violated (C10)
+     - 2,768,442
+   * - release 1.2 rule, WB_LIMIT 1 taken literally, no discarded miss
+     - pass, in 212 s
+     - 1,834,968
+   * - check for a hold without a waiting op without the exception for a
+       discarded miss
+     - crossbar hold without a waiting op (C10)
+     - 27,864
+   * - an op of the recorded line that passes while the walker holds the
+       reservation leaves the crossbar's claim
+     - crossbar hold without a waiting op (C11)
+     - 11,211
+   * - crossbar's starvation count kept across the end of its hold on an op
+       that needs no entry
+     - crossbar is not starved of entries (C12)
+     - 822,966
+
+The release 1.1 rule is therefore free of deadlock at a limit of 2 but keeps a
+hold that no longer serves an op, and it deadlocks at a limit of 1. The release
+1.2 rule removes that deadlock, but a miss that the requester discards leaves
+its hold in place, and at a limit of 1 the walker then waits for ever. A field
+of 1 therefore acts as 2 with either rule.
+
 Design rules from the models
 ============================
 
@@ -388,6 +567,14 @@ the interface.
    nothing. A miss therefore waits for at most one victim writeback, and WRITEs
    to the victim line cannot dirty it again while the writeback is in flight
    (C6).
+#. The tracker registers the limit terms for both outcomes of the op ahead, and
+   U selects them with the allocation register of that op (C7).
+#. WB_LIMIT 1 acts as 2, so that a side holding the reservation never keeps
+   the other side from the only entry under the limit (C8, C10).
+#. Every crossbar op refused for want of an entry loads the record of its line.
+   A crossbar FILL or WRITE of the recorded line that passes U with no entry
+   and no retry ends the crossbar's hold, and while the walker holds the
+   reservation it clears the crossbar's claim to it (C9, C11).
 
 Counterexamples and directed tests
 ==================================
@@ -458,6 +645,58 @@ crossbar acceptance, as in *Kaitaia-SCC Interface*, section Conventions.
      - The first FILL invalidates way 0 and retries. Replays retry without an
        allocation until the response, a WRITE of way 0's line is answered with
        retry, and the next replay installs Z in way 0.
+   * - C7
+     - limit model, terms without the allocation of the op ahead
+     - WB_LIMIT 1, and in a second run 2, with the tracker empty. Three FILLs
+       into different sets whose ways are all dirty are accepted at
+       consecutive edges. A second case sends back-to-back walker ops of a
+       release over dirty lines at the same limits.
+     - The first two FILLs allocate writebacks and the third is answered with
+       retry. STATUS.TRACKER_USED and the write addresses without a response
+       never exceed 2.
+   * - C8
+     - limit model, release 1.1 rule, WB_LIMIT 1 taken literally
+     - WB_LIMIT 1 and a release over dirty lines of several sets. While the
+       walker holds the reservation, a FILL into a set whose ways are all dirty
+       is refused for want of an entry. The walk writes back a way of that set
+       and its response arrives, so the replayed FILL installs there without
+       an entry. The crossbar then sends nothing more.
+     - The release completes within its walk plus one round trip. After the
+       replay the walker's next writeback is allocated while another entry is
+       in use.
+   * - C9
+     - limit model, release 1.1 rule
+     - WB_LIMIT 2, and in a second run 16. A FILL is refused for want of an
+       entry and takes the reservation. Its replay finds a clean way and
+       installs. A release of a fully dirty slice follows with no other
+       traffic.
+     - At WB_LIMIT 2 two bursts are in flight during the walk. At WB_LIMIT 16
+       the release takes no longer than ``release_limit16_cycles`` without
+       the FILL.
+   * - C10
+     - limit model, release 1.2 rule, WB_LIMIT 1 taken literally
+     - WB_LIMIT 1. During a release a FILL is refused for want of an entry,
+       and the requester discards the miss and sends no further request.
+     - The release completes. Until a FILL or WRITE of that line passes, the
+       walker allocates only while no entry is in use.
+   * - C11
+     - limit model, claim kept while the walker holds the reservation
+     - WB_LIMIT 2 and a release over dirty lines. The walker is refused and
+       holds the reservation. A FILL into a set whose ways are all dirty is
+       refused, and its replay finds a clean way and installs. The walker is
+       then given an entry.
+     - The reservation does not pass to the crossbar. The next walker
+       writeback is allocated while one entry is in use.
+   * - C12
+     - limit model, crossbar's starvation count kept across its hold
+     - WB_LIMIT 2 and a release over dirty lines. While the walker holds the
+       reservation, a WRITE that changes the scope of a dirty line is refused
+       for want of an entry, then a FILL of another set is refused. The FILL's
+       replay installs without an entry, which ends the crossbar's hold while
+       the WRITE still waits.
+     - The walker may take the next free entry and the WRITE is refused again.
+       The replayed WRITE takes or waits for the reservation, is given an
+       entry and completes, and the release completes.
 
 C5 is the shortest trace. A further run of that variant, with FILLs held back
 while a fence runs, stopped at the same property after 5,331 states, with the
@@ -501,5 +740,16 @@ What the models leave out
   continuation reaches the goal, and with WRITEs that can stop that holds under
   either FILL rule, so the starvation itself cannot be stated as liveness
   without constraining the fabric's responses.
-* Neither model has the data path (ECC, beat staging), the register file, the
+* No model has the data path (ECC, beat staging), the register file, the
   core reset drain or the state clear after reset.
+* The limit model has no A and T stages, so the empty slot after a FILL, the
+  walker's share of the slots and the timing of its queue are not in it. Ops of
+  either side reach U in any order, which allows more sequences than the block
+  does.
+* The limit model compares whole tags with the record, so the early end of a
+  hold by another line with the same set and nine tag bits is not checked.
+* Limits other than 2 and the tracker's size, the fields from 3 up, the path
+  of a CTRL write from the APB port and an APB reset during that write (WL-7)
+  are not in the limit model. It follows one scope, so a WRITE of another scope
+  is a WRITE hit on a dirty line that needs an entry and leaves the line dirty,
+  and its release covers one set.

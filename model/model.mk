@@ -1,5 +1,5 @@
 MODEL_DIR := build/model
-MODEL_NAMES := scc_messages scc_pipeline
+MODEL_NAMES := scc_messages scc_pipeline scc_pipeline_limit
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
