@@ -7,13 +7,14 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/eco.mk
+-include flow/wb_limit.mk
 include model/model.mk
 
 # the project's own checks
 .PHONY: ci bench early check-fourstate check-scan signoff power-sources check-power-sources clean
 
 # what continuous integration runs
-ci: bench check-fourstate place early check_floorplan
+ci: bench wb-bench check-fourstate place early check_floorplan
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
