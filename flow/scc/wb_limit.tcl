@@ -1,0 +1,5 @@
+# A functional change is placed among locked cells and repaired before routing, with
+# extracted parasitics on untouched nets. Its hold margin stays under the start
+# database's own worst hold at FF (about 9 ps), so that untouched paths get no buffers.
+set eco_patch_hold_margin 5
+set eco_patch_hold_buffer BUFx2_ASAP7_75t_L
