@@ -356,6 +356,179 @@ case of grid B's detours. The fix of DR-30 came after the review and doubles
 the M5 pairs: they now take about 13% of the M5 tracks, and a 10.08 um channel
 keeps about 180 of its 210 M5 tracks. Global routing of the layout judges it.
 
+Writeback limit of release 1.2
+==============================
+
+The writeback limit (*Kaitaia-SCC Specification*, sections Writeback limit,
+Throughput and Register file) was reviewed twice before the patch was written.
+The plan's own review found WL-1 to WL-7. A second reviewer, who had no part in
+the change, read only the requirements and the plan and found WR-1 to WR-10.
+Each finding is listed with the run that covers it. Runs named ``+test=...``
+are those of the patched copy's bench (``make wb-bench``), and the limit model
+is that of *Kaitaia-SCC Protocol Models*, section Limit model. The routed
+timing, equivalence, scan and frozen checks that some rows name need the
+level ``scc_wb_limit``, whose ECO has been tried to placement and not yet
+routed, so those rows are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - WL-1
+     - Back-to-back walker ops at WB_LIMIT 1. A registered "below the limit"
+       that leaves out the op ahead lets both allocate, and one that counts it
+       puts a 6-bit add and compare after the allocation decision, about
+       100 ps at SS on the deepest stage.
+     - serious
+     - The tracker registers *n* < *L*, *n* + 1 < *L* and *n* + 2 < *L* each
+       cycle, and the allocation flop of the op ahead selects between them.
+       Nothing is added after the allocation decision.
+     - assertions ``limit_kept``, ``limit_free`` and ``limit_free_two`` in
+       every run; ``+test=directed`` (limit_walk, at 1, 2 and 16); open:
+       routed U-stage slack on ``scc_wb_limit``
+   * - WL-2
+     - Only the changed registers' cones are copied. The state macros keep
+       release 1.1's write cone, so a walker op refused by the limit still
+       writes its way clean and the release ends without its writeback.
+     - serious
+     - The ECO copies the fan-in cone of every changed endpoint: register
+       inputs, the state macros' write enable, address and data, and outputs.
+     - ``+test=directed`` (limit_release, every dirty sector at the fabric at
+       *L* = 2); open: equivalence on ``scc_wb_limit``
+   * - WL-3
+     - At WB_LIMIT 1 the crossbar holds the reservation for a FILL that comes
+       back needing no entry. The hold never ends, and the walker, which needs
+       two free entries, never finishes the release.
+     - serious
+     - 1 acts as 2. A crossbar refusal records its line, and the hold ends when
+       a FILL or WRITE to that line passes U needing no entry.
+     - limit model (FILL replay that needs no entry, no deadlock);
+       ``+test=directed`` (limit_fill_hold, limit_refused, limit_hot_set);
+       ``+test=evictions`` (evictions at 1 and 2 against a release)
+   * - WL-4
+     - The sweep removes gates of the old allocation cone, and the frozen
+       placement check counts each removed cell as moved.
+     - serious
+     - The ECO stage writes the removed cells, and the new flops for the clock
+       tree, under ``except`` with a reason. The level's goals bound cells
+       added and removed and keep cells moved at 0.
+     - open: ``signoff run signoff/scc_wb_limit.toml`` (frozen, goals)
+   * - WL-5
+     - The new flops come in as plain flops after the chains were stitched,
+       so full scan is lost.
+     - minor
+     - The ECO stage makes them scan flops and stitches each into a chain of
+       its own clock, the longest chain growing by at most two.
+     - open: ``make check-scan`` and hold in mode ``shift`` on
+       ``scc_wb_limit``
+   * - WL-6
+     - The count takes each response from its registered copy, so the reuse
+       time is one cycle longer than a plain sum gives.
+     - minor
+     - The specification derives the drain figures with the registered
+       response (reuse of 124 cycles, 15,900 cycles at *L* = 16).
+     - ``+test=workload`` (FIGURE release_limit16_cycles, 15,934 against the
+       goal of 16,377)
+   * - WL-7
+     - An APB reset during a CTRL write. The ``clk`` side acts on the request
+       after the ``pclk`` side has reset its data, so a write of 3 can land
+       as 1, or 48 as 0.
+     - minor
+     - The held index, direction and data have no reset and load only while no
+       access is pending, so a write takes effect whole or not at all.
+     - ``+test=reset_apb`` (an APB reset in every cycle of a CTRL write, CTRL
+       read back after it)
+   * - WR-1
+     - At *L* = 2 a stream of replaying FILLs takes every freed entry and the
+       walker is refused in every slot, so a release has no bound.
+     - serious
+     - Already handled: the reservation is held by whichever side was refused
+       first, the walker included, and the limit refuses through it. The
+       limit model finds no deadlock. It does not check fairness, and the
+       bench runs no saturating FILL stream of the reviewer's kind.
+     - limit model; ``+test=directed`` (limit_refused); open: a completion
+       bound under a saturating FILL stream
+   * - WR-2
+     - A FILL refused during the walker's hold later finds a clean way and
+       needs no entry. The crossbar's hold then lasts the rest of the release
+       and costs the walker an entry (about 17,100 cycles at *L* = 16).
+     - serious
+     - The hold ends when an op to the recorded line passes U needing no
+       entry. The rule also applies at WB_LIMIT 0 in the patched copy, which
+       differs there from release 1.1.
+     - assertion ``completed_not_refused``; ``+test=directed``
+       (limit_fill_hold); limit model
+   * - WR-3
+     - A core reset alone returns WB_LIMIT to 0, no limit, while the
+       neighbours keep traffic going.
+     - serious
+     - Not changed. A core reset returns CTRL to 0x0000_0003, as the change
+       asks of every reset, so software must write WB_LIMIT again after a core
+       reset. A write whose request is up when the core reset ends is carried
+       out after it. An APB reset alone leaves CTRL as it was.
+     - ``+test=reset_core`` (a CTRL write during a core reset and in the
+       first cycle after it, idle and in mid-traffic); weakness listed
+   * - WR-4
+     - Bits of the field synchronized one by one can show a torn value, and a
+       reset holding register can land the reset value.
+     - serious
+     - The field travels in the existing CTRL request and acknowledge
+       handshake as one bundle from unreset held flops. The specification
+       gives the bound on the old or new limit.
+     - ``+test=reset_apb``; the sign-off's crossings check on the patched
+       RTL is open with the level
+   * - WR-5
+     - The copy synthesized with release 1.1's settings could bring banned
+       cells (XOR2xp5, XNOR2xp5, xp33) into the ECO database.
+     - serious
+     - The frozen synthesis already excludes every xp cell. The ECO's own
+       cells come from the updated kit's allowed list.
+     - open: ``make check-banned`` on ``scc_wb_limit``
+   * - WR-6
+     - Copying the cones of the state macros' inputs re-places the whole U
+       stage around locked cells, so WL-1 holds in the RTL and not in the
+       layout. A comparison of netlists by name marks every endpoint changed.
+     - serious
+     - Endpoints are compared by function, with registers matched by name,
+       not by text. The ECO trial at placement copied 573 cells and 72
+       inverters for 202 changed endpoints and read +19.3 ps at SS.
+     - open: routed setup at SS on ``scc_wb_limit``, with the changed paths
+       before and after repair in the run record
+   * - WR-7
+     - The plan's 16,100 to 16,300 cycles at *L* = 16 is about one round trip
+       high.
+     - minor
+     - The specification gives 15,900 cycles with reuse stated exactly, and
+       the goal is that figure plus 3%.
+     - ``+test=workload`` (15,934)
+   * - WR-8
+     - New ``pclk`` flops belong on the ``pclk`` chain, a swept flop must not
+       break a chain, new sinks still count in insertion and skew, and
+       equivalence runs in mode ``func``.
+     - minor
+     - The ECO stitches each flop into a chain of its own clock, sweeps no
+       flop, and the clock check runs on the level.
+     - open: ``make check-scan`` and the clock check on ``scc_wb_limit``
+   * - WR-9
+     - A write of 1 gives a limit of 2, and the read-back value is unstated.
+     - minor
+     - CTRL reads back the field as written. The register map gives the
+       effective limit of each value.
+     - ``+test=registers`` (ten values, 1, 16, 47, 48, 49 and 63 among
+       them, written and read back)
+   * - WR-10
+     - A separate up and down counter could wrap on a response to an unused
+       ID and stop every allocation.
+     - minor
+     - Already handled: the count of entries in use, as in release 1.1,
+       changes on a response only when its ID names an entry in use.
+     - ``+test=errors`` (error responses while capped)
+
 Coverage by routed timing
 =========================
 

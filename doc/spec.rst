@@ -1514,6 +1514,55 @@ placement, pins, pin order and outline). ``make eco-checks`` runs the project's
 checks on it, with ``scripts/check_banned.py``, which counts instances of the
 cells that the updated kit adds to its dont-use list.
 
+Writeback limit ECO
+===================
+
+Release 1.2 takes the writeback limit as a functional ECO on the kit update's
+routed database (``build/scc_eco/6_final.odb``), under the updated kit. The
+RTL and testbench changes are the patches in ``eco/``, which ``make wb-src``
+applies to a copy in ``build/scc_wb_limit/src``. The frozen RTL is not edited,
+so release 1.1 still rebuilds from it.
+
+The copy is synthesized with the frozen settings. ``flow/lib/eco_patch.py``
+compares the two netlists by function: registers are matched by name, and
+each register input, state macro input and output is simulated on random
+words from both netlists. An endpoint whose function differs is changed, and
+its fan-in cone is copied into the database, reusing every routed net whose
+function equals a net of the cone, or its inverse. ``flow/lib/eco_functional.tcl``
+creates the cells, makes the new flops scan flops stitched into a chain of
+their own clock, rewires the changed endpoints, sweeps the gates left without
+loads, and places the new cells with every existing cell locked. Incremental
+global and detailed routing, the repair stage at its 5 ps setup margin and
+the final stage follow. The level is signed off as ``scc_wb_limit`` by
+``signoff/scc_wb_limit.toml``, whose ``[frozen]`` table the ECO stage writes,
+with the removed cells and the new flops under ``except``.
+
+The comparison of the two netlists gives 38 new registers (26 in ``clk`` and
+12 in ``pclk``) and 202 changed endpoints, whose cones need 573 new gates and
+72 inverters. The placement trial swept 228 gates and left 52 endpoints short
+of hold, for which the repair adds at most four buffers each. The level's
+goals follow from these counts, with a margin for the routing repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - bound
+     - basis
+   * - cells moved
+     - 0
+     - every existing cell is locked
+   * - cells added
+     - 1,000
+     - 683 copied cells and new flops, and 208 hold buffers
+   * - cells removed
+     - 400
+     - 228 gates swept in the placement trial
+   * - ``release_limit16_cycles``
+     - 16,377
+     - 15,900 cycles (see `Throughput`_) and 3%
+
 Design freeze
 =============
 

@@ -6,6 +6,26 @@
 
 The ECO database of release 1.1 (run release-1.1), the layout that is handed off: the frozen RTL laid out anew on the grid of release 1.1, after detailed routing and fill, with 62 cells swapped to the faster flavour for the kit update. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS; run route-48-m drew the same picture (byte for byte).
 
+## Release 1.2 (in progress, not declared)
+
+Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`. Release 1.1 is still the release that is handed off, and the targets table below is still on its database (`scc_eco`).
+
+Done so far:
+
+- Specification and interface text for release 1.2, and the design review of the change (Kaitaia-SCC Design Review, section Writeback limit of release 1.2: WL-1 to WL-7 and a second reviewer's WR-1 to WR-10, each with its run).
+- The limit model: `make model` passes with it (1,916,442 states, no error, no deadlock).
+- The RTL patch (26 new `clk` flops and 12 `pclk` flops, five new assertions) and the testbench patch. `make wb-bench` runs the patched copy's bench inside CI: 16 of 16 runs pass, with `FIGURE release_limit16_cycles` at 15,934 cycles against the level's goal of 16,377. On the patched copy, `signoff run signoff/scc_wb_limit.toml --only lock,design,bench,mutants,coverage` passes all five groups: line coverage 99.76% and branch coverage 99.40%, mutants 29 of 30 and 20 of 20 caught. One mutant fell in the changed lines (`tracker.limit_room_two` inverted) and was caught; the survivor is release 1.1's, in the walker's revisit queue.
+- The ECO stages (`make wb-limit`: `flow/lib/eco_patch.py`, `flow/lib/eco_functional.tcl`), tried to placement only: 38 new flops, 202 changed endpoints, 573 copied cells and 72 inverters, 228 gates swept, setup +19.3 ps at SS at placement, and 52 endpoints short of hold after the placer's repair, which the stage's own hold-buffer loop now addresses (not yet run).
+
+Open:
+
+- The ECO has not been routed, so `scc_wb_limit` has no sign-off, no routed slack, IR, scan or clock figures, and no views.
+- Equivalence: the sign-off's ABC settings leave 1,055 unchanged registers of the resynthesized copy undecided against the database (ECC and XOR cones that ABC restructured), and the random-word comparison misses rare differences (17 registers and 50 macro inputs that the equivalence check showed to differ). The comparison of endpoints must become exact before the patch is routed.
+- The bench runs no random run with a limit set or changed (the testbench has `+wb_limit` and `+wb_changes`, but no run in the list uses them), and no saturating FILL stream against a release at WB_LIMIT 2 (WR-1).
+- A core reset alone returns WB_LIMIT to 0, no limit, as every reset returns CTRL to its reset value; software must write it again (WR-3).
+- The limit model checks no fairness: a crossbar op can lose the reservation to the walker indefinitely (its counterexample C12), and at WB_LIMIT 2 a discarded miss can leave a stale hold (Kaitaia-SCC Protocol Models, section Limit model).
+- The testbench treats CTRL bits 13:8 as read-write in `+test=registers`, where release 1.1's bench expected them to read 0; this is the one changed expectation of an existing run.
+
 ## Release 1.1
 
 **Release 1.1 is commit 3a45e31.** Run release-1.1 is `make release THREADS=14 SIGNOFF_JOBS=12` on a clean checkout, with `build/` an empty folder under /var/cache (runs/release_1_1.rst). The checkout was cloned at commit 57ac1d2 at 01:19 on 2026-12-22, and `make gds eco THREADS=14` built every stage of both databases there; it was then moved on to 3a45e31, whose two commits since change only files under `runs/` (the record of the figures that the sign-off compares with among them, written by `make record` on run route-48-m's identical databases), and `make release THREADS=14 SIGNOFF_JOBS=12` rebuilt no stage and carried out both sign-offs, every project check, the hand-off views, `make check-ir` and both sign-offs at the release bars. It ended at 05:18 with exit status 0. The release run took 3 h 59 min of wall time (2 h 50 min to the GDS of both databases, 26 min of it held while another run routed, and 1 h 9 min for `make release`), against 6 h 41 min for release 1.0.
@@ -132,7 +152,8 @@ With the raised capacitance and before the swaps, setup at SS read -14.1 ps with
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
-- `signoff run signoff/scc.toml --only lock,design,bench` (the testbench on the RTL),
+- `signoff run signoff/scc.toml --only lock,design,bench,mutants,coverage` (the testbench on the RTL, with its mutants and coverage),
+- `make wb-bench`, the patched copy's testbench for release 1.2 (`signoff run signoff/scc_wb_limit.toml --only lock,design,bench` on `build/scc_wb_limit/src`),
 - the flow through detailed placement (`make place`), which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run signoff/scc.toml --early build/scc/3_place.odb`,
 - `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets.
