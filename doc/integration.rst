@@ -237,6 +237,44 @@ and the two flops of the ``por_n`` synchronizer, which have an asynchronous
 clear, are not on the chains. The tester holds ``por_n``, ``rst_n`` and
 ``presetn`` high while it shifts.
 
+Writeback limit
+===============
+
+From release 1.2, CTRL.WB_LIMIT (bits 13:8, read and write, reset value 0)
+caps the slice's writebacks in flight, so that the slices of a die can share
+the fabric's write buffers. 0 sets no limit beyond the 48 entries of the
+tracker, a value from 2 to 48 caps the entries in use at that value, 1 acts as
+2, and 49 to 63 act as 48. The field can be written before traffic or while
+traffic runs. A lowered limit frees nothing early, and STATUS.TRACKER_USED
+keeps reporting the entries in use. A core reset returns CTRL to 0x0000_0003,
+so software must write the limit again after a core reset of the slice. An
+APB reset alone leaves CTRL as it was.
+
+The limit sets the rate at which a release drains, 4\ *L* / 124 beats per
+cycle up to one beat per cycle (*Kaitaia-SCC Specification*, section
+Throughput). For a fully dirty slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - WB_LIMIT
+     - release of a fully dirty slice
+   * - 1 or 2
+     - about 127,000 cycles
+   * - 8
+     - about 31,800 cycles
+   * - 16
+     - about 15,900 cycles (15,934 in the testbench's workload run)
+   * - 24
+     - about 10,700 cycles
+   * - 0, or 31 and above
+     - at most about 8,340 cycles
+
+The field exists only in release 1.2's patched RTL. Its layout is not yet
+signed off, so the hand-off views below are still those of release 1.1, whose
+CTRL has no such field.
+
 Hand-off views
 ==============
 
