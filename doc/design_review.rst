@@ -449,10 +449,14 @@ routed, so those rows are open.
      - serious
      - Already handled: the reservation is held by whichever side was refused
        first, the walker included, and the limit refuses through it. The
-       limit model finds no deadlock. It does not check fairness, and the
-       bench runs no saturating FILL stream of the reviewer's kind.
-     - limit model; ``+test=directed`` (limit_refused); open: a completion
-       bound under a saturating FILL stream
+       limit model finds no deadlock, and does not check fairness. Under a
+       saturating FILL stream the walker gets an entry within one reuse
+       (124 cycles) of a refusal, so a release of *W* dirty lines ends within
+       16 + *W* (124 + 2 x 5) + 126 cycles, 1,214 for one set of 8 ways.
+     - limit model; ``+test=directed`` (limit_refused, and limit_fill_stream:
+       a FILL in every crossbar slot against a release of 8 dirty lines, which
+       ended in 1,142 cycles with no idle slot; a walker refused whenever only
+       one entry is left fails it)
    * - WR-2
      - A FILL refused during the walker's hold later finds a clean way and
        needs no entry. The crossbar's hold then lasts the rest of the release

@@ -1524,11 +1524,15 @@ applies to a copy in ``build/scc_wb_limit/src``. The frozen RTL is not edited,
 so release 1.1 still rebuilds from it.
 
 The copy is synthesized with the frozen settings. ``flow/lib/eco_patch.py``
-compares the two netlists by function: registers are matched by name, and
-each register input, state macro input and output is simulated on random
-words from both netlists. An endpoint whose function differs is changed, and
-its fan-in cone is copied into the database, reusing every routed net whose
-function equals a net of the cone, or its inverse. ``flow/lib/eco_functional.tcl``
+compares the two netlists by function, with registers matched by name. Each
+register input, clock gate input, macro input and output is first simulated on
+4,096 random words from both netlists. An endpoint whose words differ is
+changed. Every other endpoint is proved unchanged by SAT in ABC on a miter of
+the two netlists, and an endpoint that is not proved takes the new logic. The
+fan-in cone of each changed endpoint is copied into the database. A routed net
+is reused in place of a gate of the cone only where the miter proves that it
+carries the same function, or its inverse behind a new inverter.
+``flow/lib/eco_functional.tcl``
 creates the cells, makes the new flops scan flops stitched into a chain of
 their own clock, rewires the changed endpoints, sweeps the gates left without
 loads, and places the new cells with every existing cell locked. Incremental
@@ -1536,6 +1540,16 @@ global and detailed routing, the repair stage at its 5 ps setup margin and
 the final stage follow. The level is signed off as ``scc_wb_limit`` by
 ``signoff/scc_wb_limit.toml``, whose ``[frozen]`` table the ECO stage writes,
 with the removed cells and the new flops under ``except``.
+
+The sign-off's equivalence check compares the layout with a reference netlist,
+not with the copy's own netlist. The reference is release 1.1's synthesized
+netlist with the same patch applied (``build/scc_wb_limit/1_synth_reference.v``),
+so that it shares the layout's structure outside the copied cones. The copy's
+own synthesis restructures logic far from the change, and there the check
+leaves points undecided at its fixed effort. ``make wb-reference-check``
+proves the reference equal to the copy's netlist at every endpoint, with the
+registers matched as the patch matched them. It must also reject release
+1.1's netlist, which lacks the change.
 
 The comparison of the two netlists gives 38 new registers (26 in ``clk`` and
 12 in ``pclk``) and 202 changed endpoints, whose cones need 573 new gates and

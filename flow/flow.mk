@@ -13,11 +13,11 @@ FLOW_CONSTRAINTS = $(wildcard constraints/$(FLOW_DESIGN)_*.sdc)
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their
 # hashes and the settings from the command line, and is rewritten only when that
-# list differs, so timestamps of a fresh checkout play no part.
+# list differs, so timestamps of a fresh checkout play no part. The new list goes to a
+# file of the shell's own, since the release runs several makes side by side.
 define flow_stamp
 @mkdir -p $(@D)/logs
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # runs a tool into the stage's log and shows the end of it on failure; the log goes to

@@ -53,10 +53,28 @@ WB_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_AO_L
     asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     fakeram7_256x34.lib fakeregfile_128x64.lib)
 
-$(WB_BUILD)/patch.tcl: $(FLOW_BUILD)/1_synth.v $(WB_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v flow/lib/eco_patch.py
+# The reference netlist is release 1.1's netlist with the same patch. The sign-off's
+# equivalence compares the layout with it, and wb-reference-check proves it equal to the
+# patched copy's own netlist at every endpoint.
+$(WB_BUILD)/patch.tcl $(WB_BUILD)/1_synth_reference.v $(WB_BUILD)/1_synth_reference.map &: $(FLOW_BUILD)/1_synth.v \
+    $(WB_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v flow/lib/eco_patch.py
 	mkdir -p $(WB_BUILD)/reports
-	python3 flow/lib/eco_patch.py $(FLOW_BUILD)/1_synth.v $(WB_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v $@ \
-	    $(WB_BUILD)/reports/eco_endpoints.txt $(WB_LIBERTY)
+	python3 flow/lib/eco_patch.py patch $(FLOW_BUILD)/1_synth.v $(WB_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v \
+	    $(WB_BUILD)/patch.tcl $(WB_BUILD)/reports/eco_endpoints.txt $(WB_BUILD)/1_synth_reference.v $(WB_LIBERTY)
+
+# the reference against the patched copy's netlist, then release 1.1's netlist, which
+# lacks the change and must fail on unproved endpoints
+.PHONY: wb-reference-check
+wb-reference-check: $(WB_BUILD)/1_synth_reference.v
+	python3 flow/lib/eco_patch.py check $< $(WB_BUILD)/1_synth.v $(WB_BUILD)/1_synth_reference.map \
+	    $(WB_BUILD)/reports/reference_check.txt $(WB_LIBERTY) & \
+	python3 flow/lib/eco_patch.py check $(FLOW_BUILD)/1_synth.v $(WB_BUILD)/1_synth.v $(WB_BUILD)/1_synth_reference.map \
+	    $(WB_BUILD)/reports/reference_check_bad.txt $(WB_LIBERTY) > /dev/null; bad=$$?; \
+	wait $$! || exit 1; \
+	if [ $$bad -eq 0 ] || ! grep -qE 'not proved [1-9]' $(WB_BUILD)/reports/reference_check_bad.txt; then \
+	    echo "wb-reference-check: FAIL: release 1.1's netlist was not rejected on unproved endpoints"; exit 1; \
+	fi; \
+	echo "wb-reference-check: release 1.1's netlist fails as it should: $$(grep -E '^endpoints' $(WB_BUILD)/reports/reference_check_bad.txt)"
 
 # the patch on the kit update's routed database, placed and globally routed with every
 # cell of that database locked, then detailed routing, the repair stage and the final
@@ -101,3 +119,27 @@ $(WB_BUILD)/6_final.odb $(WB_BUILD)/6_final.def $(WB_BUILD)/6_final.v $(WB_BUILD
 
 .PHONY: wb-limit
 wb-limit: $(WB_BUILD)/6_final.gds
+
+# hand-off views of the writeback limit's database, which release 1.2 hands off
+WB_SIGNOFF_CONFIG := signoff/$(FLOW_DESIGN)_wb_limit.toml
+.PHONY: wb-limit-views wb-limit-checks wb-limit-signoff
+wb-limit-views: $(call flow_views,$(WB_BUILD))
+$(eval $(call flow_views_rules,$(WB_BUILD),$(ECO_HOME)))
+
+# the project's checks on it, the scan chains with the new registers among them
+wb-limit-checks: $(WB_BUILD)/6_final.odb $(WB_BUILD)/6_final.spef $(WB_BUILD)/6_final.v $(ECO_PLATFORM)/rcx_patterns.rules
+	@status=0; \
+	scripts/check_banned.py $(WB_BUILD)/6_final.v $(FLOW_HOME)/platforms/asap7/config.mk $(ECO_PLATFORM)/config.mk || status=1; \
+	scripts/check_scan.sh $(WB_BUILD)/6_final.v $(WB_BUILD)/reports/scan_chains.txt || status=1; \
+	$(WB_ENV) openroad -exit -no_init -threads $(THREADS) scripts/check_clock.tcl || status=1; \
+	CHECK_VT_INPUT=$(WB_BUILD)/6_final.odb openroad -exit -no_init scripts/check_vt.tcl || status=1; \
+	$(WB_ENV) openroad -exit -no_init -threads $(THREADS) scripts/review_paths.tcl || status=1; \
+	$(MAKE) --no-print-directory wb-reference-check || status=1; \
+	exit $$status
+
+# sign-off of the writeback limit's database, then the project's checks
+wb-limit-signoff: $(WB_BUILD)/6_final.gds $(WB_BUILD)/6_final.v $(WB_BUILD)/1_synth_reference.v
+	@status=0; \
+	signoff run $(WB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_wb_limit || status=1; \
+	$(MAKE) --no-print-directory wb-limit-checks || status=1; \
+	exit $$status

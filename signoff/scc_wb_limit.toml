@@ -4,7 +4,7 @@ design = "build/scc_wb_limit/src/design.json"
 patience = 4
 
 [files]
-synth = "build/scc_wb_limit/1_synth.v"
+synth = "build/scc_wb_limit/1_synth_reference.v"
 odb = "build/scc_wb_limit/6_final.odb"
 gds = "build/scc_wb_limit/6_final.gds"
 

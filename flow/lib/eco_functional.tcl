@@ -442,30 +442,6 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate
     -skip_buffer_removal -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $eco_patch_hold_margin -verbose
 
-# The resizer leaves some hold misses it will not touch (RSZ-0064), among them inputs
-# of new registers fed straight from a port. Each gets a buffer of its own before the
-# pin, in rounds until none is left under the margin.
-set hold_buffers 0
-for {set round 0} {$round < 8} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max [sta::time_sta_ui [expr {$eco_patch_hold_margin * 1e-12}]]]
-    if {![llength $ends]} break
-    foreach end $ends {
-        set pin [$end pin]
-        if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $eco_patch_hold_buffer -load_pins [list $pin] -location \
-            [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-            -buffer_name wb_limit_hold_$hold_buffers -net_name wb_limit_hold_net_$hold_buffers
-        incr hold_buffers
-    }
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-}
-note "hold buffers before single pins: $hold_buffers"
-
 # A start cell may change flavour, which keeps its layout, but not its size.
 set reverted 0
 dict for {name master} $masters_before {
@@ -477,23 +453,50 @@ dict for {name master} $masters_before {
     }
 }
 note "start cells resized by the repair and set back: $reverted"
-foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
+
+# The resizer leaves some hold misses it will not touch (RSZ-0064), among them the new
+# registers' scan inputs, and legalization moves its buffers, which can open others.
+# Each round legalizes and times the new cells with their global routes, and gives
+# every endpoint still under the margin a buffer of its own before the pin.
+set hold_buffers 0
+for {set round 0} {1} {incr round} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name status} $start_status {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max [sta::time_sta_ui [expr {$eco_patch_hold_margin * 1e-12}]]] {
+        if {[get_ports -quiet [get_full_name [$end pin]]] eq ""} {
+            lappend ends $end
+        }
+    }
+    note "hold round $round: [llength $ends] endpoints under the margin"
+    if {![llength $ends] || $round == 8} break
+    global_route -start_incremental
+    foreach end $ends {
+        set pin [$end pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $eco_patch_hold_buffer -load_pins [list $pin] -location \
+            [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name wb_limit_hold_$hold_buffers -net_name wb_limit_hold_net_$hold_buffers
+        incr hold_buffers
     }
 }
-detailed_placement
-dict for {name status} $start_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus $status
-    }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+note "hold buffers on single pins: $hold_buffers"
 timing_summary $reports/eco_timing.txt "patched, placed, after repair"
 clock_summary $reports/eco_timing.txt clk
 
