@@ -1552,10 +1552,14 @@ registers matched as the patch matched them. It must also reject release
 1.1's netlist, which lacks the change.
 
 The comparison of the two netlists gives 38 new registers (26 in ``clk`` and
-12 in ``pclk``) and 202 changed endpoints, whose cones need 573 new gates and
-72 inverters. The placement trial swept 228 gates and left 52 endpoints short
-of hold, for which the repair adds at most four buffers each. The level's
-goals follow from these counts, with a margin for the routing repair:
+12 in ``pclk``) and 215 changed endpoints of existing registers and macros.
+Random words alone find 164 of them, and the proof finds the other 51, among
+them state macro write data and the lookup's result registers. Their cones
+need 653 copied gates and 78 inverters, and reuse 304 routed nets that the
+miter proves equal. The sweep then removes 399 gates of the old cones. The
+repair before routing adds 17 hold buffers, and the stage's own rounds add 45
+more on single pins, mostly on the new registers' scan inputs. The level's
+goals follow from these counts:
 
 .. list-table::
    :header-rows: 1
@@ -1569,10 +1573,11 @@ goals follow from these counts, with a margin for the routing repair:
      - every existing cell is locked
    * - cells added
      - 1,000
-     - 683 copied cells and new flops, and 208 hold buffers
+     - 769 copied cells, inverters and new flops, 62 hold buffers, and room
+       for as many again
    * - cells removed
      - 400
-     - 228 gates swept in the placement trial
+     - 399 gates swept
    * - ``release_limit16_cycles``
      - 16,377
      - 15,900 cycles (see `Throughput`_) and 3%

@@ -84,7 +84,7 @@ WB_OPENROAD = $(WB_ENV) openroad -exit -no_init -threads $(THREADS)
 WB_PICTURE ?= runs/$(FLOW_DESIGN)_wb_limit_layout.png
 
 $(WB_BUILD)/patch.stamp: $(WB_BUILD)/patch.tcl $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef flow_force
-	$(call flow_stamp,$^ $(addprefix $(ECO_PLATFORM)/,setRC.tcl rcx_patterns.rules config.mk) flow/lib/common.tcl \
+	$(call flow_stamp,$(filter-out flow_force,$^) $(addprefix $(ECO_PLATFORM)/,setRC.tcl rcx_patterns.rules config.mk) flow/lib/common.tcl \
 	    flow/lib/report.tcl flow/lib/scan_reorder.tcl flow/lib/eco_functional.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/wb_limit.tcl \
 	    $(FLOW_BLOCK)/clock.tcl $(FLOW_CONSTRAINTS),THREADS=$(THREADS))
 

@@ -500,16 +500,25 @@ note "hold buffers on single pins: $hold_buffers"
 timing_summary $reports/eco_timing.txt "patched, placed, after repair"
 clock_summary $reports/eco_timing.txt clk
 
-# stale wires
-# Every net whose connections changed is routed again from its guides.
-set rerouted 0
+# wires
+# Detailed routing stopped with DRT-1231 on an untouched scan enable pin when only the
+# changed nets were unrouted, because the router gives access points only to the pins
+# of nets it must route and then rips up others near the new cells. Every wire is
+# therefore routed again from the global route, which the database keeps.
+set changed 0
 dict for {name pins} [connections] {
-    if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} continue
-    set net [$block findNet $name]
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+        incr changed
+    }
+}
+note "nets whose connections changed: $changed"
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
-    incr rerouted
 }
 note "nets to route: $rerouted"
 note "cells after the patch: [llength [$block getInsts]]"
