@@ -367,8 +367,8 @@ Each finding is listed with the run that covers it. Runs named ``+test=...``
 are those of the patched copy's bench (``make wb-bench``), and the limit model
 is that of *Kaitaia-SCC Protocol Models*, section Limit model. The routed
 timing, equivalence, scan and frozen checks that some rows name need the
-level ``scc_wb_limit``, whose ECO has been tried to placement and not yet
-routed, so those rows are open.
+level ``scc_wb_limit``. Its first routed run, wb-limit-a, did not pass the
+sign-off, so those rows give its figures and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +389,9 @@ routed, so those rows are open.
        cycle, and the allocation flop of the op ahead selects between them.
        Nothing is added after the allocation decision.
      - assertions ``limit_kept``, ``limit_free`` and ``limit_free_two`` in
-       every run; ``+test=directed`` (limit_walk, at 1, 2 and 16); open:
-       routed U-stage slack on ``scc_wb_limit``
+       every run; ``+test=directed`` (limit_walk, at 1, 2 and 16); U stage
+       into the changed endpoints +14.5 ps at SS in run wb-limit-a; open: the
+       level's sign-off
    * - WL-2
      - Only the changed registers' cones are copied. The state macros keep
        release 1.1's write cone, so a walker op refused by the limit still
@@ -399,7 +400,10 @@ routed, so those rows are open.
      - The ECO copies the fan-in cone of every changed endpoint: register
        inputs, the state macros' write enable, address and data, and outputs.
      - ``+test=directed`` (limit_release, every dirty sector at the fabric at
-       *L* = 2); open: equivalence on ``scc_wb_limit``
+       *L* = 2); ``make wb-reference-check`` (every endpoint of the reference
+       proved equal to the copy's netlist, 51 changed endpoints found by SAT
+       that random words missed); open: the sign-off's equivalence on
+       ``scc_wb_limit``
    * - WL-3
      - At WB_LIMIT 1 the crossbar holds the reservation for a FILL that comes
        back needing no entry. The hold never ends, and the walker, which needs
@@ -417,15 +421,16 @@ routed, so those rows are open.
      - The ECO stage writes the removed cells, and the new flops for the clock
        tree, under ``except`` with a reason. The level's goals bound cells
        added and removed and keep cells moved at 0.
-     - open: ``signoff run signoff/scc_wb_limit.toml`` (frozen, goals)
+     - frozen and goals pass on run wb-limit-a (0 cells moved, 870 added,
+       399 removed)
    * - WL-5
      - The new flops come in as plain flops after the chains were stitched,
        so full scan is lost.
      - minor
      - The ECO stage makes them scan flops and stitches each into a chain of
        its own clock, the longest chain growing by at most two.
-     - open: ``make check-scan`` and hold in mode ``shift`` on
-       ``scc_wb_limit``
+     - hold in mode ``shift`` +2.3 ps at FF on run wb-limit-a (longest chain
+       647 flops); open: ``make wb-limit-checks`` (scan shift)
    * - WL-6
      - The count takes each response from its registered copy, so the reuse
        time is one cycle longer than a plain sum gives.
@@ -484,15 +489,15 @@ routed, so those rows are open.
      - The field travels in the existing CTRL request and acknowledge
        handshake as one bundle from unreset held flops. The specification
        gives the bound on the old or new limit.
-     - ``+test=reset_apb``; the sign-off's crossings check on the patched
-       RTL is open with the level
+     - ``+test=reset_apb``; the sign-off's crossings check passes on run
+       wb-limit-a
    * - WR-5
      - The copy synthesized with release 1.1's settings could bring banned
        cells (XOR2xp5, XNOR2xp5, xp33) into the ECO database.
      - serious
      - The frozen synthesis already excludes every xp cell. The ECO's own
        cells come from the updated kit's allowed list.
-     - open: ``make check-banned`` on ``scc_wb_limit``
+     - open: ``make wb-limit-checks`` (banned cells) on ``scc_wb_limit``
    * - WR-6
      - Copying the cones of the state macros' inputs re-places the whole U
        stage around locked cells, so WL-1 holds in the RTL and not in the
@@ -501,8 +506,9 @@ routed, so those rows are open.
      - Endpoints are compared by function, with registers matched by name,
        not by text. The ECO trial at placement copied 573 cells and 72
        inverters for 202 changed endpoints and read +19.3 ps at SS.
-     - open: routed setup at SS on ``scc_wb_limit``, with the changed paths
-       before and after repair in the run record
+     - run wb-limit-a: changed paths -168.1 ps at SS after rerouting every
+       wire and -21.2 ps after the repair stage, behind three hold buffers in
+       series; open
    * - WR-7
      - The plan's 16,100 to 16,300 cycles at *L* = 16 is about one round trip
        high.
@@ -517,7 +523,8 @@ routed, so those rows are open.
      - minor
      - The ECO stitches each flop into a chain of its own clock, sweeps no
        flop, and the clock check runs on the level.
-     - open: ``make check-scan`` and the clock check on ``scc_wb_limit``
+     - clocks check passes on run wb-limit-a (insertion 260.9 ps, skew
+       57.4 ps at SS); open: ``make wb-limit-checks`` (scan shift)
    * - WR-9
      - A write of 1 gives a limit of 2, and the read-back value is unstated.
      - minor

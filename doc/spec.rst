@@ -1546,7 +1546,8 @@ not with the copy's own netlist. The reference is release 1.1's synthesized
 netlist with the same patch applied (``build/scc_wb_limit/1_synth_reference.v``),
 so that it shares the layout's structure outside the copied cones. The copy's
 own synthesis restructures logic far from the change, and there the check
-leaves points undecided at its fixed effort. ``make wb-reference-check``
+leaves points undecided at its fixed effort (5 registers and 8 tag macro
+inputs in run wb-limit-a, with no difference found). ``make wb-reference-check``
 proves the reference equal to the copy's netlist at every endpoint, with the
 registers matched as the patch matched them. It must also reject release
 1.1's netlist, which lacks the change.

@@ -419,3 +419,18 @@ each run that decided something is beside this table.
        for the RTL simulation's wall time; IR on scc_eco 0.73% / 1.12% (SS), 0.59% / 0.90% (TT),
        0.51% / 0.76% (FF); 3 h 59 min in all
      - `release_1_1.rst`
+   * - wb-limit-a
+     - d44da00, ``make wb-limit THREADS=14`` on this session's rebuild of release 1.1's databases
+       (``scc_eco`` sign-off passed again, record 18 of 18)
+     - 48
+     - writeback limit ECO routed, final stage; its sign-off **SIGNOFF FAIL** (setup, slew, the
+       reference netlist unread)
+     - -21.2 at SS after 389 swaps (-168.1 routed, +19.3 at placement); TT +142.2, FF +209.6; sign-off
+     - -0.03
+     - +26.0 at SS, +17.7 at TT, +2.3 at FF; sign-off
+     - 0
+     - router: 13,716, 3,436, 2,724, 574, 309, 288, 106, 50, 7, 5 and 0 markers; 1 h 24 min for every
+       wire; sign-off drc and routing 0
+     - 870 cells added, 399 removed, 0 moved; IR 0.73% / 1.12% (SS), 0.59% / 0.90% (TT), 0.51% /
+       0.76% (FF); 82 pins over the slew limit
+     - `wb_limit_a.rst`

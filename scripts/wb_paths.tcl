@@ -51,7 +51,7 @@ set lines [list "$title: [llength $pins] changed endpoints"]
 foreach {group from} [list "changed endpoints" {} "U stage into them" [list -from [get_cells {lookup.u_*}]]] {
     foreach corner $corners {
         foreach {check side} {setup max hold min} {
-            set path [lindex [find_timing_paths {*}$from -to $pins -path_delay $side -corner $corner -group_path_count 1] 0]
+            set path [lindex [find_timing_paths {*}$from -to $pins -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
             if {$path eq ""} {
                 lappend lines [format "%-18s %s %-5s no path" $group $corner $check]
                 continue

@@ -438,6 +438,11 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [$inst getMaster]
 }
 global_route -start_incremental
+
+# Copied gates can load a start register's output that had a few loads before: run
+# wb-limit-a read slews up to 785 ps on 82 pins and 64 fF on one register output at
+# sign-off. Slew and capacitance are repaired with the global route stage's margins.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
     -skip_buffer_removal -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $eco_patch_hold_margin -verbose
@@ -478,13 +483,20 @@ for {set round 0} {1} {incr round} {
         read_spef -corner $corner $::env(ECO_SPEF)
     }
     set ends {}
+    set short {}
     foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
         -slack_max [sta::time_sta_ui [expr {$eco_patch_hold_margin * 1e-12}]]] {
-        if {[get_ports -quiet [get_full_name [$end pin]]] eq ""} {
-            lappend ends $end
+        set pin [$end pin]
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+        set setup [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+        if {$setup ne "" && [get_property $setup slack] < $eco_patch_hold_setup_room} {
+            lappend short [get_full_name $pin]
+            continue
         }
+        lappend ends $end
     }
-    note "hold round $round: [llength $ends] endpoints under the margin"
+    note "hold round $round: [expr {[llength $ends] + [llength $short]}] endpoints under the margin,\
+        [llength $short] of them without the setup room for a buffer: $short"
     if {![llength $ends] || $round == 8} break
     global_route -start_incremental
     foreach end $ends {

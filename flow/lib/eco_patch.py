@@ -387,7 +387,7 @@ def write_reference(old_path, old, patch, path):
     declarations = []
     for statement in text[start:text.rindex("endmodule")].split(";"):
         if re.match(r"\s*(input|output|inout|wire)\b", statement):
-            declarations.append(" ".join(statement.split()) + ";")
+            declarations.append(" ".join(statement.split()) + " ;")
     instances = {name: (master, dict(pins)) for name, (master, pins) in old.instances.items()}
     wires = []
 
