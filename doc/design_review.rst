@@ -402,8 +402,9 @@ sign-off, so those rows give its figures and stay open.
      - ``+test=directed`` (limit_release, every dirty sector at the fabric at
        *L* = 2); ``make wb-reference-check`` (every endpoint of the reference
        proved equal to the copy's netlist, 51 changed endpoints found by SAT
-       that random words missed); open: the sign-off's equivalence on
-       ``scc_wb_limit``
+       that random words missed); the sign-off's equivalence on
+       ``scc_wb_limit`` against the reference passes on run wb-limit-a's
+       database
    * - WL-3
      - At WB_LIMIT 1 the crossbar holds the reservation for a FILL that comes
        back needing no entry. The hold never ends, and the walker, which needs

@@ -176,13 +176,23 @@ which fails the check. That is why the level compares with the reference netlist
 Fixes after this run
 --------------------
 
-- The reference writer keeps the space before the semicolon of an escaped name. The corrected
-  netlist reads in Yosys; the sign-off's equivalence on it has not been run to the end here.
+- The reference writer keeps the space before the semicolon of an escaped name. With the corrected
+  reference, ``signoff run signoff/scc_wb_limit.toml --only size,equiv,gatesim`` on this run's
+  database passed all three: equiv 6 of 6 items in 29 s, gatesim 24 of 24.
 - The stage repairs slew and capacitance (``repair_design``, the global route stage's margins)
-  before timing repair.
-- A hold buffer goes only where setup has 40 ps of room at the pin.
+  before timing repair: 14 slew and 1 capacitance violations at placement, 25 buffers.
+- A hold buffer goes only where setup has 40 ps of room at the pin. The first try of this crashed
+  the stage (signal 11 in ``sta::Path::vertex``), because the setup search freed the hold search's
+  path ends; the pins are now collected first.
 
-These were tried only through placement in a scratch folder; the ECO has not been routed again.
+The fixed stage was run through placement in a scratch folder, from the same start database: hold
+rounds of 60, 24, 13 and 0 endpoints under the margin, 97 buffers on single pins, and none held
+back for want of setup room, since at placement every such pin had 40 ps of setup; after repair
++19.3 ps setup at SS, +15.5 ps hold at SS and +5.0 ps at FF. So the room rule alone would not have
+kept the three buffers off ``wdata_in[61]``: that path lost about 40 ps between the placement
+estimate and the routed extraction, mostly to the rerouting of every wire. The ECO has not been
+routed again.
+
 The project's own checks on the level (``make wb-limit-checks``: scan shift, clock, SLVT share,
 banned cells, review paths) and its views were not run: they were started with ``THREADS=4`` on
 make's command line, which changed every stage's stamp, and make began to rebuild ``scc`` from its

@@ -482,25 +482,30 @@ for {set round 0} {1} {incr round} {
     foreach corner $corners {
         read_spef -corner $corner $::env(ECO_SPEF)
     }
-    set ends {}
-    set short {}
+    # a later search frees the path ends, so only their pins are kept
+    set hold_pins {}
     foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
         -slack_max [sta::time_sta_ui [expr {$eco_patch_hold_margin * 1e-12}]]] {
         set pin [$end pin]
-        if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+        if {[get_ports -quiet [get_full_name $pin]] eq ""} {
+            lappend hold_pins $pin
+        }
+    }
+    set ends {}
+    set short {}
+    foreach pin $hold_pins {
         set setup [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
         if {$setup ne "" && [get_property $setup slack] < $eco_patch_hold_setup_room} {
             lappend short [get_full_name $pin]
-            continue
+        } else {
+            lappend ends $pin
         }
-        lappend ends $end
     }
     note "hold round $round: [expr {[llength $ends] + [llength $short]}] endpoints under the margin,\
         [llength $short] of them without the setup room for a buffer: $short"
     if {![llength $ends] || $round == 8} break
     global_route -start_incremental
-    foreach end $ends {
-        set pin [$end pin]
+    foreach pin $ends {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         insert_buffer -buffer_cell $eco_patch_hold_buffer -load_pins [list $pin] -location \
             [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \

@@ -20,9 +20,9 @@ Done so far (figures from this session's runs, commits 9baef84 and d44da00; the 
 
 Open:
 
-- Setup at SS on `scc_wb_limit`: -21.2 ps into state macro 0's `wdata_in[61]`, behind three hold buffers that the stage placed in series. The stage now adds a hold buffer only where setup has 40 ps of room; not yet routed.
+- Setup at SS on `scc_wb_limit`: -21.2 ps into state macro 0's `wdata_in[61]`, behind three hold buffers that the stage placed in series. The path lost about 40 ps between placement and the routed extraction, mostly to the rerouting of every wire. The stage now adds a hold buffer only where setup has 40 ps of room, but at placement every such pin had that room, so this alone does not close it; not yet routed.
 - Slew and capacitance on `scc_wb_limit`: 82 pins of copied gates over 320 ps (worst 785 ps) and one start register's output at 64 fF. The stage now runs `repair_design` before timing repair; tried to placement only.
-- The reference netlist's escaped wire declarations broke Yosys's reader (fixed in the writer), so the sign-off's equivalence, size and gate-level simulation on the level have not run to the end. Against the patched copy's own netlist, the equivalence check found no difference but left 5 registers and 8 tag macro inputs undecided, which is why the level compares with the reference netlist, a deviation from comparing with the copy's netlist directly.
+- The reference netlist's escaped wire declarations broke Yosys's reader in run wb-limit-a's sign-off. With the writer fixed, the sign-off's size, equiv (6 of 6 items) and gatesim (24 of 24) pass on run wb-limit-a's database. Against the patched copy's own netlist, the equivalence check found no difference but left 5 registers and 8 tag macro inputs undecided, which is why the level compares with the reference netlist, a deviation from comparing with the copy's netlist directly.
 - Rerouting every wire, which the stage does since routing only the changed nets stopped with DRT-1231 on an untouched pin, took 1 h 24 min and left 137 endpoints under 0 ps before the repair stage's swaps.
 - Not run on the level: `make wb-limit-checks` (scan shift through the new chains, clock, SLVT share, banned cells, review paths) and `make wb-limit-views`. No release run, no `make record` row for `scc_wb_limit`.
 - `build/scc` of this machine holds stages of a partial rebuild at four threads (a `THREADS=4` on make's command line), so the next `make` rebuilds `scc` from its floorplan.
