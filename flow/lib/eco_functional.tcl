@@ -1,3 +1,4 @@
+set flow_lib [file normalize [file dirname [info script]]]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
@@ -416,16 +417,29 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # Nets of the start database keep the extracted parasitics of the kit update's
 # sign-off, and only new and rewired nets are estimated from placement. With
 # placement estimates alone, untouched paths read up to 56 ps worse than extracted.
+# read_spef drops every parasitic loaded before it, so the two are merged into one
+# file a corner: run wb-limit-a read its start SPEF over the estimates, timed new
+# nets with pin capacitance only (1.0 fF for 10.7 fF routed) and rewired nets
+# without their new loads, and lost 190 ps at SS on a state macro's write data
+# between this stage and routing.
 # Hold is repaired to a margin below the start database's own worst hold, so that
 # only new paths get buffers.
 set_parasitics
 set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
 suppress_message STA 1648
+suppress_message STA 1650
 suppress_message STA 1651
-foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
+proc patch_parasitics {} {
+    estimate_parasitics -placement -spef_file $::build/eco_estimate.spef
+    foreach corner $::corners {
+        set estimate $::build/eco_estimate_$corner.spef
+        set merged $::build/eco_parasitics_$corner.spef
+        note [exec python3 [file join $::flow_lib spef_merge.py] $::env(ECO_SPEF) $estimate $merged]
+        read_spef -corner $corner $merged
+        file delete $estimate $merged
+    }
 }
+patch_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -442,22 +456,65 @@ global_route -start_incremental
 # Copied gates can load a start register's output that had a few loads before: run
 # wb-limit-a read slews up to 785 ps on 82 pins and 64 fF on one register output at
 # sign-off. Slew and capacitance are repaired with the global route stage's margins.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
-    -skip_buffer_removal -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $eco_patch_hold_margin -verbose
-
-# A start cell may change flavour, which keeps its layout, but not its size.
-set reverted 0
-dict for {name master} $masters_before {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getMaster] eq $master || ![dict exists $start_status $name]} continue
-    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
-        $inst swapMaster $master
-        incr reverted
+# The resizer may change only new cells, the nets whose connections changed and the
+# start cells on them, so that untouched paths keep their routed layout; every other
+# net and start cell is held for it. A held cell on a changed net stops repair_design
+# (RSZ-3006). Setup is repaired to a margin for what placement estimates miss on the
+# new nets.
+set unchanged_nets {}
+set changed_pins {}
+dict for {name pins} [connections] {
+    set net [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} {
+        lappend unchanged_nets $net
+    } else {
+        foreach pin $pins {
+            dict set changed_pins [lindex [split $pin /] 0] 1
+        }
     }
 }
-note "start cells resized by the repair and set back: $reverted"
+set held_cells {}
+dict for {name status} $start_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![dict exists $changed_pins $name]} {
+        lappend held_cells $inst
+    }
+}
+proc hold_start {flag} {
+    foreach inst $::held_cells {
+        $inst setDoNotTouch $flag
+    }
+    foreach net $::unchanged_nets {
+        $net setDoNotTouch $flag
+    }
+}
+# A start cell may change flavour, which keeps its layout, but not its size: a start
+# cell that the first setup pass resized is set back, and the later passes keep every
+# cell's footprint.
+proc set_back_start_sizes {} {
+    set reverted 0
+    dict for {name master} $::masters_before {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [$inst getMaster] eq $master || ![dict exists $::start_status $name]} continue
+        if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+            $inst swapMaster $master
+            incr reverted
+        }
+    }
+    note "start cells resized by the repair and set back: $reverted"
+}
+hold_start 1
+note "held for the resizer: [llength $unchanged_nets] nets and [llength $held_cells] start cells"
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_timing -setup -setup_margin $eco_patch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffer_removal -skip_last_gasp -verbose
+set_back_start_sizes
+repair_timing -setup -setup_margin $eco_patch_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffer_removal -skip_last_gasp -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $eco_patch_hold_margin -setup_margin $eco_patch_setup_margin -match_cell_footprint -verbose
+set_back_start_sizes
+hold_start 0
 
 # The resizer leaves some hold misses it will not touch (RSZ-0064), among them the new
 # registers' scan inputs, and legalization moves its buffers, which can open others.
@@ -478,10 +535,7 @@ for {set round 0} {1} {incr round} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
+    patch_parasitics
     # a later search frees the path ends, so only their pins are kept
     set hold_pins {}
     foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \

@@ -7,3 +7,6 @@ set eco_patch_hold_buffer BUFx2_ASAP7_75t_L
 # at SS. Run wb-limit-a put three in series before a state macro's write data and missed
 # setup there by 21 ps.
 set eco_patch_hold_setup_room 40
+# Setup margin of the new paths at placement, for what placement estimates miss
+# against the routed and extracted wires.
+set eco_patch_setup_margin 25
