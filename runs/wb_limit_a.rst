@@ -198,3 +198,18 @@ banned cells, review paths) and its views were not run: they were started with `
 make's command line, which changed every stage's stamp, and make began to rebuild ``scc`` from its
 floorplan; the runs were stopped. ``build/scc`` now holds stages from that partial rebuild ahead of
 the final database, so the next ``make`` with fourteen threads rebuilds it from the floorplan.
+
+Correction, from a later reading of this run's databases
+--------------------------------------------------------
+
+The loss between placement and routing was not the rerouting of every wire, as said above. The
+stage read the start database's SPEF after the placement estimates, and ``read_spef`` drops every
+parasitic loaded before it: new nets were timed with pin capacitance only, and rewired nets with
+their old wires and without their new loads. At placement, the net ``wb_limit_net_455``, which
+feeds ``wdata_in[61]``, read 1.0 fF; estimated alone it reads 9.4 fF, and routed 10.7 fF. The
+changed path into ``wdata_in[61]`` read +63.6 ps at placement in the fixed stage's trial and
+-168.1 ps routed. Of the 137 endpoints under 0 ps before the swaps, 112 are changed endpoints. The
+other 25 (24 bits of ``alloc_line`` and ``fence_req_ready``) were not all read; the path into
+``alloc_line[21]`` runs through rewired nets (``_37350_``, whose loads went from 2 to 4, and
+``_49180_``, 7 to 8) and launches from a clock leaf that took 11 new registers. Run wb-limit-b
+(runs/wb_limit_b.rst) times the change with one merged SPEF a corner.

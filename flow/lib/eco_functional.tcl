@@ -474,6 +474,10 @@ dict for {name pins} [connections] {
         }
     }
 }
+set unchanged_names {}
+foreach net $unchanged_nets {
+    dict set unchanged_names [$net getName] 1
+}
 set held_cells {}
 dict for {name status} $start_status {
     set inst [$block findInst $name]
@@ -519,7 +523,8 @@ hold_start 0
 # The resizer leaves some hold misses it will not touch (RSZ-0064), among them the new
 # registers' scan inputs, and legalization moves its buffers, which can open others.
 # Each round legalizes and times the new cells with their global routes, and gives
-# every endpoint still under the margin a buffer of its own before the pin.
+# every endpoint on a changed net still under the margin a buffer of its own before the
+# pin. Untouched endpoints under the margin are many, so the search reads 5,000.
 set hold_buffers 0
 for {set round 0} {1} {incr round} {
     foreach inst [$block getInsts] {
@@ -538,12 +543,13 @@ for {set round 0} {1} {incr round} {
     patch_parasitics
     # a later search frees the path ends, so only their pins are kept
     set hold_pins {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max [sta::time_sta_ui [expr {$eco_patch_hold_margin * 1e-12}]]] {
         set pin [$end pin]
-        if {[get_ports -quiet [get_full_name $pin]] eq ""} {
-            lappend hold_pins $pin
-        }
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [dict exists $unchanged_names [$net getName]]} continue
+        lappend hold_pins $pin
     }
     set ends {}
     set short {}
@@ -555,7 +561,7 @@ for {set round 0} {1} {incr round} {
             lappend ends $pin
         }
     }
-    note "hold round $round: [expr {[llength $ends] + [llength $short]}] endpoints under the margin,\
+    note "hold round $round: [expr {[llength $ends] + [llength $short]}] endpoints on changed nets under the margin,\
         [llength $short] of them without the setup room for a buffer: $short"
     if {![llength $ends] || $round == 8} break
     global_route -start_incremental
