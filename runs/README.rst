@@ -434,3 +434,17 @@ each run that decided something is beside this table.
      - 870 cells added, 399 removed, 0 moved; IR 0.73% / 1.12% (SS), 0.59% / 0.90% (TT), 0.51% /
        0.76% (FF); 82 pins over the slew limit
      - `wb_limit_a.rst`
+   * - wb-limit-b
+     - 40645dc, ``make wb-limit THREADS=14``, from the same start database as wb-limit-a
+     - 48
+     - writeback limit ECO routed, final stage; its sign-off **SIGNOFF FAIL** (hold at FF on two new
+       scan inputs; no record row)
+     - +15.1 at SS after 172 swaps (-52.6 routed, +13.3 at placement with merged parasitics); TT
+       +141.2, FF +208.3; sign-off
+     - 0
+     - +20.0 at SS, +8.0 at TT, -4.7 at FF (2 endpoints); sign-off
+     - 0
+     - router: 17,307, 3,796, 2,918, 589, 277, 157, 100, 53, 53, 21, 11, 10, 5, 5, 1, 1 and 0 markers;
+       1 h 34 min for every wire; sign-off drc and routing 0
+     - 812 cells added, 399 removed, 59 resized, 0 moved; electrical passes
+     - `wb_limit_b.rst`
