@@ -367,8 +367,8 @@ Each finding is listed with the run that covers it. Runs named ``+test=...``
 are those of the patched copy's bench (``make wb-bench``), and the limit model
 is that of *Kaitaia-SCC Protocol Models*, section Limit model. The routed
 timing, equivalence, scan and frozen checks that some rows name need the
-level ``scc_wb_limit``. Its first routed run, wb-limit-a, did not pass the
-sign-off, so those rows give its figures and stay open.
+level ``scc_wb_limit``. Its figures below are from run wb-limit-c, the third
+routed run of the ECO (runs/wb_limit_c.rst); the release run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +390,9 @@ sign-off, so those rows give its figures and stay open.
        Nothing is added after the allocation decision.
      - assertions ``limit_kept``, ``limit_free`` and ``limit_free_two`` in
        every run; ``+test=directed`` (limit_walk, at 1, 2 and 16); U stage
-       into the changed endpoints +14.5 ps at SS in run wb-limit-a; open: the
-       level's sign-off
+       into the changed endpoints +55.1 ps at SS in run wb-limit-c
+       (``scripts/wb_paths.tcl``, -53.7 ps routed before the repair stage's
+       swaps), and the level's slack check passes on it
    * - WL-2
      - Only the changed registers' cones are copied. The state macros keep
        release 1.1's write cone, so a walker op refused by the limit still
@@ -403,8 +404,8 @@ sign-off, so those rows give its figures and stay open.
        *L* = 2); ``make wb-reference-check`` (every endpoint of the reference
        proved equal to the copy's netlist, 51 changed endpoints found by SAT
        that random words missed); the sign-off's equivalence on
-       ``scc_wb_limit`` against the reference passes on run wb-limit-a's
-       database
+       ``scc_wb_limit`` against the reference passes on run wb-limit-c's
+       database (6 of 6 items)
    * - WL-3
      - At WB_LIMIT 1 the crossbar holds the reservation for a FILL that comes
        back needing no entry. The hold never ends, and the walker, which needs
@@ -422,7 +423,7 @@ sign-off, so those rows give its figures and stay open.
      - The ECO stage writes the removed cells, and the new flops for the clock
        tree, under ``except`` with a reason. The level's goals bound cells
        added and removed and keep cells moved at 0.
-     - frozen and goals pass on run wb-limit-a (0 cells moved, 870 added,
+     - frozen and goals pass on run wb-limit-c (0 cells moved, 844 added,
        399 removed)
    * - WL-5
      - The new flops come in as plain flops after the chains were stitched,
@@ -430,8 +431,9 @@ sign-off, so those rows give its figures and stay open.
      - minor
      - The ECO stage makes them scan flops and stitches each into a chain of
        its own clock, the longest chain growing by at most two.
-     - hold in mode ``shift`` +2.3 ps at FF on run wb-limit-a (longest chain
-       647 flops); open: ``make wb-limit-checks`` (scan shift)
+     - hold in mode ``shift`` passes at every corner on run wb-limit-c
+       (longest chain 647 flops); the scan shift simulation through every
+       chain of its final netlist (``scripts/check_scan.sh``) passes
    * - WL-6
      - The count takes each response from its registered copy, so the reuse
        time is one cycle longer than a plain sum gives.
@@ -491,14 +493,15 @@ sign-off, so those rows give its figures and stay open.
        handshake as one bundle from unreset held flops. The specification
        gives the bound on the old or new limit.
      - ``+test=reset_apb``; the sign-off's crossings check passes on run
-       wb-limit-a
+       wb-limit-c
    * - WR-5
      - The copy synthesized with release 1.1's settings could bring banned
        cells (XOR2xp5, XNOR2xp5, xp33) into the ECO database.
      - serious
      - The frozen synthesis already excludes every xp cell. The ECO's own
        cells come from the updated kit's allowed list.
-     - open: ``make wb-limit-checks`` (banned cells) on ``scc_wb_limit``
+     - ``scripts/check_banned.py`` on run wb-limit-c's final netlist: 0
+       banned of 44,469 instances
    * - WR-6
      - Copying the cones of the state macros' inputs re-places the whole U
        stage around locked cells, so WL-1 holds in the RTL and not in the
@@ -507,9 +510,10 @@ sign-off, so those rows give its figures and stay open.
      - Endpoints are compared by function, with registers matched by name,
        not by text. The ECO trial at placement copied 573 cells and 72
        inverters for 202 changed endpoints and read +19.3 ps at SS.
-     - run wb-limit-a: changed paths -168.1 ps at SS after rerouting every
-       wire and -21.2 ps after the repair stage, behind three hold buffers in
-       series; open
+     - run wb-limit-c: changed paths +18.0 ps at SS after the repair stage
+       (-53.7 ps routed before its swaps), the U stage into them +55.1 ps. Run
+       wb-limit-a had missed by 21.2 ps, because its stage timed the new nets
+       without wires (runs/wb_limit_a.rst, section Correction)
    * - WR-7
      - The plan's 16,100 to 16,300 cycles at *L* = 16 is about one round trip
        high.
@@ -524,8 +528,10 @@ sign-off, so those rows give its figures and stay open.
      - minor
      - The ECO stitches each flop into a chain of its own clock, sweeps no
        flop, and the clock check runs on the level.
-     - clocks check passes on run wb-limit-a (insertion 260.9 ps, skew
-       57.4 ps at SS); open: ``make wb-limit-checks`` (scan shift)
+     - run wb-limit-c: the sign-off's clocks check and ``check_clock.tcl``
+       pass (insertion 259.9 ps, skew 56.5 ps at SS, macro clock pins
+       included), and the scan shift simulation passes through every chain,
+       the ``pclk`` chain of 84 flops among them
    * - WR-9
      - A write of 1 gives a limit of 2, and the read-back value is unstated.
      - minor

@@ -1558,9 +1558,10 @@ Random words alone find 164 of them, and the proof finds the other 51, among
 them state macro write data and the lookup's result registers. Their cones
 need 653 copied gates and 78 inverters, and reuse 304 routed nets that the
 miter proves equal. The sweep then removes 399 gates of the old cones. The
-repair before routing adds 17 hold buffers, and the stage's own rounds add 45
-more on single pins, mostly on the new registers' scan inputs. The level's
-goals follow from these counts:
+repair before routing, with every untouched net and cell held, adds 11 buffers
+for slew and capacitance, 2 for setup and 61 for hold, and the stage's own
+rounds add 1 more on a single pin (run wb-limit-c). The level's goals follow
+from these counts:
 
 .. list-table::
    :header-rows: 1
@@ -1574,8 +1575,8 @@ goals follow from these counts:
      - every existing cell is locked
    * - cells added
      - 1,000
-     - 769 copied cells, inverters and new flops, 62 hold buffers, and room
-       for as many again
+     - 769 copied cells, inverters and new flops, 75 repair buffers, and room
+       for twice as many buffers again
    * - cells removed
      - 400
      - 399 gates swept

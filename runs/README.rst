@@ -448,3 +448,17 @@ each run that decided something is beside this table.
        1 h 34 min for every wire; sign-off drc and routing 0
      - 812 cells added, 399 removed, 59 resized, 0 moved; electrical passes
      - `wb_limit_b.rst`
+   * - wb-limit-c
+     - de2b8c9, ``make wb-limit THREADS=14``, from the same start database as wb-limit-a and -b
+     - 48
+     - writeback limit ECO routed, final stage; its sign-off with ``--record`` **SIGNOFF PASS**
+       (29 checks), every project check on it passing
+     - +17.0 at SS after 171 swaps (-53.7 routed, +14.5 at placement); TT +141.1, FF +207.9; sign-off
+     - 0
+     - +23.4 at SS, +15.4 at TT, +8.0 at FF; sign-off
+     - 0
+     - router: 17,550, 3,771, 2,776, 580, 279, 209, 141, 97, 53, 48, 13, 7, 3, 3, 1, 1 and 0 markers;
+       1 h 27 min for every wire; sign-off drc and routing 0
+     - 844 cells added, 399 removed, 69 resized, 0 moved; IR 0.73% / 1.12% (SS), 0.59% / 0.90% (TT),
+       0.51% / 0.76% (FF)
+     - `wb_limit_c.rst`

@@ -31,3 +31,20 @@ scc_eco,setup_slack_ns,0.020181
 scc_eco,synth_cells,37470
 scc_eco,timed_endpoints,31487
 scc_eco,wire_length_um,348475
+scc_wb_limit,bench_acquire_cycles,267
+scc_wb_limit,bench_lookup_cycles,4095
+scc_wb_limit,bench_release_cycles,8219
+scc_wb_limit,bench_release_limit16_cycles,15934
+scc_wb_limit,cell_area_um2,6781.54
+scc_wb_limit,core_area_um2,17668.1
+scc_wb_limit,die_area_um2,20055.9
+scc_wb_limit,excepted_endpoints,1530
+scc_wb_limit,exceptions,11
+scc_wb_limit,hold_slack_ns,0.007973
+scc_wb_limit,max_delays_ns,1.111
+scc_wb_limit,period_ns,1.111
+scc_wb_limit,power_mw,85.1143
+scc_wb_limit,setup_slack_ns,0.016995
+scc_wb_limit,synth_cells,38239
+scc_wb_limit,timed_endpoints,31639
+scc_wb_limit,wire_length_um,357076

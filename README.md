@@ -8,27 +8,36 @@ The ECO database of release 1.1 (run release-1.1), the layout that is handed off
 
 ## Release 1.2 (in progress, not declared)
 
-Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`. Release 1.2 is not declared: its ECO database does not pass the sign-off yet, and its release run, one `make release THREADS=14 SIGNOFF_JOBS=12` from a clean checkout, has not been made. Until then release 1.1 is the release that is handed off, and the targets table below is still on its database (`scc_eco`).
+Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`. Release 1.2 is not declared: its release run, one `make release THREADS=14 SIGNOFF_JOBS=12` from a clean checkout, has not been made. Until then release 1.1 is the release that is handed off, and the targets table below is still on its database (`scc_eco`).
 
-Done so far (figures from this session's runs, commits 9baef84 and d44da00; the ECO run is run wb-limit-a, runs/wb_limit_a.rst):
+Run wb-limit-c (commit de2b8c9, runs/wb_limit_c.rst) is the ECO database of the release candidate. **`scc_wb_limit` on it: SIGNOFF PASS** at the ordinary bars (`signoff run signoff/scc_wb_limit.toml --record`, 29 checks passed; antenna, rebuilt, levels and faults not applicable, and record not compared, since this run wrote the level's 17 figures to `runs/signoff.csv`). Every project check on it passed: banned cells (0 of 44,469 instances), the scan shift simulation through all 12 chains (longest 647 flops), clock insertion and skew with the macro clock pins (259.9 ps and 56.5 ps at SS), SLVT share 5.3%, the review's paths (DR-10 +55.1 ps at SS), `make wb-reference-check` (8,635 of 8,635 endpoints proved, release 1.1's netlist rejected), the power and IR checks at SS and FF, and the hand-off views (`make wb-limit-views`). Those checks were run as direct commands and, for the views, as make with the built databases named by `-o`, because `build/scc` on this machine holds stages of a partial rebuild (see Open). Neither the release bars nor a clean-checkout build has been run on it.
+
+| corner | setup | hold (func and shift) | IR drop VDD / VSS |
+| --- | --- | --- | --- |
+| SS (0.63 V) | +17.0 ps | +23.4 ps | 0.73% / 1.12% (84.77 mW) |
+| TT (0.70 V) | +141.1 ps | +15.4 ps | 0.59% / 0.90% (85.11 mW) |
+| FF (0.77 V) | +207.9 ps | +8.0 ps (`xbar_req_scope[0]` into `lookup.a_scope[0]`) | 0.51% / 0.76% (88.75 mW) |
+
+Patch size (run wb-limit-c): 38 new scan flops, 653 copied gates, 78 inverters and 75 repair buffers; the sign-off counts 844 cells added (goal at most 1,000), 399 removed (at most 400), 69 resized, 0 moved and 24,404 nets rerouted. Changed paths (`scripts/wb_paths.tcl`, 253 changed endpoints): -53.7 ps at SS routed before the repair stage's swaps and +18.0 ps after; the U stage into them (WL-1) -53.7 ps before and +55.1 ps after; hold into them +14.7 ps at FF. `release_limit16_cycles` is 15,934 (goal at most 16,377). Detailed routing of every wire took 1 h 26 min 48 s at fourteen threads.
+
+Done so far:
 
 - Specification and interface text for release 1.2, and the design review of the change (Kaitaia-SCC Design Review, section Writeback limit of release 1.2: WL-1 to WL-7 and a second reviewer's WR-1 to WR-10, each with its run).
 - The limit model: `make model` passes with it (1,916,442 states, no error, no deadlock).
-- The RTL patch (26 new `clk` flops and 12 `pclk` flops, five new assertions) and the testbench patch. `make wb-bench` runs the patched copy's bench inside CI: all 12 runs pass (16 of 16 items), with `FIGURE release_limit16_cycles` at 15,934 cycles against the level's goal of 16,377. The directed run now also holds the saturating FILL stream against a release at WB_LIMIT 2 (WR-1: 1,142 cycles against a derived bound of 1,214) and three random scenarios with the limit at 2, at 16 and changed during traffic; the design file's run list is release 1.1's, since the sign-off allows twelve runs. On the patched copy, `signoff run signoff/scc_wb_limit.toml --only lock,design,bench,mutants,coverage` passes all five groups: line coverage 99.76% and branch coverage 99.40%, mutants 29 of 30 and 20 of 20 caught. The survivor is release 1.1's, in the walker's revisit queue.
-- An exact comparison of the two netlists (`flow/lib/eco_patch.py`): endpoints with equal random words are proved unchanged by SAT in ABC, and each reused routed net is proved equal. It found 51 changed endpoints that random words alone missed (215 in all, and 38 new registers), and rejected 50 net matches. `make wb-reference-check` proves the reference netlist (release 1.1's netlist with the same patch) equal to the patched copy's netlist at all 8,635 endpoints, and rejects release 1.1's netlist.
-- Run wb-limit-a routed the ECO on this session's rebuild of the kit update's database, whose sign-off passed again with every figure as recorded: 653 copied gates, 78 inverters, 38 scan flops, 62 hold buffers and 399 swept gates (the sign-off counts 870 cells added, 399 removed, 0 moved), the longest `clk` chain 647 flops, detailed routing clean in 1 h 24 min at fourteen threads. Its sign-off passed frozen, goals, LVS, DRC, routing, crossings, clocks, IR and the bench, with IR at most 1.12% (VSS, SS) and hold +2.3 ps at FF, but **SIGNOFF FAIL**: setup -21.2 ps at SS on three state macro write-data pins, slew on 82 pins of copied gates, and a reference netlist that Yosys could not read.
+- The RTL patch (26 new `clk` flops and 12 `pclk` flops, five new assertions) and the testbench patch. `make wb-bench` runs the patched copy's bench inside CI: all 12 runs pass (16 of 16 items), with `FIGURE release_limit16_cycles` at 15,934 cycles against the level's goal of 16,377. The directed run also holds the saturating FILL stream against a release at WB_LIMIT 2 (WR-1: 1,142 cycles against a derived bound of 1,214) and three random scenarios with the limit at 2, at 16 and changed during traffic; the design file's run list is release 1.1's, since the sign-off allows twelve runs. On the patched copy, line coverage is 99.76% and branch coverage 99.40%, and mutants 29 of 30 and 20 of 20 are caught (the survivor is release 1.1's, in the walker's revisit queue).
+- An exact comparison of the two netlists (`flow/lib/eco_patch.py`): endpoints with equal random words are proved unchanged by SAT in ABC, and each reused routed net is proved equal. `make wb-reference-check` proves the reference netlist (release 1.1's netlist with the same patch) equal to the patched copy's netlist at all 8,635 endpoints, and rejects release 1.1's netlist.
+- Three routed runs of the ECO. Run wb-limit-a (runs/wb_limit_a.rst) missed setup by 21.2 ps at SS: its stage had read the start database's SPEF over the placement estimates, and `read_spef` drops every parasitic loaded before it, so new nets were timed with pin capacitance only. From run wb-limit-b on (runs/wb_limit_b.rst), the stage times the change with one merged SPEF a corner, holds untouched nets and cells for the resizer, and repairs slew and capacitance; wb-limit-b passed every sign-off group but hold at FF on two new scan inputs (-4.7 ps). Run wb-limit-c repairs the new paths' hold to 15 ps.
 
 Open:
 
-- Setup at SS on `scc_wb_limit`: -21.2 ps into state macro 0's `wdata_in[61]`, behind three hold buffers that the stage placed in series. The path lost about 40 ps between placement and the routed extraction, mostly to the rerouting of every wire. The stage now adds a hold buffer only where setup has 40 ps of room, but at placement every such pin had that room, so this alone does not close it; not yet routed.
-- Slew and capacitance on `scc_wb_limit`: 82 pins of copied gates over 320 ps (worst 785 ps) and one start register's output at 64 fF. The stage now runs `repair_design` before timing repair; tried to placement only.
-- The reference netlist's escaped wire declarations broke Yosys's reader in run wb-limit-a's sign-off. With the writer fixed, the sign-off's size, equiv (6 of 6 items) and gatesim (24 of 24) pass on run wb-limit-a's database. Against the patched copy's own netlist, the equivalence check found no difference but left 5 registers and 8 tag macro inputs undecided, which is why the level compares with the reference netlist, a deviation from comparing with the copy's netlist directly.
-- Rerouting every wire, which the stage does since routing only the changed nets stopped with DRT-1231 on an untouched pin, took 1 h 24 min and left 137 endpoints under 0 ps before the repair stage's swaps.
-- Not run on the level: `make wb-limit-checks` (scan shift through the new chains, clock, SLVT share, banned cells, review paths) and `make wb-limit-views`. No release run, no `make record` row for `scc_wb_limit`.
-- `build/scc` of this machine holds stages of a partial rebuild at four threads (a `THREADS=4` on make's command line), so the next `make` rebuilds `scc` from its floorplan.
+- The release run: one `make release THREADS=14 SIGNOFF_JOBS=12` from a clean checkout, which also renews the `scc` and `scc_eco` sign-offs and runs the level at the release bars; then the release record, the views handed off from `scc_wb_limit`, and the targets table on its figures.
+- `make record` was not run as one command: only the `scc_wb_limit` row was written (`signoff run signoff/scc_wb_limit.toml --record`); the rows of `scc` and `scc_eco` are release 1.1's.
 - A core reset alone returns WB_LIMIT to 0, no limit, as every reset returns CTRL to its reset value; software must write it again (WR-3).
 - The limit model checks no fairness: a crossbar op can lose the reservation to the walker indefinitely (its counterexample C12), and at WB_LIMIT 2 a discarded miss can leave a stale hold (Kaitaia-SCC Protocol Models, section Limit model).
 - The testbench treats CTRL bits 13:8 as read-write in `+test=registers`, where release 1.1's bench expected them to read 0; this is the one changed expectation of an existing run.
+- The level compares the layout with a reference netlist (release 1.1's netlist with the patch), not with the copy's own netlist as the change asks; against the copy's netlist the equivalence check found no difference but left 5 registers and 8 tag macro inputs undecided in run wb-limit-a.
+- The change's plan gives 16,100 to 16,300 cycles at WB_LIMIT 16; the specification derives 15,900 (WR-7) and the bench measures 15,934.
+- `build/scc` of this machine holds stages of a partial rebuild at four threads, so the next `make` there rebuilds `scc` from its floorplan; the release run starts from an empty `build/` and is not affected.
 
 ## Release 1.1
 
@@ -164,7 +173,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 
 Other targets: `make model` runs the two Murphi protocol models (needs the Debian package `rumur`). `make ir-trial` runs the trial IR analysis of the placed design (`scripts/ir_trial.tcl`, OpenROAD's `analyze_power_grid` with the sign-off's bump sites as sources and 0.1 activity at every input) at SS, TT and FF, with the macros loaded as the sign-off loads them and as the requirements give them; its figures are estimates for judging a grid before routing.
 
-The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. Then comes the writeback limit's functional ECO on the kit update's database: `make wb-limit` builds it into `build/scc_wb_limit` (the patched copy and its synthesis, `flow/lib/eco_patch.py` for the exact comparison, the patch and the reference netlist, `flow/lib/eco_functional.tcl` for the new cells, scan stitching, sweep, placement among locked cells and hold buffers, then detailed routing, the repair stage and the final stage), `make wb-limit-signoff` signs it off with `signoff/scc_wb_limit.toml` and runs the project's checks on it (banned cells, scan shift through the new chains, clock, SLVT share, the review's paths, and `make wb-reference-check`, which proves the reference netlist equal to the patched copy's netlist and must reject release 1.1's), and `make wb-limit-views` writes its hand-off views. `scripts/wb_paths.tcl` reports the slack of the paths into the changed endpoints and of the U stage into them. Last, `make check-ir` runs the sign-off's own power and IR checks at SS and at FF on the three databases (`signoff/scc_ir_ss.toml`, `scc_ir_ff.toml`, `scc_eco_ir_ss.toml`, `scc_eco_ir_ff.toml`, `scc_wb_limit_ir_ss.toml`, `scc_wb_limit_ir_ff.toml`), each into its own folder under `build/signoff`, since the sign-off judges IR at TT; a miss fails `make signoff`, and a bad case fed at one point of each rail (`tests/cases/scc_ir_one_site.toml`) must fail on IR. `make release` runs the same sign-offs and checks in three parts side by side, one for each database, each starting once its database is built and ending with its sign-off at the release bars (`--release`, with nothing open) into `build/signoff/release_scc`, `release_scc_eco` and `release_scc_wb_limit`. `make record` renews `runs/signoff.csv` from the three databases, and is used only after a change that moves the figures.
+The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. Then comes the writeback limit's functional ECO on the kit update's database: `make wb-limit` builds it into `build/scc_wb_limit` (the patched copy and its synthesis, `flow/lib/eco_patch.py` for the exact comparison, the patch and the reference netlist, `flow/lib/eco_functional.tcl` for the new cells, scan stitching, sweep, placement among locked cells, and slew, setup and hold repair of the new paths with untouched nets and cells held, timed with one SPEF a corner that `flow/lib/spef_merge.py` merges from the start database's extraction and the placement estimate of the new and rewired nets, then detailed routing, the repair stage and the final stage), `make wb-limit-signoff` signs it off with `signoff/scc_wb_limit.toml` and runs the project's checks on it (banned cells, scan shift through the new chains, clock, SLVT share, the review's paths, and `make wb-reference-check`, which proves the reference netlist equal to the patched copy's netlist and must reject release 1.1's), and `make wb-limit-views` writes its hand-off views. `scripts/wb_paths.tcl` reports the slack of the paths into the changed endpoints and of the U stage into them. Last, `make check-ir` runs the sign-off's own power and IR checks at SS and at FF on the three databases (`signoff/scc_ir_ss.toml`, `scc_ir_ff.toml`, `scc_eco_ir_ss.toml`, `scc_eco_ir_ff.toml`, `scc_wb_limit_ir_ss.toml`, `scc_wb_limit_ir_ff.toml`), each into its own folder under `build/signoff`, since the sign-off judges IR at TT; a miss fails `make signoff`, and a bad case fed at one point of each rail (`tests/cases/scc_ir_one_site.toml`) must fail on IR. `make release` runs the same sign-offs and checks in three parts side by side, one for each database, each starting once its database is built and ending with its sign-off at the release bars (`--release`, with nothing open) into `build/signoff/release_scc`, `release_scc_eco` and `release_scc_wb_limit`. `make record` renews `runs/signoff.csv` from the three databases, and is used only after a change that moves the figures.
 
 `make views` writes the hand-off views of the final database into `build/scc/views`: the abstract LEF, the netlist, the SPEF, the GDS, the pin order along each edge (`scc_pins.csv`), the constraints of each mode with this layout's port budgets, and a Liberty timing model for SS, TT and FF, each written in a session of its own.
 
