@@ -146,4 +146,7 @@ shift simulation passes), ``scripts/check_clock.tcl`` (insertion 259.9, 207.1 an
 ``scripts/review_paths.tcl`` (DR-6 +25.9 ps, DR-10 +55.1 ps, DR-11 +518.6 ps at SS), both
 comparisons of ``make wb-reference-check`` (8,635 of 8,635 proved; release 1.1's netlist not
 proved), and ``make wb-limit-views`` with the final database named by ``-o``. All passed.
-The sign-off at the release bars was started after this record was written.
+Then ``signoff run signoff/scc_wb_limit.toml --release -j 12`` on the same database, with the row
+committed: ``SIGNOFF PASS scc_wb_limit: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, with ``record`` 19 of 19 items. This is not the release run, which builds every database
+from a clean checkout.

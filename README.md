@@ -10,7 +10,7 @@ The ECO database of release 1.1 (run release-1.1), the layout that is handed off
 
 Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`. Release 1.2 is not declared: its release run, one `make release THREADS=14 SIGNOFF_JOBS=12` from a clean checkout, has not been made. Until then release 1.1 is the release that is handed off, and the targets table below is still on its database (`scc_eco`).
 
-Run wb-limit-c (commit de2b8c9, runs/wb_limit_c.rst) is the ECO database of the release candidate. **`scc_wb_limit` on it: SIGNOFF PASS** at the ordinary bars (`signoff run signoff/scc_wb_limit.toml --record`, 29 checks passed; antenna, rebuilt, levels and faults not applicable, and record not compared, since this run wrote the level's 17 figures to `runs/signoff.csv`). Every project check on it passed: banned cells (0 of 44,469 instances), the scan shift simulation through all 12 chains (longest 647 flops), clock insertion and skew with the macro clock pins (259.9 ps and 56.5 ps at SS), SLVT share 5.3%, the review's paths (DR-10 +55.1 ps at SS), `make wb-reference-check` (8,635 of 8,635 endpoints proved, release 1.1's netlist rejected), the power and IR checks at SS and FF, and the hand-off views (`make wb-limit-views`). Those checks were run as direct commands and, for the views, as make with the built databases named by `-o`, because `build/scc` on this machine holds stages of a partial rebuild (see Open). Neither the release bars nor a clean-checkout build has been run on it.
+Run wb-limit-c (commit de2b8c9, runs/wb_limit_c.rst) is the ECO database of the release candidate. **`scc_wb_limit` on it: SIGNOFF PASS** at the ordinary bars (`signoff run signoff/scc_wb_limit.toml --record`, 29 checks passed; antenna, rebuilt, levels and faults not applicable, and record not compared, since this run wrote the level's 17 figures to `runs/signoff.csv`). Every project check on it passed: banned cells (0 of 44,469 instances), the scan shift simulation through all 12 chains (longest 647 flops), clock insertion and skew with the macro clock pins (259.9 ps and 56.5 ps at SS), SLVT share 5.3%, the review's paths (DR-10 +55.1 ps at SS), `make wb-reference-check` (8,635 of 8,635 endpoints proved, release 1.1's netlist rejected), the power and IR checks at SS and FF, and the hand-off views (`make wb-limit-views`). Those checks were run as direct commands and, for the views, as make with the built databases named by `-o`, because `build/scc` on this machine holds stages of a partial rebuild (see Open). At the release bars, `signoff run signoff/scc_wb_limit.toml --release` on the same database also ends in **SIGNOFF PASS** (30 checks, `record` 19 of 19 against the row just written). No clean-checkout build of it has been run.
 
 | corner | setup | hold (func and shift) | IR drop VDD / VSS |
 | --- | --- | --- | --- |
