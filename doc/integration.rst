@@ -194,8 +194,11 @@ by 25 um. This share belongs to the block alone. The drop of the chip grid down
 to those sites adds to it and must fit in the chip's own share. The chip's M9
 connections must be at least as dense as those sites.
 
-Release 1.1 measures, with the workload's power, on the ECO database that is
-handed off, 0.73% on VDD and 1.12% on VSS (7.0 mV) at the slow corner (0.63 V),
+Release 1.2 measures on its handed-off database the same figures as release
+1.1 to within 0.01% (0.73% and 1.12% at the slow corner, 0.59% and 0.90% at the
+typical corner, 0.51% and 0.76% at the fast corner; run release-1.2).
+Release 1.1 measures, with the workload's power, on the ECO database that it
+hands off, 0.73% on VDD and 1.12% on VSS (7.0 mV) at the slow corner (0.63 V),
 0.59% and 0.90% (6.3 mV) at the typical corner (0.7 V), which the sign-off
 judges, and 0.51% and 0.76% (5.8 mV) at the fast corner (0.77 V); the database
 before the kit update reads the same within 0.01%. Every figure is under 1.8%,
@@ -271,30 +274,39 @@ Throughput). For a fully dirty slice:
    * - 0, or 31 and above
      - at most about 8,340 cycles
 
-The field exists only in release 1.2's patched RTL. Its layout is not yet
-signed off, so the hand-off views below are still those of release 1.1, whose
-CTRL has no such field.
+The field is in release 1.2's views and not in release 1.1's, whose CTRL bits
+13:8 read 0. A chip that may receive either release can write WB_LIMIT and read
+CTRL back: a release 1.1 block returns 0 in those bits and sets no limit.
 
 Hand-off views
 ==============
 
-The views are written from the ECO database, which carries the kit update. It
-holds no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the
-raised wire capacitance, so the chip must use the updated kit with these views.
-Release 1.1 is commit 3a45e31. Its views come from the ECO database
-``build/scc_eco/6_final.odb`` of run release-1.1, which built every stage from a
-clean checkout with ``make release THREADS=14 SIGNOFF_JOBS=12``, and whose
-sign-off of that database (``signoff/scc_eco.toml``) ended in SIGNOFF PASS at
-the release bars. They replace release 1.0's (commit ebed15f, run release-1.0),
-whose layout differs in the grid, in the buffers that global route adds and in
-every wire; ports, pins, pin order, outline and macro places are the same. The
-views cover the modes ``func`` and ``shift`` and
-the corners SS (0.63 V, 100 C), TT and FF of the sign-off. Each later delivery
-states the release, the run and the sign-off result of the database that it
-comes from.
+The views are written from a database that carries the kit update. It holds
+no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the raised
+wire capacitance, so the chip must use the updated kit with these views.
 
-``make eco-views`` writes every view into ``build/scc_eco/views``. ``make views``
-writes the same set from the database before the kit update into
+Release 1.2 is commit e5bcf57. Its views come from the writeback limit's ECO
+database ``build/scc_wb_limit/6_final.odb`` of run release-1.2, which built
+every stage from a clean checkout with one ``make release THREADS=14
+SIGNOFF_JOBS=12``, and whose sign-off of that database
+(``signoff/scc_wb_limit.toml``) ended in SIGNOFF PASS at the release bars. The
+database is release 1.1's handed-off layout with the writeback limit added as a
+functional ECO: the abstract LEF and the pin order are byte-identical to release
+1.1's, so ports, pins, pin order, outline and macro places are unchanged, while
+the netlist, GDS, parasitics, timing models and the port budgets in the
+constraints are new. ``make wb-limit-views`` writes every view into
+``build/scc_wb_limit/views``.
+
+Release 1.1 (commit 3a45e31, run release-1.1) comes from the kit update's ECO
+database ``build/scc_eco/6_final.odb``; ``make eco-views`` writes its views
+into ``build/scc_eco/views``. They replaced release 1.0's (commit ebed15f, run
+release-1.0), whose layout differs in the grid, in the buffers that global
+route adds and in every wire; ports, pins, pin order, outline and macro places
+are the same. The views cover the modes ``func`` and ``shift`` and the corners
+SS (0.63 V, 100 C), TT and FF of the sign-off. Each later delivery states the
+release, the run and the sign-off result of the database that it comes from.
+
+``make views`` writes the same set from the database before the kit update into
 ``build/scc/views``, for comparison only.
 
 .. list-table::

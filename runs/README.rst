@@ -462,3 +462,21 @@ each run that decided something is beside this table.
      - 844 cells added, 399 removed, 69 resized, 0 moved; IR 0.73% / 1.12% (SS), 0.59% / 0.90% (TT),
        0.51% / 0.76% (FF)
      - `wb_limit_c.rst`
+   * - release-1.2
+     - clean clone at e5bcf57, one ``make release THREADS=14 SIGNOFF_JOBS=12`` with ``build/``
+       empty
+     - 48
+     - GDS of scc, scc_eco and scc_wb_limit; the three sign-offs at the release bars (**SIGNOFF
+       PASS** for each, record 18, 18 and 19 items), every project check and ``make check-ir``
+       pass, hand-off views of scc_eco and of scc_wb_limit (the views handed off)
+     - scc +6.7, scc_eco +20.2, scc_wb_limit +17.0 at SS (TT +141.1, FF +207.9); sign-off
+     - 0
+     - scc_wb_limit +23.4 at SS, +15.4 at TT, +8.0 at FF; sign-off
+     - 0
+     - router: scc 15,799, 2,538, 1,910, 51, 10, 2, 2 and 0 markers in 1 h 15 min; scc_wb_limit as
+       wb-limit-c in 1 h 41 min (its first 40 min beside the other sign-offs); sign-off drc and
+       routing 0
+     - the three layouts those of release 1.1 and wb-limit-c (netlist and DEF byte for byte, SPEF but
+       for its date, GDS in content); IR on scc_wb_limit 0.73% / 1.12% (SS), 0.59% / 0.90% (TT),
+       0.51% / 0.76% (FF); 4 h 8 min in all
+     - `release_1_2.rst`

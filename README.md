@@ -2,15 +2,21 @@
 
 `scc` is the scoped acquire-release coherence controller of one memory-side cache slice of a two-die GPU. It holds the tags and line state of a 256 KB slice (256 sets, 8 ways, 128-byte lines of four 32-byte sectors), answers one lookup per cycle from the slice crossbar, and carries out scoped release and acquire fences while ordinary traffic continues. Dirty sectors leave as AXI4 write bursts to the die fabric. The block is implemented flat in ASAP7 at 900 MHz with eight `fakeram7_256x34` tag macros and two `fakeregfile_128x64` state macros.
 
-![layout](runs/scc_eco_layout.png)
+![layout](runs/scc_wb_limit_layout.png)
 
-The ECO database of release 1.1 (run release-1.1), the layout that is handed off: the frozen RTL laid out anew on the grid of release 1.1, after detailed routing and fill, with 62 cells swapped to the faster flavour for the kit update. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS; run route-48-m drew the same picture (byte for byte).
+The writeback limit ECO database of release 1.2 (run release-1.2), the layout that is handed off: release 1.1's handed-off layout with the writeback limit's 38 flops and 653 gates placed among locked cells, every wire routed again, and 171 cells swapped to the faster flavour. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS; run release-1.2 drew the same picture as run wb-limit-c (byte for byte). Release 1.1's layout is `runs/scc_eco_layout.png`.
 
-## Release 1.2 (in progress, not declared)
+## Release 1.2
 
-Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`. Release 1.2 is not declared: its release run, one `make release THREADS=14 SIGNOFF_JOBS=12` from a clean checkout, has not been made. Until then release 1.1 is the release that is handed off, and the targets table below is still on its database (`scc_eco`).
+**Release 1.2 is commit e5bcf57.** Run release-1.2 is one `make release THREADS=14 SIGNOFF_JOBS=12` on a clean clone of that commit, with `build/` an empty folder under /var/cache and no stage built beforehand (runs/release_1_2.rst). It started at 04:52:48 on 2026-12-23 and ended at 09:00:44 with exit status 0, after 4 h 7 min 56 s of wall time. The commits after e5bcf57 change only the records and documents that report it (`runs/`, this README, doc/integration.rst).
 
-Run wb-limit-c (commit de2b8c9, runs/wb_limit_c.rst) is the ECO database of the release candidate. **`scc_wb_limit` on it: SIGNOFF PASS** at the ordinary bars (`signoff run signoff/scc_wb_limit.toml --record`, 29 checks passed; antenna, rebuilt, levels and faults not applicable, and record not compared, since this run wrote the level's 17 figures to `runs/signoff.csv`). Every project check on it passed: banned cells (0 of 44,469 instances), the scan shift simulation through all 12 chains (longest 647 flops), clock insertion and skew with the macro clock pins (259.9 ps and 56.5 ps at SS), SLVT share 5.3%, the review's paths (DR-10 +55.1 ps at SS), `make wb-reference-check` (8,635 of 8,635 endpoints proved, release 1.1's netlist rejected), the power and IR checks at SS and FF, and the hand-off views (`make wb-limit-views`). Those checks were run as direct commands and, for the views, as make with the built databases named by `-o`, because `build/scc` on this machine holds stages of a partial rebuild (see Open). At the release bars, `signoff run signoff/scc_wb_limit.toml --release` on the same database also ends in **SIGNOFF PASS** (30 checks, `record` 19 of 19 against the row just written). No clean-checkout build of it has been run.
+Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database, under the updated kit. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`, and `scc` and `scc_eco` are release 1.1's layouts (the same netlist and DEF byte for byte, the same SPEF but for its date line, and GDS identical in content, as this machine's earlier rebuild of release 1.1).
+
+- **scc_wb_limit (the writeback limit ECO, the database handed off from release 1.2): SIGNOFF PASS** at the release bars (`signoff run signoff/scc_wb_limit.toml --release`, 29 checks passed; lock, antenna, rebuilt, levels and faults not applicable) and at the ordinary bars (29 checks), with `record` passing all 19 of its items against `runs/signoff.csv`.
+- **scc_eco (release 1.1's handed-off database): SIGNOFF PASS** at the release bars (29 checks; lock, antenna, rebuilt, levels and faults not applicable) and at the ordinary bars, `record` 18 of 18.
+- **scc (the layout before the kit update): SIGNOFF PASS** at the release bars (28 checks; lock, frozen, antenna, rebuilt, levels and faults not applicable) and at the ordinary bars, `record` 18 of 18.
+- The sign-off's lock check was not applicable in all six reports, where it passed in release 1.1's: it compares the project's copy of the locked limits with the customer's lock only where that lies beside the checkout, and this clone's folder had none. `signoff lock`, run in the same checkout after the release run with the lock beside it, passed (no locked file missing or changed).
+- Every project check passed on the three databases: on scc the power sources, floorplan and scan, scan shift, four-state reset and power-up checks with their bad cases, clock, SLVT share, review paths and the checks' bad cases; on scc_eco and scc_wb_limit banned cells, scan shift, clock, SLVT share and review paths; `make wb-reference-check`; `make check-ir` (the sign-off's power and IR checks at SS and FF on all three databases, with the bad case failing on IR); and the hand-off views of scc_eco and scc_wb_limit. `signoff/pending` holds nothing open.
 
 | corner | setup | hold (func and shift) | IR drop VDD / VSS |
 | --- | --- | --- | --- |
@@ -18,26 +24,49 @@ Run wb-limit-c (commit de2b8c9, runs/wb_limit_c.rst) is the ECO database of the 
 | TT (0.70 V) | +141.1 ps | +15.4 ps | 0.59% / 0.90% (85.11 mW) |
 | FF (0.77 V) | +207.9 ps | +8.0 ps (`xbar_req_scope[0]` into `lookup.a_scope[0]`) | 0.51% / 0.76% (88.75 mW) |
 
-Patch size (run wb-limit-c): 38 new scan flops, 653 copied gates, 78 inverters and 75 repair buffers; the sign-off counts 844 cells added (goal at most 1,000), 399 removed (at most 400), 69 resized, 0 moved and 24,404 nets rerouted. Changed paths (`scripts/wb_paths.tcl`, 253 changed endpoints): -53.7 ps at SS routed before the repair stage's swaps and +18.0 ps after; the U stage into them (WL-1) -53.7 ps before and +55.1 ps after; hold into them +14.7 ps at FF. `release_limit16_cycles` is 15,934 (goal at most 16,377). Detailed routing of every wire took 1 h 26 min 48 s at fourteen threads.
+Patch size: 38 new scan flops (26 on `clk`, 12 on `pclk`), 653 copied gates, 78 inverters and 75 repair buffers; the sign-off counts 844 cells added (goal at most 1,000), 399 removed (at most 400), 69 resized, 0 moved and 24,404 nets rerouted. Changed paths (`scripts/wb_paths.tcl`, 253 changed endpoints): -53.7 ps at SS routed before the repair stage's swaps and +18.0 ps after; the U stage into them (WL-1) -53.7 ps before and +55.1 ps after; hold into them +14.7 ps at FF. `release_limit16_cycles` is 15,934 cycles (goal at most 16,377), and the three locked bench figures are release 1.1's (4,095, 8,219 and 267). Detailed routing of the ECO took 1 h 40 min 59 s (router; 1 h 26 min 48 s in run wb-limit-c, alone on the machine) at fourteen threads.
 
-Done so far:
+Views: `make wb-limit-views` writes them from `build/scc_wb_limit/6_final.odb` of run release-1.2 into `build/scc_wb_limit/views`: the same files as release 1.1's (see Hand-off views under Release 1.1, and doc/integration.rst). From release 1.2 on, these are the views handed off. The abstract LEF and the pin order are byte-identical to those that the same run wrote from `scc_eco` (release 1.1's layout); the netlist, GDS, SPEF and the three timing models are the ECO's, and the two SDC files carry this layout's port budgets. The views equal run wb-limit-c's but for the date lines, the GDS's time stamp and the order of two lines in each SDC file. The functional change that the chip sees is CTRL.WB_LIMIT; ports, pins, pin order, outline and macro places are release 1.1's.
 
-- Specification and interface text for release 1.2, and the design review of the change (Kaitaia-SCC Design Review, section Writeback limit of release 1.2: WL-1 to WL-7 and a second reviewer's WR-1 to WR-10, each with its run).
-- The limit model: `make model` passes with it (1,916,442 states, no error, no deadlock).
-- The RTL patch (26 new `clk` flops and 12 `pclk` flops, five new assertions) and the testbench patch. `make wb-bench` runs the patched copy's bench inside CI: all 12 runs pass (16 of 16 items), with `FIGURE release_limit16_cycles` at 15,934 cycles against the level's goal of 16,377. The directed run also holds the saturating FILL stream against a release at WB_LIMIT 2 (WR-1: 1,142 cycles against a derived bound of 1,214) and three random scenarios with the limit at 2, at 16 and changed during traffic; the design file's run list is release 1.1's, since the sign-off allows twelve runs. On the patched copy, line coverage is 99.76% and branch coverage 99.40%, and mutants 29 of 30 and 20 of 20 are caught (the survivor is release 1.1's, in the walker's revisit queue).
-- An exact comparison of the two netlists (`flow/lib/eco_patch.py`): endpoints with equal random words are proved unchanged by SAT in ABC, and each reused routed net is proved equal. `make wb-reference-check` proves the reference netlist (release 1.1's netlist with the same patch) equal to the patched copy's netlist at all 8,635 endpoints, and rejects release 1.1's netlist.
-- Three routed runs of the ECO. Run wb-limit-a (runs/wb_limit_a.rst) missed setup by 21.2 ps at SS: its stage had read the start database's SPEF over the placement estimates, and `read_spef` drops every parasitic loaded before it, so new nets were timed with pin capacitance only. From run wb-limit-b on (runs/wb_limit_b.rst), the stage times the change with one merged SPEF a corner, holds untouched nets and cells for the resizer, and repairs slew and capacitance; wb-limit-b passed every sign-off group but hold at FF on two new scan inputs (-4.7 ps). Run wb-limit-c repairs the new paths' hold to 15 ps.
+`make model` ran in the same checkout after the release run (it does not read the layout, so `make release` leaves it out): the message model (2,711,824 states), the pipeline model (725,674) and the limit model (1,916,442) ended with no error and no deadlock, in 3 min 30 s.
 
-Open:
+Against release 1.1, for the database handed off (scc_eco in release 1.1, scc_wb_limit in release 1.2; from run release-1.1's and run release-1.2's sign-offs at the release bars and project checks):
 
-- The release run: one `make release THREADS=14 SIGNOFF_JOBS=12` from a clean checkout, which also renews the `scc` and `scc_eco` sign-offs and runs the level at the release bars; then the release record, the views handed off from `scc_wb_limit`, and the targets table on its figures.
-- `make record` was not run as one command: only the `scc_wb_limit` row was written (`signoff run signoff/scc_wb_limit.toml --record`); the rows of `scc` and `scc_eco` are release 1.1's.
+| figure | release 1.1, scc_eco | release 1.2, scc_wb_limit |
+| --- | --- | --- |
+| IR drop SS (0.63 V), VDD / VSS | 0.73% / 1.12% (84.84 mW) | 0.73% / 1.12% (84.77 mW) |
+| IR drop TT (0.70 V), VDD / VSS | 0.59% / 0.90% (85.22 mW) | 0.59% / 0.90% (85.11 mW) |
+| IR drop FF (0.77 V), VDD / VSS | 0.51% / 0.76% (88.89 mW) | 0.51% / 0.76% (88.75 mW) |
+| setup SS / TT / FF | +20.2 / +141.4 / +208.7 | +17.0 / +141.1 / +207.9 |
+| hold SS / TT / FF (both modes) | +25.1 / +17.0 / +9.1 (FF an estimate, into a tag macro's address) | +23.4 / +15.4 / +8.0 (FF into `lookup.a_scope[0]` from `xbar_req_scope[0]`) |
+| shift setup SS | +447.2 | +427.9 |
+| insertion SS / TT / FF (`check_clock`) | 259.3 / 206.8 / 180.3 | 259.9 / 207.1 / 180.3 |
+| skew SS / TT / FF | 57.3 / 51.4 / 49.5 | 56.5 / 50.6 / 48.7 |
+| worst slew at SS (limit 320) | 283.8 | 275.0 |
+| clock slew at TT (limit 60) | 33.0 | 46.9 (`lookup.match_ways[3]`) |
+| port registers from the mean clock arrival at SS (bound 55.6) | 37.8 | 37.1 |
+| cells placed at the end, SLVT share | 44,024, 4.9% (2,166) | 44,469, 5.3% (2,346) |
+| synthesised cells (the sign-off's count) | 37,470 | 38,239 (the patched copy) |
+| wire length, vias | 348,475 um, 505,959 | 357,076 um, 516,631 |
+| changes against the start database | 62 flavour swaps; no cell added, removed or moved; no net rerouted | 844 cells added, 399 removed, 69 resized, 0 moved; 24,404 nets rerouted |
+| detailed routing, fourteen threads | none (the kit update ECO swaps flavours only) | 1 h 40 min 59 s (router; 1 h 26 min 48 s in wb-limit-c) |
+| bench: lookup, release drain, acquire (cycles, WB_LIMIT 0) | 4,095, 8,219, 267 | 4,095, 8,219, 267 |
+| release drain at WB_LIMIT 16 (cycles) | (no such field) | 15,934 |
+| DRC markers judged, router violations | 0, 0 | 0, 0 |
+| review paths DR-6, DR-10, DR-11 at SS | +28.1, +38.7, +517.2 | +25.9, +55.1, +518.6 |
+
+To rebuild an earlier release, clone its commit into a clean folder with `build/` empty and run the same command: release 1.1 is commit 3a45e31 and release 1.0 commit ebed15f (`make release THREADS=14 SIGNOFF_JOBS=12`, with the tools below). Release 1.2's commit rebuilds release 1.1's two databases as well, since its `make release` builds `scc` and `scc_eco` from the frozen sources before the ECO.
+
+Open at release 1.2:
+
 - A core reset alone returns WB_LIMIT to 0, no limit, as every reset returns CTRL to its reset value; software must write it again (WR-3).
 - The limit model checks no fairness: a crossbar op can lose the reservation to the walker indefinitely (its counterexample C12), and at WB_LIMIT 2 a discarded miss can leave a stale hold (Kaitaia-SCC Protocol Models, section Limit model).
 - The testbench treats CTRL bits 13:8 as read-write in `+test=registers`, where release 1.1's bench expected them to read 0; this is the one changed expectation of an existing run.
-- The level compares the layout with a reference netlist (release 1.1's netlist with the patch), not with the copy's own netlist as the change asks; against the copy's netlist the equivalence check found no difference but left 5 registers and 8 tag macro inputs undecided in run wb-limit-a.
+- The level compares the layout with a reference netlist (release 1.1's netlist with the patch, proved equal to the patched copy's netlist at all 8,635 endpoints by `make wb-reference-check`), not with the copy's own netlist as the change asks; against the copy's netlist the sign-off's equivalence check (signoff 1.6d, on run wb-limit-c's database, which is release 1.2's layout) found no difference but left 2 of 7,200 registers and 8 of 652 tag macro inputs undecided, so that comparison does not pass.
+- `make record` was not run as one command for release 1.2: the scc_wb_limit row of `runs/signoff.csv` was written by `signoff run signoff/scc_wb_limit.toml --record` on run wb-limit-c's database (the same layout as release 1.2's), and the rows of scc and scc_eco are release 1.1's; the release run's `record` check passed against all three.
 - The change's plan gives 16,100 to 16,300 cycles at WB_LIMIT 16; the specification derives 15,900 (WR-7) and the bench measures 15,934.
-- `build/scc` of this machine holds stages of a partial rebuild at four threads, so the next `make` there rebuilds `scc` from its floorplan; the release run starts from an empty `build/` and is not affected.
+- Thin margin: hold at FF +8.0 ps on scc_wb_limit, on a path that the ECO did not touch.
+- The open items of release 1.1 below stand for release 1.2 too, but for the release run, which is now one command.
 
 ## Release 1.1
 
@@ -118,27 +147,30 @@ Open at release 1.0, and closed by release 1.1:
 
 ## Targets and results
 
-Figures come from run release-1.1's sign-off of scc (the layout before the kit update) at the release bars and the project's checks on it; run route-48-m measured the same figures on the same layout (runs/route_48_m.rst). `runs/signoff.csv` holds the figures of both sign-offs (names scc and scc_eco).
+Figures come from run release-1.2's sign-off of `scc_wb_limit`, the writeback limit ECO and the database that release 1.2 hands off, at the release bars, and from the project's checks on it. `runs/signoff.csv` holds the figures of the three sign-offs (names scc, scc_eco and scc_wb_limit). Release 1.1's figures on `scc` and `scc_eco` stand under Release 1.1 and Kit update ECO, and this run measured them again.
 
-| target (Kaitaia-SCC requirements, items 5 and 8) | limit | measured | run |
+| target (Kaitaia-SCC requirements, items 5, 8 and 10) | limit | measured on scc_wb_limit | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +6.7 ps at SS, +148.8 ps at TT, +213.7 ps at FF; TNS 0 | release-1.1, sign-off |
-| hold | slack >= 0 | +25.3 ps (SS), +17.0 ps (TT), +7.6 ps (FF, an estimate: into a tag macro's address, whose timing view is typical only), func and shift | release-1.1, sign-off |
-| APB clock | 10 ns, asynchronous | crossings check passes; APB paths timed at 10 ns | release-1.1, sign-off |
-| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 644 or 645 flops, 72 flops on pclk); shift setup +459.5 ps at SS; shift simulation through every chain of the final netlist passes | release-1.1, sign-off and `make check-scan` |
-| clock insertion delay | <= 350 ps | 255.5 ps at SS, 203.8 ps at TT, 177.7 ps at FF (latest sink, macro clock pins included); mean arrival 216.7 ps at SS | release-1.1, `make check-clock` and sign-off |
-| clock skew | <= 80 ps | 56.2 ps at SS, 50.4 ps at TT, 48.5 ps at FF, macro clock pins included | release-1.1, `make check-clock`; sign-off 56.2 ps |
-| clock slew at TT | sign-off's 60 ps | 30.8 ps, none of 7,162 register clock pins over | release-1.1, sign-off |
-| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 36.8 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.1, sign-off |
-| SLVT share | <= 35% of cells | 4.8% (2,104 of 44,024) | release-1.1, `make check-vt` |
-| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.02% at floorplan, 59.0% of the core at the end; every prefixed port on its edge | release-1.1, floorplan check and sign-off |
-| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.1, sign-off |
-| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.1, sign-off |
-| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 85.09 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.11% at SS (0.63 V); 0.51% and 0.75% at FF (0.77 V) | release-1.1, sign-off; `make check-ir` |
-| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095 | release-1.1, sign-off bench |
-| release drain | 8,192 beats in <= 8,600 cycles | 8,219 | release-1.1, sign-off bench |
-| acquire | <= 275 cycles | 267 | release-1.1, sign-off bench |
-| size | about 50,000 cells | 37,470 synthesised (the specification's cap 75,000), 34,433 logic cells and 44,024 placed at the end | release-1.1, sign-off |
+| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +17.0 ps at SS, +141.1 ps at TT, +207.9 ps at FF; TNS 0 | release-1.2, sign-off |
+| hold | slack >= 0 | +23.4 ps (SS), +15.4 ps (TT), +8.0 ps (FF), func and shift | release-1.2, sign-off |
+| APB clock | 10 ns, asynchronous | crossings check passes (2,089 crossings, each with its listed scheme); APB paths timed at 10 ns | release-1.2, sign-off |
+| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 645 to 647 flops, 84 flops on pclk); shift setup +427.9 ps at SS; shift simulation through every chain of the final netlist passes | release-1.2, sign-off and `make wb-limit-checks` |
+| clock insertion delay | <= 350 ps | 259.9, 207.1 and 180.3 ps at SS, TT and FF (latest sink, macro clock pins included) | release-1.2, `make wb-limit-checks` |
+| clock skew | <= 80 ps | 56.5, 50.6 and 48.7 ps at SS, TT and FF, macro clock pins included | release-1.2, `make wb-limit-checks`; sign-off 56.5 ps |
+| clock slew at TT | sign-off's 60 ps | 46.9 ps, none of 7,200 register clock pins over | release-1.2, sign-off |
+| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 37.1 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.2, sign-off |
+| SLVT share | <= 35% of cells | 5.3% (2,346 of 44,469) | release-1.2, `make wb-limit-checks` |
+| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um (20,056 um², the specification's cap 20,100), 1.2507:1; 59.3% of the core at the end; outline, pins and pin order frozen against release 1.1 | release-1.2, sign-off |
+| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.2, sign-off |
+| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.2, sign-off |
+| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 85.11 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.12% at SS (0.63 V); 0.51% and 0.76% at FF (0.77 V) | release-1.2, sign-off; `make check-ir` |
+| banned instances (item 10) | none | 0 of 44,469 (`scripts/check_banned.py`) | release-1.2, `make wb-limit-checks` |
+| macros and pins (item 10) | not moved | frozen against release 1.1's `scc_eco`: no port, pin, pin order, outline, placement or clock tree change beyond the cells listed under `except` (the 399 swept cells and the 38 new flops' clock pins); 0 cells moved | release-1.2, sign-off |
+| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095, WB_LIMIT 0 | release-1.2, sign-off bench |
+| release drain | 8,192 beats in <= 8,600 cycles | 8,219, WB_LIMIT 0 | release-1.2, sign-off bench |
+| acquire | <= 275 cycles | 267, WB_LIMIT 0 | release-1.2, sign-off bench |
+| release drain at WB_LIMIT 16 | the specification's 15,900 cycles + 3% = 16,377 | 15,934 | release-1.2, sign-off bench |
+| size | about 50,000 cells | 38,239 synthesised (the specification's cap 75,000), 35,153 logic cells and 44,469 placed at the end | release-1.2, sign-off |
 
 ## Kit update ECO
 
@@ -154,12 +186,13 @@ With the raised capacitance and before the swaps, setup at SS read -14.1 ps with
 
 ## Status
 
+- Closed for release 1.2: the writeback limit (CTRL.WB_LIMIT) as a functional ECO on release 1.1's handed-off database, signed off as `scc_wb_limit` at the release bars in one `make release` from a clean checkout (run release-1.2), with the three databases' sign-offs and every project check passing; the limit model; the patched copy's testbench inside CI.
 - Closed: RTL of every unit, frozen at 657e3a8 (the assertions alone changed since, and the synthesized netlist is bit-identical to route-48-i's and to release 1.0's); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; the kit update ECO; release 1.1, both databases signed off at the release bars from a clean checkout, with static IR drop under 1.8% on both rails at SS, TT and FF.
 - Closed for release 1.1: the grid of the Kaitaia-SCC Specification, section Power grid, with legal via arrays on M6 and M7; `make check-ir` judges IR at SS and FF on both databases from committed configurations inside `make signoff`; the scan enable's slew (split at global route); detailed routing at fourteen threads in 1 h 15 min to 1 h 26 min.
 - Closed for release 1.0: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
 - The locked limits estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²).
 - The repair stage on the routed database makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
-- Open: the items under "Open at release 1.1".
+- Open: the items under "Open at release 1.2" and "Open at release 1.1".
 
 ## Using the repository
 
@@ -171,7 +204,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - `signoff run signoff/scc.toml --early build/scc/3_place.odb`,
 - `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets.
 
-Other targets: `make model` runs the two Murphi protocol models (needs the Debian package `rumur`). `make ir-trial` runs the trial IR analysis of the placed design (`scripts/ir_trial.tcl`, OpenROAD's `analyze_power_grid` with the sign-off's bump sites as sources and 0.1 activity at every input) at SS, TT and FF, with the macros loaded as the sign-off loads them and as the requirements give them; its figures are estimates for judging a grid before routing.
+Other targets: `make model` runs the three Murphi models (the message protocol, the lookup pipeline, and the pipeline with the writeback limit) (needs the Debian package `rumur`). `make ir-trial` runs the trial IR analysis of the placed design (`scripts/ir_trial.tcl`, OpenROAD's `analyze_power_grid` with the sign-off's bump sites as sources and 0.1 activity at every input) at SS, TT and FF, with the macros loaded as the sign-off loads them and as the requirements give them; its figures are estimates for judging a grid before routing.
 
 The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. Then comes the writeback limit's functional ECO on the kit update's database: `make wb-limit` builds it into `build/scc_wb_limit` (the patched copy and its synthesis, `flow/lib/eco_patch.py` for the exact comparison, the patch and the reference netlist, `flow/lib/eco_functional.tcl` for the new cells, scan stitching, sweep, placement among locked cells, and slew, setup and hold repair of the new paths with untouched nets and cells held, timed with one SPEF a corner that `flow/lib/spef_merge.py` merges from the start database's extraction and the placement estimate of the new and rewired nets, then detailed routing, the repair stage and the final stage), `make wb-limit-signoff` signs it off with `signoff/scc_wb_limit.toml` and runs the project's checks on it (banned cells, scan shift through the new chains, clock, SLVT share, the review's paths, and `make wb-reference-check`, which proves the reference netlist equal to the patched copy's netlist and must reject release 1.1's), and `make wb-limit-views` writes its hand-off views. `scripts/wb_paths.tcl` reports the slack of the paths into the changed endpoints and of the U stage into them. Last, `make check-ir` runs the sign-off's own power and IR checks at SS and at FF on the three databases (`signoff/scc_ir_ss.toml`, `scc_ir_ff.toml`, `scc_eco_ir_ss.toml`, `scc_eco_ir_ff.toml`, `scc_wb_limit_ir_ss.toml`, `scc_wb_limit_ir_ff.toml`), each into its own folder under `build/signoff`, since the sign-off judges IR at TT; a miss fails `make signoff`, and a bad case fed at one point of each rail (`tests/cases/scc_ir_one_site.toml`) must fail on IR. `make release` runs the same sign-offs and checks in three parts side by side, one for each database, each starting once its database is built and ending with its sign-off at the release bars (`--release`, with nothing open) into `build/signoff/release_scc`, `release_scc_eco` and `release_scc_wb_limit`. `make record` renews `runs/signoff.csv` from the three databases, and is used only after a change that moves the figures.
 
