@@ -87,6 +87,7 @@ module scc #(
 
   logic        ctrl_parity_en;
   logic        ctrl_ecc_en;
+  logic [5:0]  ctrl_wb_limit;
 
   logic        match_valid;
   logic [7:0]  match_set;
@@ -311,6 +312,7 @@ module scc #(
     .core_rst(core_rst),
     .core_drain(core_drain),
     .scan_en(scan_en),
+    .wb_limit(ctrl_wb_limit),
     .match_valid(match_valid),
     .match_set(match_set),
     .match_tag(match_tag),
@@ -440,6 +442,7 @@ module scc #(
     .scan_en(scan_en),
     .ctrl_parity_en(ctrl_parity_en),
     .ctrl_ecc_en(ctrl_ecc_en),
+    .ctrl_wb_limit(ctrl_wb_limit),
     .fence_busy(fence_busy),
     .fence_release(fence_done_release),
     .fence_scope(fence_done_scope),

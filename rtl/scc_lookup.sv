@@ -654,8 +654,10 @@ module scc_lookup (
   // entry reservation
   logic crossbar_refused;
   logic crossbar_served;
+  logic crossbar_completed;
   logic walker_refused;
   logic walker_finished;
+  logic [16:0] refused_line;
 
   assign crossbar_refused = live & ((write_writeback & ~write_blocked) | evict_wanted) & ~crossbar_entry;
   assign crossbar_served = alloc_now & crossbar;
@@ -664,13 +666,23 @@ module scc_lookup (
   // a walker op with nothing left to write back gives up the walker's claim as if served
   assign walker_finished = live & u_walker & (walk_allocate | (walk_dirty_ways == 8'd0));
 
+  // The crossbar's claim also ends when a FILL or WRITE of the refused line completes
+  // without an entry, for a refused op may need none on its replay. Only the set and the
+  // low nine tag bits are kept, so another line can end the claim early.
+  always_ff @(posedge clk) begin
+    if (crossbar_refused)
+      refused_line <= {u_tag[8:0], u_set};
+  end
+
+  assign crossbar_completed = live & (is_write | is_fill) & ({u_tag[8:0], u_set} == refused_line) & ~result_retry;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       reserved_crossbar <= 1'b0;
       reserved_walker <= 1'b0;
       reserve_waiting <= 1'b0;
     end else if (reserved_crossbar) begin
-      if (crossbar_served) begin
+      if (crossbar_served | crossbar_completed) begin
         reserved_crossbar <= 1'b0;
         reserved_walker <= reserve_waiting;
         reserve_waiting <= 1'b0;
@@ -686,7 +698,7 @@ module scc_lookup (
         reserve_waiting <= 1'b0;
       end else if (crossbar_refused) begin
         reserve_waiting <= 1'b1;
-      end else if (crossbar_served) begin
+      end else if (crossbar_served | crossbar_completed) begin
         reserve_waiting <= 1'b0;
       end
     end else begin
@@ -737,5 +749,9 @@ module scc_lookup (
     !(live && install) || ((victim != 8'd0) && ((victim & (victim - 8'd1)) == 8'd0)));
   victim_clean: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     !(live && install) || ((victim & ((way_valid & way_dirty_any) | busy)) == 8'd0));
+  one_holder: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    !(reserved_crossbar && reserved_walker));
+  completed_not_refused: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    !(crossbar_completed && crossbar_refused));
 
 endmodule

@@ -18,6 +18,7 @@ module scc_regs #(
   input  logic        scan_en,
   output logic        ctrl_parity_en,
   output logic        ctrl_ecc_en,
+  output logic [5:0]  ctrl_wb_limit,
 
   input  logic        fence_busy,
   input  logic        fence_release,
@@ -62,6 +63,7 @@ module scc_regs #(
   logic        write_q;
   logic [11:0] address_q;
   logic [4:0]  wdata_q;
+  logic [5:0]  limit_wdata_q;
   logic        setup;
   logic        mapped;
   logic        pending;
@@ -71,6 +73,7 @@ module scc_regs #(
   logic [4:0]  hold_index;
   logic        hold_write;
   logic [4:0]  hold_wdata;
+  logic [5:0]  hold_limit;
   logic        prdata_clk;
   logic        acknowledge_sync;
 
@@ -102,6 +105,7 @@ module scc_regs #(
     write_q <= apb_pwrite;
     address_q <= apb_paddr;
     wdata_q <= apb_pwdata[4:0];
+    limit_wdata_q <= apb_pwdata[13:8];
   end
 
   assign setup = select_q && !enable_q;
@@ -111,11 +115,14 @@ module scc_regs #(
   // apb side of the handshake
   // a new request waits until the clk side has dropped the acknowledge of the last one,
   // which can still be up after an APB reset
+  // The hold registers have no reset. After an APB reset the clk side may still carry
+  // out the write from them, so they must keep it whole until the request has dropped.
   always_ff @(posedge pclk) begin
     if (setup && !pending) begin
       hold_index <= address_q[6:2];
       hold_write <= write_q;
       hold_wdata <= wdata_q[4:0];
+      hold_limit <= limit_wdata_q;
       unmapped <= !mapped;
     end
   end
@@ -187,7 +194,7 @@ module scc_regs #(
     read_value = 32'd0;
     case (hold_index)
       ID: read_value = ID_VALUE;
-      CTRL: read_value = {30'd0, ctrl_ecc_en, ctrl_parity_en};
+      CTRL: read_value = {18'd0, ctrl_wb_limit, 6'd0, ctrl_ecc_en, ctrl_parity_en};
       STATUS: read_value = {10'd0, 6'(TRACKER_ENTRIES), 2'd0, tracker_used, 2'd0, clearing, walk_active,
         fence_scope, fence_release, fence_busy};
       ERR_STATUS: read_value = {27'd0, err_status};
@@ -218,10 +225,12 @@ module scc_regs #(
     if (core_rst) begin
       ctrl_parity_en <= 1'b1;
       ctrl_ecc_en <= 1'b1;
+      ctrl_wb_limit <= 6'd0;
     end
     else if (write && hold_index == CTRL) begin
       ctrl_parity_en <= hold_wdata[0];
       ctrl_ecc_en <= hold_wdata[1];
+      ctrl_wb_limit <= hold_limit;
     end
   end
 

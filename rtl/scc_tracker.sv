@@ -5,6 +5,7 @@ module scc_tracker #(
   input  logic        core_rst,
   input  logic        core_drain,
   input  logic        scan_en,
+  input  logic [5:0]  wb_limit,
 
   input  logic        match_valid,
   input  logic [7:0]  match_set,
@@ -60,6 +61,7 @@ module scc_tracker #(
   localparam int INDEX_WIDTH = $clog2(TRACKER_ENTRIES);
   localparam int COUNT_WIDTH = $clog2(TRACKER_ENTRIES + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(TRACKER_ENTRIES - 1);
+  localparam logic [5:0] LIMIT_NONE = 6'd48;
 
   function automatic logic [1:0] first_sector(input logic [2:0] mask);
     if (mask[0])
@@ -107,6 +109,8 @@ module scc_tracker #(
   logic [INDEX_WIDTH-1:0]     offer_index;
   logic                       candidate_valid;
   logic                       candidate_many;
+  logic                       spare_valid;
+  logic                       spare_many;
   logic [INDEX_WIDTH-1:0]     candidate_index;
   logic                       take_candidate;
   logic [INDEX_WIDTH-1:0]     free_slot;
@@ -150,6 +154,13 @@ module scc_tracker #(
   logic                       b_clk;
 
   logic [COUNT_WIDTH-1:0]     used_count;
+  logic [COUNT_WIDTH-1:0]     used_next;
+  logic [5:0]                 limit;
+  logic                       limit_room_one;
+  logic                       limit_room_two;
+  logic                       limit_room_three;
+  logic                       limit_one;
+  logic                       limit_two;
   logic [COUNT_WIDTH-1:0]     outstanding_count;
   logic [COUNT_WIDTH-1:0]     outstanding_kept;
 
@@ -220,7 +231,7 @@ module scc_tracker #(
   always_comb begin
     logic below;
     offered = '0;
-    if (free_valid)
+    if (spare_valid)
       offered[free_slot] = 1'b1;
     available = ~entry_valid_next & ~offered;
     below = 1'b0;
@@ -240,7 +251,7 @@ module scc_tracker #(
       candidate_valid <= 1'b0;
     end
     else begin
-      offer_valid <= free_valid;
+      offer_valid <= spare_valid;
       candidate_valid <= |available;
     end
     offer_index <= free_slot;
@@ -252,8 +263,10 @@ module scc_tracker #(
   assign take_candidate = alloc_valid || !offer_valid;
   assign free_slot = take_candidate ? candidate_index : offer_index;
   assign free_index = 6'(free_slot);
-  assign free_valid = take_candidate ? candidate_valid : 1'b1;
-  assign free_many = take_candidate ? candidate_many : candidate_valid;
+  assign spare_valid = take_candidate ? candidate_valid : 1'b1;
+  assign spare_many = take_candidate ? candidate_many : candidate_valid;
+  assign free_valid = spare_valid & limit_one;
+  assign free_many = spare_many & limit_two;
 
   // allocation order
   always_ff @(posedge clk) begin
@@ -420,6 +433,7 @@ module scc_tracker #(
 
   // occupancy
   assign outstanding_kept = outstanding_count - COUNT_WIDTH'(b_known);
+  assign used_next = used_count + COUNT_WIDTH'(alloc_valid) - COUNT_WIDTH'(b_known);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -427,10 +441,33 @@ module scc_tracker #(
       outstanding_count <= '0;
     end
     else begin
-      used_count <= used_count + COUNT_WIDTH'(alloc_valid) - COUNT_WIDTH'(b_known);
+      used_count <= used_next;
       outstanding_count <= aw_handshake ? outstanding_kept + 1'b1 : outstanding_kept;
     end
   end
+
+  // writeback limit
+  // 1 acts as 2, because the reservation needs two entries to serve both sides
+  always_comb begin
+    if (wb_limit == 6'd0 || wb_limit > LIMIT_NONE)
+      limit = LIMIT_NONE;
+    else if (wb_limit == 6'd1)
+      limit = 6'd2;
+    else
+      limit = wb_limit;
+  end
+
+  // The terms are registered for both outcomes of the op now in U, and its allocation
+  // flop selects between them in the next cycle, so that U adds nothing after its own
+  // allocation decision.
+  always_ff @(posedge clk) begin
+    limit_room_one <= 6'(used_next) < limit;
+    limit_room_two <= 6'(used_next) < limit - 6'd1;
+    limit_room_three <= 6'(used_next) < limit - 6'd2;
+  end
+
+  assign limit_one = alloc_valid ? limit_room_two : limit_room_one;
+  assign limit_two = alloc_valid ? limit_room_three : limit_room_two;
 
   assign tracker_used = 6'(used_count);
   assign tracker_idle = !axi_awvalid && outstanding_count == '0;
@@ -449,5 +486,14 @@ module scc_tracker #(
       assert (scc.power_on_reset || !(aw_handshake && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
     end
   end
+
+  // the limit holds for every allocation unless it was lowered in the last two cycles
+  limit_kept: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    (alloc_valid && limit >= $past(limit) && $past(limit) >= $past(limit, 2))
+      |-> 7'(used_count) + 7'd1 <= 7'(limit));
+  limit_free: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    (free_valid && limit >= $past(limit)) |-> 7'(used_count) + 7'(alloc_valid) < 7'(limit));
+  limit_free_two: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
+    (free_many && limit >= $past(limit)) |-> 7'(used_count) + 7'(alloc_valid) + 7'd1 < 7'(limit));
 
 endmodule

@@ -73,6 +73,7 @@ package scc_ref_pkg;
     bit maybe_none;
     longint result_edge;
     int set_index;
+    longint empty_cycles = 0;
 
     function bit definite();
       return options.size() == 1 && !maybe_none;
@@ -83,6 +84,10 @@ package scc_ref_pkg;
     way_state_t ways [SETS][WAYS];
     logic [7:0] fill_counter;
     int entries_total;
+
+    // the smallest and largest limit on the entries in use that CTRL.WB_LIMIT may impose now
+    int limit_low;
+    int limit_high;
 
     writeback entries[$];
     writeback by_id [int];
@@ -108,6 +113,8 @@ package scc_ref_pkg;
 
     function new(int entries_total);
       this.entries_total = entries_total;
+      this.limit_low = entries_total;
+      this.limit_high = entries_total;
       reset();
     endfunction
 
@@ -258,7 +265,7 @@ package scc_ref_pkg;
     endfunction
 
     // The walker may hold any number of entries while a fence is open, so a crossbar op that needs one can
-    // then always be refused.
+    // then always be refused. Entries in use at or above the limit refuse it as well, whichever limit applies.
     function int free_status(longint stamp);
       int sure;
       int unsure;
@@ -277,9 +284,9 @@ package scc_ref_pkg;
       foreach (expected[i])
         if (!expected[i].definite())
           unsure++;
-      if (sure >= entries_total)
+      if (sure >= limit_high)
         return KNOWN_BUSY;
-      if (sure + unsure < entries_total)
+      if (sure + unsure < limit_low)
         return KNOWN_FREE;
       return UNKNOWN;
     endfunction
@@ -675,11 +682,14 @@ package scc_ref_pkg;
         quarantine.delete(record.set_index);
     endfunction
 
-    function void resolve_timeout(longint empty_cycles);
-      if (expected.size() != 0 && !expected[0].definite() && expected[0].maybe_none && empty_cycles >= 8) begin
+    function bit resolve_timeout();
+      if (expected.size() != 0 && !expected[0].definite() && expected[0].maybe_none && expected[0].empty_cycles >= 8)
+      begin
         resolve(expected[0], null);
         void'(expected.pop_front());
+        return 1;
       end
+      return 0;
     endfunction
 
     // write address seen at the fabric, in AW order

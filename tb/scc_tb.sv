@@ -175,6 +175,7 @@ module scc_tb;
   logic [63:0] random_state;
   int entries_total;
   longint watchdog_ns;
+  realtime watchdog_end;
 
   // reference model and scoreboard
   scc_ref model;
@@ -282,7 +283,6 @@ module scc_tb;
   bit aw_pending_previous;
   longint aw_first_seen;
   longint quiet_cycles;
-  longint empty_cycles;
   int quiet_head;
 
   // kind and scope of the last accepted fence, which STATUS keeps
@@ -307,6 +307,43 @@ module scc_tb;
   int walker_writebacks;
   int xbar_writebacks;
 
+  // writeback limit: the CTRL values that may be in force, and the entries in use as the fabric sees them
+  // (write addresses presented and not answered)
+  logic [31:0] ctrl_possible[$];
+  bit ctrl_writing;
+  bit ctrl_reset_during;
+  longint ctrl_reset_edge;
+  bit ctrl_por_low;
+  longint ctrl_end_edge;
+  logic [31:0] ctrl_written;
+  longint ctrl_settle_edge;
+  logic [31:0] ctrl_settle_value;
+  int limit_low;
+  int limit_high;
+  bit limit_armed;
+  bit limit_reported;
+  longint limit_armed_edge;
+  longint aw_total;
+  longint b_total;
+  int entries_in_use;
+  int in_use_before [2];
+  bit aw_valid_before;
+  int in_use_peak;
+  int limit_violations;
+  real pclk_stretch;
+  bit apb_cut;
+  bit limit_change_soon;
+
+  // APB accesses as the limit checks see them, taken over at the next clk edge
+  bit apb_began;
+  logic [31:0] apb_began_data;
+  bit apb_ended;
+  bit apb_ended_write;
+  logic [11:0] apb_ended_address;
+  logic [31:0] apb_ended_data;
+  bit apb_ended_completed;
+  longint apb_ended_start;
+
   function automatic int unsigned draw(int unsigned below);
     return int'(random_step(random_state) % 64'(below));
   endfunction
@@ -319,10 +356,17 @@ module scc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // pclk_stretch lengthens one low phase of pclk, which moves pclk against clk
   initial begin
     pclk = 0;
     #3.3;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0 pclk = ~pclk;
+      if (!pclk && pclk_stretch > 0) begin
+        #(pclk_stretch);
+        pclk_stretch = 0;
+      end
+    end
   end
 
   always @(posedge clk)
@@ -370,8 +414,9 @@ module scc_tb;
     if (!fill_op(it.next_op))
       return 0;
     return fence_active || model.fence_open || model.in_fence_window(cycle) ||
-           model.entries_used() + pending.size() >= entries_total - 2 || model.set_recent(int'(it.line[7:0]), cycle) ||
-           model.line_recent(it.line, cycle) || model.expected.size() > 0;
+           model.entries_used() + pending.size() >= model.limit_low - 2 ||
+           model.set_recent(int'(it.line[7:0]), cycle) || model.line_recent(it.line, cycle) ||
+           model.expected.size() > 0 || limit_change_soon || ctrl_writing || limit_low != limit_high;
   endfunction
 
   // While a fence is open the random requester keeps away from what its walk changes, because an op
@@ -920,21 +965,22 @@ module scc_tb;
       process_done(done);
     end
 
-    // An unresolved FILL at the head of the AW order allocated nothing once the AW register has stood empty
-    // for a few cycles after its result, because an allocation is presented the cycle after it is made.
+    // An unresolved FILL allocated nothing once the AW register has stood empty for a few cycles after its
+    // result, because an allocation is presented the cycle after it is made. Each one counts those cycles
+    // itself, so that a queue of them behind the head resolves one a cycle rather than one in eight.
+    foreach (model.expected[i])
+      if (!axi_awvalid && cycle > model.expected[i].result_edge)
+        model.expected[i].empty_cycles++;
+    while (model.resolve_timeout())
+      quiet_cycles = 0;
     if (model.expected.size() != 0) begin
       if (model.expected[0].serial != quiet_head) begin
         quiet_head = model.expected[0].serial;
         quiet_cycles = 0;
-        empty_cycles = 0;
       end
       if (!(axi_awvalid && !axi_awready))
         quiet_cycles++;
-      if (!axi_awvalid && cycle > model.expected[0].result_edge)
-        empty_cycles++;
-      if (!model.expected[0].definite())
-        model.resolve_timeout(empty_cycles);
-      else if (quiet_cycles == 200 && !in_core_reset)
+      if (model.expected[0].definite() && quiet_cycles == 200 && !in_core_reset)
         bench_error(cycle, $sformatf("writeback of %s never sent", model.expected[0].options[0].describe()));
     end
     if (cycle % 64 == 0)
@@ -1038,6 +1084,163 @@ module scc_tb;
           contested[s] = 1;
   endfunction
 
+  // writeback limit
+  function automatic void limit_update();
+    int previous;
+    previous = limit_high;
+    limit_low = 64;
+    limit_high = 0;
+    foreach (ctrl_possible[i]) begin
+      int allowed;
+      allowed = limit_of(ctrl_possible[i][13:8], entries_total);
+      if (allowed < limit_low)
+        limit_low = allowed;
+      if (allowed > limit_high)
+        limit_high = allowed;
+    end
+    model.limit_low = limit_low;
+    model.limit_high = limit_high;
+    // a lower limit binds once the entries above it have drained
+    if (limit_high < previous)
+      limit_armed = 0;
+  endfunction
+
+  function automatic void ctrl_settle(logic [31:0] value);
+    ctrl_possible.delete();
+    ctrl_possible.push_back(value & CTRL_FIELDS);
+    ctrl_settle_edge = -1;
+    limit_update();
+  endfunction
+
+  function automatic void ctrl_maybe(logic [31:0] value);
+    foreach (ctrl_possible[i])
+      if (ctrl_possible[i] == (value & CTRL_FIELDS))
+        return;
+    ctrl_possible.push_back(value & CTRL_FIELDS);
+    limit_update();
+  endfunction
+
+  function automatic string ctrl_choices();
+    string text;
+    text = "";
+    foreach (ctrl_possible[i])
+      text = {text, $sformatf(" %h", ctrl_possible[i])};
+    return text;
+  endfunction
+
+  // A CTRL write may take effect at any time during its transfer. The new value alone is assumed a few edges
+  // after PREADY, so that every op accepted before then is judged under either value.
+  function automatic void ctrl_write_begin(logic [31:0] value);
+    if (ctrl_settle_edge >= 0)
+      ctrl_settle(ctrl_settle_value);
+    ctrl_writing = 1;
+    ctrl_reset_during = 0;
+    ctrl_written = value & CTRL_FIELDS;
+    ctrl_maybe(value);
+  endfunction
+
+  function automatic void ctrl_write_end(bit completed);
+    ctrl_writing = 0;
+    ctrl_end_edge = cycle;
+    if (completed && !ctrl_reset_during) begin
+      ctrl_settle_edge = cycle + 8;
+      ctrl_settle_value = ctrl_written;
+    end
+  endfunction
+
+  // a read of CTRL shows which of the values is in force, and it must be one of them, whole
+  function automatic void ctrl_read(logic [31:0] value);
+    bit known;
+    known = 0;
+    foreach (ctrl_possible[i])
+      if (ctrl_possible[i] == value)
+        known = 1;
+    if (!known)
+      bench_error(cycle, $sformatf("CTRL reads %h, which is none of the values written or reset (%s )", value,
+                                   ctrl_choices()));
+    ctrl_settle(value);
+  endfunction
+
+  // TRACKER_USED is sampled inside the access, so it is judged only while the limit held all through it
+  function automatic void status_read(logic [31:0] value, longint started);
+    if (limit_armed && limit_armed_edge < started && int'(value[13:8]) > limit_high)
+      bench_error(cycle, $sformatf("STATUS.TRACKER_USED reads %0d with the limit at %0d", value[13:8], limit_high));
+  endfunction
+
+  // Checked at every edge. An entry is in use from its write address to its response, and an address
+  // presented and not yet accepted counts, so this is never above the tracker's own count.
+  function automatic void limit_check();
+    // a power-on reset returns CTRL to its reset value like a core reset
+    if (!por_n && !ctrl_por_low) begin
+      if (ctrl_settle_edge >= 0)
+        ctrl_settle(ctrl_settle_value);
+      if (ctrl_writing)
+        ctrl_reset_during = 1;
+      ctrl_reset_edge = cycle;
+      ctrl_maybe(CTRL_RESET);
+    end
+    ctrl_por_low = !por_n;
+    if (apb_began) begin
+      apb_began = 0;
+      ctrl_write_begin(apb_began_data);
+    end
+    if (apb_ended) begin
+      apb_ended = 0;
+      if (apb_ended_write && apb_ended_address == REG_CTRL)
+        ctrl_write_end(apb_ended_completed);
+      if (!apb_ended_write && apb_ended_completed && apb_ended_address == REG_CTRL)
+        ctrl_read(apb_ended_data);
+      if (!apb_ended_write && apb_ended_completed && apb_ended_address == REG_STATUS)
+        status_read(apb_ended_data, apb_ended_start);
+    end
+    if (ctrl_settle_edge >= 0 && cycle >= ctrl_settle_edge)
+      ctrl_settle(ctrl_settle_value);
+    if (!checking) begin
+      aw_total = 0;
+      b_total = 0;
+      entries_in_use = 0;
+      in_use_before = '{0, 0};
+      aw_valid_before = 0;
+      limit_armed = 1;
+      limit_armed_edge = cycle;
+      return;
+    end
+
+    // A write address that follows an edge with AW idle was allocated at the edge before, in U during the
+    // cycle after the edge two back, when at least the entries counted there were in use. That count must
+    // have been below the limit, also while entries above a lowered limit drain.
+    if (axi_awvalid && !aw_valid_before && in_use_before[1] >= limit_high && !in_core_reset)
+      bench_error(cycle, $sformatf("write address allocated with %0d writebacks in flight and WB_LIMIT allowing %0d",
+                                   in_use_before[1], limit_high));
+    aw_valid_before = axi_awvalid;
+    in_use_before[1] = in_use_before[0];
+
+    if (axi_awvalid && axi_awready)
+      aw_total++;
+    if (axi_bvalid && axi_bready)
+      b_total++;
+    entries_in_use = int'(aw_total - b_total) + ((axi_awvalid && !axi_awready) ? 1 : 0);
+    in_use_before[0] = entries_in_use;
+    if (entries_in_use > in_use_peak)
+      in_use_peak = entries_in_use;
+
+    // An edge with AW idle follows a cycle with no allocation and no address waiting, so every entry
+    // allocated under the old limit is counted from then on.
+    if (!limit_armed && entries_in_use <= limit_high && !axi_awvalid) begin
+      limit_armed = 1;
+      limit_armed_edge = cycle;
+    end
+    if (limit_armed && entries_in_use > limit_high) begin
+      if (!limit_reported)
+        bench_error(cycle, $sformatf("%0d writebacks in flight with WB_LIMIT allowing %0d (CTRL%s )",
+                                     entries_in_use, limit_high, ctrl_choices()));
+      limit_reported = 1;
+      limit_violations++;
+    end else begin
+      limit_reported = 0;
+    end
+  endfunction
+
   // The drain starts two edges after rst_n is first sampled low and is latched, so its checks hold until the
   // ports open again even if rst_n rises early. Results due by the third edge still appear.
   function automatic void track_reset();
@@ -1045,6 +1248,12 @@ module scc_tb;
     if (!rst_n && rst_previous && !in_core_reset) begin
       reset_fall_edge = cycle;
       in_core_reset = 1;
+      if (ctrl_settle_edge >= 0)
+        ctrl_settle(ctrl_settle_value);
+      if (ctrl_writing)
+        ctrl_reset_during = 1;
+      ctrl_reset_edge = cycle;
+      ctrl_maybe(CTRL_RESET);
       foreach (pending[i])
         if (pending[i].accept_edge + 4 > cycle + 3)
           pending[i].dropped = 1;
@@ -1175,6 +1384,15 @@ module scc_tb;
     end
     in_core_reset = 0;
     reset_scoreboard();
+    // A write that ended after the reset began was carried out after it, or is still open to either
+    // outcome, and its own end decides. Otherwise the reset value stands.
+    if (ctrl_writing) begin
+      ctrl_possible.delete();
+      ctrl_maybe(CTRL_RESET);
+      ctrl_maybe(ctrl_written);
+    end else if (ctrl_end_edge < ctrl_reset_edge) begin
+      ctrl_settle(CTRL_RESET);
+    end
     if (presenting) begin
       presented.in_flight = 1;
       inflight_sets[int'(presented.line[7:0])]++;
@@ -1183,6 +1401,7 @@ module scc_tb;
   endfunction
 
   always @(posedge clk) begin
+    limit_check();
     track_reset();
     if (rst_n && xbar_req_ready && (!checking || in_core_reset) && reset_fall_edge >= 0 &&
         cycle > reset_fall_edge + 8)
@@ -1255,39 +1474,76 @@ module scc_tb;
   end
 
   // apb master
+  // One process carries out every transfer, so the bench builds a single copy of it however many
+  // sequences call apb_transfer.
+  bit apb_job = 0;
+  bit apb_job_write;
+  logic [11:0] apb_job_address;
+  logic [31:0] apb_job_data;
+  logic [31:0] apb_job_read;
+  logic apb_job_error;
+  bit apb_job_completed;
+
+  initial begin
+    forever begin
+      int waited;
+      longint started;
+      wait (apb_job);
+      waited = 0;
+      apb_job_completed = 0;
+      apb_job_read = 0;
+      apb_job_error = 0;
+      @(posedge pclk);
+      started = cycle;
+      if (apb_job_write && apb_job_address == REG_CTRL) begin
+        apb_began_data = apb_job_data;
+        apb_began = 1;
+      end
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= apb_job_write;
+      apb_paddr <= apb_job_address;
+      apb_pwdata <= apb_job_data;
+      @(posedge pclk);
+      apb_penable <= 1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn || apb_cut)
+          break;
+        if (apb_pready) begin
+          apb_job_completed = 1;
+          apb_job_read = apb_prdata;
+          apb_job_error = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited == 4000) begin
+          bench_error(cycle, $sformatf("apb access to %h has no PREADY", apb_job_address));
+          break;
+        end
+      end
+      apb_psel <= 0;
+      apb_penable <= 0;
+      apb_ended_write = apb_job_write;
+      apb_ended_address = apb_job_address;
+      apb_ended_data = apb_job_read;
+      apb_ended_completed = apb_job_completed && !apb_job_error;
+      apb_ended_start = started;
+      apb_ended = 1;
+      apb_job = 0;
+    end
+  end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output bit completed);
-    int waited;
-    waited = 0;
-    completed = 0;
-    read_data = 0;
-    error = 0;
-    @(posedge pclk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    @(posedge pclk);
-    apb_penable <= 1;
-    forever begin
-      @(posedge pclk);
-      if (!presetn)
-        break;
-      if (apb_pready) begin
-        completed = 1;
-        read_data = apb_prdata;
-        error = apb_pslverr;
-        break;
-      end
-      waited++;
-      if (waited == 4000) begin
-        bench_error(cycle, $sformatf("apb access to %h has no PREADY", address));
-        break;
-      end
-    end
-    apb_psel <= 0;
-    apb_penable <= 0;
+    apb_job_write = write;
+    apb_job_address = address;
+    apb_job_data = data;
+    apb_job = 1;
+    wait (!apb_job);
+    read_data = apb_job_read;
+    error = apb_job_error;
+    completed = apb_job_completed;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -1387,29 +1643,41 @@ module scc_tb;
       bench_error(cycle, $sformatf("%s: fence error flag %0d, expected %0d", name, seen, error));
   endtask
 
-  task automatic wait_idle();
-    int stable;
-    int waited;
-    stable = 0;
-    waited = 0;
-    while (stable < 8 && waited < 30000) begin
-      @(posedge clk);
-      waited++;
-      if (open_intents() == 0 && pending.size() == 0 && !presenting && fabric.busy_count() == 0 &&
-          !axi_bvalid && model.expected.size() == 0 && fabric.address_log.size() == 0 &&
-          fabric.burst_log.size() == 0 && !fence_active && fence_queue.size() == 0 && done_events.size() == 0 &&
-          !fence_wanted)
-        stable++;
-      else
-        stable = 0;
+  // carried out by one process, like the APB transfers
+  bit idle_job = 0;
+
+  initial begin
+    forever begin
+      int stable;
+      int waited;
+      wait (idle_job);
+      stable = 0;
+      waited = 0;
+      while (stable < 8 && waited < 30000) begin
+        @(posedge clk);
+        waited++;
+        if (open_intents() == 0 && pending.size() == 0 && !presenting && fabric.busy_count() == 0 &&
+            !axi_bvalid && model.expected.size() == 0 && fabric.address_log.size() == 0 &&
+            fabric.burst_log.size() == 0 && !fence_active && fence_queue.size() == 0 && done_events.size() == 0 &&
+            !fence_wanted)
+          stable++;
+        else
+          stable = 0;
+      end
+      if (stable < 8)
+        bench_error(cycle, $sformatf("not idle after 30000 cycles: %0d ops, %0d bursts, %0d writebacks due",
+                                     open_intents(), fabric.busy_count(), model.expected.size()));
+      if (bank.reads.size() != 0)
+        bench_error(cycle, $sformatf("%0d data-bank reads that no beat used", bank.reads.size()));
+      if (aw_matched.size() != 0)
+        bench_error(cycle, $sformatf("%0d write addresses whose data never came", aw_matched.size()));
+      idle_job = 0;
     end
-    if (stable < 8)
-      bench_error(cycle, $sformatf("not idle after 30000 cycles: %0d ops, %0d bursts, %0d writebacks due",
-                                   open_intents(), fabric.busy_count(), model.expected.size()));
-    if (bank.reads.size() != 0)
-      bench_error(cycle, $sformatf("%0d data-bank reads that no beat used", bank.reads.size()));
-    if (aw_matched.size() != 0)
-      bench_error(cycle, $sformatf("%0d write addresses whose data never came", aw_matched.size()));
+  end
+
+  task automatic wait_idle();
+    idle_job = 1;
+    wait (!idle_job);
   endtask
 
   // distinct tags for distinct indices of one set
@@ -1482,6 +1750,7 @@ module scc_tb;
     end
     model.entries_total = entries_total;
     fabric.entries_total = entries_total;
+    limit_update();
   endfunction
 
   // Every run starts with por_n, rst_n and presetn low. por_n rises first, and rst_n, still low, then starts a
@@ -1621,7 +1890,6 @@ module scc_tb;
     aw_pending_previous = 0;
     aw_first_seen = 0;
     quiet_cycles = 0;
-    empty_cycles = 0;
     quiet_head = -1;
     walker_writebacks = 0;
     xbar_writebacks = 0;
@@ -1632,6 +1900,31 @@ module scc_tb;
     end
     model = new(32);
     reset_scoreboard();
+    ctrl_writing = 0;
+    ctrl_reset_during = 0;
+    ctrl_reset_edge = 0;
+    ctrl_por_low = 0;
+    ctrl_end_edge = -1;
+    ctrl_written = CTRL_RESET;
+    ctrl_settle_edge = -1;
+    ctrl_settle_value = CTRL_RESET;
+    limit_high = 0;
+    limit_armed = 1;
+    limit_reported = 0;
+    limit_armed_edge = 0;
+    aw_total = 0;
+    b_total = 0;
+    entries_in_use = 0;
+    in_use_before = '{0, 0};
+    aw_valid_before = 0;
+    in_use_peak = 0;
+    limit_violations = 0;
+    pclk_stretch = 0;
+    apb_cut = 0;
+    limit_change_soon = 0;
+    apb_began = 0;
+    apb_ended = 0;
+    ctrl_settle(CTRL_RESET);
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
@@ -1669,10 +1962,12 @@ module scc_tb;
     watch_power_on_reset();
   end
 
-  // watchdog
+  // watchdog, whose deadline a long part of a run may move on
   initial begin
     #1;
-    #(watchdog_ns * 1.0);
+    watchdog_end = 1.0 + watchdog_ns;
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     bench_error(cycle, "watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;

@@ -41,6 +41,18 @@ package scc_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5343_4301;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
+  localparam logic [31:0] CTRL_FIELDS = 32'h0000_3f03;
+
+  // entries in use that a WB_LIMIT field allows: 0 for the whole tracker, 1 as 2, and no more than the tracker
+  function automatic int limit_of(logic [5:0] field, int entries);
+    int allowed;
+    allowed = field == 0 ? entries : field == 1 ? 2 : int'(field);
+    return allowed > entries ? entries : allowed;
+  endfunction
+
+  function automatic logic [31:0] ctrl_with_limit(logic [5:0] field);
+    return {18'd0, field, 8'h03};
+  endfunction
 
   // records of the port models
   typedef struct packed {

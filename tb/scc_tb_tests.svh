@@ -702,12 +702,1074 @@
     wait_idle();
   endtask
 
+  // writeback limit (CTRL.WB_LIMIT)
+  task automatic set_limit(input logic [5:0] field);
+    apb_write(REG_CTRL, ctrl_with_limit(field));
+    check_register(REG_CTRL, ctrl_with_limit(field), 32'hffff_ffff, $sformatf("CTRL with WB_LIMIT %0d", field));
+  endtask
+
+  // eight dirty lines in each of the sets, with masks that vary from way to way
+  task automatic dirty_sets(input int first_set, input int sets, input int first, input logic [1:0] scope,
+                            input bit remote);
+    intent last;
+    last = null;
+    for (int s = first_set; s < first_set + sets; s++)
+      for (int w = 0; w < WAYS; w++)
+        last = queue_op(remote ? OP_FILL_REMOTE : OP_FILL_LOCAL, make_line(s, first + w), 4'(1 + (s * 5 + w * 3) % 15),
+                        scope);
+    if (last != null)
+      wait_intent(last);
+  endtask
+
+  function automatic void expect_peak(input int expected, input string name);
+    if (in_use_peak != expected)
+      bench_error(cycle, $sformatf("%s: at most %0d writebacks in flight, expected %0d", name, in_use_peak, expected));
+  endfunction
+
+  // a release or acquire that must complete within a bound
+  task automatic bounded_fence(input bit is_release, input logic [1:0] scope, input int bound, input string name,
+                               output logic error);
+    fence_request_t request;
+    int completed_before;
+    longint started;
+    completed_before = fences_completed;
+    request.is_release = is_release;
+    request.scope = scope;
+    fence_queue.push_back(request);
+    started = cycle;
+    error = 0;
+    while (fences_completed == completed_before && cycle < started + bound)
+      @(posedge clk);
+    if (fences_completed == completed_before) begin
+      bench_error(cycle, $sformatf("%s: not complete after %0d cycles", name, bound));
+      finish_run();
+    end
+    error = last_fence_error;
+  endtask
+
+  // WL-1: a release walk sends its ops back to back, so each op in U must see the allocation of the op
+  // ahead of it. STATUS is read during each walk as well.
+  task automatic limit_walk_at(input logic [5:0] field, input int first_set, input int sets, input int first);
+    logic error;
+    logic [31:0] value;
+    int walked;
+    int used_seen;
+    fence(1, 2'd1, error);
+    dirty_sets(first_set, sets, first, 2'd1, 0);
+    wait_idle();
+    set_limit(field);
+    walked = walker_writebacks;
+    used_seen = 0;
+    in_use_peak = 0;
+    fork
+      expect_fence(1, 2'd1, 0, $sformatf("WL-1 release at WB_LIMIT %0d", field));
+      begin
+        wait_cycles(1);
+        wait_accepted();
+        repeat (3) begin
+          apb_read(REG_STATUS, value);
+          if (int'(value[13:8]) > used_seen)
+            used_seen = int'(value[13:8]);
+        end
+      end
+    join
+    $display("directed: release of %0d lines at WB_LIMIT %0d took %0d cycles, %0d writebacks in flight at most",
+             sets * WAYS, field, last_fence_done - last_fence_accept, in_use_peak);
+    if (walker_writebacks - walked != sets * WAYS)
+      bench_error(cycle, $sformatf("WL-1 release at WB_LIMIT %0d wrote back %0d of %0d lines", field,
+                                   walker_writebacks - walked, sets * WAYS));
+    expect_peak(limit_of(field, entries_total), $sformatf("WL-1 release at WB_LIMIT %0d", field));
+    if (used_seen == 0)
+      bench_error(cycle, $sformatf("WL-1 STATUS.TRACKER_USED read 0 throughout the walk at WB_LIMIT %0d", field));
+    wait_idle();
+  endtask
+
+  task automatic directed_limit_walk();
+    limit_walk_at(6'd1, 21, 2, 40);
+    limit_walk_at(6'd2, 23, 2, 40);
+    limit_walk_at(6'd16, 132, 8, 40);
+    limit_walk_at(6'd31, 140, 8, 40);
+    limit_walk_at(6'd63, 132, 8, 48);
+    set_limit(0);
+  endtask
+
+  // WL-2: a release at WB_LIMIT 1 writes back every dirty sector of its scope, although the limit refuses
+  // most of its walker ops, and the lines stay valid and clean. Scope 0 shares the sets.
+  task automatic directed_limit_release();
+    logic error;
+    logic [3:0] masks [4];
+    int walked;
+    intent it;
+    masks = '{4'b1000, 4'b0100, 4'b1010, 4'b0001};
+    fence(1, 2'd2, error);
+    for (int s = 31; s < 33; s++)
+      for (int w = 0; w < WAYS; w++)
+        void'(queue_op(OP_FILL_LOCAL, make_line(s, w), 4'(1 + (w * 7 + s) % 15), w % 2 == 0 ? 2'd2 : 2'd0));
+    for (int i = 0; i < 4; i++)
+      void'(queue_op(OP_FILL_LOCAL, make_line(33 + i, 0), masks[i], 2'd2));
+    void'(queue_op(OP_WRITE, make_line(31, 0), 4'b0110, 2'd2));
+    raw_op(OP_WRITE, make_line(32, 2), 4'b1001, 2'd2, it);
+    wait_idle();
+    set_limit(1);
+    walked = walker_writebacks;
+    in_use_peak = 0;
+    expect_fence(1, 2'd2, 0, "WL-2 release at WB_LIMIT 1");
+    $display("directed: release of 12 lines at WB_LIMIT 1 took %0d cycles", last_fence_done - last_fence_accept);
+    if (walker_writebacks - walked != 12)
+      bench_error(cycle, $sformatf("WL-2 release at WB_LIMIT 1 wrote back %0d of 12 lines",
+                                   walker_writebacks - walked));
+    expect_peak(2, "WL-2 release at WB_LIMIT 1");
+    expect_op(OP_READ, make_line(31, 0), 4'b0000, 2'd0, 1, 0, "WL-2 released line stays valid");
+    expect_op(OP_READ, make_line(33, 0), 4'b0000, 2'd0, 1, 0, "WL-2 released line stays valid");
+    walked = walker_writebacks;
+    expect_fence(1, 2'd2, 0, "WL-2 second release at WB_LIMIT 1");
+    if (walker_writebacks != walked)
+      bench_error(cycle, $sformatf("WL-2 second release wrote back %0d lines, so the first left them dirty",
+                                   walker_writebacks - walked));
+    set_limit(0);
+    wait_idle();
+  endtask
+
+  // A scope change or a FILL refused by the limit changes nothing. Raising the limit lets the next op in,
+  // and lowering it under the entries in use frees none of them early.
+  task automatic directed_limit_refused();
+    logic [32:0] lines [4];
+    int earlier;
+    intent it;
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = make_line(47 + i, 0);
+      void'(queue_op(OP_FILL_LOCAL, lines[i], 4'b0011, 2'd0));
+    end
+    fill_set(57, 0, 8, 4'b0101, 2'd0, 0);
+    wait_idle();
+    set_limit(2);
+    earlier = xbar_writebacks;
+    fabric.hold_responses = 1;
+    raw_op(OP_WRITE, lines[0], 4'b0100, 2'd1, it);
+    check_result(it, 1, 0, 0, "scope change takes an entry under WB_LIMIT 2");
+    raw_op(OP_WRITE, lines[1], 4'b0100, 2'd1, it);
+    check_result(it, 1, 0, 0, "second scope change takes an entry under WB_LIMIT 2");
+    raw_op(OP_WRITE, lines[2], 4'b0100, 2'd1, it);
+    check_result(it, 0, 1, -1, "scope change refused with two entries in use under WB_LIMIT 2");
+    raw_op(OP_FILL_LOCAL, make_line(57, 8), 4'b0000, 2'd0, it);
+    check_result(it, 0, 1, -1, "FILL that needs a victim refused under WB_LIMIT 2");
+    wait_cycles(20);
+    if (xbar_writebacks != earlier + 2)
+      bench_error(cycle, $sformatf("%0d write addresses for 2 scope changes under WB_LIMIT 2",
+                                   xbar_writebacks - earlier));
+    set_limit(3);
+    raw_op(OP_WRITE, lines[2], 4'b0100, 2'd1, it);
+    check_result(it, 1, 0, 0, "scope change takes a third entry after WB_LIMIT rose to 3");
+    set_limit(2);
+    raw_op(OP_WRITE, lines[3], 4'b0100, 2'd1, it);
+    check_result(it, 0, 1, -1, "scope change refused with three entries in use after WB_LIMIT fell to 2");
+    wait_cycles(100);
+    fabric.hold_responses = 0;
+    wait_idle();
+    raw_op(OP_WRITE, lines[3], 4'b0100, 2'd1, it);
+    check_result(it, 1, 0, 0, "scope change after the responses under WB_LIMIT 2");
+    fill_line(make_line(57, 8), 4'b0000, 2'd0, 0);
+    wait_idle();
+    expect_fence(1, 2'd0, 0, "release of the old scope after the refusals");
+    expect_fence(1, 2'd1, 0, "release of the new scope after the refusals");
+    set_limit(0);
+  endtask
+
+  // WL-3: a crossbar FILL refused during the walker's hold comes back after the walk has cleaned a way of
+  // its set, and needs no entry then. Set X holds seven lines dirty under scope 2 and one under scope 1,
+  // and three sets after it are dirty under scope 1. The walk must have two entries again after the FILL
+  // has passed, which a crossbar hold left standing would prevent: that side's ops could then allocate
+  // only with two entries free.
+  task automatic directed_limit_fill_hold();
+    logic [5:0] fields [2];
+    fields = '{6'd1, 6'd2};
+    for (int n = 0; n < 2; n++) begin
+      logic error;
+      logic [32:0] held;
+      logic [32:0] incoming;
+      int set_x;
+      int earlier;
+      int left;
+      writeback entry;
+      intent fill;
+      set_x = 158 + 4 * n;
+      held = make_line(set_x, 67);
+      incoming = make_line(set_x, 70);
+      fabric.latency = 120;
+      fabric.jitter = 0;
+      fence(1, 2'd1, error);
+      for (int w = 0; w < 7; w++)
+        void'(queue_op(OP_FILL_LOCAL, make_line(set_x, 60 + w), 4'b0001, 2'd2));
+      void'(queue_op(OP_FILL_LOCAL, held, 4'b0011, 2'd1));
+      dirty_sets(set_x + 1, 3, 40, 2'd1, 0);
+      wait_idle();
+      set_limit(fields[n]);
+      begin
+        fence_request_t request;
+        request.is_release = 1;
+        request.scope = 1;
+        fence_queue.push_back(request);
+      end
+      wait_accepted();
+      while (model.walker_entry(held) == null && fence_active)
+        @(posedge clk);
+      while (entries_in_use < 2 && fence_active)
+        @(posedge clk);
+      wait_cycles(4);
+      earlier = xbar_writebacks;
+      raw_op(OP_FILL_LOCAL, incoming, 4'b0000, 2'd0, fill);
+      check_result(fill, 0, 1, -1, $sformatf("WL-3 FILL refused with the walk at WB_LIMIT %0d", fields[n]));
+      entry = model.walker_entry(held);
+      while (entry != null && entry.b_edge < 0 && fence_active)
+        @(posedge clk);
+      wait_cycles(8);
+      if (xbar_writebacks != earlier)
+        bench_error(cycle, $sformatf("WL-3 refused FILL wrote back a victim at WB_LIMIT %0d", fields[n]));
+      raw_op(OP_FILL_LOCAL, incoming, 4'b0000, 2'd0, fill);
+      check_result(fill, 1, 0, 7, $sformatf("WL-3 FILL comes back and takes the way the walk cleaned, at WB_LIMIT %0d",
+                                            fields[n]));
+      left = model.walker_expected.num();
+      in_use_peak = 0;
+      while (fence_active && cycle < fill.accept_edge + 20000)
+        @(posedge clk);
+      if (fence_active)
+        bench_error(cycle, $sformatf("WL-3 release at WB_LIMIT %0d open 20000 cycles after the FILL passed",
+                                     fields[n]));
+      $display("directed: WL-3 at WB_LIMIT %0d, %0d lines left after the FILL passed, release took %0d cycles",
+               fields[n], left, last_fence_done - last_fence_accept);
+      if (left < 4)
+        bench_error(cycle, $sformatf("WL-3 at WB_LIMIT %0d: only %0d lines left to walk after the FILL", fields[n],
+                                     left));
+      else if (in_use_peak < 2)
+        bench_error(cycle, $sformatf("WL-3 at WB_LIMIT %0d: never two writebacks in flight after the FILL passed",
+                                     fields[n]));
+      set_limit(0);
+      fabric.jitter = 60;
+      wait_idle();
+    end
+  endtask
+
+  // A FILL refused for want of an entry during a walk at WB_LIMIT 2 and 16, while WRITE hits to other lines
+  // of its set pass U every 8 cycles. Those lines differ from the FILL's in the low tag bits, so they must
+  // not end the crossbar's hold or its claim to the reservation, and the FILL's victim gets an entry soon.
+  // The FILL is replayed 60 cycles after each retry and must be installed within a few entry reuse times.
+  task automatic hot_set_at(input logic [5:0] field, input int set_x, input int walk_set, input int walk_count,
+                            input int more_set, input int more_count);
+    logic error;
+    int tries;
+    bit installed;
+    bit stop;
+    intent attempt;
+    longint started;
+    fabric.latency = 120;
+    fabric.jitter = 0;
+    fence(1, 2'd1, error);
+    fill_set(set_x, 0, 8, 4'b0001, 2'd0, 0);
+    dirty_sets(walk_set, walk_count, 40, 2'd1, 0);
+    if (more_count > 0)
+      dirty_sets(more_set, more_count, 40, 2'd1, 0);
+    wait_idle();
+    set_limit(field);
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 1;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (entries_in_use < limit_of(field, entries_total) && fence_active)
+      @(posedge clk);
+    stop = 0;
+    installed = 0;
+    tries = 0;
+    started = cycle;
+    fork
+      begin
+        for (int k = 0; !stop; k++) begin
+          void'(queue_op(OP_WRITE, make_line(set_x, 1 + k % 7), 4'b0001, 2'd0));
+          wait_cycles(8);
+        end
+      end
+      begin
+        while (!installed && cycle < started + 3000) begin
+          raw_op(OP_FILL_LOCAL, make_line(set_x, 70), 4'b0000, 2'd0, attempt);
+          tries++;
+          installed = attempt.hit;
+          if (!installed)
+            wait_cycles(60);
+        end
+        stop = 1;
+      end
+    join
+    $display("directed: FILL among WRITE hits at WB_LIMIT %0d installed %0d after %0d cycles, %0d tries, walk open %0d",
+             field, installed, cycle - started, tries, fence_active);
+    if (!installed)
+      bench_error(cycle, $sformatf("FILL among WRITE hits to its set at WB_LIMIT %0d not installed in 3000 cycles",
+                                   field));
+    else if (cycle - started > 4 * 124 + 200)
+      bench_error(cycle, $sformatf("FILL among WRITE hits at WB_LIMIT %0d took %0d cycles, so its hold lapsed",
+                                   field, cycle - started));
+    while (fence_active)
+      @(posedge clk);
+    set_limit(0);
+    fabric.jitter = 60;
+    wait_idle();
+  endtask
+
+  task automatic directed_limit_hot_set();
+    hot_set_at(6'd2, 166, 248, 4, 0, 0);
+    hot_set_at(6'd16, 167, 219, 11, 252, 3);
+  endtask
+
+  // WR-1: at WB_LIMIT 2 a crossbar FILL in every slot it can have needs an entry to write back a victim,
+  // while a release walks one fully dirty set. The stream's sets are kept fully dirty under scope 0, and each
+  // FILL that installs its line is followed by a FILL of a new line into the same set.
+  function automatic int stream_set(int index);
+    return index < 12 ? 188 + index : index < 18 ? 194 + index : 94 + index;
+  endfunction
+
+  task automatic directed_limit_fill_stream();
+    // per line: one entry reuse (124) after a refusal and two walker turns (5 slots each), plus about 16
+    // cycles to the first walker op under load and 126 from the last allocation to the completion
+    localparam int STREAM_RELEASE_BOUND = 16 + WAYS * (124 + 2 * 5) + 126;
+    localparam int STREAM_SETS = 24;
+    logic error;
+    logic [32:0] walked [WAYS];
+    intent stream [STREAM_SETS];
+    int next_line [STREAM_SETS];
+    int completed_before;
+    int walked_before;
+    int evicted_before;
+    int fills;
+    int retries;
+    int idle_slots;
+    int window;
+    longint took;
+    fabric.latency = 120;
+    fabric.jitter = 0;
+    fence(1, 2'd2, error);
+    for (int s = 0; s < STREAM_SETS; s++)
+      fill_set(stream_set(s), 0, WAYS, 4'b1111, 2'd0, 0);
+    for (int w = 0; w < WAYS; w++)
+      walked[w] = make_line(205, w);
+    fill_set(205, 0, WAYS, 4'b1111, 2'd2, 0);
+    wait_idle();
+    set_limit(6'd2);
+
+    walked_before = walker_writebacks;
+    evicted_before = xbar_writebacks;
+    completed_before = fences_completed;
+    in_use_peak = 0;
+    fills = 0;
+    retries = 0;
+    idle_slots = 0;
+    window = 0;
+    for (int s = 0; s < STREAM_SETS; s++) begin
+      stream[s] = null;
+      next_line[s] = 20;
+    end
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+
+    // The fence is presented only between crossbar ops, so the stream starts once it is accepted. It stops
+    // at the completion, or at the bound, whichever comes first.
+    while (fences_completed == completed_before && cycle < last_fence_accept + STREAM_RELEASE_BOUND + 8) begin
+      for (int s = 0; s < STREAM_SETS; s++)
+        if (stream[s] == null || stream[s].done) begin
+          intent it;
+          logic [32:0] line;
+          line = make_line(stream_set(s), next_line[s]);
+          it = new(INTENT_FILL, OP_FILL_LOCAL, line, 4'b0001, 2'd0, 0, cycle);
+          next_line[s]++;
+          stream[s] = it;
+          intents.push_back(it);
+        end
+      @(posedge clk);
+      if (fence_active && fills > 0) begin
+        window++;
+        if (xbar_req_ready && !xbar_req_valid)
+          idle_slots++;
+      end
+      if (xbar_req_valid && xbar_req_ready && fill_op(xbar_req_op))
+        fills++;
+      if (bank_lk_valid && bank_lk_retry)
+        retries++;
+    end
+    if (fences_completed == completed_before) begin
+      bench_error(cycle, $sformatf("WR-1 release of one dirty set at WB_LIMIT 2 open %0d cycles under a FILL stream",
+                                   cycle - last_fence_accept));
+      finish_run();
+    end else begin
+      took = last_fence_done - last_fence_accept;
+      $display("directed: WR-1 release at WB_LIMIT 2 under a FILL stream took %0d cycles (bound %0d), %0d FILLs, %0d retries, %0d crossbar writebacks, %0d idle crossbar slots in %0d",
+               took, STREAM_RELEASE_BOUND, fills, retries, xbar_writebacks - evicted_before, idle_slots, window);
+      if (took > STREAM_RELEASE_BOUND)
+        bench_error(cycle, $sformatf("WR-1 release under a FILL stream took %0d cycles, over the bound of %0d", took,
+                                     STREAM_RELEASE_BOUND));
+      if (walker_writebacks - walked_before != WAYS)
+        bench_error(cycle, $sformatf("WR-1 release wrote back %0d of %0d lines", walker_writebacks - walked_before,
+                                     WAYS));
+      if (xbar_writebacks - evicted_before < WAYS / 2)
+        bench_error(cycle, $sformatf("WR-1 only %0d FILL victims were written back during the release, so the walk had no competition",
+                                     xbar_writebacks - evicted_before));
+      if (idle_slots * 50 > window)
+        bench_error(cycle, $sformatf("WR-1 stream left %0d of %0d crossbar slots unused during the walk", idle_slots,
+                                     window));
+
+      for (int s = 0; s < STREAM_SETS; s++)
+        if (stream[s] != null)
+          wait_intent(stream[s]);
+      wait_idle();
+      expect_peak(2, "WR-1 release under a FILL stream");
+      for (int w = 0; w < WAYS; w++)
+        for (int sector = 0; sector < SECTORS; sector++) begin
+          logic [34:0] address;
+          address = sector_address(walked[w], sector);
+          if (!lost.exists(address) && fabric.read_memory(address) != sector_data(address, latest_version[address]))
+            bench_error(cycle, $sformatf("WR-1 sector %0d of way %0d of the released set holds version %0d, newest is %0d",
+                                         sector, w, sector_version(fabric.read_memory(address)),
+                                         latest_version[address]));
+        end
+      set_limit(0);
+      fabric.jitter = 60;
+      wait_idle();
+    end
+  endtask
+
+  // The limit lowered from 48 to 4 while a release has most entries in flight, then raised to 16 before the
+  // walk ends. Those above 4 finish as usual, and once they have drained the walk keeps 4 in flight.
+  task automatic directed_limit_lowered();
+    logic error;
+    int walked;
+    int in_flight;
+    longint lowered;
+    fabric.latency = 120;
+    fabric.jitter = 0;
+    fence(1, 2'd3, error);
+    dirty_sets(171, 9, 80, 2'd3, 0);
+    dirty_sets(181, 7, 80, 2'd3, 0);
+    wait_idle();
+    walked = walker_writebacks;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 3;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (entries_in_use < 40 && fence_active)
+      @(posedge clk);
+    lowered = cycle;
+    in_flight = entries_in_use;
+    apb_write(REG_CTRL, ctrl_with_limit(6'd4));
+    wait_cycles(10);
+    while (!limit_armed && fence_active)
+      @(posedge clk);
+    $display("directed: WB_LIMIT lowered to 4 with %0d in flight, drained to 4 after %0d cycles", in_flight,
+             cycle - lowered);
+    if (!fence_active)
+      bench_error(cycle, "release ended before the entries above the lowered limit had drained");
+    in_use_peak = 0;
+    begin
+      logic [31:0] value;
+      apb_read(REG_STATUS, value);
+      if (value[13:8] == 0)
+        bench_error(cycle, "STATUS.TRACKER_USED 0 during the walk at WB_LIMIT 4");
+    end
+    wait_cycles(300);
+    expect_peak(4, "walk after WB_LIMIT fell to 4");
+    apb_write(REG_CTRL, ctrl_with_limit(6'd16));
+    in_use_peak = 0;
+    wait_cycles(300);
+    expect_peak(16, "walk after WB_LIMIT rose to 16");
+    if (!fence_active)
+      bench_error(cycle, "release ended before the raised limit could be seen");
+    while (fence_active)
+      @(posedge clk);
+    if (walker_writebacks - walked != 128)
+      bench_error(cycle, $sformatf("release with the limit changed wrote back %0d of 128 lines",
+                                   walker_writebacks - walked));
+    if (last_fence_error)
+      bench_error(cycle, "release with the limit changed completed with the error flag");
+    set_limit(0);
+    fabric.jitter = 60;
+    wait_idle();
+  endtask
+
+  // An acquire at WB_LIMIT 1 writes back the dirty remote lines of its scope and invalidates every remote
+  // line of it.
+  task automatic directed_limit_acquire();
+    logic error;
+    int walked;
+    fence(0, 2'd2, error);
+    for (int s = 201; s < 204; s++) begin
+      for (int w = 0; w < 4; w++)
+        void'(queue_op(OP_FILL_REMOTE, make_line(s, w), 4'(1 + (s + 3 * w) % 15), 2'd2));
+      fill_set(s, 4, 4, 4'b0000, 2'd2, 1);
+    end
+    fill_set(204, 0, 2, 4'b0110, 2'd2, 0);
+    wait_idle();
+    set_limit(1);
+    walked = walker_writebacks;
+    in_use_peak = 0;
+    expect_fence(0, 2'd2, 0, "acquire at WB_LIMIT 1");
+    $display("directed: acquire at WB_LIMIT 1 took %0d cycles", last_fence_done - last_fence_accept);
+    if (walker_writebacks - walked != 12)
+      bench_error(cycle, $sformatf("acquire at WB_LIMIT 1 wrote back %0d of 12 lines", walker_writebacks - walked));
+    expect_peak(2, "acquire at WB_LIMIT 1");
+    expect_op(OP_READ, make_line(201, 0), 4'b0000, 2'd0, 0, 0, "dirty remote line gone after the acquire");
+    expect_op(OP_READ, make_line(203, 5), 4'b0000, 2'd0, 0, 0, "clean remote line gone after the acquire");
+    expect_op(OP_READ, make_line(204, 1), 4'b0000, 2'd0, 1, 0, "local line kept by the acquire");
+    set_limit(0);
+    wait_idle();
+  endtask
+
+  // WB_LIMIT reads back whole with the enables, bits outside the fields read 0, a core reset returns CTRL
+  // to its reset value, and an APB reset alone leaves it as it is
+  task automatic registers_limit();
+    logic [31:0] values [10];
+    values = '{32'h0000_0103, 32'h0000_0203, 32'h0000_1000, 32'h0000_2f03, 32'h0000_3001, 32'h0000_3102,
+               32'h0000_3f03, 32'h0000_2a01, 32'h0000_1502, 32'h0000_0003};
+    foreach (values[i]) begin
+      apb_write(REG_CTRL, values[i]);
+      check_register(REG_CTRL, values[i], 32'hffff_ffff, "CTRL with WB_LIMIT read back");
+    end
+    apb_write(REG_CTRL, 32'hffff_c0fc);
+    check_register(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL after writing ones outside its fields");
+    apb_write(REG_CTRL, 32'h0000_2a01);
+    core_reset(20);
+    check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL after a core reset with WB_LIMIT 42");
+    apb_write(REG_CTRL, 32'h0000_1502);
+    @(posedge pclk);
+    presetn <= 0;
+    repeat (4)
+      @(posedge pclk);
+    presetn <= 1;
+    check_register(REG_CTRL, 32'h0000_1502, 32'hffff_ffff, "CTRL after an APB reset alone");
+    apb_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // a release of the sets' dirty lines of the scope, which must keep exactly the limit's entries in flight
+  task automatic release_at_limit(input int first_set, input int sets, input int first, input logic [1:0] scope,
+                                  input logic [5:0] field, input string name);
+    logic error;
+    dirty_sets(first_set, sets, first, scope, 0);
+    wait_idle();
+    in_use_peak = 0;
+    expect_fence(1, scope, 0, name);
+    expect_peak(limit_of(field, entries_total) < sets * WAYS ? limit_of(field, entries_total) : sets * WAYS, name);
+    wait_idle();
+  endtask
+
+  // A CTRL write that starts during a core reset waits through the drain and the reset, and is carried
+  // out in the first cycle after the core flops leave reset, so it must stand afterwards.
+  task automatic core_reset_then_ctrl(input bit traffic, input logic [5:0] field);
+    int waited;
+    string name;
+    name = traffic ? "core reset during a release" : "core reset alone";
+    set_limit(6'd16);
+    if (traffic) begin
+      for (int s = 40; s < 44; s++)
+        fill_set(s, 0, 8, 4'b1011, 2'd2, 0);
+      wait_idle();
+      begin
+        fence_request_t request;
+        request.is_release = 1;
+        request.scope = 2;
+        fence_queue.push_back(request);
+      end
+      wait_accepted();
+      waited = 0;
+      while (!(entries_in_use >= 12 && fabric.open_count != 0) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("reset_core: reset with %0d writebacks in flight and WB_LIMIT 16", entries_in_use);
+    end
+    fork
+      core_reset(40);
+      begin
+        while (!(in_core_reset && !rst_n))
+          @(posedge clk);
+        wait_cycles(4);
+        apb_write(REG_CTRL, ctrl_with_limit(field));
+      end
+    join
+    check_register(REG_CTRL, ctrl_with_limit(field), 32'hffff_ffff, {"CTRL written during a ", name});
+    release_at_limit(48, 3, traffic ? 8 : 0, 2'd1, field, $sformatf("release at WB_LIMIT %0d after a %s", field,
+                                                                      name));
+  endtask
+
+  // A core reset asserted at each of several points of a CTRL write. The write completes, and CTRL then
+  // holds the reset value or the written one whole: the reset value if the write completed before the
+  // reset, and the written one if the write started after the drain had begun.
+  task automatic core_reset_cut_write(input logic [31:0] old_value, input logic [31:0] written, input int offset,
+                                      output logic [31:0] value);
+    logic error;
+    logic [31:0] ignored;
+    bit completed;
+    longint ended;
+    apb_write(REG_CTRL, old_value);
+    ended = -1;
+    completed = 0;
+    error = 0;
+    fork
+      begin
+        apb_transfer(1, REG_CTRL, written, ignored, error, completed);
+        ended = cycle;
+      end
+      begin
+        wait_cycles(offset);
+        core_reset(3);
+      end
+    join
+    apb_read(REG_CTRL, value);
+    if (!completed || error)
+      bench_error(cycle, $sformatf("CTRL write with a core reset %0d cycles into it: PREADY %0d PSLVERR %0d", offset,
+                                   completed, error));
+    if (value != CTRL_RESET && value != written)
+      bench_error(cycle, $sformatf("CTRL reads %h after a core reset %0d cycles into a write of %h", value, offset,
+                                   written));
+    else if (ended < reset_fall_edge && value != CTRL_RESET)
+      bench_error(cycle, $sformatf("CTRL reads %h after a write of %h that completed before the core reset", value,
+                                   written));
+  endtask
+
+  task automatic core_reset_during_ctrl_write();
+    logic [31:0] pair [2];
+    logic [31:0] value;
+    int seen_reset;
+    int seen_new;
+    pair = '{32'h0000_2a01, 32'h0000_1502};
+    seen_reset = 0;
+    seen_new = 0;
+    for (int offset = 0; offset < 96; offset += 4) begin
+      core_reset_cut_write(pair[1 - (offset / 4) % 2], pair[(offset / 4) % 2], offset, value);
+      if (value == CTRL_RESET)
+        seen_reset++;
+      else if (value == pair[(offset / 4) % 2])
+        seen_new++;
+    end
+    $display("reset_core: CTRL writes met by a core reset: %0d ended at the reset value, %0d at the written one",
+             seen_reset, seen_new);
+    if (seen_reset == 0 || seen_new == 0)
+      bench_error(cycle, "core resets never fell both before and after a CTRL write completed");
+  endtask
+
+  // The same for a power-on reset, with the fabric reset alongside as in the power-up run. Without the
+  // write, CTRL must come back at its reset value and the limit of 16 set before must be gone.
+  bit background_done;
+
+  task automatic power_on_then_ctrl(input bit traffic, input logic [5:0] field, input bit write);
+    intent probe;
+    string name;
+    name = traffic ? "power-on reset during a release" : "power-on reset alone";
+    set_limit(6'd16);
+    if (traffic) begin
+      for (int s = 40; s < 44; s++)
+        fill_set(s, 0, 8, 4'b1111, 2'd2, 0);
+      wait_idle();
+      begin
+        fence_request_t request;
+        request.is_release = 1;
+        request.scope = 2;
+        fence_queue.push_back(request);
+      end
+      wait_accepted();
+      while (!(entries_in_use >= 8 && axi_wvalid))
+        @(posedge clk);
+    end else begin
+      wait_idle();
+    end
+    xbar_hold = 1;
+    #(period_ns / 4.0);
+    por_n = 0;
+    fabric.in_reset = 1;
+    fabric.enabled = 0;
+    bank.enabled = 0;
+    checking = 0;
+    reset_fall_edge = cycle;
+    fork
+      watch_power_on_reset();
+    join_none
+    background_done = !write;
+    if (write)
+      fork
+        begin
+          apb_write(REG_CTRL, ctrl_with_limit(field));
+          background_done = 1;
+        end
+      join_none
+    wait_cycles(6);
+    probe = new(INTENT_RAW, OP_READ, make_line(3, 910 + 2 * int'(traffic) + int'(write)), 4'b0000, 2'd0, 0, cycle);
+    intents.push_front(probe);
+    xbar_hold = 0;
+    por_n <= 1;
+    fabric.in_reset = 0;
+    while (!checking)
+      @(posedge clk);
+    wait_intent(probe);
+    check_result(probe, 0, 0, -1, {"READ in the first cycle after a ", name});
+    while (!background_done)
+      @(posedge clk);
+    if (write)
+      check_register(REG_CTRL, ctrl_with_limit(field), 32'hffff_ffff, {"CTRL written during a ", name});
+    else
+      check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, {"CTRL after a ", name, " with WB_LIMIT 16"});
+    release_at_limit(48, 3, traffic ? 8 : 0, 2'd1, field, $sformatf("release at WB_LIMIT %0d after a %s", field,
+                                                                      name));
+  endtask
+
+  // A CTRL write that starts in the first pclk cycle after presetn rises waits until the APB side is
+  // ready, and then completes and stands.
+  task automatic apb_reset_then_ctrl(input logic [5:0] field, input string name);
+    logic [31:0] value;
+    bit completed;
+    logic error;
+    @(posedge pclk);
+    presetn <= 0;
+    repeat (4)
+      @(posedge pclk);
+    presetn <= 1;
+    apb_transfer(1, REG_CTRL, ctrl_with_limit(field), value, error, completed);
+    if (!completed || error)
+      bench_error(cycle, $sformatf("CTRL write in the first cycle after an APB reset (%s): PREADY %0d PSLVERR %0d",
+                                   name, completed, error));
+    check_register(REG_CTRL, ctrl_with_limit(field), 32'hffff_ffff,
+                   {"CTRL written in the first cycle after an APB reset, ", name});
+  endtask
+
+  // one write of new_value over old_value, with an APB reset offset pclk edges after its start
+  task automatic apb_reset_cut_write(input logic [31:0] old_value, input logic [31:0] new_value, input int offset,
+                                     output logic [31:0] value, output bit completed);
+    logic error;
+    logic [31:0] ignored;
+    apb_write(REG_CTRL, old_value);
+    apb_cut = 0;
+    fork
+      apb_transfer(1, REG_CTRL, new_value, ignored, error, completed);
+      begin
+        repeat (offset)
+          @(posedge pclk);
+        // the master is reset with the slave, so it gives up the access at its next edge
+        apb_cut = 1;
+        presetn <= 0;
+        repeat (2)
+          @(posedge pclk);
+        presetn <= 1;
+      end
+    join
+    apb_cut = 0;
+    apb_read(REG_CTRL, value);
+    if (value != old_value && value != new_value)
+      bench_error(cycle, $sformatf("WL-7 CTRL reads %h after an APB reset %0d pclk cycles into a write of %h over %h",
+                                   value, offset, new_value, old_value));
+    if (completed && value != new_value)
+      bench_error(cycle, $sformatf("WL-7 CTRL reads %h after a completed write of %h", value, new_value));
+  endtask
+
+  // A CTRL write held off by a core reset is carried out in the first cycle after it. The APB reset falls
+  // at the sixth pclk edge of the write, and the core reset ends delay cycles after the write started, so
+  // that the sweep moves that cycle across the APB reset in steps of one clk cycle. CTRL must then hold its
+  // reset value or the value written, whole.
+  task automatic apb_reset_at_core_exit(input int delay, input logic [31:0] written, output logic [31:0] value);
+    logic error;
+    logic [31:0] ignored;
+    bit completed;
+    xbar_hold = 1;
+    @(posedge clk);
+    rst_n <= 0;
+    wait_cycles(4);
+    apb_cut = 0;
+    fork
+      apb_transfer(1, REG_CTRL, written, ignored, error, completed);
+      begin
+        repeat (6)
+          @(posedge pclk);
+        apb_cut = 1;
+        presetn <= 0;
+        repeat (2)
+          @(posedge pclk);
+        presetn <= 1;
+      end
+      begin
+        wait_cycles(40 + delay);
+        xbar_hold = 0;
+        rst_n <= 1;
+      end
+    join
+    apb_cut = 0;
+    while (in_core_reset)
+      @(posedge clk);
+    apb_read(REG_CTRL, value);
+    if (value != CTRL_RESET && value != written)
+      bench_error(cycle, $sformatf("CTRL reads %h after an APB reset %0d cycles into a write of %h held by a reset",
+                                   value, delay, written));
+  endtask
+
+  task automatic apb_reset_near_core_exit();
+    logic [31:0] value;
+    int seen_reset;
+    int seen_new;
+    seen_reset = 0;
+    seen_new = 0;
+    for (int delay = 0; delay < 48; delay++) begin
+      apb_reset_at_core_exit(delay, delay % 2 == 0 ? 32'h0000_2a01 : 32'h0000_1502, value);
+      if (value == CTRL_RESET)
+        seen_reset++;
+      else
+        seen_new++;
+    end
+    $display("reset_apb: CTRL writes held by a core reset and cut by an APB reset: %0d at the reset value, %0d written",
+             seen_reset, seen_new);
+    if (seen_reset == 0 || seen_new == 0)
+      bench_error(cycle, "the APB resets never fell both before and after the held CTRL write was carried out");
+    apb_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // WL-7: an APB reset in each pclk cycle of a CTRL write, at four phases of pclk against clk and in both
+  // directions between two values that differ in every bit of both fields. CTRL read back afterwards must
+  // hold the old or the new value whole.
+  task automatic apb_reset_during_ctrl_write();
+    logic [31:0] pair [2];
+    logic [31:0] value;
+    bit completed;
+    int seen_old;
+    int seen_new;
+    pair = '{32'h0000_2a01, 32'h0000_1502};
+    seen_old = 0;
+    seen_new = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      pclk_stretch = period_ns * 0.27;
+      for (int offset = 0; offset < 12; offset++)
+        for (int direction = 0; direction < 2; direction++) begin
+          apb_reset_cut_write(pair[direction], pair[1 - direction], offset, value, completed);
+          if (value == pair[direction])
+            seen_old++;
+          else if (value == pair[1 - direction])
+            seen_new++;
+        end
+    end
+    $display("reset_apb: CTRL writes cut by an APB reset: %0d kept the old value, %0d took the new one", seen_old,
+             seen_new);
+    if (seen_old == 0 || seen_new == 0)
+      bench_error(cycle, "WL-7 the APB resets never fell both before and after the write reached clk");
+    apb_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // Write responses other than OKAY with the tracker capped. Both entries of WB_LIMIT 2 get an error in
+  // one release, and the next release must still find them free. Then a crossbar writeback at WB_LIMIT 1.
+  task automatic errors_limit();
+    intent it;
+    set_limit(6'd2);
+    for (int s = 120; s < 122; s++)
+      fill_set(s, 0, 4, 4'b1111, 2'd1, 0);
+    wait_idle();
+    fabric.error_plan[make_line(120, 0)] = RESP_SLVERR;
+    fabric.error_plan[make_line(120, 1)] = RESP_DECERR;
+    in_use_peak = 0;
+    expect_fence(1, 2'd1, 1, "release at WB_LIMIT 2 with SLVERR and DECERR");
+    expect_peak(2, "release at WB_LIMIT 2 with SLVERR and DECERR");
+    if (fabric.error_plan.exists(make_line(120, 0)) || fabric.error_plan.exists(make_line(120, 1)))
+      bench_error(cycle, "release at WB_LIMIT 2 did not write back the lines given errors");
+    check_register(REG_ERR_ADDR_LO, expect_err_address[31:0], 32'hffff_ffff, "ERR_ADDR_LO after errors at WB_LIMIT 2");
+    check_register(REG_ERR_INFO, {14'd0, expect_err_info}, {14'h3fff, expect_err_info_mask},
+                   "ERR_INFO after errors at WB_LIMIT 2");
+    check_register(REG_STATUS, status_idle(), 32'hffff_ffff, "STATUS after errors at WB_LIMIT 2");
+    fill_set(122, 0, 4, 4'b0111, 2'd1, 0);
+    in_use_peak = 0;
+    expect_fence(1, 2'd1, 0, "release at WB_LIMIT 2 after the errors");
+    expect_peak(2, "release at WB_LIMIT 2 after the errors");
+    set_limit(6'd1);
+    fill_set(123, 0, 1, 4'b1001, 2'd0, 0);
+    wait_idle();
+    fabric.error_plan[make_line(123, 0)] = RESP_SLVERR;
+    raw_op(OP_WRITE, make_line(123, 0), 4'b0010, 2'd3, it);
+    check_result(it, 1, 0, 0, "scope change that writes back into SLVERR at WB_LIMIT 1");
+    wait_idle();
+    expect_fence(1, 2'd0, 1, "release of the scope whose writeback had SLVERR at WB_LIMIT 1");
+    expect_fence(1, 2'd3, 0, "release of the new scope at WB_LIMIT 1");
+    set_limit(6'd0);
+  endtask
+
+  // WL-3: crossbar evictions compete with a release walk for the two entries of WB_LIMIT 1 and 2
+  task automatic evictions_at_limit(input logic [5:0] field, input int base);
+    int walked;
+    int evictions;
+    int evicted;
+    bit stop;
+    intent it;
+    logic [32:0] line;
+    walked = walker_writebacks;
+    evictions = 0;
+    stop = 0;
+    dirty_sets(base, 2, 0, 2'd2, 0);
+    for (int s = base + 2; s < base + 6; s++)
+      fill_set(s, 0, 8, 4'b0011, 2'd0, 0);
+    wait_idle();
+    set_limit(field);
+    evicted = xbar_writebacks;
+    in_use_peak = 0;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    wait_cycles(20);
+    fork
+      begin
+        while (!stop) begin
+          line = make_line(base + 2 + evictions % 4, 100 + evictions);
+          it = new(INTENT_FILL, OP_FILL_LOCAL, line, 4'b0001, 2'd0, 0, cycle);
+          intents.push_back(it);
+          evictions++;
+          wait_cycles(96);
+        end
+      end
+      begin
+        while (fence_active && cycle < last_fence_accept + 12000)
+          @(posedge clk);
+        if (fence_active)
+          bench_error(cycle, $sformatf("release at WB_LIMIT %0d open 12000 cycles with evictions competing", field));
+        stop = 1;
+      end
+    join
+    wait_idle();
+    $display("evictions: release of 16 lines at WB_LIMIT %0d took %0d cycles, %0d FILLs, %0d crossbar writebacks",
+             field, last_fence_done - last_fence_accept, evictions, xbar_writebacks - evicted);
+    if (walker_writebacks - walked != 16)
+      bench_error(cycle, $sformatf("release at WB_LIMIT %0d wrote back %0d of 16 lines", field,
+                                   walker_writebacks - walked));
+    if (xbar_writebacks - evicted < 4)
+      bench_error(cycle, $sformatf("only %0d crossbar writebacks competed with the walk at WB_LIMIT %0d",
+                                   xbar_writebacks - evicted, field));
+    expect_peak(2, $sformatf("release and evictions at WB_LIMIT %0d", field));
+  endtask
+
+  task automatic evictions_limit();
+    evictions_at_limit(6'd1, 200);
+    evictions_at_limit(6'd2, 208);
+    set_limit(6'd0);
+  endtask
+
+  // the workload's release of a fully dirty slice again, with WB_LIMIT 16
+  task automatic workload_limit16(output longint cycles);
+    intent last;
+    int walked;
+    for (int s = 0; s < SETS; s++)
+      for (int w = 0; w < WAYS; w++)
+        last = queue_op(OP_FILL_LOCAL, make_line(s, 16 + w), 4'b1111, 2'd1);
+    wait_intent(last);
+    wait_idle();
+    set_limit(6'd16);
+    walked = walker_writebacks;
+    in_use_peak = 0;
+    expect_fence(1, 2'd1, 0, "release of the full slice at WB_LIMIT 16");
+    cycles = last_fence_done - last_fence_accept;
+    $display("FIGURE release_limit16_cycles %0d", cycles);
+    if (walker_writebacks - walked != SETS * WAYS)
+      bench_error(cycle, $sformatf("release at WB_LIMIT 16 wrote back %0d lines, not %0d", walker_writebacks - walked,
+                                   SETS * WAYS));
+    expect_peak(16, "release of the full slice at WB_LIMIT 16");
+    set_limit(6'd0);
+    wait_idle();
+  endtask
+
+  // A FILL whose result comes while either limit may apply can leave open whether it wrote back a victim,
+  // so FILLs presented from a little before the write until the new limit stands keep their set waiting.
+  task automatic limit_change_begin();
+    limit_change_soon = 1;
+    wait_cycles(32);
+  endtask
+
+  task automatic limit_change_end();
+    while (ctrl_writing || limit_low != limit_high)
+      @(posedge clk);
+    wait_cycles(8);
+    limit_change_soon = 0;
+  endtask
+
+  // random changes of WB_LIMIT while the random traffic runs (+wb_changes)
+  task automatic limit_changes();
+    logic [5:0] choices [10];
+    int written [10];
+    string text;
+    choices = '{6'd0, 6'd1, 6'd2, 6'd3, 6'd5, 6'd8, 6'd16, 6'd48, 6'd49, 6'd63};
+    written = '{default: 0};
+    wait_cycles(100);
+    while (random_traffic) begin
+      int pick;
+      pick = int'(draw(10));
+      limit_change_begin();
+      apb_write(REG_CTRL, ctrl_with_limit(choices[pick]));
+      written[pick]++;
+      limit_change_end();
+      wait_cycles(200 + int'(draw(600)));
+    end
+
+    // each value must have been in force at least once, or the run is too short for its purpose
+    text = "";
+    foreach (choices[i]) begin
+      text = {text, $sformatf(" %0d:%0d", choices[i], written[i])};
+      if (written[i] == 0)
+        bench_error(cycle, $sformatf("WB_LIMIT %0d never written during the random traffic", choices[i]));
+    end
+    $display("random: WB_LIMIT writes by value%s", text);
+  endtask
+
+  // A scenario of the random test inside the directed run, with its seed and settings. The core reset gives
+  // it the random test's start (every way invalid, CTRL and the counters at reset), so it must come after the
+  // directed run's own final checks. The watchdog gives it the random test's time.
+  task automatic directed_limit_random(input int part_seed, input int field, input int sets, input int tags,
+                                       input int issue, input bit changes);
+    localparam int CYCLES = 80000;
+    int directed_seed;
+    core_reset(8);
+    directed_seed = seed;
+    seed = part_seed;
+    random_state = random_seed(seed, 1);
+    fabric.random_state = random_seed(seed, 2);
+    bank.random_state = random_seed(seed, 3);
+    watchdog_end = $realtime + (CYCLES + 30000) * 2.0;
+    in_use_peak = 0;
+    random_fences = 0;
+    xbar_writebacks = 0;
+    walker_writebacks = 0;
+    bank.read_count = 0;
+    bank.reads_corrected = 0;
+    issue_percent = issue;
+    bank.single_percent = 0;
+    random_scenario(CYCLES, sets, tags, 120, 40, 7, field, changes);
+    if (field > 0)
+      expect_peak(limit_of(6'(field), entries_total), $sformatf("random traffic at WB_LIMIT %0d", field));
+
+    // back to the directed run's settings
+    seed = directed_seed;
+    issue_percent = 100;
+    done_ready_percent = 100;
+    fence_gap_min = 200;
+    fence_gap_max = 600;
+    fabric.aw_stall_percent = 0;
+    fabric.w_stall_percent = 0;
+    fabric.latency = 120;
+    fabric.jitter = 60;
+    set_limit(0);
+    wait_idle();
+  endtask
+
   // +part=NAME runs one sequence of the directed run alone
   task automatic test_directed();
     string part;
     if (!$value$plusargs("part=%s", part))
       part = "";
-    watchdog_ns = 60_000;
+    watchdog_ns = 120_000;
     power_on();
     fabric.latency = 120;
     fabric.jitter = 60;
@@ -745,13 +1807,65 @@
       directed_stamp_wrap();
     if (part == "" || part == "last_entry_after_walk")
       directed_last_entry_after_walk();
+    if (part == "" || part == "limit_walk")
+      directed_limit_walk();
+    if (part == "" || part == "limit_release")
+      directed_limit_release();
+    if (part == "" || part == "limit_refused")
+      directed_limit_refused();
+    if (part == "" || part == "limit_fill_hold")
+      directed_limit_fill_hold();
+    if (part == "" || part == "limit_lowered")
+      directed_limit_lowered();
+    if (part == "" || part == "limit_acquire")
+      directed_limit_acquire();
+    if (part == "" || part == "limit_hot_set")
+      directed_limit_hot_set();
+    if (part == "" || part == "limit_fill_stream")
+      directed_limit_fill_stream();
     flush_and_check();
     check_counters();
+    if (part == "" || part == "limit_random_two")
+      directed_limit_random(.part_seed(5), .field(2), .sets(12), .tags(12), .issue(80), .changes(0));
+    if (part == "" || part == "limit_random_sixteen")
+      directed_limit_random(.part_seed(6), .field(16), .sets(16), .tags(16), .issue(100), .changes(0));
+    if (part == "" || part == "limit_random_changes")
+      directed_limit_random(.part_seed(7), .field(-1), .sets(12), .tags(12), .issue(80), .changes(1));
     finish_run();
   endtask
 
-  // Mixed traffic with fences. The plusargs shape it: cycles, pool_sets, pool_tags, latency, jitter, stall and
-  // issue (percent of cycles with a request), and ecc (percent of data-bank reads given a single-bit error).
+  // Mixed traffic with fences, then the final releases and the counters. The caller sets issue_percent and
+  // bank.single_percent. A field of -1 leaves WB_LIMIT as it is.
+  task automatic random_scenario(input int cycles, input int sets, input int tags, input int latency, input int jitter,
+                                 input int stall, input int field, input bit changes);
+    setup_pool(sets, tags);
+    fabric.latency = latency;
+    fabric.jitter = jitter;
+    fabric.aw_stall_percent = stall;
+    fabric.w_stall_percent = stall + 2;
+    done_ready_percent = 70;
+    open_limit = 10;
+    fence_gap_min = 150;
+    fence_gap_max = 450;
+    if (field >= 0)
+      set_limit(6'(field));
+    fork
+      random_traffic_for(cycles);
+      if (changes)
+        limit_changes();
+    join
+    $display("random: %0d writebacks in flight at most", in_use_peak);
+    $display("random: %0d ops, %0d hits, %0d retries, %0d fences, %0d crossbar and %0d walker writebacks",
+             count_lookups, count_hits, count_retries, random_fences, xbar_writebacks, walker_writebacks);
+    $display("random: %0d FILL retries resolved by the write addresses, %0d of them without a writeback",
+             model.deferred_count, model.deferred_none);
+    $display("random: %0d data-bank reads, %0d with a corrected word", bank.read_count, bank.reads_corrected);
+    flush_and_check();
+    check_counters();
+  endtask
+
+  // The plusargs shape the traffic: cycles, pool_sets, pool_tags, latency, jitter, stall and issue (percent of
+  // cycles with a request), ecc (percent of data-bank reads given a single-bit error), wb_limit and wb_changes.
   task automatic test_random();
     int cycles;
     int sets;
@@ -759,6 +1873,7 @@
     int latency;
     int jitter;
     int stall;
+    int field;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 80000;
     if (!$value$plusargs("pool_sets=%d", sets))
@@ -775,25 +1890,11 @@
       issue_percent = 80;
     if (!$value$plusargs("ecc=%d", bank.single_percent))
       bank.single_percent = 0;
+    if (!$value$plusargs("wb_limit=%d", field))
+      field = -1;
     watchdog_ns = longint'((cycles + 30000) * 2);
     power_on();
-    setup_pool(sets, tags);
-    fabric.latency = latency;
-    fabric.jitter = jitter;
-    fabric.aw_stall_percent = stall;
-    fabric.w_stall_percent = stall + 2;
-    done_ready_percent = 70;
-    open_limit = 10;
-    fence_gap_min = 150;
-    fence_gap_max = 450;
-    random_traffic_for(cycles);
-    $display("random: %0d ops, %0d hits, %0d retries, %0d fences, %0d crossbar and %0d walker writebacks",
-             count_lookups, count_hits, count_retries, random_fences, xbar_writebacks, walker_writebacks);
-    $display("random: %0d FILL retries resolved by the write addresses, %0d of them without a writeback",
-             model.deferred_count, model.deferred_none);
-    $display("random: %0d data-bank reads, %0d with a corrected word", bank.read_count, bank.reads_corrected);
-    flush_and_check();
-    check_counters();
+    random_scenario(cycles, sets, tags, latency, jitter, stall, field, $test$plusargs("wb_changes"));
     finish_run();
   endtask
 
@@ -807,7 +1908,7 @@
     open_after = 0;
     stop = 0;
     last = null;
-    watchdog_ns = 30_000;
+    watchdog_ns = 60_000;
     power_on();
     fabric.latency = 120;
     for (int s = 0; s < 32; s++)
@@ -870,6 +1971,7 @@
       end
     join
     wait_idle();
+    evictions_limit();
     flush_and_check();
     check_counters();
     finish_run();
@@ -882,7 +1984,7 @@
     bit completed;
     int waited;
     waited = 0;
-    watchdog_ns = 40_000;
+    watchdog_ns = 80_000;
     power_on();
     fabric.latency = 120;
     fabric.aw_stall_percent = 10;
@@ -942,6 +2044,11 @@
     core_reset(3);
     $display("reset_core: ports open %0d cycles after the short reset", cycle - reset_fall_edge);
     random_traffic_for(2500);
+    core_reset_then_ctrl(0, 6'd2);
+    core_reset_then_ctrl(1, 6'd3);
+    core_reset_during_ctrl_write();
+    set_limit(6'd3);
+    random_traffic_for(2500);
     flush_and_check();
     check_counters();
     finish_run();
@@ -952,7 +2059,7 @@
     logic [31:0] value;
     logic error;
     bit completed;
-    watchdog_ns = 40_000;
+    watchdog_ns = 80_000;
     power_on();
     setup_pool(8, 12);
     fabric.jitter = 30;
@@ -992,6 +2099,34 @@
     while (open_intents() != 0 || fence_active || fence_wanted || fence_queue.size() != 0)
       @(posedge clk);
     random_traffic = 0;
+    apb_write(REG_CTRL, 32'h3);
+    apb_reset_then_ctrl(6'd2, "idle");
+    apb_reset_during_ctrl_write();
+    apb_reset_near_core_exit();
+    for (int s = 40; s < 44; s++)
+      fill_set(s, 0, 8, 4'b1111, 2'd2, 0);
+    wait_idle();
+    set_limit(6'd16);
+    random_traffic = 1;
+    random_new = 1;
+    next_fence_cycle = cycle + 100;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    wait_cycles(100);
+    limit_change_begin();
+    apb_reset_then_ctrl(6'd2, "in mid-traffic");
+    limit_change_end();
+    wait_cycles(1500);
+    random_new = 0;
+    while (open_intents() != 0 || fence_active || fence_wanted || fence_queue.size() != 0)
+      @(posedge clk);
+    random_traffic = 0;
+    release_at_limit(48, 3, 0, 2'd1, 6'd2, "release at WB_LIMIT 2 after an APB reset in mid-traffic");
     apb_write(REG_CTRL, 32'h3);
     flush_and_check();
     check_counters();
@@ -1091,6 +2226,8 @@
     expect_op(OP_READ, make_line(110, 0), 4'b0000, 2'd0, 1, 0, "READ after reserved opcodes");
     expect_fence(1, 2'd0, 0, "release after reserved opcodes");
 
+    errors_limit();
+
     check_counters();
     apb_write(REG_ERR_STATUS, 32'h0);
     check_register(REG_ERR_STATUS, {27'd0, expect_err_status}, 32'hffff_ffff, "ERR_STATUS after writing zero");
@@ -1127,7 +2264,7 @@
       check_register(REG_CTRL, 32'(value_written), 32'hffff_ffff, "CTRL read back");
     end
     apb_write(REG_CTRL, 32'hffff_fffc);
-    check_register(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL after writing bits that are not listed");
+    check_register(REG_CTRL, 32'h0000_3f00, 32'hffff_ffff, "CTRL after writing bits that are not listed");
     apb_write(REG_CTRL, 32'h3);
     check_register(REG_STATUS, status_idle(), 32'hffff_ffff, "STATUS when idle");
     apb_write(REG_STATUS, 32'hffff_ffff);
@@ -1220,6 +2357,8 @@
     for (int n = 0; n < 520; n++)
       expect_fence(1, 2'(n % 4), 0, "release of a scope with nothing dirty");
     check_counters();
+    registers_limit();
+    check_counters();
     finish_run();
   endtask
 
@@ -1230,9 +2369,10 @@
     longint lookup_cycles;
     longint release_cycles;
     longint acquire_cycles;
+    longint limit16_cycles;
     first = null;
     last = null;
-    watchdog_ns = 60_000;
+    watchdog_ns = 100_000;
     power_on();
     fabric.latency = 120;
     for (int s = 0; s < SETS; s++)
@@ -1310,6 +2450,11 @@
       bench_error(cycle, $sformatf("release_cycles %0d over the goal of 8600", release_cycles));
     if (acquire_cycles > 275)
       bench_error(cycle, $sformatf("acquire_cycles %0d over the goal of 275", acquire_cycles));
+    workload_limit16(limit16_cycles);
+    if (limit16_cycles > 16377)
+      bench_error(cycle, $sformatf("release_limit16_cycles %0d over the goal of 16377", limit16_cycles));
+    if (limit16_cycles < 15400)
+      bench_error(cycle, $sformatf("release_limit16_cycles %0d, faster than 16 entries allow", limit16_cycles));
     check_counters();
     finish_run();
   endtask
@@ -1321,7 +2466,7 @@
     logic [31:0] value;
     intent probe;
     intent it;
-    watchdog_ns = 30_000;
+    watchdog_ns = 60_000;
     rst_n = 1;
     reset_fall_edge = 0;
     #0.001;
@@ -1401,6 +2546,9 @@
     for (int s = 30; s < 38; s++)
       fill_set(s, 0, 8, 4'b0011, 2'd2, 0);
     expect_fence(1, 2'd2, 0, "release after por_n in mid-traffic");
+    power_on_then_ctrl(0, 6'd0, 0);
+    power_on_then_ctrl(0, 6'd2, 1);
+    power_on_then_ctrl(1, 6'd3, 1);
     flush_and_check();
     check_counters();
     finish_run();
