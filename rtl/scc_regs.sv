@@ -317,4 +317,23 @@ module scc_regs #(
     assign counter_value[counter] = value;
   end
 
+  // checks
+  // A read is carried out once for each request, and its data is steady for a clk period
+  // before the pclk edge that takes it into apb_prdata, as the crossing's waiver assumes.
+  logic read_loaded;
+  logic read_served;
+
+  always_ff @(posedge clk) begin
+    read_loaded <= access && !hold_write;
+    if (!request_sync)
+      read_served <= 1'b0;
+    else if (access)
+      read_served <= 1'b1;
+  end
+
+  read_once: assert property (@(posedge clk) disable iff (scc.power_on_reset)
+    !(access && !hold_write && read_served));
+  read_steady: assert property (@(posedge pclk) disable iff (scc.power_on_reset)
+    !(answer && !unmapped && !hold_write && read_loaded));
+
 endmodule
