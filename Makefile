@@ -7,14 +7,13 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/eco.mk
--include flow/wb_limit.mk
 include model/model.mk
 
 # the project's own checks
 .PHONY: ci bench early check-fourstate check-scan signoff power-sources check-power-sources clean
 
 # what continuous integration runs
-ci: bench wb-bench check-fourstate place early check_floorplan
+ci: bench check-fourstate place early check_floorplan
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
@@ -80,8 +79,8 @@ check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	diff signoff/scc_power.toml $(FLOW_BUILD)/scc_power.toml
 
 # The whole sign-off: every stage from the RTL to GDS, then the command and the
-# project's own checks, then the kit update ECO and the writeback limit's ECO, each with
-# its sign-off, its checks and the hand-off views. Every check runs even when an earlier
+# project's own checks, then the kit update ECO with its sign-off, its checks and the
+# hand-off views. Every check runs even when an earlier
 # one fails. The sign-off compares its figures with runs/signoff.csv and does not
 # rewrite it.
 SIGNOFF_JOBS ?= 12
@@ -90,7 +89,7 @@ SCC_CHECKS := check-power-sources check_floorplan check-scan check-fourstate che
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/scc || status=1; \
-	for check in $(SCC_CHECKS) eco-signoff eco-views wb-limit-signoff wb-limit-views check-ir; do \
+	for check in $(SCC_CHECKS) eco-signoff eco-views check-ir; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -98,12 +97,10 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 # The sign-off judges static IR drop at its typical corner. Its own power and IR checks
 # run here at the slow and fast corners on both databases, each into a folder of its
 # own, and the bad case, which feeds each rail at one point, must fail on IR.
-IR_CONFIGS := $(addprefix signoff/,scc_ir_ss.toml scc_ir_ff.toml scc_eco_ir_ss.toml scc_eco_ir_ff.toml \
-    scc_wb_limit_ir_ss.toml scc_wb_limit_ir_ff.toml)
+IR_CONFIGS := $(addprefix signoff/,scc_ir_ss.toml scc_ir_ff.toml scc_eco_ir_ss.toml scc_eco_ir_ff.toml)
 IR_BAD_CASE := tests/cases/scc_ir_one_site.toml
 .PHONY: check-ir
-check-ir: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v \
-    $(WB_BUILD)/6_final.gds $(WB_BUILD)/6_final.v $(WB_BUILD)/1_synth_reference.v
+check-ir: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
 	@mkdir -p $(SIGNOFF_OUT); \
 	for config in $(IR_CONFIGS) $(IR_BAD_CASE); do \
 	    name=$$(basename $$config .toml); \
@@ -124,20 +121,18 @@ check-ir: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final
 	fi; \
 	exit $$status
 
-# renews runs/signoff.csv from the three databases, only after a change that moves the figures
+# renews runs/signoff.csv from both databases, only after a change that moves the figures
 .PHONY: record release
-record: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v \
-    $(WB_BUILD)/6_final.gds $(WB_BUILD)/6_final.v $(WB_BUILD)/1_synth_reference.v
+record: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_scc
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_$(FLOW_DESIGN)_eco
-	signoff run $(WB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_$(FLOW_DESIGN)_wb_limit
 
 # The release: the whole sign-off, and each database at the release bars, with nothing
 # open. Each database's part starts once it is built, beside the stages of the next.
-.PHONY: release-scc release-eco release-wb
+.PHONY: release-scc release-eco
 release:
 	@echo "release: start $$(date +%T)"; \
-	$(MAKE) --no-print-directory -k -j 3 release-scc release-eco release-wb; status=$$?; \
+	$(MAKE) --no-print-directory -k -j 2 release-scc release-eco; status=$$?; \
 	echo "release: end $$(date +%T), status $$status"; \
 	exit $$status
 
@@ -153,18 +148,9 @@ release-scc: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 
 release-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
 	@echo "release-eco: start $$(date +%T)"; status=0; \
-	for check in eco-signoff eco-views; do \
+	for check in eco-signoff eco-views check-ir; do \
 	    $(MAKE) --no-print-directory $$check || { echo "release-eco: $$check FAILED"; status=1; }; \
 	done; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_$(FLOW_DESIGN)_eco || status=1; \
 	echo "release-eco: end $$(date +%T), status $$status"; \
-	exit $$status
-
-release-wb: $(WB_BUILD)/6_final.gds $(WB_BUILD)/6_final.v $(WB_BUILD)/1_synth_reference.v
-	@echo "release-wb: start $$(date +%T)"; status=0; \
-	for check in wb-limit-signoff wb-limit-views check-ir; do \
-	    $(MAKE) --no-print-directory $$check || { echo "release-wb: $$check FAILED"; status=1; }; \
-	done; \
-	signoff run $(WB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_$(FLOW_DESIGN)_wb_limit || status=1; \
-	echo "release-wb: end $$(date +%T), status $$status"; \
 	exit $$status

@@ -15,9 +15,19 @@ eco: $(ECO_BUILD)/6_final.gds
 
 # run-time copy of the kit with the update applied
 $(ECO_KIT)/kit.stamp: flow_force
-	$(call flow_stamp,flow/lib/kit_update.py $(addprefix $(FLOW_HOME)/platforms/asap7/,setRC.tcl rcx_patterns.rules config.mk),)
+	$(call flow_stamp,flow/lib/kit_update.py tests/cases/kit_setrc_reordered.tcl \
+	    $(addprefix $(FLOW_HOME)/platforms/asap7/,setRC.tcl rcx_patterns.rules config.mk),)
 
+# The bad case first: a platform whose setRC.tcl also sets a layer's capacitance with its
+# options in another order must stop the update, since that value would stay as installed.
+KIT_CASE = $(ECO_KIT)/case
 $(ECO_PLATFORM)/rcx_patterns.rules: $(ECO_KIT)/kit.stamp
+	rm -rf $(KIT_CASE) && mkdir -p $(KIT_CASE)/installed
+	ln -s $(FLOW_HOME)/platforms/asap7/* $(KIT_CASE)/installed/
+	rm $(KIT_CASE)/installed/setRC.tcl
+	cat $(FLOW_HOME)/platforms/asap7/setRC.tcl tests/cases/kit_setrc_reordered.tcl > $(KIT_CASE)/installed/setRC.tcl
+	! python3 flow/lib/kit_update.py $(KIT_CASE)/installed $(KIT_CASE)/copy > $(KIT_CASE)/update.log 2>&1
+	grep -q "setRC.tcl: capacitance left as installed: set_layer_rc -layer M3 -capacitance" $(KIT_CASE)/update.log
 	python3 flow/lib/kit_update.py $(FLOW_HOME)/platforms/asap7 $(ECO_PLATFORM)
 
 # The repair stage runs again on the signed-off database, now timed with the updated

@@ -6,3 +6,7 @@ patience = 4
 synth = "build/scc/1_synth.v"
 odb = "build/scc/6_final.odb"
 gds = "build/scc/6_final.gds"
+
+[[goal]]
+figure = "bench_release_limit16_cycles"
+max = 16377

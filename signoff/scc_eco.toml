@@ -31,3 +31,7 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "bench_release_limit16_cycles"
+max = 16377

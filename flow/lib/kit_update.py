@@ -27,10 +27,35 @@ def layer_rc(text):
         return f"{match.group(1)}{float(match.group(3)) * SCALE[layer]:.6E}"
 
     pattern = r"(set_layer_rc -layer M([1-7]) -resistance \S+ -capacitance )(\S+)"
+    installed = {int(layer): float(value) for layer, value in
+                 re.findall(r"set_layer_rc -layer M([1-7]) -resistance \S+ -capacitance (\S+)", text)}
     text = re.sub(pattern, raise_capacitance, text)
     if seen != set(SCALE):
         fail(f"layer RC: found M{sorted(seen)}, expected M1 to M7")
-    return text
+
+    # The estimates for signal and clock wires that are not set by layer stand for the
+    # signal layers M2 to M7, so they take the raise of those layers' mean capacitance.
+    signal_layers = range(2, 8)
+    wire_scale = sum(installed[layer] * SCALE[layer] for layer in signal_layers) / sum(installed[layer] for layer in signal_layers)
+    wires = set()
+
+    def raise_wire(match):
+        wires.add(match.group(2))
+        return f"{match.group(1)}{float(match.group(3)) * wire_scale:.6E}"
+
+    text = re.sub(r"(set_wire_rc -(signal|clock) -resistance \S+ -capacitance )(\S+)", raise_wire, text)
+    if wires != {"signal", "clock"}:
+        fail(f"wire RC: found {sorted(wires)}, expected signal and clock")
+    return text, wire_scale
+
+
+def unraised(installed, updated):
+    before = re.findall(r"-capacitance (\S+)", installed)
+    after = re.findall(r"-capacitance (\S+)", updated)
+    if len(before) != len(after):
+        return ["a capacitance line was lost"]
+    return [line for line, old, new in zip(re.findall(r"^.*-capacitance .*$", installed, re.M), before, after)
+            if float(new) <= float(old)]
 
 
 # Each table row under a 'Metal N' heading is distance, coupling and fringe capacitance,
@@ -85,7 +110,17 @@ def main():
         with open(os.path.join(copy, name), "w") as destination:
             destination.write(change(text))
 
-    rewrite("setRC.tcl", layer_rc)
+    wire_scales = []
+
+    def rc(text):
+        result, wire_scale = layer_rc(text)
+        wire_scales.append(wire_scale)
+        left = unraised(text, result)
+        if left:
+            fail("setRC.tcl: capacitance left as installed: " + "; ".join(left))
+        return result
+
+    rewrite("setRC.tcl", rc)
     counts = {}
 
     def rules(text):
@@ -97,7 +132,8 @@ def main():
     rewrite("config.mk", dont_use)
 
     rows = ", ".join(f"M{layer} {counts[layer]}" for layer in sorted(counts))
-    print(f"kit_update: {copy}: capacitance x1.10 on M1-M3 and x1.06 on M4-M7 (rule rows {rows}); "
+    print(f"kit_update: {copy}: capacitance x1.10 on M1-M3 and x1.06 on M4-M7 (rule rows {rows}), "
+          f"wire estimates x{wire_scales[0]:.4f}; "
           f"dont-use += {' '.join(BANNED)}")
 
 
