@@ -294,7 +294,7 @@ module scc_tracker #(
       if (burst_take)
         burst_pointer <= advance(burst_pointer);
       aw_queue_count <= aw_load ? aw_queue_kept - 1'b1 : aw_queue_kept;
-      burst_queue_count <= aw_handshake ? burst_queue_kept + 1'b1 : burst_queue_kept;
+      burst_queue_count <= aw_load ? burst_queue_kept + 1'b1 : burst_queue_kept;
     end
   end
 
@@ -358,6 +358,8 @@ module scc_tracker #(
   assign axi_awlen = {6'b0, aw_length_q};
 
   // burst queue to the data path, in AW order
+  // a burst is queued when its address is loaded into the AW register, not at the
+  // handshake, because a slave may wait for WVALID before it raises AWREADY
   assign burst_take = (!burst_valid || burst_ready) && burst_queue_count != '0;
   assign burst_head = order[burst_pointer];
 
@@ -483,7 +485,7 @@ module scc_tracker #(
       assert (scc.power_on_reset || !(alloc_valid && !(offer_valid && alloc_slot == offer_index)));
       assert (scc.power_on_reset || !(b_in_valid && !b_known));
       assert (scc.power_on_reset || !(b_known && outstanding_count == '0));
-      assert (scc.power_on_reset || !(aw_handshake && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
+      assert (scc.power_on_reset || !(aw_load && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
     end
   end
 
