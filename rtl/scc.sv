@@ -78,6 +78,7 @@ module scc #(
   logic        core_rst;
   logic        core_drain;
   logic [10:0] drain_cycles;
+  logic        drain_progress;
   logic        drain_finished;
   logic        response_ready;
   logic        request_ready;
@@ -212,8 +213,16 @@ module scc #(
     end
   end
 
+  // drain timeout
+  // the count restarts after every AW, W or B handshake, so that a slow fabric that still
+  // moves finishes its bursts. the handshakes are registered to keep the fabric inputs
+  // off the counter.
   always_ff @(posedge clk) begin
-    if (power_on_reset) begin
+    drain_progress <= (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_bvalid && axi_bready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_on_reset || drain_progress) begin
       drain_cycles <= 11'd0;
     end
     else if (reset_request || core_drain) begin
