@@ -80,6 +80,7 @@ module scc_regs #(
   logic        request_sync;
   logic        acknowledge;
   logic        access;
+  logic        replay;
   logic        write;
   logic [31:0] read_value;
   logic [31:0] read_data;
@@ -129,6 +130,8 @@ module scc_regs #(
 
   assign answer = pending && (unmapped || (request && acknowledge_sync));
 
+  // the request is held to the completion edge, so that a core reset that ends before the
+  // completion still finds it up and applies the write again
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       pending <= 1'b0;
@@ -143,7 +146,7 @@ module scc_regs #(
         pending <= 1'b1;
       else if (answer)
         pending <= 1'b0;
-      if (answer)
+      if (apb_pready)
         request <= 1'b0;
       else if (pending && !unmapped && !acknowledge_sync)
         request <= 1'b1;
@@ -177,17 +180,25 @@ module scc_regs #(
 
   // clk side of the handshake
   // the hold registers are read here without synchronizers, because they are stable from
-  // the rise of the request to the acknowledge. an access waits while the core reset runs.
+  // the rise of the request until it has dropped. an access waits while the core reset runs.
+  // the acknowledge is kept through a core reset, so an access is carried out once for
+  // each request. a write whose request is still up when the core reset ends is applied
+  // again in the next cycle, because the reset has undone it.
   assign access = request_sync && !acknowledge && !core_drain;
-  assign write = access && hold_write;
+  assign write = (access && hold_write) || replay;
 
   always_ff @(posedge clk) begin
-    if (core_rst)
-      acknowledge <= 1'b0;
-    else if (access)
+    if (access)
       acknowledge <= 1'b1;
     else if (!request_sync)
       acknowledge <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      replay <= request_sync && acknowledge && hold_write;
+    else
+      replay <= 1'b0;
   end
 
   always_comb begin
