@@ -185,11 +185,13 @@ module scc_fence #(
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       for (int counter = 0; counter < 8; counter++) begin
-        assert (scc.power_on_reset || !(b_valid && {b_scope, b_epoch} == 3'(counter) && pending[counter] == '0));
-        assert (scc.power_on_reset || !(alloc_valid && {alloc_scope, alloc_epoch} == 3'(counter)
-          && pending[counter] == COUNT_WIDTH'(TRACKER_ENTRIES)));
+        assert (scc.power_on_reset || scc.tracker.late_responses
+          || !(b_valid && {b_scope, b_epoch} == 3'(counter) && pending[counter] == '0));
+        assert (scc.power_on_reset || scc.tracker.late_responses
+          || !(alloc_valid && {alloc_scope, alloc_epoch} == 3'(counter) && pending[counter] == COUNT_WIDTH'(TRACKER_ENTRIES)));
       end
-      assert (scc.power_on_reset || !(phase == WALK && walk_done && pending[{fence_done_scope, !old_epoch}] != '0));
+      assert (scc.power_on_reset || scc.tracker.late_responses
+        || !(phase == WALK && walk_done && pending[{fence_done_scope, !old_epoch}] != '0));
       assert (scc.power_on_reset || !(fence_done_valid && phase != DONE));
     end
   end

@@ -475,6 +475,24 @@ module scc_tracker #(
   assign tracker_idle = !axi_awvalid && outstanding_count == '0;
 
   // checks
+  // a core reset that starts with an address presented or a response outstanding (a drain
+  // that ended on its timeout, or a power-on reset) can leave responses in the fabric for
+  // entries no longer in use. they are legal, so the response checks accept them until
+  // 1,024 cycles after the core reset have passed without one.
+  logic        late_responses;
+  logic [10:0] quiet_cycles;
+
+  always_ff @(posedge clk) begin
+    if (core_rst && !tracker_idle)
+      late_responses <= 1'b1;
+    else if (!core_rst && quiet_cycles[10])
+      late_responses <= 1'b0;
+    if (core_rst || (b_in_valid && !b_known))
+      quiet_cycles <= 11'd0;
+    else if (!quiet_cycles[10])
+      quiet_cycles <= quiet_cycles + 1'b1;
+  end
+
   // core_rst is random until the first clock edge, so the checks also wait for the power-on
   // reset, read by name from scc because a port would change the synthesized netlist
   always_ff @(posedge clk) begin
@@ -483,9 +501,10 @@ module scc_tracker #(
       assert (scc.power_on_reset || !(axi_bvalid && axi_bid >= 6'(TRACKER_ENTRIES)));
       assert (scc.power_on_reset || !(alloc_valid && entry_valid[alloc_slot]));
       assert (scc.power_on_reset || !(alloc_valid && !(offer_valid && alloc_slot == offer_index)));
-      assert (scc.power_on_reset || !(b_in_valid && !b_known));
-      assert (scc.power_on_reset || !(b_known && outstanding_count == '0));
-      assert (scc.power_on_reset || !(aw_load && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
+      assert (scc.power_on_reset || late_responses || !(b_in_valid && !b_known));
+      assert (scc.power_on_reset || late_responses || !(b_known && outstanding_count == '0));
+      assert (scc.power_on_reset || late_responses
+        || !(aw_load && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
     end
   end
 
