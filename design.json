@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1 +ecc=5",
-      "+test=random +seed=2 +pool_sets=3 +pool_tags=12 +issue=100",
+      "+test=random +seed=2 +pool_sets=3 +pool_tags=12 +issue=100 +aw_waits_for_w",
       "+test=random +seed=3 +latency=400 +jitter=200 +stall=20",
       "+test=random +seed=4 +pool_sets=16 +pool_tags=10 +issue=50 +ecc=2",
       "+test=evictions",

@@ -30,6 +30,7 @@ module fabric_model
   int jitter;
   int aw_stall_percent;
   int w_stall_percent;
+  bit aw_waits_for_w;
   bit hold_responses;
   bit content_check;
   bit in_reset;
@@ -66,6 +67,7 @@ module fabric_model
     jitter = 0;
     aw_stall_percent = 0;
     w_stall_percent = 0;
+    aw_waits_for_w = 0;
     hold_responses = 0;
     content_check = 1;
     in_reset = 0;
@@ -99,6 +101,13 @@ module fabric_model
 
   function automatic int busy_count();
     return outstanding.num() + waiting.size() + ahead.size() + (open_count != 0 ? 1 : 0);
+  endfunction
+
+  // data has come, or is offered, for a write address not yet taken
+  function automatic bit data_ahead();
+    if (ahead.size() != 0)
+      return 1;
+    return waiting.size() == 0 && (open_count != 0 || (axi_wvalid && !axi_wready));
   endfunction
 
   // drops everything in flight; used only when checking is off
@@ -297,7 +306,7 @@ module fabric_model
       w_stall--;
     else if (w_stall_percent > 0 && draw(100) < w_stall_percent)
       w_stall = 1 + draw(6);
-    axi_awready <= aw_stall == 0;
+    axi_awready <= aw_stall == 0 && (!aw_waits_for_w || data_ahead());
     axi_wready <= w_stall == 0;
   endtask
 

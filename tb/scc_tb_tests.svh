@@ -702,6 +702,30 @@
     wait_idle();
   endtask
 
+  // an AXI slave may hold AWREADY low until it sees WVALID, so W beats must not wait for their address
+  task automatic directed_address_after_data();
+    logic [32:0] line;
+    logic error;
+    intent it;
+    core_reset(3);
+    line = make_line(72, 0);
+    fabric.aw_waits_for_w = 1;
+    raw_op(OP_FILL_LOCAL, line, 4'b1111, 2'd1, it);
+    check_result(it, 1, 0, 0, "dirty FILL before a release to a fabric that waits for W before AWREADY");
+    bounded_fence(1, 2'd1, 2000, "release to a fabric that waits for W before AWREADY", error);
+    if (error)
+      bench_error(cycle, "release to a fabric that waits for W before AWREADY completed with its error flag");
+    for (int sector = 0; sector < SECTORS; sector++) begin
+      logic [34:0] address;
+      address = sector_address(line, sector);
+      if (fabric.read_memory(address) != sector_data(address, latest_version[address]))
+        bench_error(cycle, $sformatf("sector %h released to a fabric that waits for W holds version %0d, not %0d",
+                                     address, sector_version(fabric.read_memory(address)), latest_version[address]));
+    end
+    wait_idle();
+    fabric.aw_waits_for_w = 0;
+  endtask
+
   // writeback limit (CTRL.WB_LIMIT)
   task automatic set_limit(input logic [5:0] field);
     apb_write(REG_CTRL, ctrl_with_limit(field));
@@ -1831,6 +1855,10 @@
       directed_limit_random(.part_seed(6), .field(16), .sets(16), .tags(16), .issue(100), .changes(0));
     if (part == "" || part == "limit_random_changes")
       directed_limit_random(.part_seed(7), .field(-1), .sets(12), .tags(12), .issue(80), .changes(1));
+    if (part == "" || part == "address_after_data") begin
+      directed_address_after_data();
+      check_counters();
+    end
     finish_run();
   endtask
 
@@ -1866,6 +1894,7 @@
 
   // The plusargs shape the traffic: cycles, pool_sets, pool_tags, latency, jitter, stall and issue (percent of
   // cycles with a request), ecc (percent of data-bank reads given a single-bit error), wb_limit and wb_changes.
+  // With aw_waits_for_w the fabric raises AWREADY only once data for the address has come.
   task automatic test_random();
     int cycles;
     int sets;
@@ -1892,6 +1921,7 @@
       bank.single_percent = 0;
     if (!$value$plusargs("wb_limit=%d", field))
       field = -1;
+    fabric.aw_waits_for_w = $test$plusargs("aw_waits_for_w");
     watchdog_ns = longint'((cycles + 30000) * 2);
     power_on();
     random_scenario(cycles, sets, tags, latency, jitter, stall, field, $test$plusargs("wb_changes"));
