@@ -3,6 +3,7 @@ module fabric_model
 (
   input  logic         clk,
   input  longint       cycle,
+  input  logic         master_reset_n,
   input  logic         axi_awvalid,
   output logic         axi_awready,
   input  logic [5:0]   axi_awid,
@@ -31,6 +32,7 @@ module fabric_model
   int aw_stall_percent;
   int w_stall_percent;
   bit aw_waits_for_w;
+  int w_ready_one_in;
   bit hold_responses;
   bit content_check;
   bit in_reset;
@@ -56,7 +58,7 @@ module fabric_model
   int w_stall;
   int b_waiting;
   bit aw_held;
-  address_t aw_last;
+  logic [65:0] aw_last;
   bit w_held;
   logic [288:0] w_last;
 
@@ -68,6 +70,7 @@ module fabric_model
     aw_stall_percent = 0;
     w_stall_percent = 0;
     aw_waits_for_w = 0;
+    w_ready_one_in = 0;
     hold_responses = 0;
     content_check = 1;
     in_reset = 0;
@@ -95,12 +98,27 @@ module fabric_model
     return sector_data(address, 0);
   endfunction
 
+  function automatic logic [65:0] aw_payload();
+    return {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot};
+  endfunction
+
   function automatic int unsigned draw(int unsigned below);
     return int'(random_step(random_state) % 64'(below));
   endfunction
 
   function automatic int busy_count();
     return outstanding.num() + waiting.size() + ahead.size() + (open_count != 0 ? 1 : 0);
+  endfunction
+
+  // W beats still due to write addresses already taken
+  function automatic int beats_owed();
+    int owed;
+    owed = 0;
+    foreach (waiting[i])
+      owed += int'(waiting[i].len) + 1;
+    if (waiting.size() != 0 && ahead.size() == 0)
+      owed -= open_count;
+    return owed;
   endfunction
 
   // data has come, or is offered, for a write address not yet taken
@@ -118,8 +136,6 @@ module fabric_model
     due.delete();
     outstanding.delete();
     open_count = 0;
-    aw_held = 0;
-    w_held = 0;
   endfunction
 
   function automatic void commit(burst_t burst, logic [1:0] response);
@@ -169,6 +185,19 @@ module fabric_model
   endfunction
 
   task automatic step();
+    // valid and payload held until the handshake, except while the master is in its power-on reset
+    if (master_reset_n) begin
+      if (aw_held && !(axi_awvalid && aw_payload() == aw_last))
+        bench_error(cycle, $sformatf("fabric: AW id %0d at %h changed or dropped before its handshake", aw_last[65:60],
+                                     aw_last[59:20]));
+      if (w_held && !(axi_wvalid && {axi_wlast, axi_wstrb, axi_wdata} == w_last))
+        bench_error(cycle, "fabric: W changed or dropped before its handshake");
+    end
+    aw_held = master_reset_n && axi_awvalid && !axi_awready;
+    aw_last = aw_payload();
+    w_held = master_reset_n && axi_wvalid && !axi_wready;
+    w_last = {axi_wlast, axi_wstrb, axi_wdata};
+
     // a reset of the fabric drops everything in flight and answers nothing
     if (in_reset) begin
       forget();
@@ -181,13 +210,6 @@ module fabric_model
     end
 
     // write address
-    if (enabled && aw_held && !(axi_awvalid && axi_awid == aw_last.id && axi_awaddr == aw_last.addr &&
-                                axi_awlen == aw_last.len))
-      bench_error(cycle, "fabric: AW changed or dropped before its handshake");
-    aw_held = axi_awvalid && !axi_awready;
-    aw_last.id = axi_awid;
-    aw_last.addr = axi_awaddr;
-    aw_last.len = axi_awlen;
     if (axi_awvalid && axi_awready && enabled) begin
       address_t address;
       logic [32:0] line;
@@ -221,10 +243,6 @@ module fabric_model
     end
 
     // write data
-    if (enabled && w_held && !(axi_wvalid && {axi_wlast, axi_wstrb, axi_wdata} == w_last))
-      bench_error(cycle, "fabric: W changed or dropped before its handshake");
-    w_held = axi_wvalid && !axi_wready;
-    w_last = {axi_wlast, axi_wstrb, axi_wdata};
     if (axi_wvalid && axi_wready && enabled) begin
       bit known;
       int limit;
@@ -307,7 +325,10 @@ module fabric_model
     else if (w_stall_percent > 0 && draw(100) < w_stall_percent)
       w_stall = 1 + draw(6);
     axi_awready <= aw_stall == 0 && (!aw_waits_for_w || data_ahead());
-    axi_wready <= w_stall == 0;
+    if (w_ready_one_in > 0)
+      axi_wready <= draw(w_ready_one_in) == 0;
+    else
+      axi_wready <= w_stall == 0;
   endtask
 
   always @(posedge clk)

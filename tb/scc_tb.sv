@@ -146,26 +146,27 @@ module scc_tb;
   );
 
   fabric_model fabric (
-    .clk         (clk),
-    .cycle       (cycle),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_awid    (axi_awid),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awlen   (axi_awlen),
-    .axi_awsize  (axi_awsize),
-    .axi_awburst (axi_awburst),
-    .axi_awcache (axi_awcache),
-    .axi_awprot  (axi_awprot),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wlast   (axi_wlast),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_bid     (axi_bid),
-    .axi_bresp   (axi_bresp)
+    .clk            (clk),
+    .cycle          (cycle),
+    .master_reset_n (por_n),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_awcache    (axi_awcache),
+    .axi_awprot     (axi_awprot),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp)
   );
 
   // run settings

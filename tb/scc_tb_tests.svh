@@ -1385,6 +1385,49 @@
       bench_error(cycle, "core resets never fell both before and after a CTRL write completed");
   endtask
 
+  // core reset while a slow fabric still owes W beats
+  task automatic reset_slow_fabric();
+    intent last;
+    longint entered;
+    int waited;
+    core_reset(3);
+    last = null;
+    for (int n = 0; n < 150; n++)
+      last = queue_op(OP_FILL_LOCAL, make_line(100 + n / 8, 60 + n % 8), 4'b1111, 2'd1);
+    wait_intent(last);
+    wait_idle();
+
+    fabric.w_ready_one_in = 50;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 1;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    waited = 0;
+    while (fabric.beats_owed() < 30 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fabric.beats_owed() < 30)
+      bench_error(cycle, $sformatf("release to a slow fabric: %0d W beats owed after 5000 cycles",
+                                   fabric.beats_owed()));
+    $display("reset_core: core reset with %0d W beats owed to a fabric that takes a beat in one cycle of 50",
+             fabric.beats_owed());
+
+    entered = -1;
+    fork
+      core_reset(3);
+      begin
+        @(negedge axi_bready);
+        entered = cycle;
+      end
+    join
+    $display("reset_core: drain toward the slow fabric ended %0d cycles after rst_n fell", entered - reset_fall_edge);
+    fabric.w_ready_one_in = 0;
+  endtask
+
   // The same for a power-on reset, with the fabric reset alongside as in the power-up run. Without the
   // write, CTRL must come back at its reset value and the limit of 16 set before must be gone.
   bit background_done;
@@ -2008,14 +2051,12 @@
   endtask
 
   // DR-5: core reset in the middle of a release drain
-  task automatic test_reset_core();
+  task automatic reset_core_drains();
     logic [31:0] value;
     logic error;
     bit completed;
     int waited;
     waited = 0;
-    watchdog_ns = 80_000;
-    power_on();
     fabric.latency = 120;
     fabric.aw_stall_percent = 10;
     fabric.w_stall_percent = 15;
@@ -2079,6 +2120,21 @@
     core_reset_during_ctrl_write();
     set_limit(6'd3);
     random_traffic_for(2500);
+    flush_and_check();
+    check_counters();
+  endtask
+
+  // +part=NAME runs one sequence alone
+  task automatic test_reset_core();
+    string part;
+    if (!$value$plusargs("part=%s", part))
+      part = "";
+    watchdog_ns = 160_000;
+    power_on();
+    if (part == "" || part == "drains")
+      reset_core_drains();
+    if (part == "" || part == "slow_fabric")
+      reset_slow_fabric();
     flush_and_check();
     check_counters();
     finish_run();
