@@ -1727,6 +1727,17 @@ module scc_tb;
   endtask
 
   // resets
+  // times of the reset steps that an APB access racing a reset is judged against
+  realtime drain_start_time;
+  realtime core_exit_time;
+
+  always @(posedge clk)
+    if (in_core_reset && cycle == reset_fall_edge + 2)
+      drain_start_time = $realtime;
+
+  always @(posedge axi_bready)
+    core_exit_time = $realtime;
+
   // From the fall of por_n the write channels, the ready outputs and axi_bready are 0, with no clock edge
   // needed, so the check samples between edges as well.
   task automatic watch_power_on_reset();

@@ -1428,6 +1428,117 @@
     fabric.w_ready_one_in = 0;
   endtask
 
+  // 0 before the drain or por_n, 2 after the core flops left reset, else 1
+  function automatic int race_zone(realtime ended, realtime closed);
+    if (ended < closed)
+      return 0;
+    if (ended > core_exit_time)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic void judge_ctrl_race(string name, int offset, int zone, realtime ended, logic [31:0] written,
+                                          logic [31:0] value);
+    if (value != CTRL_RESET && value != written)
+      bench_error(cycle, $sformatf("CTRL reads %h after a write of %h raced by a %s %0d cycles into it", value, written,
+                                   name, offset));
+    else if (zone == 0 && value != CTRL_RESET)
+      bench_error(cycle, $sformatf("CTRL reads %h after a write of %h that completed before a %s", value, written,
+                                   name));
+    else if (zone == 2 && value != written)
+      bench_error(cycle, $sformatf("CTRL reads %h after a write of %h that ended %0.1f cycles after the %s ended",
+                                   value, written, (ended - core_exit_time) / period_ns, name));
+  endfunction
+
+  // CTRL write raced by a core reset
+  task automatic core_reset_race_write(input int offset, input logic [31:0] written, output int zone);
+    logic [31:0] ignored;
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    realtime ended;
+    @(posedge pclk);
+    fork
+      begin
+        apb_transfer(1, REG_CTRL, written, ignored, error, completed);
+        ended = $realtime;
+      end
+      begin
+        wait_cycles(offset);
+        core_reset(3);
+      end
+    join
+    apb_read(REG_CTRL, value);
+    zone = race_zone(ended, drain_start_time);
+    if (!completed || error)
+      bench_error(cycle, $sformatf("CTRL write raced by a core reset: PREADY %0d PSLVERR %0d", completed, error));
+    judge_ctrl_race("core reset", offset, zone, ended, written, value);
+    if (value != CTRL_RESET)
+      apb_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  task automatic core_reset_ctrl_race();
+    int zones [3];
+    int zone;
+    zones = '{0, 0, 0};
+    for (int offset = 0; offset < 80; offset++) begin
+      core_reset_race_write(offset, 32'h0000_3403, zone);
+      zones[zone]++;
+    end
+    $display("reset_core: CTRL writes raced by a core reset: %0d ended before the drain, %0d during it, %0d after",
+             zones[0], zones[1], zones[2]);
+    if (zones[0] == 0 || zones[2] == 0)
+      bench_error(cycle, "the core resets never fell both after and before a CTRL write completed");
+  endtask
+
+  // counter read raced by a core reset
+  task automatic core_reset_race_read(input int offset, output int zone);
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    realtime ended;
+    int unsigned count;
+    void'(queue_op(OP_FILL_LOCAL, make_line(77, 0), 4'b0000, 2'd0));
+    for (int n = 0; n < 6; n++)
+      void'(queue_op(OP_READ, make_line(77, 0), 4'b0000, 2'd0));
+    wait_idle();
+    count = count_hits;
+    @(posedge pclk);
+    fork
+      begin
+        apb_transfer(0, REG_CNT_HITS, 0, value, error, completed);
+        ended = $realtime;
+      end
+      begin
+        wait_cycles(offset);
+        core_reset(3);
+      end
+    join
+    zone = race_zone(ended, drain_start_time);
+    if (!completed || error)
+      bench_error(cycle, $sformatf("counter read raced by a core reset: PREADY %0d PSLVERR %0d", completed, error));
+    if (value != count && value != 0)
+      bench_error(cycle, $sformatf("CNT_HITS reads %h with a core reset %0d cycles into the read, neither %h nor 0",
+                                   value, offset, count));
+    else if (zone == 0 && value != count)
+      bench_error(cycle, $sformatf("CNT_HITS reads %h from a read that ended before a core reset, not %h", value,
+                                   count));
+  endtask
+
+  task automatic core_reset_read_race();
+    int zones [3];
+    int zone;
+    zones = '{0, 0, 0};
+    for (int offset = 0; offset < 80; offset++) begin
+      core_reset_race_read(offset, zone);
+      zones[zone]++;
+    end
+    $display("reset_core: counter reads raced by a core reset: %0d ended before the drain, %0d during it, %0d after",
+             zones[0], zones[1], zones[2]);
+    if (zones[0] == 0 || zones[2] == 0)
+      bench_error(cycle, "the core resets never fell both after and before a counter read completed");
+  endtask
+
   // The same for a power-on reset, with the fabric reset alongside as in the power-up run. Without the
   // write, CTRL must come back at its reset value and the limit of 16 set before must be gone.
   bit background_done;
@@ -1490,6 +1601,66 @@
       check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, {"CTRL after a ", name, " with WB_LIMIT 16"});
     release_at_limit(48, 3, traffic ? 8 : 0, 2'd1, field, $sformatf("release at WB_LIMIT %0d after a %s", field,
                                                                       name));
+  endtask
+
+  // CTRL write raced by a power-on reset
+  task automatic power_on_race_write(input int offset, input int low, input logic [31:0] written, output int zone);
+    logic [31:0] ignored;
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    realtime ended;
+    realtime fall;
+    @(posedge pclk);
+    fork
+      begin
+        apb_transfer(1, REG_CTRL, written, ignored, error, completed);
+        ended = $realtime;
+      end
+      begin
+        wait_cycles(offset);
+        xbar_hold = 1;
+        #(period_ns / 4.0);
+        por_n = 0;
+        fall = $realtime;
+        fabric.in_reset = 1;
+        fabric.enabled = 0;
+        bank.enabled = 0;
+        checking = 0;
+        reset_fall_edge = cycle;
+        fork
+          watch_power_on_reset();
+        join_none
+        wait_cycles(low);
+        queue_probe(make_line(3, 940));
+        xbar_hold = 0;
+        por_n <= 1;
+        fabric.in_reset = 0;
+        while (!checking)
+          @(posedge clk);
+      end
+    join
+    apb_read(REG_CTRL, value);
+    zone = race_zone(ended, fall);
+    if (!completed || error)
+      bench_error(cycle, $sformatf("CTRL write raced by a power-on reset: PREADY %0d PSLVERR %0d", completed, error));
+    judge_ctrl_race("power-on reset", offset, zone, ended, written, value);
+    if (value != CTRL_RESET)
+      apb_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  task automatic power_on_ctrl_race();
+    int zones [3];
+    int zone;
+    zones = '{0, 0, 0};
+    for (int offset = 0; offset < 80; offset++) begin
+      power_on_race_write(offset, 4 + offset % 3, 32'h0000_2403, zone);
+      zones[zone]++;
+    end
+    $display("power_up: CTRL writes raced by a power-on reset: %0d ended before por_n fell, %0d during it, %0d after",
+             zones[0], zones[1], zones[2]);
+    if (zones[0] == 0 || zones[2] == 0)
+      bench_error(cycle, "the power-on resets never fell both after and before a CTRL write completed");
   endtask
 
   // A CTRL write that starts in the first pclk cycle after presetn rises waits until the APB side is
@@ -2135,6 +2306,10 @@
       reset_core_drains();
     if (part == "" || part == "slow_fabric")
       reset_slow_fabric();
+    if (part == "" || part == "ctrl_race")
+      core_reset_ctrl_race();
+    if (part == "" || part == "read_race")
+      core_reset_read_race();
     flush_and_check();
     check_counters();
     finish_run();
@@ -2545,38 +2720,9 @@
     finish_run();
   endtask
 
-  // Power-up from random flop values with por_n alone, then por_n again in mid-traffic with the fabric reset
-  // alongside. While por_n is low the write channels stay idle, no drain is waited for, and the ports open
-  // once the state clear has run.
-  task automatic test_power_up();
-    logic [31:0] value;
+  task automatic power_up_traffic();
     intent probe;
     intent it;
-    watchdog_ns = 60_000;
-    rst_n = 1;
-    reset_fall_edge = 0;
-    #0.001;
-    $display("power_up: before por_n falls AW valid %0d W valid %0d", axi_awvalid, axi_wvalid);
-    wait_cycles(8);
-    probe = new(INTENT_RAW, OP_READ, make_line(3, 900), 4'b0000, 2'd0, 0, cycle);
-    intents.push_front(probe);
-    por_n <= 1;
-    presetn <= 1;
-    while (!checking)
-      @(posedge clk);
-    $display("power_up: ports open %0d cycles after por_n rose", ports_open_edge - por_rise_edge);
-    if (ports_open_edge - por_rise_edge < 128 || ports_open_edge - por_rise_edge > 160)
-      bench_error(cycle, $sformatf("ports open %0d cycles after por_n rose, expected the state clear alone",
-                                   ports_open_edge - por_rise_edge));
-    wait_intent(probe);
-    check_result(probe, 0, 0, -1, "READ in the first cycle after power-up");
-    if (probe.accept_edge != ports_open_edge)
-      bench_error(cycle, $sformatf("first READ accepted at %0d, the ports opened at %0d", probe.accept_edge,
-                                   ports_open_edge));
-    check_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after power-up");
-    check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL after power-up");
-    apb_read(REG_STATUS, value);
-    read_entries(value);
 
     // traffic after power-up
     fabric.latency = 120;
@@ -2635,6 +2781,46 @@
     power_on_then_ctrl(0, 6'd0, 0);
     power_on_then_ctrl(0, 6'd2, 1);
     power_on_then_ctrl(1, 6'd3, 1);
+  endtask
+
+  // Power-up from random flop values with por_n alone, then por_n again in mid-traffic with the fabric reset
+  // alongside. While por_n is low the write channels stay idle, no drain is waited for, and the ports open
+  // once the state clear has run.
+  task automatic test_power_up();
+    logic [31:0] value;
+    intent probe;
+    string part;
+    if (!$value$plusargs("part=%s", part))
+      part = "";
+    watchdog_ns = 120_000;
+    rst_n = 1;
+    reset_fall_edge = 0;
+    #0.001;
+    $display("power_up: before por_n falls AW valid %0d W valid %0d", axi_awvalid, axi_wvalid);
+    wait_cycles(8);
+    probe = new(INTENT_RAW, OP_READ, make_line(3, 900), 4'b0000, 2'd0, 0, cycle);
+    intents.push_front(probe);
+    por_n <= 1;
+    presetn <= 1;
+    while (!checking)
+      @(posedge clk);
+    $display("power_up: ports open %0d cycles after por_n rose", ports_open_edge - por_rise_edge);
+    if (ports_open_edge - por_rise_edge < 128 || ports_open_edge - por_rise_edge > 160)
+      bench_error(cycle, $sformatf("ports open %0d cycles after por_n rose, expected the state clear alone",
+                                   ports_open_edge - por_rise_edge));
+    wait_intent(probe);
+    check_result(probe, 0, 0, -1, "READ in the first cycle after power-up");
+    if (probe.accept_edge != ports_open_edge)
+      bench_error(cycle, $sformatf("first READ accepted at %0d, the ports opened at %0d", probe.accept_edge,
+                                   ports_open_edge));
+    check_register(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after power-up");
+    check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL after power-up");
+    apb_read(REG_STATUS, value);
+    read_entries(value);
+    if (part == "" || part == "traffic")
+      power_up_traffic();
+    if (part == "" || part == "ctrl_race")
+      power_on_ctrl_race();
     flush_and_check();
     check_counters();
     finish_run();
