@@ -110,6 +110,16 @@ module fabric_model
     return outstanding.num() + waiting.size() + ahead.size() + (open_count != 0 ? 1 : 0);
   endfunction
 
+  // responses due and held back by hold_responses
+  function automatic int responses_held();
+    int count;
+    count = 0;
+    foreach (due[id])
+      if (due[id] <= cycle)
+        count++;
+    return count;
+  endfunction
+
   // W beats still due to write addresses already taken
   function automatic int beats_owed();
     int owed;

@@ -1428,6 +1428,58 @@
     fabric.w_ready_one_in = 0;
   endtask
 
+  // response held past the drain timeout, then sent during the state clear
+  task automatic reset_late_response();
+    logic [32:0] line;
+    intent it;
+    longint entered;
+    longint answered;
+    line = make_line(90, 0);
+    wait_idle();
+    raw_op(OP_FILL_LOCAL, line, 4'b0110, 2'd2, it);
+    check_result(it, 1, 0, -1, "dirty FILL before a release whose response is held");
+    wait_idle();
+
+    fabric.hold_responses = 1;
+    fabric.error_plan[line] = RESP_SLVERR;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 2;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() == 1 && fabric.responses_held() == 1))
+      @(posedge clk);
+
+    entered = -1;
+    answered = -1;
+    fork
+      core_reset(3);
+      begin
+        @(negedge axi_bready);
+        entered = cycle;
+        @(posedge axi_bready);
+        wait_cycles(10);
+        fabric.hold_responses = 0;
+        while (!(axi_bvalid && axi_bready))
+          @(posedge clk);
+        answered = cycle;
+      end
+    join
+    $display("reset_core: drain with a response held ended %0d cycles after rst_n fell, response %0d cycles later",
+             entered - reset_fall_edge, answered - entered);
+    if (fabric.error_plan.exists(line))
+      bench_error(cycle, "the held response was not sent during the state clear");
+
+    check_register(REG_CNT_WRITE_ERR, 0, 32'hffff_ffff, "CNT_WRITE_ERR after a response that came after the drain");
+    check_register(REG_ERR_STATUS, 0, 32'hffff_ffff, "ERR_STATUS after a response that came after the drain");
+    check_register(REG_STATUS, 0, 32'h0000_3f00, "STATUS.TRACKER_USED after a response that came after the drain");
+    raw_op(OP_FILL_LOCAL, line, 4'b1001, 2'd2, it);
+    check_result(it, 1, 0, 0, "dirty FILL after a response that came after the drain");
+    expect_fence(1, 2'd2, 0, "release after a response that came after the drain");
+  endtask
+
   // 0 before the drain or por_n, 2 after the core flops left reset, else 1
   function automatic int race_zone(realtime ended, realtime closed);
     if (ended < closed)
@@ -1601,6 +1653,62 @@
       check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, {"CTRL after a ", name, " with WB_LIMIT 16"});
     release_at_limit(48, 3, traffic ? 8 : 0, 2'd1, field, $sformatf("release at WB_LIMIT %0d after a %s", field,
                                                                       name));
+  endtask
+
+  // response held over a power-on reset, then sent during the state clear
+  task automatic power_on_late_response();
+    logic [32:0] line;
+    intent it;
+    intent probe;
+    line = make_line(95, 0);
+    wait_idle();
+    raw_op(OP_FILL_LOCAL, line, 4'b0011, 2'd3, it);
+    wait_idle();
+
+    fabric.hold_responses = 1;
+    fabric.error_plan[line] = RESP_SLVERR;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = 3;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() == 1 && fabric.responses_held() == 1))
+      @(posedge clk);
+
+    // the fabric is not reset, so it still owes the response
+    xbar_hold = 1;
+    #(period_ns / 4.0);
+    por_n = 0;
+    fabric.enabled = 0;
+    bank.enabled = 0;
+    checking = 0;
+    reset_fall_edge = cycle;
+    fork
+      watch_power_on_reset();
+    join_none
+    wait_cycles(6);
+    probe = new(INTENT_RAW, OP_READ, make_line(3, 930), 4'b0000, 2'd0, 0, cycle);
+    intents.push_front(probe);
+    xbar_hold = 0;
+    por_n <= 1;
+    @(posedge axi_bready);
+    wait_cycles(10);
+    fabric.hold_responses = 0;
+    while (!checking)
+      @(posedge clk);
+    wait_intent(probe);
+    check_result(probe, 0, 0, -1, "READ in the first cycle after a power-on reset with a response held");
+    if (fabric.error_plan.exists(line))
+      bench_error(cycle, "the response held over the power-on reset was not sent during the state clear");
+
+    check_register(REG_CNT_WRITE_ERR, 0, 32'hffff_ffff, "CNT_WRITE_ERR after a response sent before a power-on reset");
+    check_register(REG_ERR_STATUS, 0, 32'hffff_ffff, "ERR_STATUS after a response sent before a power-on reset");
+    check_register(REG_STATUS, 0, 32'h0000_3f00, "STATUS.TRACKER_USED after a response sent before a power-on reset");
+    raw_op(OP_FILL_LOCAL, line, 4'b1100, 2'd3, it);
+    check_result(it, 1, 0, 0, "dirty FILL after a response sent before a power-on reset");
+    expect_fence(1, 2'd3, 0, "release after a response sent before a power-on reset");
   endtask
 
   // CTRL write raced by a power-on reset
@@ -2306,6 +2414,8 @@
       reset_core_drains();
     if (part == "" || part == "slow_fabric")
       reset_slow_fabric();
+    if (part == "" || part == "late_response")
+      reset_late_response();
     if (part == "" || part == "ctrl_race")
       core_reset_ctrl_race();
     if (part == "" || part == "read_race")
@@ -2819,6 +2929,8 @@
     read_entries(value);
     if (part == "" || part == "traffic")
       power_up_traffic();
+    if (part == "" || part == "late_response")
+      power_on_late_response();
     if (part == "" || part == "ctrl_race")
       power_on_ctrl_race();
     flush_and_check();
