@@ -59,10 +59,14 @@ running. If ``clk`` starts after power-on, ``por_n`` stays low until it has
 run for four cycles. ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
 ``xbar_req_ready`` and ``fence_req_ready`` are 0 from the moment ``por_n``
 falls, without a clock edge, and the other control outputs are known from the
-third ``clk`` edge after it. The ports open about 132 cycles after ``por_n``
-rises. A power-on reset in mid-traffic loses every request, fence and burst in
-progress, so the crossbar and the fence requester are best reset with it.
-``rst_n`` may be asserted with ``por_n`` and released later.
+third ``clk`` edge after it. A result due at the first or second edge after
+``por_n`` falls may still be given, and ``bank_wb_valid`` and
+``fence_done_valid`` may still be 1 there. From the third edge no result, read
+command or completion is given for anything accepted before. The ports open
+about 132 cycles after ``por_n`` rises. A power-on reset in mid-traffic loses
+every request, fence and burst in progress, so the crossbar and the fence
+requester are best reset with it. ``rst_n`` may be asserted with ``por_n`` and
+released later.
 
 An APB reset alone does not disturb traffic or the register contents.
 

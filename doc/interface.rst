@@ -29,8 +29,10 @@ the value sampled just before it.
   order, without backpressure, and ``bank_ret_valid`` is 0 at every edge that
   has no command two edges before it.
 * A fence accepted at edge *k* holds ``fence_req_ready`` at 0 from edge *k*\+1
-  until its completion handshake has happened. ``fence_done_*`` are stable while
-  ``fence_done_valid`` is 1 and ``fence_done_ready`` is 0.
+  until its completion handshake has happened. ``fence_req_ready`` is 1 at
+  every other edge at which the block is out of reset and the state clear has
+  ended, so again from the edge after a completion handshake. ``fence_done_*``
+  are stable while ``fence_done_valid`` is 1 and ``fence_done_ready`` is 0.
 * The AXI4 write channels follow the AXI4 rules. W beats follow the order of
   their addresses.
 * The APB port follows APB3 in ``pclk``.
@@ -749,7 +751,8 @@ least one corrected, counts once in CNT_ECC_CORRECTED and sets
 ERR_STATUS.ECC_CORRECTED. Beats that are not read (clean sectors inside a burst
 and beats sent during a core-reset drain) are not checked. With CTRL.ECC_EN at
 0 the data passes unchecked, nothing is counted or flagged, and the strobes
-follow the dirty mask alone.
+follow the dirty mask alone. The value of CTRL.ECC_EN that governs a beat is
+given in *Kaitaia-SCC Specification*, section Writeback data path.
 
 Registers
 =========
@@ -878,7 +881,17 @@ ends after a number of wait states that is free.
 
 A write that clears a counter wins over an event in the same cycle, which is
 not counted. An event sets its ERR_STATUS bit even in the cycle of a write of 1
-that clears it, so the bit stays set.
+that clears it, so the bit stays set. A write takes effect at the ``clk`` edge
+at which a CTRL write loads (*Kaitaia-SCC Specification*, section Writeback
+limit). An event is counted, and sets its ERR_STATUS bit, at these edges:
+
+* a crossbar request at its result edge *k*\+4,
+* a write address or a fence completion at the edge after its handshake,
+* a write response two edges after its handshake,
+* an ECC event at the edge after its beat leaves the return register
+  (*Kaitaia-SCC Specification*, section Writeback data path), which is four
+  edges after the beat's read command unless the W channel holds every other
+  slot.
 
 Fields
 ------
@@ -1184,22 +1197,29 @@ drain that ended on its timeout or after a power-on reset.
        completes its beats, and every response is taken. The core flops are
        then reset, with ``axi_bready`` at 0, until ``rst_n`` has risen and been
        synchronized, for one cycle at least. The state clear then runs with
-       STATUS.CLEARING at 1. CTRL returns to 0x0000_0003, so in release 1.2
-       WB_LIMIT is 0 and no limit applies. A fence in progress is lost, and
-       its completion may or may not be handshaken during the drain. The APB
-       side keeps working.
+       STATUS.CLEARING at 1. With *x* the first edge at which ``axi_bready``
+       is 1 again, ``fence_req_ready`` is 1 from edge *x*\+128 and
+       ``xbar_req_ready`` from edge *x*\+129. CTRL returns to 0x0000_0003, so
+       in release 1.2 WB_LIMIT is 0 and no limit applies. A fence in progress
+       is lost. Its completion may or may not be handshaken during the drain
+       and at the first edge at which ``axi_bready`` is 0, and is not
+       presented later. The APB side keeps working.
    * - power-on reset
      - ``por_n`` asserted at any time, also during a drain, resets the core
        without a drain. The five handshake outputs above are 0 from the fall of
        ``por_n``, and every other control output is known from the third edge
-       after it. Every request, fence, burst and response in progress is lost,
-       and no result is given for a request accepted before. Let edge *p* be
-       the first at which ``por_n`` is sampled high. The synchronized power-on
-       reset is released after edge *p*\+1, and the core flops leave reset
-       at edge *p*\+2 if ``rst_n`` is high, or when ``rst_n`` has risen and
-       been synchronized. The state clear then runs and the ports open, about
-       132 cycles after ``por_n`` rises. With ``por_n`` and ``rst_n`` both
-       asserted, ``por_n`` wins.
+       after it. Every request, fence, burst and response in progress is lost.
+       A result due at the first or second edge after ``por_n`` falls may
+       still be given, and ``bank_wb_valid`` and ``fence_done_valid`` may still
+       be 1 there. From the third edge no result, read command or completion is
+       given for anything accepted before. Let edge *p* be the first at which
+       ``por_n`` is sampled high. The synchronized power-on reset is released
+       after edge *p*\+1, and the core flops leave reset at edge *p*\+2 if
+       ``rst_n`` is high, or when ``rst_n`` has risen and been synchronized.
+       The state clear then runs and the ports open at the edges given for a
+       core reset, about 132 cycles after ``por_n`` rises. With ``por_n`` and
+       ``rst_n`` both asserted, ``por_n`` wins. APB accesses meet it as they
+       meet a core reset (see the row APB access during a core reset).
    * - APB reset alone
      - Any access in flight ends without ``apb_pready``, and a write in flight
        either takes effect whole or not at all. A CTRL write never sets one of
@@ -1223,10 +1243,11 @@ drain that ended on its timeout or after a power-on reset.
      - An access to a mapped register waits with ``apb_pready`` at 0 through
        the drain and the core reset, and completes after the core flops have
        left reset, on the registers as they are then. A read of CTRL returns
-       0x0000_0003 and a write takes effect after the reset. A write that the
-       ``clk`` side carried out just before the core reset but that had not
-       completed on the APB port is carried out again after it, so CTRL then
-       holds the written value, never a mixture of the two. An access to an
+       0x0000_0003 and a write takes effect after the reset. A write that
+       completed on the APB port before the drain began leaves CTRL at its
+       reset value. One that completes during the drain or while the core
+       flops are in reset leaves either value. One that completes after they
+       have left reset leaves the written value. An access to an
        address not in the map is answered with ``apb_pslverr`` at 1 without
        waiting for the core, even during a core reset.
    * - APB access during the state clear

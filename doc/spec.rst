@@ -580,8 +580,11 @@ A slot is taken when the read command is registered and freed at the W
 handshake of its beat. The six slots are the flops that can hold a beat: the
 return register at the east edge, four staging entries and the W output
 register. The SEC-DED check and correction take one cycle, between the return
-register and the W register or a staging entry. The credit of a freed slot is
-registered, so one slot takes six cycles from one command to the next:
+register and the W register or a staging entry. The beat is checked,
+corrected and strobed under the value that CTRL.ECC_EN holds in the cycle
+before it moves out of the return register. That move is three edges after its
+read command unless the W channel holds every other slot. The credit of a freed
+slot is registered, so one slot takes six cycles from one command to the next:
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +636,10 @@ cycle, and at power-on both resets are asserted together.
 A core reset clears the acknowledge on the ``clk`` side. A write whose request
 is still up when the core reset ends is therefore carried out once the core
 reset has ended, even if the ``clk`` side carried it out before the reset, and
-CTRL then holds the written value whole. A write that completed before the
-core reset leaves CTRL at its reset value.
+CTRL then holds the written value whole. A write that completed on the APB
+port before the drain began leaves CTRL at its reset value. One that completes
+during the drain or while the core flops are in reset leaves either value. One
+that completes after they have left reset leaves the written value.
 
 The ``pclk`` side decodes the address. An access to an address outside the map
 is answered by the ``pclk`` side alone with PSLVERR, without a handshake to
@@ -810,9 +815,9 @@ the fabric, which therefore use the power-on reset. A power-on reset asserted
 during a drain ends the drain at once.
 
 A fence in progress is lost. Its completion may or may not be handshaken during
-the drain, and it is not presented after the reset. APB accesses to mapped
-registers wait through the drain and the core reset, as described in `Register
-file`_.
+the drain and at the first edge at which ``axi_bready`` is 0, and is not
+presented later. APB accesses to mapped registers wait through the drain and
+the core reset, as described in `Register file`_.
 
 The clear leaves all 2,048 ways invalid, clean, local and of scope 0. The tag
 macros are not written, and their stale words are ignored because every way is
