@@ -39,17 +39,21 @@ Clocks and resets
 Every reset is synchronized inside the block, and each may be released
 without regard to its clock. The three cycles let the synchronizer see
 ``rst_n``. From then on the core reset is latched and runs to its end even if
-``rst_n`` rises again. The ports reopen after the drain, which ends by its
-timeout after 1,024 cycles at the latest, the core reset, which lasts until
-``rst_n`` has risen, and the state clear of 128 cycles.
+``rst_n`` rises again. The ports reopen after the drain, the core reset, which
+lasts until ``rst_n`` has risen, and the state clear of 128 cycles. The drain
+lasts as long as the fabric needs to take every burst whose address was
+presented and to answer it. It ends on its timeout only after 1,024
+consecutive cycles without a handshake on the write address, write data or
+write response channel. It may then leave the fabric inside a burst, and only
+a reset of the fabric together with ``por_n`` brings the two back in step.
 
 A core reset is meant to be applied to the block alone while the fabric keeps
-running. The block first completes every burst whose address it has sent and
-takes every response, then resets its core and clears its state. Requests that
-the crossbar sent before the reset and that have no result yet are dropped, so
-the crossbar is best reset with the block. The reset discards the slice's
-contents, dirty data included, and a chip that needs that data releases every
-scope before it resets the block.
+running. The block first completes every burst whose address it has presented
+and takes every response, then resets its core and clears its state. Requests
+that the crossbar sent before the reset and that have no result yet are
+dropped, so the crossbar is best reset with the block. The reset discards the
+slice's contents, dirty data included, and a chip that needs that data releases
+every scope before it resets the block.
 
 ``por_n`` resets the core at once, without a drain, and is the reset for
 power-on and for any reset of the fabric, after which a drain could not

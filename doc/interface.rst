@@ -1176,8 +1176,9 @@ the end of the power-on reset, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_bready``, ``xbar_req_ready`` and ``fence_req_ready`` are 0, before any
 clock edge and from any state of the flops. A return on ``bank_ret_*`` that
 arrives while the core flops are in reset is ignored, and so is a write
-response for an ID whose entry is not in use. Both can happen only after a
-drain that ended on its timeout or after a power-on reset.
+response for an ID whose entry is not in use, which changes neither
+CNT_WRITE_ERR nor ERR_STATUS. Both can happen only after a drain that ended on
+its timeout or after a power-on reset.
 
 .. list-table::
    :header-rows: 1
@@ -1193,15 +1194,18 @@ drain that ended on its timeout or after a power-on reset.
        ``xbar_req_ready`` and ``fence_req_ready`` are 0 from edge *s*\+3. The
        results due up to edge *s*\+3 appear, and the requests whose results
        are due later give none and change nothing. A write address already
-       presented stays valid until accepted, every burst whose address was sent
-       completes its beats, and every response is taken. The core flops are
-       then reset, with ``axi_bready`` at 0, until ``rst_n`` has risen and been
-       synchronized, for one cycle at least. The state clear then runs with
-       STATUS.CLEARING at 1. With *x* the first edge at which ``axi_bready``
-       is 1 again, ``fence_req_ready`` is 1 from edge *x*\+128 and
-       ``xbar_req_ready`` from edge *x*\+129. CTRL returns to 0x0000_0003, so
-       in release 1.2 WB_LIMIT is 0 and no limit applies. A fence in progress
-       is lost. Its completion may or may not be handshaken during the drain
+       presented stays valid until accepted, every burst whose address was
+       presented completes its beats, and every response is taken. Only a
+       drain that ends on its timeout, against a fabric that has made no
+       handshake on the write channels for the length of the timeout
+       (*Kaitaia-SCC Specification*, section Core reset), may cut an address
+       or a burst. The core flops are then reset, with ``axi_bready`` at 0,
+       until ``rst_n`` has risen and been synchronized, for one cycle at
+       least. The state clear then runs with STATUS.CLEARING at 1. With *x*
+       the first edge at which ``axi_bready`` is 1 again, ``fence_req_ready``
+       is 1 from edge *x*\+128 and ``xbar_req_ready`` from edge *x*\+129.
+       CTRL returns to 0x0000_0003, so in release 1.2 WB_LIMIT is 0 and no
+       limit applies. A fence in progress is lost. Its completion may or may not be handshaken during the drain
        and at the first edge at which ``axi_bready`` is 0, and is not
        presented later. The APB side keeps working.
    * - power-on reset
@@ -1240,16 +1244,23 @@ drain that ended on its timeout or after a power-on reset.
        waits with ``apb_pready`` at 0 until the APB side has left reset and the
        handshake with the ``clk`` side is idle, and then completes normally.
    * - APB access during a core reset
-     - An access to a mapped register waits with ``apb_pready`` at 0 through
-       the drain and the core reset, and completes after the core flops have
-       left reset, on the registers as they are then. A read of CTRL returns
-       0x0000_0003 and a write takes effect after the reset. A write that
-       completed on the APB port before the drain began leaves CTRL at its
-       reset value. One that completes during the drain or while the core
-       flops are in reset leaves either value. One that completes after they
-       have left reset leaves the written value. An access to an
-       address not in the map is answered with ``apb_pslverr`` at 1 without
-       waiting for the core, even during a core reset.
+     - An access to a mapped register that reaches the ``clk`` side during the
+       drain or the core reset waits with ``apb_pready`` at 0 and is carried
+       out after the core flops have left reset, on the registers as they are
+       then. A read of CTRL then returns 0x0000_0003 and a write takes effect
+       after the reset. A write that the ``clk`` side carried out before the
+       core reset and that completes on the APB port after the core flops have
+       left reset is applied again in the first cycle after they leave reset.
+       A write that completed on the APB port before the drain began leaves
+       CTRL at its reset value. One that completes during the drain or while
+       the core flops are in reset leaves either value. One that completes
+       after they have left reset leaves the written value, never a mixture.
+       Counter clears and W1C writes follow the same rules as CTRL writes. A
+       read is carried out once. One carried out before the reset returns the
+       value it read then, for example a counter's value before the reset
+       cleared it. A read returns one register value, never a mixture. An
+       access to an address not in the map is answered with ``apb_pslverr`` at
+       1 without waiting for the core, even during a core reset.
    * - APB access during the state clear
      - The access completes normally.
    * - APB reset during an access

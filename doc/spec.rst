@@ -396,8 +396,12 @@ and progress. Its index is the AXI ID. An entry issues one INCR burst of 32-byte
 beats from the first to the last dirty sector of its mask. Clean sectors inside
 the burst are not read from the data banks and are sent with WSTRB low. The
 write address is sent on allocation. The AW output register holds one address,
-and entries wait for it in allocation order. W beats follow the order of the
-addresses.
+and entries wait for it in allocation order. A burst is handed to the
+writeback data path when its address is loaded into the AW register, so its
+data may start once the address is presented, and never before. The block does
+not wait for ``axi_awready`` before it raises ``axi_wvalid``, nor for
+``axi_wready`` before it raises ``axi_awvalid``. W beats follow the order of
+the addresses.
 
 An entry is free again when its response arrives. With the allocation
 registered at edge *a*, the steps to the next allocation of the same entry are:
@@ -566,9 +570,11 @@ Writeback data path
 
 For each burst, in address order, the data path issues one beat per sector
 from the first to the last sector of the burst, at most one a cycle, and only
-while one of its six beat slots is free. A dirty sector is read from the data
-banks on ``bank_wb_*`` and returns at the pins two cycles after the command,
-without backpressure. A clean sector inside the burst takes a slot and a beat
+while one of its six beat slots is free. The sector reads and W beats of a
+burst may start once its address is presented, before the address handshake
+(see `Writeback tracker`_). A dirty sector is read from the data banks on
+``bank_wb_*`` and returns at the pins two cycles after the command, without
+backpressure. A clean sector inside the burst takes a slot and a beat
 but is not read. The data is read when the burst is sent and not at allocation,
 so a writeback may carry data written to the line after its entry was
 allocated. Each 288-bit return is four (72,64) SEC-DED words, whose code is
@@ -633,13 +639,19 @@ WB_LIMIT, in release 1.2. This rests on three conditions of the system: ``clk``
 runs whenever an APB reset is applied, an APB reset lasts at least one ``pclk``
 cycle, and at power-on both resets are asserted together.
 
-A core reset clears the acknowledge on the ``clk`` side. A write whose request
-is still up when the core reset ends is therefore carried out once the core
-reset has ended, even if the ``clk`` side carried it out before the reset, and
-CTRL then holds the written value whole. A write that completed on the APB
-port before the drain began leaves CTRL at its reset value. One that completes
-during the drain or while the core flops are in reset leaves either value. One
-that completes after they have left reset leaves the written value.
+The ``pclk`` side holds the request until the edge at which the access
+completes on the APB port. A core reset clears the acknowledge on the ``clk``
+side. A write whose request is still up when the core flops leave reset is
+therefore applied again in the first cycle after they leave reset, even if the
+``clk`` side carried it out before the reset, and CTRL then holds the written
+value whole. A write that completed on the APB port before the drain began
+leaves CTRL at its reset value. One that completes during the drain or while
+the core flops are in reset leaves either value. One that completes after they
+have left reset leaves the written value. Counter clears and W1C writes are
+applied again in the same way. A read is carried out once. One carried out
+before the reset returns the value it read then, for example a counter's value
+before the reset cleared it, and every read returns one register value, never
+a mixture.
 
 The ``pclk`` side decodes the address. An access to an address outside the map
 is answered by the ``pclk`` side alone with PSLVERR, without a handshake to
@@ -773,7 +785,7 @@ by case analysis, as it holds ``scan_en`` and ``scan_mode``.
 Core reset
 ----------
 
-A core reset is a bounded drain, because the fabric is not reset with the
+A core reset starts with a drain, because the fabric is not reset with the
 block. A reset that cleared the tracker in the middle of a burst would leave the
 fabric waiting for beats that never come and would later deliver stale
 responses. The drain is latched when the synchronized reset is first seen, and
@@ -786,15 +798,17 @@ end, even if ``rst_n`` rises again before the drain has ended. The steps are:
 #. No new write address is loaded, although an address already presented stays
    valid until it is accepted. Entries whose address has not been presented are
    dropped. No new data-bank read is issued.
-#. Every burst whose address has been sent completes its W beats. Beats already
-   read carry their data and the others go with WSTRB low. Every response is
-   taken.
+#. Every burst whose address has been presented completes its W beats. Beats
+   already read carry their data and the others go with WSTRB low. Every
+   response is taken.
 #. The drain ends when the tracker is idle, with no address presented and no
    response outstanding, and the data path is idle, with no burst in progress
    or waiting and no slot in use. It also ends when its timeout counter reaches
-   1,024. The counter counts every cycle in which the synchronized reset is
-   asserted or the drain runs, holds at that value, and is cleared in any other
-   cycle.
+   1,024, where the counter holds. The counter is cleared at every handshake on
+   the write address, write data or write response channel and in every cycle
+   in which neither the synchronized reset is asserted nor the drain runs, and
+   counts every other cycle. The timeout thus ends a drain only after that many
+   consecutive cycles without such a handshake.
 #. At the next edge the core flops enter reset and ``axi_bready`` falls. They
    stay in reset while the synchronized reset is asserted, and for one cycle at
    least, and ``axi_bready`` rises as they leave it.
@@ -803,11 +817,17 @@ end, even if ``rst_n`` rises again before the drain has ended. The steps are:
 
 A drain normally ends well before the timeout. At most four beats per entry
 remain, 192 with 48 entries, and they leave at one per cycle. The last response
-comes 120 cycles after the last address, so a drain takes at most about 320
-cycles, and the timeout leaves a factor of three for a slow fabric. The timeout
-ends a drain that the fabric does not complete, so a core reset always ends.
-``rst_n`` need only be low long enough for the synchronizer to see it, as given
-in *Kaitaia-SCC Integration Notes*, section Clocks and resets.
+comes 120 cycles after the last address, so against a fabric that takes a beat
+in every cycle a drain takes at most about 320 cycles. A slow but live fabric
+makes the drain longer, and the drain still completes every burst whose address
+was presented and takes every response, however slowly the fabric takes them.
+The timeout ends only a drain against a fabric that has made no progress for
+the length of the timeout, so a core reset always ends. A drain ended in this
+way may leave the fabric inside a burst, with an address or beats cut, and
+responses that arrive later are ignored. Only a reset of the fabric together
+with ``por_n`` brings the two back in step. ``rst_n`` need only be low long
+enough for the synchronizer to see it, as given in *Kaitaia-SCC Integration
+Notes*, section Clocks and resets.
 
 A core reset relies on flops that hold a known state and on a fabric that
 completes the bursts it has seen. Neither holds at power-on or after a reset of
