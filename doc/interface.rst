@@ -782,7 +782,7 @@ ends after a number of wait states that is free.
      - CTRL
      - RW
      - 0x0000_0003
-     - enables and, in release 1.2, the writeback limit
+     - enables and the writeback limit
    * - 0x008
      - STATUS
      - RO
@@ -915,9 +915,8 @@ Fields
    * - CTRL
      - 13:8
      - WB_LIMIT
-     - release 1.2 only: limit on the tracker entries in use, reset value 0
-       (0 for no limit, 1 acts as 2, 49 to 63 act as 48). Release 1.1 reads
-       these bits as 0 and ignores writes to them.
+     - limit on the tracker entries in use, reset value 0 (0 for no limit,
+       1 acts as 2, 49 to 63 act as 48)
    * - STATUS
      - 0
      - FENCE_BUSY
@@ -1132,7 +1131,7 @@ Requests that meet
        one, from either side. After a crossbar request has been refused, the
        walker takes an entry only while at least two are free, so the last free
        entry goes to a crossbar request, until a crossbar request has been
-       given an entry. In release 1.2 this also ends when a FILL or WRITE whose
+       given an entry. This also ends when a FILL or WRITE whose
        set and low nine tag bits equal those of the last crossbar request
        refused for want of an entry needs no entry and is answered without
        retry, for example a replayed FILL that finds a clean way. A request
@@ -1146,7 +1145,7 @@ Requests that meet
        in the meantime and not served since, the reservation then passes to it.
        Whether a request near the freeing of an entry finds it free is free.
 
-       In release 1.2, CTRL.WB_LIMIT also limits the entries. With *L* its
+       CTRL.WB_LIMIT also limits the entries. With *L* its
        effective limit, an entry counts as free only while fewer than *L* are
        in use, and two count as free only while fewer than *L* less one are in
        use. An entry is in use from the allocation to the cycle after its write
@@ -1204,10 +1203,11 @@ its timeout or after a power-on reset.
        least. The state clear then runs with STATUS.CLEARING at 1. With *x*
        the first edge at which ``axi_bready`` is 1 again, ``fence_req_ready``
        is 1 from edge *x*\+128 and ``xbar_req_ready`` from edge *x*\+129.
-       CTRL returns to 0x0000_0003, so in release 1.2 WB_LIMIT is 0 and no
-       limit applies. A fence in progress is lost. Its completion may or may not be handshaken during the drain
-       and at the first edge at which ``axi_bready`` is 0, and is not
-       presented later. The APB side keeps working.
+       CTRL returns to 0x0000_0003, so WB_LIMIT is 0 and no limit applies.
+       A fence in progress is lost. Its completion may or may not be
+       handshaken during the drain and at the first edge at which
+       ``axi_bready`` is 0, and is not presented later. The APB side keeps
+       working.
    * - power-on reset
      - ``por_n`` asserted at any time, also during a drain, resets the core
        without a drain. The five handshake outputs above are 0 from the fall of

@@ -634,17 +634,16 @@ clears the request, after which the ``clk`` side may still carry out the write
 once, within three ``clk`` cycles, from the held flops. The next access can
 load them no sooner than the next ``pclk`` edge, 10 ns later. A CTRL write
 therefore never sets some of its fields and not the others. The held data holds
-bits 4 to 0 of the write data in release 1.1, and also bits 13 to 8, for
-WB_LIMIT, in release 1.2. This rests on three conditions of the system: ``clk``
+bits 4 to 0 and 13 to 8 of the write data. This rests on three conditions of the system: ``clk``
 runs whenever an APB reset is applied, an APB reset lasts at least one ``pclk``
 cycle, and at power-on both resets are asserted together.
 
 The ``pclk`` side holds the request until the edge at which the access
-completes on the APB port. A core reset clears the acknowledge on the ``clk``
-side. A write whose request is still up when the core flops leave reset is
-therefore applied again in the first cycle after they leave reset, even if the
-``clk`` side carried it out before the reset, and CTRL then holds the written
-value whole. A write that completed on the APB port before the drain began
+completes on the APB port. A core reset leaves the acknowledge on the ``clk``
+side as it is, so an access is carried out once for each request. A write
+whose request and acknowledge are still up in the last cycle of the core reset
+is applied again in the first cycle after the core flops leave reset, because
+the reset has undone it, and CTRL then holds the written value whole. A write that completed on the APB port before the drain began
 leaves CTRL at its reset value. One that completes during the drain or while
 the core flops are in reset leaves either value. One that completes after they
 have left reset leaves the written value. Counter clears and W1C writes are
