@@ -73,9 +73,10 @@ plan, and each was run as a directed test on the design as it then stood.
        sent. The fabric gives the next burst's beats to the old one, and stale
        responses then underflow the counters.
      - serious
-     - A core reset is a bounded drain. The ports close, no new address is
-       sent, every sent burst completes its beats and every response is taken
-       before the core flops are reset.
+     - A core reset starts with a drain. The ports close, no new address is
+       presented, every presented burst completes its beats and every response
+       is taken before the core flops are reset. The drain's timeout counts
+       only cycles without a handshake on the write channels (PF-2).
      - ``+test=reset_core`` (reset in mid-drain, burst lengths, IDs and
        responses checked by the fabric model, a request in the first cycle
        after the reset)
@@ -546,6 +547,85 @@ routed run of the ECO (runs/wb_limit_c.rst); the release run has not been made.
      - Already handled: the count of entries in use, as in release 1.1,
        changes on a response only when its ID names an entry in use.
      - ``+test=errors`` (error responses while capped)
+
+Port faults of release 1.3
+==========================
+
+A reading of the ports against the AXI4 and APB rules and the reset rows of
+*Kaitaia-SCC Interface* found PF-1 to PF-4 in the RTL, each with the failing
+input worked cycle by cycle, and PF-5 in the kit update's script. Each fix was
+reviewed against the drain rules of *Kaitaia-SCC Specification*, section Core
+reset, and each test fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PF-1
+     - A fabric holds ``axi_awready`` at 0 until ``axi_wvalid`` is 1, as
+       AXI4 allows. The data path took a burst only after its address
+       handshake, so ``axi_awvalid`` stayed 1, no sector was read, and every
+       later writeback and fence waited behind the burst.
+     - serious
+     - A burst is handed to the data path when its address is loaded into
+       the AW register, so its data may start before the address handshake
+       and never before the address is presented.
+     - ``+test=directed`` (a release toward such a fabric, memory checked);
+       ``+test=random`` with seed 2 runs under it
+   * - PF-2
+     - A fabric takes a W beat in one cycle of 50. A core reset with 30 beats
+       owed ended its drain on the 1,024-cycle timeout, ``axi_wvalid`` fell
+       without its handshake, and the first beats after the reset completed
+       the cut bursts at other lines' addresses.
+     - serious
+     - The timeout counter is cleared at every handshake on the write
+       address, write data and write response channels, so only a fabric
+       that makes no progress for 1,024 cycles ends a drain. Such a drain
+       needs a reset of the fabric together with ``por_n``.
+     - ``+test=reset_core`` (slow fabric); the fabric model's check that a
+       valid and its payload hold until the handshake, in every run
+   * - PF-3
+     - A CTRL write whose APB completion falls up to six ``clk`` edges after
+       the core flops leave reset is lost, because the request fell a
+       ``pclk`` cycle before completion and the reset cleared the
+       acknowledge. A read raced by a reset is carried out again and reloads
+       the read data while ``pclk`` takes it.
+     - serious
+     - The request is held to the completion edge, the acknowledge is kept
+       through the core reset, so each access is carried out once, and a
+       write undone by the reset is applied again in the first cycle after
+       it.
+     - ``+test=reset_core`` and ``+test=power_up`` (CTRL writes and a
+       counter read swept across a core and a power-on reset in steps of
+       one ``clk`` cycle); assertions ``read_once`` and ``read_steady``
+   * - PF-4
+     - After a drain that ended on its timeout, or after a power-on reset,
+       the fabric answers an old ID. The block ignores it, as specified, but
+       a tracker assertion stops the simulation.
+     - minor
+     - The response checks accept such responses after a core reset that
+       began with an address presented or a response owed, until 1,024
+       cycles pass without one. The fence counters' checks follow the same
+       rule.
+     - ``+test=reset_core`` and ``+test=power_up`` (a late response, then
+       counters, ERR_STATUS and a later writeback checked)
+   * - PF-5
+     - The kit update raised the layer RC of M1 to M7 but left the signal and
+       clock wire estimates of the flow's RC script as installed, so stages
+       that estimate wires from placement timed new nets at the old
+       capacitance.
+     - minor
+     - Those estimates rise by 7.32%, the raise of the mean capacitance of
+       M2 to M7, and the script stops when any capacitance of the file is
+       left as installed.
+     - ``make kit`` (its bad case, a layer RC line with its options in
+       another order, must stop the script); the kit update ECO of run
+       release-1.3
 
 Coverage by routed timing
 =========================
