@@ -510,11 +510,11 @@ module scc_tracker #(
 
   // the limit holds for every allocation unless it was lowered in the last two cycles
   limit_kept: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
-    (alloc_valid && limit >= $past(limit) && $past(limit) >= $past(limit, 2))
-      |-> 7'(used_count) + 7'd1 <= 7'(limit));
+    !(alloc_valid && limit >= $past(limit) && $past(limit) >= $past(limit, 2))
+      || 7'(used_count) + 7'd1 <= 7'(limit));
   limit_free: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
-    (free_valid && limit >= $past(limit)) |-> 7'(used_count) + 7'(alloc_valid) < 7'(limit));
+    !(free_valid && limit >= $past(limit)) || 7'(used_count) + 7'(alloc_valid) < 7'(limit));
   limit_free_two: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
-    (free_many && limit >= $past(limit)) |-> 7'(used_count) + 7'(alloc_valid) + 7'd1 < 7'(limit));
+    !(free_many && limit >= $past(limit)) || 7'(used_count) + 7'(alloc_valid) + 7'd1 < 7'(limit));
 
 endmodule
