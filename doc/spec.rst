@@ -803,11 +803,13 @@ end, even if ``rst_n`` rises again before the drain has ended. The steps are:
 #. The drain ends when the tracker is idle, with no address presented and no
    response outstanding, and the data path is idle, with no burst in progress
    or waiting and no slot in use. It also ends when its timeout counter reaches
-   1,024, where the counter holds. The counter is cleared at every handshake on
-   the write address, write data or write response channel and in every cycle
-   in which neither the synchronized reset is asserted nor the drain runs, and
-   counts every other cycle. The timeout thus ends a drain only after that many
-   consecutive cycles without such a handshake.
+   1,024, where the counter holds. The handshakes on the write address, write
+   data and write response channels are registered, and the counter is cleared
+   at the edge after each of them and in every cycle in which neither the
+   synchronized reset is asserted nor the drain runs. It counts every other
+   cycle. With *h* the edge of the last handshake, the timeout ends a drain only
+   if no handshake comes at edges *h*\+1 to *h*\+1,024, and the core flops
+   then enter reset at edge *h*\+1,026 at the earliest.
 #. At the next edge the core flops enter reset and ``axi_bready`` falls. They
    stay in reset while the synchronized reset is asserted, and for one cycle at
    least, and ``axi_bready`` rises as they leave it.

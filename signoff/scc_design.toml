@@ -39,12 +39,12 @@ reason = "acknowledge level carried back into pclk"
 [[crossing]]
 scheme = "qualified"
 from = ["regs.hold_*"]
-reason = "index, write flag and data are held by the APB side from the rise of the request until the acknowledge returns, and used in clk only while the synchronized request is up"
+reason = "index, write flag and data are held by the APB side from the rise of the request until the setup phase of the next access, a pclk cycle at least after the request falls, and used in clk while the synchronized request is up and in the first cycle after a core reset that ended with it up"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regs.read_data*"]
-reason = "read data is loaded in clk before the acknowledge rises and taken into pclk only after the acknowledge has passed its synchronizer"
+reason = "read data is loaded in clk once for each request, before the acknowledge rises, and taken into pclk only after the acknowledge has passed its synchronizer; the acknowledge is kept through a core reset, so the data is not loaded again while the request is up (checks read_once and read_steady)"
 
 [[allow]]
 what = "constant_output"
