@@ -13,8 +13,9 @@ source [file join [file dirname [info script]] scan_replace.tcl]
 
 # outline
 # The die is aspect_ratio:1 with the long edges north and south, and the core keeps
-# core_margin from it on every side. The core is sized so that the cells and macros
-# after scan replacement fill the utilization target.
+# core_margin from it on every side. The core was sized at the RTL freeze, so that the
+# cells and macros after scan replacement filled the utilization target, and is kept
+# at that size in sites and rows since, because the outline is part of the frozen limits.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -28,13 +29,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
-
-# (width - 2 margin) (width / aspect - 2 margin) = core area, solved for the width
-set a [expr {1.0 / $aspect_ratio}]
-set b [expr {-2.0 * $core_margin * (1.0 + 1.0 / $aspect_ratio)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
@@ -43,8 +37,8 @@ foreach lib [[ord::get_db] getLibs] {
         set row_height [expr {double([$found getHeight]) / $dbu}]
     }
 }
-set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height) * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

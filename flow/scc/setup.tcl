@@ -54,6 +54,9 @@ set site asap7sc7p5t
 set utilization 52
 set aspect_ratio 1.25
 set core_margin 4.32
+# the frozen outline, 158.382 x 126.630 um: 52% at the RTL freeze
+set core_sites 2773
+set core_rows 437
 set pin_sides {xbar_ west bank_ east axi_ north fence_ south apb_ south scan_ south}
 set pin_layers {west M4 east M4 north M5 south M5}
 set macro_channel 10
