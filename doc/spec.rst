@@ -27,10 +27,10 @@ results, registers and cycle conventions are specified in *Kaitaia-SCC
 Interface*.
 
 The block is estimated at 50,000 cells. With 48 tracker entries, the top of the
-parameter's range, synthesis gives 37,470 cells, and the sign-off accepts at
+parameter's range, synthesis gives 37,605 cells (run rtl-13-a), and the sign-off accepts at
 most 75,000. From the RTL freeze on, the die is 158.4 x 126.6 um (20,055.9 um²),
-the outline at which the frozen RTL fills 52% of the core, and the sign-off caps
-the die area at 20,100 um².
+the outline at which the RTL of the freeze filled 52% of the core (52.12% with
+the writeback limit), and the sign-off caps the die area at 20,100 um².
 
 Units
 =====

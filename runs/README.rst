@@ -480,3 +480,17 @@ each run that decided something is beside this table.
        for its date, GDS in content); IR on scc_wb_limit 0.73% / 1.12% (SS), 0.59% / 0.90% (TT),
        0.51% / 0.76% (FF); 4 h 8 min in all
      - `release_1_2.rst`
+   * - rtl-13-a
+     - 3631ceb (RTL), c836a39 (flow), at fourteen threads, ``build/`` empty
+     - 48
+     - GDS of scc and scc_eco from the RTL with the writeback limit and PF-1 to PF-5; both
+       sign-offs with ``--record`` **SIGNOFF FAIL** on the die area goal alone (20,112 um², at most
+       20,100), 27 and 28 checks passing
+     - scc +17.8 at SS after 98 swaps (-28.4 routed, -1.4 at global route); scc_eco +7.9 after 49;
+       TT +145.7, FF +215.7 on scc; sign-off
+     - 0
+     - scc +30.5 at SS, +19.8 at TT, +5.7 at FF; scc_eco +6.5 at FF; sign-off
+     - 0
+     - router: 15,433, 2,601, 2,003, 54, 12, 12 and 0 in 1 h 41 min; sign-off drc and routing 0
+     - 43,840 placed, 58.7% of the core; die 158.490 x 126.900 um; IR 0.90% on VSS at TT
+     - `rtl_13_a.rst`
