@@ -1543,11 +1543,14 @@ cells that the updated kit adds to its dont-use list.
 Writeback limit ECO
 ===================
 
-Release 1.2 takes the writeback limit as a functional ECO on the kit update's
-routed database (``build/scc_eco/6_final.odb``), under the updated kit. The
-RTL and testbench changes are the patches in ``eco/``, which ``make wb-src``
-applies to a copy in ``build/scc_wb_limit/src``. The frozen RTL is not edited,
-so release 1.1 still rebuilds from it.
+Release 1.2 (commit e5bcf57) takes the writeback limit as a functional ECO on
+the kit update's routed database (``build/scc_eco/6_final.odb``), under the
+updated kit. The RTL and testbench changes are the patches in ``eco/``, which
+``make wb-src`` applies there to a copy in ``build/scc_wb_limit/src``. Since
+then the limit is part of the RTL and testbench, and both databases are built
+from the RTL. The ECO's make file, patches, scripts and sign-off
+configurations stay in the tree, outside the build and continuous
+integration, and run at commit e5bcf57. This section describes that ECO.
 
 The copy is synthesized with the frozen settings. ``flow/lib/eco_patch.py``
 compares the two netlists by function, with registers matched by name. Each

@@ -6,11 +6,28 @@
 
 The writeback limit ECO database of release 1.2 (run release-1.2), the layout that is handed off: release 1.1's handed-off layout with the writeback limit's 38 flops and 653 gates placed among locked cells, every wire routed again, and 171 cells swapped to the faster flavour. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS; run release-1.2 drew the same picture as run wb-limit-c (byte for byte). Release 1.1's layout is `runs/scc_eco_layout.png`.
 
+## Since release 1.2: the RTL with the writeback limit and the port fixes (not yet signed off)
+
+The commits after release 1.2 build both databases from the RTL with the writeback limit in it, and mend four faults at the fabric and APB ports and one in the kit update's script (Kaitaia-SCC Design Review, PF-1 to PF-5). They are not a release: their layout is not yet signed off.
+
+- Write data no longer waits for the write address handshake. A burst goes to the data path when its address is loaded into the AW register, so a fabric that waits for WVALID before AWREADY no longer hangs every writeback (PF-1).
+- The core reset's drain timeout counts only cycles without a handshake on the write channels, so a slow but live fabric gets every burst whose address was presented, whole (PF-2).
+- The APB request is held to its completion edge and the acknowledge is kept through a core reset, so a write that completes after the core flops leave reset keeps its whole value and a read is carried out once (PF-3).
+- The response checks accept the late write responses that may follow a drain that ended on its timeout or a power-on reset (PF-4).
+- The kit update raises the flow's signal and clock wire estimates (by 7.32%) as well as the layer RC, and stops on any capacitance of that file that it would leave as installed, with a bad case that must stop it (PF-5).
+- Each of PF-1 to PF-4 has a test in the project's bench that fails on release 1.2's RTL and passes now: `+test=directed` and the seed 2 random run against a fabric that waits for WVALID, `+test=reset_core` with a fabric that takes a beat once in 50 cycles and a check in every run that a valid and its payload hold until the handshake, CTRL writes and a counter read swept across a core and a power-on reset in `+test=reset_core` and `+test=power_up` with the register file's checks `read_once` and `read_steady`, and late responses in both runs.
+- The writeback limit's functional ECO of release 1.2 is no longer built. Its make file `flow/wb_limit.mk` (not included by the Makefile), the patches `eco/rtl.patch` and `eco/tb.patch`, `flow/lib/eco_functional.tcl`, `flow/lib/eco_patch.py`, `flow/lib/spef_merge.py`, `scripts/wb_paths.tcl` and `signoff/scc_wb_limit*.toml` stay in the tree and run at commit e5bcf57.
+
+Run rtl-13-a (runs/rtl_13_a.rst) laid out the RTL of these commits at fourteen threads. Both databases failed sign-off on the die area goal alone: the floorplan sized the core from the new synthesis, whose cells are larger, and the die came out at 158.490 x 126.900 um (20,112 um², at most 20,100). All other checks passed (27 on `scc`, 28 on `scc_eco`), with setup +17.8 ps at SS on `scc` and +7.9 ps on `scc_eco`, and hold +5.7 and +6.5 ps at FF (estimates into macro paths). The floorplan now keeps the frozen outline of 158.382 x 126.630 um (52.12% at the floorplan for this RTL); that layout has not yet been routed or signed off, and the project's checks and views have not been run on a layout of this RTL. `signoff/pending` lists the die area at both levels and the power-up check below.
+
+- `make check-power-up` fails at seed 8 of 40 on `read_once` (release 1.2's RTL fails at seeds 8 and 39 the same way once that check is in): with `por_n` and `presetn` released together after eight `clk` cycles, the `clk` side can carry out an access from the random `pclk` request flops before the APB reset has cleared them. The bench's own `+test=power_up` run passes. This weakness is not mended.
+- The bench figures are unchanged or better: 4,095 cycles for lookups, 8,218 for the release drain (8,219 before), 267 for an acquire and 15,934 at WB_LIMIT 16. Mutants 29 of 30 and 20 of 20 are caught, and coverage is 99.76% of lines and 99.42% of branches.
+
 ## Release 1.2
 
-**Release 1.2 is commit e5bcf57.** Run release-1.2 is one `make release THREADS=14 SIGNOFF_JOBS=12` on a clean clone of that commit, with `build/` an empty folder under /var/cache and no stage built beforehand (runs/release_1_2.rst). It started at 04:52:48 on 2026-12-23 and ended at 09:00:44 with exit status 0, after 4 h 7 min 56 s of wall time. The commits after e5bcf57 change only the records and documents that report it (`runs/`, this README, doc/integration.rst).
+**Release 1.2 is commit e5bcf57.** Run release-1.2 is one `make release THREADS=14 SIGNOFF_JOBS=12` on a clean clone of that commit, with `build/` an empty folder under /var/cache and no stage built beforehand (runs/release_1_2.rst). It started at 04:52:48 on 2026-12-23 and ended at 09:00:44 with exit status 0, after 4 h 7 min 56 s of wall time. The commits from e5bcf57 to 3aa8834 change only the records and documents that report it.
 
-Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database, under the updated kit. The frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`, and `scc` and `scc_eco` are release 1.1's layouts (the same netlist and DEF byte for byte, the same SPEF but for its date line, and GDS identical in content, as this machine's earlier rebuild of release 1.1).
+Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database, under the updated kit. At that commit the frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`, and `scc` and `scc_eco` are release 1.1's layouts (the same netlist and DEF byte for byte, the same SPEF but for its date line, and GDS identical in content, as this machine's earlier rebuild of release 1.1).
 
 - **scc_wb_limit (the writeback limit ECO, the database handed off from release 1.2): SIGNOFF PASS** at the release bars (`signoff run signoff/scc_wb_limit.toml --release`, 29 checks passed; lock, antenna, rebuilt, levels and faults not applicable) and at the ordinary bars (29 checks), with `record` passing all 19 of its items against `runs/signoff.csv`.
 - **scc_eco (release 1.1's handed-off database): SIGNOFF PASS** at the release bars (29 checks; lock, antenna, rebuilt, levels and faults not applicable) and at the ordinary bars, `record` 18 of 18.
@@ -26,7 +43,7 @@ Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Sp
 
 Patch size: 38 new scan flops (26 on `clk`, 12 on `pclk`), 653 copied gates, 78 inverters and 75 repair buffers; the sign-off counts 844 cells added (goal at most 1,000), 399 removed (at most 400), 69 resized, 0 moved and 24,404 nets rerouted. Changed paths (`scripts/wb_paths.tcl`, 253 changed endpoints): -53.7 ps at SS routed before the repair stage's swaps and +18.0 ps after; the U stage into them (WL-1) -53.7 ps before and +55.1 ps after; hold into them +14.7 ps at FF. `release_limit16_cycles` is 15,934 cycles (goal at most 16,377), and the three locked bench figures are release 1.1's (4,095, 8,219 and 267). Detailed routing of the ECO took 1 h 40 min 59 s (router; 1 h 26 min 48 s in run wb-limit-c, alone on the machine) at fourteen threads.
 
-Views: `make wb-limit-views` writes them from `build/scc_wb_limit/6_final.odb` of run release-1.2 into `build/scc_wb_limit/views`: the same files as release 1.1's (see Hand-off views under Release 1.1, and doc/integration.rst). From release 1.2 on, these are the views handed off. The abstract LEF and the pin order are byte-identical to those that the same run wrote from `scc_eco` (release 1.1's layout); the netlist, GDS, SPEF and the three timing models are the ECO's, and the two SDC files carry this layout's port budgets. The views equal run wb-limit-c's but for the date lines, the GDS's time stamp and the order of two lines in each SDC file. The functional change that the chip sees is CTRL.WB_LIMIT; ports, pins, pin order, outline and macro places are release 1.1's.
+Views: at commit e5bcf57, `make wb-limit-views` writes them from `build/scc_wb_limit/6_final.odb` of run release-1.2 into `build/scc_wb_limit/views`: the same files as release 1.1's (see Hand-off views under Release 1.1, and doc/integration.rst). From release 1.2 on, these are the views handed off. The abstract LEF and the pin order are byte-identical to those that the same run wrote from `scc_eco` (release 1.1's layout); the netlist, GDS, SPEF and the three timing models are the ECO's, and the two SDC files carry this layout's port budgets. The views equal run wb-limit-c's but for the date lines, the GDS's time stamp and the order of two lines in each SDC file. The functional change that the chip sees is CTRL.WB_LIMIT; ports, pins, pin order, outline and macro places are release 1.1's.
 
 `make model` ran in the same checkout after the release run (it does not read the layout, so `make release` leaves it out): the message model (2,711,824 states), the pipeline model (725,674) and the limit model (1,916,442) ended with no error and no deadlock, in 3 min 30 s.
 
@@ -186,27 +203,27 @@ With the raised capacitance and before the swaps, setup at SS read -14.1 ps with
 
 ## Status
 
-- Closed for release 1.2: the writeback limit (CTRL.WB_LIMIT) as a functional ECO on release 1.1's handed-off database, signed off as `scc_wb_limit` at the release bars in one `make release` from a clean checkout (run release-1.2), with the three databases' sign-offs and every project check passing; the limit model; the patched copy's testbench inside CI.
-- Closed: RTL of every unit, frozen at 657e3a8 (the assertions alone changed since, and the synthesized netlist is bit-identical to route-48-i's and to release 1.0's); the testbench (12 runs, all passing; coverage 99.75% of lines and 99.39% of branches; mutants 29 of 30 and 20 of 20 caught); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; the kit update ECO; release 1.1, both databases signed off at the release bars from a clean checkout, with static IR drop under 1.8% on both rails at SS, TT and FF.
+- Since release 1.2, closed on the RTL: the writeback limit in the RTL and testbench, PF-1 to PF-4 with a failing-then-passing test each, PF-5 in the kit update's script, and the frozen outline in the floorplan; the testbench (12 runs, all passing; coverage 99.76% of lines and 99.42% of branches; mutants 29 of 30 and 20 of 20 caught). Open: a signed-off layout of this RTL (run rtl-13-a missed the die area goal; the frozen outline is not yet laid out), the project's checks and views on it, and `make check-power-up` at seed 8.
+- Closed for release 1.2: the writeback limit (CTRL.WB_LIMIT) as a functional ECO on release 1.1's handed-off database, signed off as `scc_wb_limit` at the release bars in one `make release` from a clean checkout (run release-1.2), with the three databases' sign-offs and every project check passing; the limit model; the patched copy's testbench inside CI at that commit.
+- Closed for releases 1.0 to 1.2: RTL of every unit, frozen at 657e3a8 (the assertions alone changed until release 1.2, and the synthesized netlist was bit-identical to route-48-i's and to release 1.0's); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; the kit update ECO; release 1.1, both databases signed off at the release bars from a clean checkout, with static IR drop under 1.8% on both rails at SS, TT and FF.
 - Closed for release 1.1: the grid of the Kaitaia-SCC Specification, section Power grid, with legal via arrays on M6 and M7; `make check-ir` judges IR at SS and FF on both databases from committed configurations inside `make signoff`; the scan enable's slew (split at global route); detailed routing at fourteen threads in 1 h 15 min to 1 h 26 min.
 - Closed for release 1.0: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
 - The locked limits estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²).
 - The repair stage on the routed database makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
-- Open: the items under "Open at release 1.2" and "Open at release 1.1".
+- Open: the items under "Since release 1.2", "Open at release 1.2" and "Open at release 1.1".
 
 ## Using the repository
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
 - `signoff run signoff/scc.toml --only lock,design,bench,mutants,coverage` (the testbench on the RTL, with its mutants and coverage),
-- `make wb-bench`, the patched copy's testbench for release 1.2 (`signoff run signoff/scc_wb_limit.toml --only lock,design,bench` on `build/scc_wb_limit/src`),
 - the flow through detailed placement (`make place`), which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 - `signoff run signoff/scc.toml --early build/scc/3_place.odb`,
 - `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets.
 
-Other targets: `make model` runs the three Murphi models (the message protocol, the lookup pipeline, and the pipeline with the writeback limit) (needs the Debian package `rumur`). `make ir-trial` runs the trial IR analysis of the placed design (`scripts/ir_trial.tcl`, OpenROAD's `analyze_power_grid` with the sign-off's bump sites as sources and 0.1 activity at every input) at SS, TT and FF, with the macros loaded as the sign-off loads them and as the requirements give them; its figures are estimates for judging a grid before routing.
+Other targets: `make model` runs the three Murphi models (the message protocol, the lookup pipeline, and the pipeline with the writeback limit), and needs the Debian package `rumur`. `make ir-trial` runs the trial IR analysis of the placed design (`scripts/ir_trial.tcl`, OpenROAD's `analyze_power_grid` with the sign-off's bump sites as sources and 0.1 activity at every input) at SS, TT and FF, with the macros loaded as the sign-off loads them and as the requirements give them; its figures are estimates for judging a grid before routing.
 
-The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. Then comes the writeback limit's functional ECO on the kit update's database: `make wb-limit` builds it into `build/scc_wb_limit` (the patched copy and its synthesis, `flow/lib/eco_patch.py` for the exact comparison, the patch and the reference netlist, `flow/lib/eco_functional.tcl` for the new cells, scan stitching, sweep, placement among locked cells, and slew, setup and hold repair of the new paths with untouched nets and cells held, timed with one SPEF a corner that `flow/lib/spef_merge.py` merges from the start database's extraction and the placement estimate of the new and rewired nets, then detailed routing, the repair stage and the final stage), `make wb-limit-signoff` signs it off with `signoff/scc_wb_limit.toml` and runs the project's checks on it (banned cells, scan shift through the new chains, clock, SLVT share, the review's paths, and `make wb-reference-check`, which proves the reference netlist equal to the patched copy's netlist and must reject release 1.1's), and `make wb-limit-views` writes its hand-off views. `scripts/wb_paths.tcl` reports the slack of the paths into the changed endpoints and of the U stage into them. Last, `make check-ir` runs the sign-off's own power and IR checks at SS and at FF on the three databases (`signoff/scc_ir_ss.toml`, `scc_ir_ff.toml`, `scc_eco_ir_ss.toml`, `scc_eco_ir_ff.toml`, `scc_wb_limit_ir_ss.toml`, `scc_wb_limit_ir_ff.toml`), each into its own folder under `build/signoff`, since the sign-off judges IR at TT; a miss fails `make signoff`, and a bad case fed at one point of each rail (`tests/cases/scc_ir_one_site.toml`) must fail on IR. `make release` runs the same sign-offs and checks in three parts side by side, one for each database, each starting once its database is built and ending with its sign-off at the release bars (`--release`, with nothing open) into `build/signoff/release_scc`, `release_scc_eco` and `release_scc_wb_limit`. `make record` renews `runs/signoff.csv` from the three databases, and is used only after a change that moves the figures.
+The whole sign-off is `make signoff THREADS=14 SIGNOFF_JOBS=12`, and the release is `make release THREADS=14 SIGNOFF_JOBS=12`. `THREADS` defaults to 14, the count of the signed-off layout, and is part of the stamp of every OpenROAD stage, since the detailed router's result depends on it; another count builds another layout. `make signoff` builds every stage from a clean checkout to GDS (synthesis, floorplan and grid, placement with scan stitching, clock tree, global route, detailed route, the repair stage, which judges the extracted routed database and swaps cell flavours on the routed one, final). It then runs `signoff run signoff/scc.toml`, which compares the figures with `runs/signoff.csv`, and the project's own checks: the committed power sources against the floorplan, the floorplan and scan check, the scan shift simulation through every chain (`make check-scan`), the four-state reset check with its bad cases (`make check-fourstate`), the power-up run from 40 random starts with its bad case (`make check-power-up`), clock insertion delay and skew with the macro clock pins (`make check-clock`), the SLVT share (`make check-vt`), the routed slack of the review's paths (`make review-paths`), and each check's bad case (`make check-cases`). It ends with the kit update ECO: `make eco` applies the kit update to a run-time copy of the platform in `build/kit` (`flow/lib/kit_update.py`, which first must fail on its bad case, a layer RC line with its options in another order) and runs the ECO on the signed-off database into `build/scc_eco`; `make eco-signoff` signs it off with `signoff/scc_eco.toml` and runs the project's checks on it, `scripts/check_banned.py` among them, and `make eco-views` writes the hand-off views from it. Last, `make check-ir` runs the sign-off's own power and IR checks at SS and at FF on both databases (`signoff/scc_ir_ss.toml`, `scc_ir_ff.toml`, `scc_eco_ir_ss.toml`, `scc_eco_ir_ff.toml`), each into its own folder under `build/signoff`, since the sign-off judges IR at TT; a miss fails `make signoff`, and a bad case fed at one point of each rail (`tests/cases/scc_ir_one_site.toml`) must fail on IR. `make release` runs the same sign-offs and checks in two parts side by side, one for each database, each starting once its database is built and ending with its sign-off at the release bars (`--release`, with nothing open) into `build/signoff/release_scc` and `release_scc_eco`. `make record` renews `runs/signoff.csv` from both databases, and is used only after a change that moves the figures.
 
 `make views` writes the hand-off views of the final database into `build/scc/views`: the abstract LEF, the netlist, the SPEF, the GDS, the pin order along each edge (`scc_pins.csv`), the constraints of each mode with this layout's port budgets, and a Liberty timing model for SS, TT and FF, each written in a session of its own.
 
