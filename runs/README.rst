@@ -494,3 +494,14 @@ each run that decided something is beside this table.
      - router: 15,433, 2,601, 2,003, 54, 12, 12 and 0 in 1 h 41 min; sign-off drc and routing 0
      - 43,840 placed, 58.7% of the core; die 158.490 x 126.900 um; IR 0.90% on VSS at TT
      - `rtl_13_a.rst`
+   * - rtl-13-b
+     - 1600e15, at fourteen threads, after rtl-13-a in the same checkout
+     - 48
+     - detailed route, stopped by the end of the session (frozen outline, 20,055.9 um²)
+     - +4.7 at global route after repair (-14.5 before), estimates
+     - 0
+     - +17.9 at SS, +14.2 at FF at global route, estimates
+     - 0
+     - router: 16,018, 2,919 and 2,006 after three passes
+     - 37,238 at placement, 53.09%; 52.12% at the floorplan
+     - `rtl_13_a.rst`

@@ -116,3 +116,30 @@ not sign off. ``make check-power-up`` ran on the RTL and failed at seed 8 of 40 
 listed in ``signoff/pending``); ``make check-fourstate`` passed with its bad cases.
 
 The layout picture of ``scc_eco`` is ``runs/rtl_13_a_layout.png``.
+
+Run rtl-13-b: the frozen outline
+--------------------------------
+
+``make gds eco THREADS=14`` from 00:52:25 in the same checkout, on the flow of commit 1600e15, which
+keeps the core at 2,773 sites by 437 rows. Synthesis gave the same netlist, and every stage from the
+floorplan on ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end, figures
+   * - floorplan, placement
+     - 00:55:57; die 158.382 x 126.630 um (20,055.9 um²), 52.12% at the floorplan; setup +4.0 ps at SS
+       after placement (ideal clocks, estimated wires); 37,238 cells, 53.09%
+   * - clock tree
+     - 00:58:18; after repair setup +1.6 ps at SS, hold +6.2 ps (SS) and +4.8 ps (FF)
+   * - global route
+     - 01:06:06; no overflow; setup -14.5 ps at SS before repair and +4.7 ps after, hold +17.9 ps
+       (SS) and +14.2 ps (FF); skew 69.2 ps at SS (estimates)
+   * - detailed route
+     - from 01:06:06; 16,018, 2,919 and 2,006 violations after its first three passes (02:09);
+       not finished when the session ended
+
+The run was still in detailed routing when this record was written, and the end of the session
+stops it. Its layout is neither finished nor signed off.

@@ -18,7 +18,7 @@ The commits after release 1.2 build both databases from the RTL with the writeba
 - Each of PF-1 to PF-4 has a test in the project's bench that fails on release 1.2's RTL and passes now: `+test=directed` and the seed 2 random run against a fabric that waits for WVALID, `+test=reset_core` with a fabric that takes a beat once in 50 cycles and a check in every run that a valid and its payload hold until the handshake, CTRL writes and a counter read swept across a core and a power-on reset in `+test=reset_core` and `+test=power_up` with the register file's checks `read_once` and `read_steady`, and late responses in both runs.
 - The writeback limit's functional ECO of release 1.2 is no longer built. Its make file `flow/wb_limit.mk` (not included by the Makefile), the patches `eco/rtl.patch` and `eco/tb.patch`, `flow/lib/eco_functional.tcl`, `flow/lib/eco_patch.py`, `flow/lib/spef_merge.py`, `scripts/wb_paths.tcl` and `signoff/scc_wb_limit*.toml` stay in the tree and run at commit e5bcf57.
 
-Run rtl-13-a (runs/rtl_13_a.rst) laid out the RTL of these commits at fourteen threads. Both databases failed sign-off on the die area goal alone: the floorplan sized the core from the new synthesis, whose cells are larger, and the die came out at 158.490 x 126.900 um (20,112 um², at most 20,100). All other checks passed (27 on `scc`, 28 on `scc_eco`), with setup +17.8 ps at SS on `scc` and +7.9 ps on `scc_eco`, and hold +5.7 and +6.5 ps at FF (estimates into macro paths). The floorplan now keeps the frozen outline of 158.382 x 126.630 um (52.12% at the floorplan for this RTL); that layout has not yet been routed or signed off, and the project's checks and views have not been run on a layout of this RTL. `signoff/pending` lists the die area at both levels and the power-up check below.
+Run rtl-13-a (runs/rtl_13_a.rst) laid out the RTL of these commits at fourteen threads. Both databases failed sign-off on the die area goal alone: the floorplan sized the core from the new synthesis, whose cells are larger, and the die came out at 158.490 x 126.900 um (20,112 um², at most 20,100). All other checks passed (27 on `scc`, 28 on `scc_eco`), with setup +17.8 ps at SS on `scc` and +7.9 ps on `scc_eco`, and hold +5.7 and +6.5 ps at FF (estimates into macro paths). The floorplan now keeps the frozen outline of 158.382 x 126.630 um (52.12% at the floorplan for this RTL). Run rtl-13-b laid it out to global route with no overflow, setup +4.7 ps at SS and hold +14.2 ps at FF (estimates), and was stopped in detailed routing by the end of the session, so that layout has not yet been routed or signed off, and the project's checks and views have not been run on a layout of this RTL. `signoff/pending` lists the die area at both levels and the power-up check below.
 
 - `make check-power-up` fails at seed 8 of 40 on `read_once` (release 1.2's RTL fails at seeds 8 and 39 the same way once that check is in): with `por_n` and `presetn` released together after eight `clk` cycles, the `clk` side can carry out an access from the random `pclk` request flops before the APB reset has cleared them. The bench's own `+test=power_up` run passes. This weakness is not mended.
 - The bench figures are unchanged or better: 4,095 cycles for lookups, 8,218 for the release drain (8,219 before), 267 for an acquire and 15,934 at WB_LIMIT 16. Mutants 29 of 30 and 20 of 20 are caught, and coverage is 99.76% of lines and 99.42% of branches.
