@@ -139,7 +139,7 @@ floorplan on ran again.
        (SS) and +14.2 ps (FF); skew 69.2 ps at SS (estimates)
    * - detailed route
      - from 01:06:06; 16,018, 2,919 and 2,006 violations after its first three passes (02:09);
-       not finished when the session ended
+       ended 02:27:37 with 0 violations after 1 h 19 min 41 s (router); routed setup +7.8 ps at SS, hold +18.6 ps (SS) and +9.3 ps (FF), OpenROAD extracted, no swap needed; scc_eco built by 02:33:07, not yet signed off
 
-The run was still in detailed routing when this record was written, and the end of the session
-stops it. Its layout is neither finished nor signed off.
+Both databases were built by 02:33:07; their sign-offs, the record and the release run
+had not run when the session ended.
