@@ -1,36 +1,38 @@
 name,figure,value
 scc,bench_acquire_cycles,267
 scc,bench_lookup_cycles,4095
-scc,bench_release_cycles,8219
-scc,cell_area_um2,6732.29
+scc,bench_release_cycles,8218
+scc,bench_release_limit16_cycles,15934
+scc,cell_area_um2,6713.96
 scc,core_area_um2,17668.1
 scc,die_area_um2,20055.9
-scc,excepted_endpoints,1506
+scc,excepted_endpoints,1522
 scc,exceptions,11
-scc,hold_slack_ns,0.007556
+scc,hold_slack_ns,0.009312
 scc,max_delays_ns,1.111
 scc,period_ns,1.111
-scc,power_mw,85.0925
-scc,setup_slack_ns,0.006713
-scc,synth_cells,37470
-scc,timed_endpoints,31487
-scc,wire_length_um,348475
+scc,power_mw,85.1783
+scc,setup_slack_ns,0.008289
+scc,synth_cells,37605
+scc,timed_endpoints,31601
+scc,wire_length_um,350411
 scc_eco,bench_acquire_cycles,267
 scc_eco,bench_lookup_cycles,4095
-scc_eco,bench_release_cycles,8219
-scc_eco,cell_area_um2,6732.29
+scc_eco,bench_release_cycles,8218
+scc_eco,bench_release_limit16_cycles,15934
+scc_eco,cell_area_um2,6713.96
 scc_eco,core_area_um2,17668.1
 scc_eco,die_area_um2,20055.9
-scc_eco,excepted_endpoints,1506
+scc_eco,excepted_endpoints,1522
 scc_eco,exceptions,11
-scc_eco,hold_slack_ns,0.009143
+scc_eco,hold_slack_ns,0.009205
 scc_eco,max_delays_ns,1.111
 scc_eco,period_ns,1.111
-scc_eco,power_mw,85.2169
-scc_eco,setup_slack_ns,0.020181
-scc_eco,synth_cells,37470
-scc_eco,timed_endpoints,31487
-scc_eco,wire_length_um,348475
+scc_eco,power_mw,85.3009
+scc_eco,setup_slack_ns,0.019845
+scc_eco,synth_cells,37605
+scc_eco,timed_endpoints,31601
+scc_eco,wire_length_um,350411
 scc_wb_limit,bench_acquire_cycles,267
 scc_wb_limit,bench_lookup_cycles,4095
 scc_wb_limit,bench_release_cycles,8219
