@@ -365,11 +365,13 @@ Throughput and Register file) was reviewed twice before the patch was written.
 The plan's own review found WL-1 to WL-7. A second reviewer, who had no part in
 the change, read only the requirements and the plan and found WR-1 to WR-10.
 Each finding is listed with the run that covers it. Runs named ``+test=...``
-are those of the patched copy's bench (``make wb-bench``), and the limit model
+are those of the patched copy's bench (``make wb-bench`` at commit e5bcf57; from
+release 1.3 on they are runs of the project's bench), and the limit model
 is that of *Kaitaia-SCC Protocol Models*, section Limit model. The routed
 timing, equivalence, scan and frozen checks that some rows name need the
 level ``scc_wb_limit``. Its figures below are from run wb-limit-c, the third
-routed run of the ECO (runs/wb_limit_c.rst); the release run has not been made.
+routed run of the ECO (runs/wb_limit_c.rst); run release-1.2 rebuilt the same
+layout (runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +628,23 @@ reset, and each test fails on the RTL before the fix.
      - ``make kit`` (its bad case, a layer RC line with its options in
        another order, must stop the script); the kit update ECO of run
        release-1.3
+   * - PF-6
+     - At power-on, the ``pclk`` request flop holds a random value until the
+       APB reset, after its synchronizer, clears it at a ``pclk`` edge. The
+       ``clk`` side leaves the power-on reset earlier and can carry out an
+       access from that value and the random hold registers, a CTRL write
+       among them. Found by the check ``read_once`` in
+       ``make check-power-up``, not by a reading.
+     - serious
+     - Not mended in release 1.3, which was limited to PF-1 to PF-5. One
+       mend would keep the ``clk`` side from carrying out an access until it
+       has seen the APB reset. A chip avoids it by keeping ``por_n`` low
+       until ``pclk`` has had three rising edges with ``presetn`` low
+       (*Kaitaia-SCC Integration Notes*, section Clocks and resets).
+     - ``make check-power-up`` fails at seed 8 of 40 (``read_once``); a
+       scratch copy with ``por_n`` held four ``clk`` cycles and ``presetn``
+       two ``pclk`` edges longer failed at seed 31 of 40 (``read_steady``);
+       listed in ``signoff/pending``
 
 Coverage by routed timing
 =========================
@@ -640,7 +659,9 @@ macro's write data) and +515.9 ps from the tag macros to their parity registers
 (DR-11); the whole sign-off passed the same layout. Release 1.0's run
 release-1.0 rebuilt that layout from a clean checkout and read the same three
 figures on it, and +20.5, +22.4 and +513.3 ps on its kit update ECO database,
-the one handed off. On the routed and
+the one handed off. Release 1.3's run release-1.3 read +15.9, +17.3 and
++491.7 ps on ``scc`` and +36.2, +22.2 and +482.7 ps on ``scc_eco``, the
+database handed off. On the routed and
 extracted design of run route-48-h it read +5.8 ps for
 the ready inputs (DR-6, from ``axi_wready`` to a staging slot's clock gate
 enable; sign-off read +13.4 ps for the same path), +39.1 ps for the U stage

@@ -72,6 +72,17 @@ every request, fence and burst in progress, so the crossbar and the fence
 requester are best reset with it. ``rst_n`` may be asserted with ``por_n`` and
 released later.
 
+Release 1.3 has a known weakness at power-on (*Kaitaia-SCC Design Review*,
+PF-6). The APB request flop holds a random value until the APB reset, two
+``pclk`` edges behind its synchronizer, clears it at the third ``pclk`` edge
+with ``presetn`` low. If the ``clk`` side leaves the power-on reset before
+then, it can carry out a register access from that value, a write to CTRL or
+a clear of ERR_STATUS or a counter among them. A chip avoids it by keeping
+``por_n`` low until ``pclk`` has had three rising edges with ``presetn`` low.
+With that order, a scratch copy of the project's power-up run passed from all
+40 of its random starts, where the run as committed, which releases both
+resets together after eight ``clk`` cycles, fails at one of them.
+
 An APB reset alone does not disturb traffic or the register contents.
 
 Requester obligations
@@ -202,6 +213,12 @@ by 25 um. This share belongs to the block alone. The drop of the chip grid down
 to those sites adds to it and must fit in the chip's own share. The chip's M9
 connections must be at least as dense as those sites.
 
+Release 1.3 measures on its handed-off database 0.73% on VDD and 1.11% on VSS
+(7.0 mV) at the slow corner, 0.59% and 0.90% (6.3 mV) at the typical corner and
+0.58% and 0.80% (6.1 mV) at the fast corner (run release-1.3), where the worst
+point at the fast corner is a clock buffer near the block's south-west corner.
+A chip budget can take the block's drop at the fast corner as 4.5 mV on VDD and
+6.2 mV on VSS from release 1.3 on.
 Release 1.2 measures on its handed-off database the same figures as release
 1.1 to within 0.01% (0.73% and 1.12% at the slow corner, 0.59% and 0.90% at the
 typical corner, 0.51% and 0.76% at the fast corner; run release-1.2).
@@ -282,8 +299,8 @@ Throughput). For a fully dirty slice:
    * - 0, or 31 and above
      - at most about 8,340 cycles
 
-The field is in release 1.2's views and not in release 1.1's, whose CTRL bits
-13:8 read 0. A chip that may receive either release can write WB_LIMIT and read
+The field is in the views of releases 1.2 and 1.3 and not in release 1.1's,
+whose CTRL bits 13:8 read 0. A chip that may receive either release can write WB_LIMIT and read
 CTRL back: a release 1.1 block returns 0 in those bits and sets no limit.
 
 Hand-off views
@@ -293,7 +310,18 @@ The views are written from a database that carries the kit update. It holds
 no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the raised
 wire capacitance, so the chip must use the updated kit with these views.
 
-Release 1.2 is commit e5bcf57. Its views come from the writeback limit's ECO
+Release 1.3 is commit 235463f. Its views come from the kit update's ECO
+database ``build/scc_eco/6_final.odb`` of run rtl-13-b, which built both
+databases from the RTL with the writeback limit and the port fixes of release
+1.3, and whose sign-offs ended in SIGNOFF PASS at the release bars in run
+release-1.3. ``make eco-views`` writes every view into ``build/scc_eco/views``.
+The block's ports, pin places and layers, outline and macro places are release
+1.2's; the netlist, GDS, parasitics, timing models and the port budgets in the
+constraints are new. The timing models' clock-to-output of ``axi_awvalid`` at
+the smallest load is 562.7 ps at the slow corner, against 498.5 ps in release
+1.2, within the fabric's port budget.
+
+Release 1.2 (commit e5bcf57) took its views from the writeback limit's ECO
 database ``build/scc_wb_limit/6_final.odb`` of run release-1.2, which built
 every stage from a clean checkout with one ``make release THREADS=14
 SIGNOFF_JOBS=12``, and whose sign-off of that database
@@ -302,8 +330,8 @@ database is release 1.1's handed-off layout with the writeback limit added as a
 functional ECO: the abstract LEF and the pin order are byte-identical to release
 1.1's, so ports, pins, pin order, outline and macro places are unchanged, while
 the netlist, GDS, parasitics, timing models and the port budgets in the
-constraints are new. ``make wb-limit-views`` writes every view into
-``build/scc_wb_limit/views``.
+constraints are new. At that commit, ``make wb-limit-views`` writes every
+view into ``build/scc_wb_limit/views``.
 
 Release 1.1 (commit 3a45e31, run release-1.1) comes from the kit update's ECO
 database ``build/scc_eco/6_final.odb``; ``make eco-views`` writes its views

@@ -440,7 +440,7 @@ of its ops needs an entry and finds none that it may use. The first side to be
 refused holds the reservation, and ops of the other side may then allocate only
 while at least two entries are free. The walker's hold ends when a walker op is
 given an entry or has nothing left to write back. The crossbar's hold ends when
-a crossbar op is given an entry, or, in release 1.2, when the line whose
+a crossbar op is given an entry, or, from release 1.2 on, when the line whose
 refusal it waits for completes without one:
 
 * Only a FILL whose victim must be written back and a WRITE that changes the
@@ -465,11 +465,10 @@ needs an entry later is refused again, and takes the reservation or waits for
 it. A different line that shares the set and the nine tag bits with the record
 can end the hold early. Its refused op then waits for the reservation, which
 is the rule's known limit. Release 1.1 ends the crossbar's hold only when a
-crossbar op is given an entry, and the frozen RTL keeps that rule. A hold whose
-op came back needing none then lasts until some later crossbar op is given an
-entry, and keeps one entry from the walker until then. Under a limit of 2 the
-walker could then allocate only from an empty tracker, so the patched copy ends
-such a hold. A free entry goes to an op as follows:
+crossbar op is given an entry. A hold whose op came back needing none then lasts
+until some later crossbar op is given an entry, and keeps one entry from the
+walker until then. Under a limit of 2 the walker could then allocate only from
+an empty tracker, so from release 1.2 on such a hold ends. A free entry goes to an op as follows:
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +498,10 @@ Writeback limit
 Release 1.2 caps the entries in use with the field WB_LIMIT of CTRL, so that
 the slices of a die can share the fabric's write buffers. Software sets it
 before traffic or changes it while traffic runs. Release 1.1 has no such
-field, and behaves as release 1.2 with WB_LIMIT at 0, its reset value. This
-specification describes the patched copy of release 1.2, and its rules that
-differ from release 1.1 are marked. The effective limit *L* follows from the
+field, and behaves as the later releases with WB_LIMIT at 0, its reset value.
+Release 1.2 added the field as a functional ECO (see `Writeback limit ECO`_),
+and from release 1.3 on it is part of the RTL. The rules that differ from
+release 1.1 are marked. The effective limit *L* follows from the
 field:
 
 .. list-table::
@@ -671,7 +671,7 @@ cycles. While a walk has work the walker takes one slot in four under a full
 request load, and every slot after a cycle without a request.
 
 The drain rate of a release is set by the tracker. The entries allowed, *N*,
-are ``TRACKER_ENTRIES``, or in release 1.2 the effective limit *L* of
+are ``TRACKER_ENTRIES``, or from release 1.2 on the effective limit *L* of
 `Writeback limit`_ where it is smaller. Each entry carries at most four beats
 and is reused 124 cycles after its allocation (see `Writeback tracker`_), so the
 rate is 4\ *N* / 124 beats per cycle, up to the limit of one beat per cycle set
@@ -733,7 +733,7 @@ writebacks leave it entries.
 
 With 48 entries and WB_LIMIT at 16, the release of a fully dirty slice takes
 128 rounds of 16 allocations, about 11 + 127 x 124 + 15 + 126 = 15,900 cycles.
-The workload run of release 1.2 reports it as ``release_limit16_cycles``, and
+The workload run reports it as ``release_limit16_cycles`` (15,934 cycles), and
 its other figures with WB_LIMIT at 0, as in release 1.1.
 
 An acquire with no lookups competing gets every slot from edge *k*\+4 after its
@@ -982,7 +982,7 @@ gates only the allocation and the state write, not the tag write enable. Flop en
 allocation registers, have about 20 ps more than the macro endpoints. This
 budget also rests on the typical-only macro model and is an estimate.
 
-The writeback limit of release 1.2 leaves the stage's depth as it is. Its terms
+The writeback limit leaves the stage's depth as it is. Its terms
 are registered in the tracker, and the allocation flop of the op ahead selects
 between them, so the tracker's free and two-free outputs gain one AND gate fed
 by flops. Those outputs start at the clock edge and meet the reservation test
@@ -990,8 +990,9 @@ ahead of the allocation decision, beside the much later tag match and merged
 state. The record of the crossbar's hold is compared in U with the op's set and
 tag registers, beside the allocation logic. After the decision, a refusal for
 want of an entry drives only the record's load enable and one AND-OR into the
-reservation flops, which are flop endpoints. The timing of these endpoints is
-taken from the routed database of release 1.2 at SS.
+reservation flops, which are flop endpoints. The stage from the U registers
+(DR-10) reads +22.2 ps at SS on release 1.3's handed-off database (run
+release-1.3, ``scripts/review_paths.tcl``), where release 1.2's read +55.1 ps.
 
 Tracker match
 -------------

@@ -497,11 +497,28 @@ each run that decided something is beside this table.
    * - rtl-13-b
      - 1600e15, at fourteen threads, after rtl-13-a in the same checkout
      - 48
-     - detailed route, stopped by the end of the session (frozen outline, 20,055.9 um²)
-     - +4.7 at global route after repair (-14.5 before), estimates
+     - GDS of scc and scc_eco on the frozen outline (20,055.9 um²); both sign-offs with
+       ``--record`` pass every check, and fail only on the die area rows left in
+       ``signoff/pending`` (removed at 235463f)
+     - scc +8.3 at SS, no swap needed (+4.7 at global route after repair); scc_eco +19.8 after 38 setup
+       swaps and 1 slew swap (-3.8 before); TT +136.3 and +149.3, FF +206.4 and +214.2; sign-off
      - 0
-     - +17.9 at SS, +14.2 at FF at global route, estimates
+     - scc +18.6 at SS, +16.0 at TT, +9.3 at FF; scc_eco +19.5, +16.8, +9.2; sign-off
      - 0
-     - router: 16,018, 2,919 and 2,006 after three passes
-     - 37,238 at placement, 53.09%; 52.12% at the floorplan
+     - router: 16,018, 2,919, 2,006, 74, 6, 3, 3 and 0 in 1 h 20 min; sign-off drc and routing 0
+     - 43,907 placed, 58.9% of the core; 350,411 um of wire, 503,996 vias
      - `rtl_13_a.rst`
+   * - release-1.3
+     - 235463f, ``make release THREADS=14 SIGNOFF_JOBS=12`` on run rtl-13-b's databases in the same
+       checkout, no stage rebuilt
+     - 48
+     - both sign-offs at the release bars **SIGNOFF PASS** (record 19 items each); every project
+       check but ``check-power-up`` (seed 8 of 40) passes; ``make check-ir`` and the hand-off views
+       of scc_eco (the views handed off); exit status 2 from ``release-scc``
+     - scc +8.3, scc_eco +19.8 at SS (TT +149.3, FF +214.2 on scc_eco); sign-off
+     - 0
+     - scc_eco +19.5 at SS, +16.8 at TT, +9.2 at FF; sign-off
+     - 0
+     - the layouts of rtl-13-b; sign-off drc and routing 0
+     - IR on scc_eco 0.73% / 1.11% (SS), 0.59% / 0.90% (TT), 0.58% / 0.80% (FF); 44 min 18 s
+     - `release_1_3.rst`

@@ -141,5 +141,39 @@ floorplan on ran again.
      - from 01:06:06; 16,018, 2,919 and 2,006 violations after its first three passes (02:09);
        ended 02:27:37 with 0 violations after 1 h 19 min 41 s (router); routed setup +7.8 ps at SS, hold +18.6 ps (SS) and +9.3 ps (FF), OpenROAD extracted, no swap needed; scc_eco built by 02:33:07, not yet signed off
 
-Both databases were built by 02:33:07; their sign-offs, the record and the release run
-had not run when the session ended.
+Both databases were built by 02:33:07. The repair stage of ``scc`` made no swap; the kit update
+ECO read -3.8 ps at SS before its swaps and +19.8 ps after 38 setup swaps and one slew swap.
+
+The two record sign-offs (``signoff run ... --record``, seven jobs each, side by side, 02:47 to
+03:06) passed every check but one item: the die area rows in ``signoff/pending``, under which
+nothing failed any more. With those rows removed (commit 235463f), ``make release`` signed both
+databases off at the release bars; that run is runs/release_1_3.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - scc
+     - scc_eco
+   * - setup SS / TT / FF (ps)
+     - +8.3 / +136.3 / +206.4
+     - +19.8 / +149.3 / +214.2
+   * - hold SS / TT / FF (ps)
+     - +18.6 / +16.0 / +9.3
+     - +19.5 / +16.8 / +9.2
+   * - clock skew, clock slew at TT (ps)
+     - 64.3, 27.6
+     - 65.6, 28.6
+   * - IR drop VSS at TT, power
+     - 0.90%, 85.18 mW
+     - 0.90%, 85.30 mW
+   * - placed cells, of the core
+     - 43,907, 58.9%
+     - the same
+   * - wire, vias
+     - 350,411 um, 503,996
+     - the same
+   * - die
+     - 20,055.9 um²
+     - the same
+

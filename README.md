@@ -2,30 +2,54 @@
 
 `scc` is the scoped acquire-release coherence controller of one memory-side cache slice of a two-die GPU. It holds the tags and line state of a 256 KB slice (256 sets, 8 ways, 128-byte lines of four 32-byte sectors), answers one lookup per cycle from the slice crossbar, and carries out scoped release and acquire fences while ordinary traffic continues. Dirty sectors leave as AXI4 write bursts to the die fabric. The block is implemented flat in ASAP7 at 900 MHz with eight `fakeram7_256x34` tag macros and two `fakeregfile_128x64` state macros.
 
-![layout](runs/scc_wb_limit_layout.png)
+![layout](runs/scc_eco_layout.png)
 
-The writeback limit ECO database of release 1.2 (run release-1.2), the layout that is handed off: release 1.1's handed-off layout with the writeback limit's 38 flops and 653 gates placed among locked cells, every wire routed again, and 171 cells swapped to the faster flavour. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is made by the ECO's final stage from the streamed GDS; run release-1.2 drew the same picture as run wb-limit-c (byte for byte). Release 1.1's layout is `runs/scc_eco_layout.png`.
+The kit update ECO database of release 1.3 (run rtl-13-b, signed off in run release-1.3), the layout that is handed off. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is drawn from the streamed GDS by `flow/lib/picture.py`, as the final stage draws it. `runs/scc_layout.png` is the same layout before the kit update.
 
-## Since release 1.2: the RTL with the writeback limit and the port fixes (not yet signed off)
+## Release 1.3
 
-The commits after release 1.2 build both databases from the RTL with the writeback limit in it, and mend four faults at the fabric and APB ports and one in the kit update's script (Kaitaia-SCC Design Review, PF-1 to PF-5). They are not a release: their layout is not yet signed off.
+**Release 1.3 is commit 235463f.** Its databases were built by run rtl-13-b (`make gds eco THREADS=14`, 00:52 to 02:33 on 2026-12-24, on the flow of commit 1600e15, whose stage inputs equal 235463f's) in one checkout with `build/` a folder under /var/cache. In the same checkout, the two record sign-offs wrote `runs/signoff.csv`, and `make release THREADS=14 SIGNOFF_JOBS=12` ran at 235463f from 03:07:57 to 03:52:15 and rebuilt no stage (runs/release_1_3.rst). It ended with exit status 2, because `make check-power-up` failed (see Open at release 1.3); both sign-offs at the release bars passed. The commits after 235463f change only the records and documents that report it. Release 1.3 was not run as one `make release` from an empty `build/`.
 
-- Write data no longer waits for the write address handshake. A burst goes to the data path when its address is loaded into the AW register, so a fabric that waits for WVALID before AWREADY no longer hangs every writeback (PF-1).
+What release 1.3 changes against release 1.2:
+
+- The writeback limit (CTRL.WB_LIMIT, bits 13:8) is part of the RTL and the testbench. Release 1.2 added it as a functional ECO on release 1.1's layout; release 1.3 builds `scc` and `scc_eco` from the RTL with the limit in it, under the same flow, outline (158.382 x 126.630 um, now set in `flow/scc/setup.tcl` as 2,773 sites by 437 rows instead of sized from the synthesis), pins, macro places and grid. Outline, every pin box and the ten macros' places and orientations equal release 1.2's: they were read from this layout and from a floorplan built by release 1.2's flow in a scratch clone, and match line for line.
+- Write data no longer waits for the write address handshake. A burst goes to the data path when its address is loaded into the AW register, so a fabric that waits for WVALID before AWREADY no longer hangs every writeback (Kaitaia-SCC Design Review, PF-1).
 - The core reset's drain timeout counts only cycles without a handshake on the write channels, so a slow but live fabric gets every burst whose address was presented, whole (PF-2).
 - The APB request is held to its completion edge and the acknowledge is kept through a core reset, so a write that completes after the core flops leave reset keeps its whole value and a read is carried out once (PF-3).
 - The response checks accept the late write responses that may follow a drain that ended on its timeout or a power-on reset (PF-4).
 - The kit update raises the flow's signal and clock wire estimates (by 7.32%) as well as the layer RC, and stops on any capacitance of that file that it would leave as installed, with a bad case that must stop it (PF-5).
 - Each of PF-1 to PF-4 has a test in the project's bench that fails on release 1.2's RTL and passes now: `+test=directed` and the seed 2 random run against a fabric that waits for WVALID, `+test=reset_core` with a fabric that takes a beat once in 50 cycles and a check in every run that a valid and its payload hold until the handshake, CTRL writes and a counter read swept across a core and a power-on reset in `+test=reset_core` and `+test=power_up` with the register file's checks `read_once` and `read_steady`, and late responses in both runs.
-- The writeback limit's functional ECO of release 1.2 is no longer built. Its make file `flow/wb_limit.mk` (not included by the Makefile), the patches `eco/rtl.patch` and `eco/tb.patch`, `flow/lib/eco_functional.tcl`, `flow/lib/eco_patch.py`, `flow/lib/spef_merge.py`, `scripts/wb_paths.tcl` and `signoff/scc_wb_limit*.toml` stay in the tree and run at commit e5bcf57.
+- The writeback limit's functional ECO of release 1.2 is no longer built. Its make file `flow/wb_limit.mk` (not included by the Makefile), the patches `eco/rtl.patch` and `eco/tb.patch`, `flow/lib/eco_functional.tcl`, `flow/lib/eco_patch.py`, `flow/lib/spef_merge.py`, `scripts/wb_paths.tcl` and `signoff/scc_wb_limit*.toml` stay in the tree and run at commit e5bcf57. The `scc_wb_limit` rows of `runs/signoff.csv` are release 1.2's record.
 
-Run rtl-13-a (runs/rtl_13_a.rst) laid out the RTL of these commits at fourteen threads. Both databases failed sign-off on the die area goal alone: the floorplan sized the core from the new synthesis, whose cells are larger, and the die came out at 158.490 x 126.900 um (20,112 um², at most 20,100). All other checks passed (27 on `scc`, 28 on `scc_eco`), with setup +17.8 ps at SS on `scc` and +7.9 ps on `scc_eco`, and hold +5.7 and +6.5 ps at FF (estimates into macro paths). The floorplan now keeps the frozen outline of 158.382 x 126.630 um (52.12% at the floorplan for this RTL). Run rtl-13-b laid it out to global route with no overflow, setup +4.7 ps at SS and hold +14.2 ps at FF (estimates), and was stopped in detailed routing by the end of the session, so that layout has not yet been routed or signed off, and the project's checks and views have not been run on a layout of this RTL. `signoff/pending` lists the die area at both levels and the power-up check below.
+Sign-off at 235463f:
 
-- `make check-power-up` fails at seed 8 of 40 on `read_once` (release 1.2's RTL fails at seeds 8 and 39 the same way once that check is in): with `por_n` and `presetn` released together after eight `clk` cycles, the `clk` side can carry out an access from the random `pclk` request flops before the APB reset has cleared them. The bench's own `+test=power_up` run passes. This weakness is not mended.
-- The bench figures are unchanged or better: 4,095 cycles for lookups, 8,218 for the release drain (8,219 before), 267 for an acquire and 15,934 at WB_LIMIT 16. Mutants 29 of 30 and 20 of 20 are caught, and coverage is 99.76% of lines and 99.42% of branches.
+- **scc_eco (the kit update ECO, the database handed off): SIGNOFF PASS** at the release bars (`signoff run signoff/scc_eco.toml --release`, 30 checks passed; antenna, rebuilt, levels and faults not applicable) and at the ordinary bars (30 checks), with `record` passing all 19 of its items against `runs/signoff.csv`, and `frozen` (against scc) passing all seven items: no port, logic, clock tree, placement, pin, pin order or outline change; 39 cells resized, none added, removed or moved.
+- **scc (the layout before the kit update): SIGNOFF PASS** at the release bars (29 checks; frozen, antenna, rebuilt, levels and faults not applicable) and at the ordinary bars, `record` 19 of 19.
+- The project's checks passed on both databases but one: the power sources, floorplan and scan check, scan shift through all 12 chains, the four-state reset check with its bad cases, clock insertion and skew with the macro pins, SLVT share, review paths, banned cells with its bad case, the checks' bad cases, `make check-ir` (SS and FF on both databases, and the bad case failing on IR), and the hand-off views. **`make check-power-up` failed at seed 8 of 40** (see Open at release 1.3); its bad case, run after the release run, failed at 14 of 40 as it should.
+
+| corner | setup | hold (func and shift) | IR drop VDD / VSS |
+| --- | --- | --- | --- |
+| SS (0.63 V) | +19.8 ps | +19.5 ps | 0.73% / 1.11% (84.82 mW) |
+| TT (0.70 V) | +149.3 ps | +16.8 ps | 0.59% / 0.90% (85.30 mW) |
+| FF (0.77 V) | +214.2 ps | +9.2 ps (`lookup.match_tag[17]` into the scan input of `lookup.a_tag[8]`) | 0.58% / 0.80% (89.18 mW) |
+
+These are scc_eco's figures; scc reads setup +8.3 / +136.3 / +206.4 ps and hold +18.6 / +16.0 / +9.3 ps. Clock insertion 261.9 / 213.3 / 194.2 ps and skew 65.0 / 60.6 / 65.6 ps at SS, TT and FF (`make check-clock`, macro clock pins included); clock slew 28.6 ps at TT; worst slew 281.1 ps at SS (limit 320); 43,907 cells placed, 4.4% of them SLVT; 350,411 um of wire and 503,996 vias, 0 router violations and 0 DRC markers judged. The bench reads 4,095 cycles for lookups, 8,218 for the release drain (8,219 in release 1.2), 267 for an acquire and 15,934 at WB_LIMIT 16; mutants 29 of 30 and 20 of 20 are caught; coverage 99.76% of lines and 99.71% of branches (release-1.3's sign-off). runs/release_1_3.rst compares every figure with release 1.2's.
+
+Views: `make eco-views` writes them from `build/scc_eco/6_final.odb` into `build/scc_eco/views`, the same set of files as release 1.1's and 1.2's (see Hand-off views under Release 1.1, and Kaitaia-SCC Integration Notes, section Hand-off views); run release-1.3 wrote them. The netlist, GDS, SPEF, timing models and the port budgets in the two SDC files are new; the block's ports, pin places, outline and macro places are release 1.2's. The timing models' clock-to-output of `axi_awvalid` at the smallest load is 562.7 ps at SS (498.5 ps in release 1.2), within the fabric's port budget.
+
+`make model` ran in the checkout of release 1.3 after the release run (it does not read the layout, so `make release` leaves it out): the message model (2,711,824 states in 63 s), the pipeline model (725,674 in 8 s) and the limit model (1,916,442 in 96 s) ended with no error and no deadlock, 3 min 0 s in all, with the same state counts as in release 1.2.
+
+Open at release 1.3:
+
+- **The power-up check fails.** `make check-power-up` stops at seed 8 of 40 on the register file's check `read_once`: with `por_n` and `presetn` released together after eight `clk` cycles, the `clk` side carries out an access from the random `pclk` request flop before the APB reset has cleared it, so a random register access, a CTRL write among them, can follow power-on. Release 1.2's RTL fails the same check at seeds 8 and 39 once `read_once` is in. The run holds `presetn` for less than the two `pclk` cycles that the Integration Notes ask, but a scratch copy of the run with `por_n` held four `clk` cycles and `presetn` two `pclk` edges longer, both within the Integration Notes, failed at seed 31 of 40 on `read_steady`, so a legal power-on can do it too. It is listed in `signoff/pending` and not mended: the mend is an RTL change (for example, no access from the `clk` side until the APB reset has been seen), and release 1.3 was limited to PF-1 to PF-5. A chip avoids it by keeping `por_n` low until `pclk` has had three rising edges with `presetn` low (Kaitaia-SCC Integration Notes, section Clocks and resets; Kaitaia-SCC Design Review, PF-6): with that order a scratch copy of the power-up run passed from all 40 starts. The bench's own `+test=power_up` run passes.
+- Found while mending PF-2 and PF-4 and not changed: a late write response whose ID is in use again (after a drain that ended on its timeout, or a power-on reset without a reset of the fabric) is taken as that entry's response; and after a timed-out drain the fabric may still hold addresses of cut bursts, which can pair with new beats. The Integration Notes say that only a reset of the fabric together with `por_n` brings the two back in step.
+- Back-to-back APB accesses from a master that drives at the clock edge take 7 `pclk` cycles, one more than in release 1.2, because the request is held to the completion edge (PF-3). No document states a figure.
+- Thin margins: hold at FF +9.2 ps on scc_eco and +9.3 ps on scc; setup at SS +8.3 ps on scc (the layout before the kit update). Clock skew is 65.0 ps at SS against release 1.2's 56.5 ps (limit 80), and the IR drop at FF rose to 0.58% and 0.80% (0.51% and 0.76%), its worst point now at clock buffers near the south-west corner.
+- The open items of releases 1.2 and 1.1 below stand, except those about the writeback limit's ECO, its reference netlist and its record, which release 1.3 no longer builds, and release 1.1's thin setup and hold figures, which release 1.3's replace.
 
 ## Release 1.2
 
-**Release 1.2 is commit e5bcf57.** Run release-1.2 is one `make release THREADS=14 SIGNOFF_JOBS=12` on a clean clone of that commit, with `build/` an empty folder under /var/cache and no stage built beforehand (runs/release_1_2.rst). It started at 04:52:48 on 2026-12-23 and ended at 09:00:44 with exit status 0, after 4 h 7 min 56 s of wall time. The commits from e5bcf57 to 3aa8834 change only the records and documents that report it.
+**Release 1.2 is commit e5bcf57.** Run release-1.2 is one `make release THREADS=14 SIGNOFF_JOBS=12` on a clean clone of that commit, with `build/` an empty folder under /var/cache and no stage built beforehand (runs/release_1_2.rst). It started at 04:52:48 on 2026-12-23 and ended at 09:00:44 with exit status 0, after 4 h 7 min 56 s of wall time. The commits from e5bcf57 to 3aa8834 change only the records and documents that report it. Its handed-off layout's picture is `runs/scc_wb_limit_layout.png`.
 
 Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Specification, sections Writeback limit, Throughput, Register file and Writeback limit ECO), as a functional ECO on release 1.1's handed-off database, under the updated kit. At that commit the frozen RTL, testbench and scripts are not edited: the change is the patches in `eco/`, which `make wb-src` applies to a copy in `build/scc_wb_limit/src`, and `scc` and `scc_eco` are release 1.1's layouts (the same netlist and DEF byte for byte, the same SPEF but for its date line, and GDS identical in content, as this machine's earlier rebuild of release 1.1).
 
@@ -43,7 +67,7 @@ Release 1.2 adds the writeback limit, CTRL.WB_LIMIT in bits 13:8 (Kaitaia-SCC Sp
 
 Patch size: 38 new scan flops (26 on `clk`, 12 on `pclk`), 653 copied gates, 78 inverters and 75 repair buffers; the sign-off counts 844 cells added (goal at most 1,000), 399 removed (at most 400), 69 resized, 0 moved and 24,404 nets rerouted. Changed paths (`scripts/wb_paths.tcl`, 253 changed endpoints): -53.7 ps at SS routed before the repair stage's swaps and +18.0 ps after; the U stage into them (WL-1) -53.7 ps before and +55.1 ps after; hold into them +14.7 ps at FF. `release_limit16_cycles` is 15,934 cycles (goal at most 16,377), and the three locked bench figures are release 1.1's (4,095, 8,219 and 267). Detailed routing of the ECO took 1 h 40 min 59 s (router; 1 h 26 min 48 s in run wb-limit-c, alone on the machine) at fourteen threads.
 
-Views: at commit e5bcf57, `make wb-limit-views` writes them from `build/scc_wb_limit/6_final.odb` of run release-1.2 into `build/scc_wb_limit/views`: the same files as release 1.1's (see Hand-off views under Release 1.1, and doc/integration.rst). From release 1.2 on, these are the views handed off. The abstract LEF and the pin order are byte-identical to those that the same run wrote from `scc_eco` (release 1.1's layout); the netlist, GDS, SPEF and the three timing models are the ECO's, and the two SDC files carry this layout's port budgets. The views equal run wb-limit-c's but for the date lines, the GDS's time stamp and the order of two lines in each SDC file. The functional change that the chip sees is CTRL.WB_LIMIT; ports, pins, pin order, outline and macro places are release 1.1's.
+Views: at commit e5bcf57, `make wb-limit-views` writes them from `build/scc_wb_limit/6_final.odb` of run release-1.2 into `build/scc_wb_limit/views`: the same files as release 1.1's (see Hand-off views under Release 1.1, and doc/integration.rst). Release 1.2 handed off these views; release 1.3's replace them. The abstract LEF and the pin order are byte-identical to those that the same run wrote from `scc_eco` (release 1.1's layout); the netlist, GDS, SPEF and the three timing models are the ECO's, and the two SDC files carry this layout's port budgets. The views equal run wb-limit-c's but for the date lines, the GDS's time stamp and the order of two lines in each SDC file. The functional change that the chip sees is CTRL.WB_LIMIT; ports, pins, pin order, outline and macro places are release 1.1's.
 
 `make model` ran in the same checkout after the release run (it does not read the layout, so `make release` leaves it out): the message model (2,711,824 states), the pipeline model (725,674) and the limit model (1,916,442) ended with no error and no deadlock, in 3 min 30 s.
 
@@ -164,53 +188,53 @@ Open at release 1.0, and closed by release 1.1:
 
 ## Targets and results
 
-Figures come from run release-1.2's sign-off of `scc_wb_limit`, the writeback limit ECO and the database that release 1.2 hands off, at the release bars, and from the project's checks on it. `runs/signoff.csv` holds the figures of the three sign-offs (names scc, scc_eco and scc_wb_limit). Release 1.1's figures on `scc` and `scc_eco` stand under Release 1.1 and Kit update ECO, and this run measured them again.
+Figures come from run release-1.3's sign-off of `scc_eco`, the kit update ECO and the database that release 1.3 hands off, at the release bars, and from the project's checks on it (layout of run rtl-13-b, commit 235463f). `runs/signoff.csv` holds the figures of the sign-offs of scc and scc_eco (and release 1.2's rows of scc_wb_limit). Release 1.2's figures stand under Release 1.2.
 
-| target (Kaitaia-SCC requirements, items 5, 8 and 10) | limit | measured on scc_wb_limit | run |
+| target (Kaitaia-SCC requirements, items 5, 8 and 10) | limit | measured on scc_eco | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +17.0 ps at SS, +141.1 ps at TT, +207.9 ps at FF; TNS 0 | release-1.2, sign-off |
-| hold | slack >= 0 | +23.4 ps (SS), +15.4 ps (TT), +8.0 ps (FF), func and shift | release-1.2, sign-off |
-| APB clock | 10 ns, asynchronous | crossings check passes (2,089 crossings, each with its listed scheme); APB paths timed at 10 ns | release-1.2, sign-off |
-| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 645 to 647 flops, 84 flops on pclk); shift setup +427.9 ps at SS; shift simulation through every chain of the final netlist passes | release-1.2, sign-off and `make wb-limit-checks` |
-| clock insertion delay | <= 350 ps | 259.9, 207.1 and 180.3 ps at SS, TT and FF (latest sink, macro clock pins included) | release-1.2, `make wb-limit-checks` |
-| clock skew | <= 80 ps | 56.5, 50.6 and 48.7 ps at SS, TT and FF, macro clock pins included | release-1.2, `make wb-limit-checks`; sign-off 56.5 ps |
-| clock slew at TT | sign-off's 60 ps | 46.9 ps, none of 7,200 register clock pins over | release-1.2, sign-off |
-| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 37.1 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.2, sign-off |
-| SLVT share | <= 35% of cells | 5.3% (2,346 of 44,469) | release-1.2, `make wb-limit-checks` |
-| outline | 1.25:1, long edges north and south, 52% | die 158.4 x 126.6 um (20,056 um², the specification's cap 20,100), 1.2507:1; 59.3% of the core at the end; outline, pins and pin order frozen against release 1.1 | release-1.2, sign-off |
-| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.2, sign-off |
-| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.2, sign-off |
-| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 85.11 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.12% at SS (0.63 V); 0.51% and 0.76% at FF (0.77 V) | release-1.2, sign-off; `make check-ir` |
-| banned instances (item 10) | none | 0 of 44,469 (`scripts/check_banned.py`) | release-1.2, `make wb-limit-checks` |
-| macros and pins (item 10) | not moved | frozen against release 1.1's `scc_eco`: no port, pin, pin order, outline, placement or clock tree change beyond the cells listed under `except` (the 399 swept cells and the 38 new flops' clock pins); 0 cells moved | release-1.2, sign-off |
-| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095, WB_LIMIT 0 | release-1.2, sign-off bench |
-| release drain | 8,192 beats in <= 8,600 cycles | 8,219, WB_LIMIT 0 | release-1.2, sign-off bench |
-| acquire | <= 275 cycles | 267, WB_LIMIT 0 | release-1.2, sign-off bench |
-| release drain at WB_LIMIT 16 | the specification's 15,900 cycles + 3% = 16,377 | 15,934 | release-1.2, sign-off bench |
-| size | about 50,000 cells | 38,239 synthesised (the specification's cap 75,000), 35,153 logic cells and 44,469 placed at the end | release-1.2, sign-off |
+| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +19.8 ps at SS, +149.3 ps at TT, +214.2 ps at FF; TNS 0 | release-1.3, sign-off |
+| hold | slack >= 0 | +19.5 ps (SS), +16.8 ps (TT), +9.2 ps (FF), func and shift | release-1.3, sign-off |
+| APB clock | 10 ns, asynchronous | crossings check passes (2,072 crossings, each with its listed scheme); APB paths timed at 10 ns | release-1.3, sign-off |
+| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 646 or 647 flops, 84 flops on pclk); shift setup +430.9 ps at SS; shift simulation through every chain of the final netlist passes | release-1.3, sign-off and `make eco-signoff` |
+| clock insertion delay | <= 350 ps | 261.9, 213.3 and 194.2 ps at SS, TT and FF (latest sink, macro clock pins included) | release-1.3, `make eco-signoff` |
+| clock skew | <= 80 ps | 65.0, 60.6 and 65.6 ps at SS, TT and FF, macro clock pins included | release-1.3, `make eco-signoff`; sign-off 65.6 ps |
+| clock slew at TT | sign-off's 60 ps | 28.6 ps, none of 7,202 clock pins over | release-1.3, sign-off |
+| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 30.8 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.3, sign-off |
+| SLVT share | <= 35% of cells | 4.4% (1,933 of 43,907) | release-1.3, `make eco-signoff` |
+| outline | 1.25:1, long edges north and south, 52% | die 158.382 x 126.630 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.12% at the floorplan and 58.9% of the core at the end; outline, pins and macro places those of releases 1.1 and 1.2 | release-1.3, sign-off and `make check_floorplan` |
+| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.3, sign-off |
+| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.3, sign-off |
+| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 85.30 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.11% at SS (0.63 V); 0.58% and 0.80% at FF (0.77 V) | release-1.3, sign-off; `make check-ir` |
+| banned instances (item 10) | none | 0 of 43,907 (`scripts/check_banned.py`) | release-1.3, `make eco-signoff` |
+| macros and pins (item 10) | not moved | frozen against `scc`, the signed-off database before the kit update: no port, logic, clock tree, placement, pin, pin order or outline change; 39 cells resized, 0 added, removed or moved, 0 nets rerouted | release-1.3, sign-off |
+| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095, WB_LIMIT 0 | release-1.3, sign-off bench |
+| release drain | 8,192 beats in <= 8,600 cycles | 8,218, WB_LIMIT 0 | release-1.3, sign-off bench |
+| acquire | <= 275 cycles | 267, WB_LIMIT 0 | release-1.3, sign-off bench |
+| release drain at WB_LIMIT 16 | the specification's 15,900 cycles + 3% = 16,377 | 15,934 | release-1.3, sign-off bench |
+| size | about 50,000 cells | 37,605 synthesised (the specification's cap 75,000), 34,626 logic cells and 43,907 placed at the end | release-1.3, sign-off |
 
 ## Kit update ECO
 
-The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. `make eco` applies it to a run-time copy of the platform and runs the ECO on the signed-off database; in run release-1.1 it took the kit update by 62 flavour swaps, the same as run route-48-m, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` (the raised extraction rules at every corner, the [frozen] table against the signed-off database).
+The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. `make eco` applies it to a run-time copy of the platform (`flow/lib/kit_update.py`: the extraction rules, the layer RC, and the signal and clock wire estimates raised by 7.32%, the mean of the layers' raise) and runs the ECO on the signed-off database. In run rtl-13-b, the layout of release 1.3, it took the kit update by 38 flavour swaps for setup and one by the slew step, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` at the release bars (the raised extraction rules at every corner, the [frozen] table against the signed-off database; run release-1.3).
 
 | target (Kaitaia-SCC requirements, item 10) | limit | measured | run |
 | --- | --- | --- | --- |
-| banned instances | none | 0 of 44,024 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.1 |
-| the targets of item 8 | as above | setup +20.2 ps (SS), +141.4 ps (TT), +208.7 ps (FF); hold +25.1, +17.0 and +9.1 ps (FF an estimate, into a tag macro's address, whose timing view is typical only); insertion 259.3, 206.8 and 180.3 ps and skew 57.3, 51.4 and 49.5 ps at SS, TT and FF; clock slew 33.0 ps at TT; worst slew 283.8 ps at SS against 320 ps; SLVT 4.9%; IR drop 0.59% (VDD) and 0.90% (VSS) at 85.22 mW at the sign-off's typical corner, 0.73% and 1.12% at SS, and 0.51% and 0.76% at FF | release-1.1, sign-off, `make eco-checks` and `make check-ir` |
-| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 62 resized (flavour), 0 nets rerouted | release-1.1, sign-off |
+| banned instances | none | 0 of 43,907 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.3 |
+| the targets of item 8 | as above | setup +19.8 ps (SS), +149.3 ps (TT), +214.2 ps (FF); hold +19.5, +16.8 and +9.2 ps; insertion 261.9, 213.3 and 194.2 ps and skew 65.0, 60.6 and 65.6 ps at SS, TT and FF; clock slew 28.6 ps at TT; worst slew 281.1 ps at SS against 320 ps; SLVT 4.4%; IR drop 0.59% (VDD) and 0.90% (VSS) at 85.30 mW at the sign-off's typical corner, 0.73% and 1.11% at SS, and 0.58% and 0.80% at FF | release-1.3, sign-off, `make eco-signoff` and `make check-ir` |
+| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 39 resized (flavour), 0 nets rerouted | release-1.3, sign-off |
 
-With the raised capacitance and before the swaps, setup at SS read -14.1 ps with 9 endpoints under 0 ps (OpenROAD, extracted); no pin was over the slew step's 288 ps.
+With the raised capacitance and before the swaps, setup at SS read -3.8 ps with 3 endpoints under 0 ps (OpenROAD, extracted). The slew step found 19 pins over its 288 ps (10% under the limit) and took one driver to the faster flavour; 12 pins stayed over 288 ps, at up to 290.0 ps, behind drivers that are already of the faster flavour (the stage warns, FLW-0241). The sign-off reads the worst slew as 281.1 ps at SS and 290.0 ps at FF, against 320 ps.
 
 ## Status
 
-- Since release 1.2, closed on the RTL: the writeback limit in the RTL and testbench, PF-1 to PF-4 with a failing-then-passing test each, PF-5 in the kit update's script, and the frozen outline in the floorplan; the testbench (12 runs, all passing; coverage 99.76% of lines and 99.42% of branches; mutants 29 of 30 and 20 of 20 caught). Open: a signed-off layout of this RTL (run rtl-13-a missed the die area goal; the frozen outline is not yet laid out), the project's checks and views on it, and `make check-power-up` at seed 8.
+- Closed for release 1.3 (commit 235463f, runs rtl-13-b and release-1.3): the writeback limit in the RTL and testbench; PF-1 to PF-4 with a failing-then-passing test each; PF-5 in the kit update's script; the frozen outline set in the floorplan; both databases signed off at the release bars (SIGNOFF PASS), with the project's checks, `make check-ir` and the hand-off views; the testbench (12 runs, all passing; coverage 99.76% of lines and 99.71% of branches; mutants 29 of 30 and 20 of 20 caught). Open: `make check-power-up` at seed 8 (listed in `signoff/pending`) and the items under "Open at release 1.3".
 - Closed for release 1.2: the writeback limit (CTRL.WB_LIMIT) as a functional ECO on release 1.1's handed-off database, signed off as `scc_wb_limit` at the release bars in one `make release` from a clean checkout (run release-1.2), with the three databases' sign-offs and every project check passing; the limit model; the patched copy's testbench inside CI at that commit.
 - Closed for releases 1.0 to 1.2: RTL of every unit, frozen at 657e3a8 (the assertions alone changed until release 1.2, and the synthesized netlist was bit-identical to route-48-i's and to release 1.0's); the two protocol models; constraints for `func` and `shift`; the flow from RTL to a routed, filled and streamed GDS at full size; the kit update ECO; release 1.1, both databases signed off at the release bars from a clean checkout, with static IR drop under 1.8% on both rails at SS, TT and FF.
 - Closed for release 1.1: the grid of the Kaitaia-SCC Specification, section Power grid, with legal via arrays on M6 and M7; `make check-ir` judges IR at SS and FF on both databases from committed configurations inside `make signoff`; the scan enable's slew (split at global route); detailed routing at fourteen threads in 1 h 15 min to 1 h 26 min.
-- Closed for release 1.0: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run passes from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back); the ECO's repair stage reaches its 5 ps setup margin and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
-- The locked limits estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases meet them (37,470 cells, 20,056 um²).
+- Closed for release 1.0: `make signoff` compares its figures with `runs/signoff.csv` and no longer rewrites them (`make record` does, after a change that moves them); `THREADS` defaults to the signed-off count of 14 and is in every OpenROAD stage's stamp; the assertions in the tracker, walker, data path, lookup and fence also wait for the power-on reset, so the power-up run then passed from all 40 random starts of `make check-power-up` (13 of 40 failed before, and the check fails on those 13 when the old condition is put back; since the register file's check `read_once` came in, seed 8 fails, see Open at release 1.3); the ECO's repair stage reaches its 5 ps setup margin and lists whatever it cannot lift; the figures that rest on the typical-only macro views are marked as estimates.
+- The locked limits estimate 50,000 cells, accept at most 75,000 synthesized, and cap the die at 20,100 um². Both databases of release 1.3 meet them (37,605 cells, 20,056 um²).
 - The repair stage on the routed database makes its swaps on the database as the router left it: run route-48-g, whose repair stage wrote the extracted database, lost the router's patches (14,503 minimum-area markers on M2 at sign-off).
-- Open: the items under "Since release 1.2", "Open at release 1.2" and "Open at release 1.1".
+- Open: the items under "Open at release 1.3", and those under "Open at release 1.2" and "Open at release 1.1" that still apply.
 
 ## Using the repository
 
