@@ -936,7 +936,7 @@ is an estimate. The comparator sits at the macro pins, so only the eight match
 bits travel to the hit register in U. The stamps leave the macros unregistered
 for their comparison in T, so the path from each macro through the pairwise
 stamp compare to the U registers shares this budget. The kit update bans XOR2xp5
-and XNOR2xp5, the smallest cells of the equality and parity trees, so the frozen
+and XNOR2xp5, the smallest cells of the equality and parity trees, so the
 design keeps slack in this stage for their larger replacements.
 
 U stage
@@ -1059,13 +1059,16 @@ Floorplan
 =========
 
 The outline is a rectangle with an aspect ratio of 1.25, long edges north and
-south. Its core is set in by 4.32 um on every side and is sized so that the
-macros and the standard cells of the synthesized netlist fill 52% of it at the
-start of placement. The ten macros cover 3,562 um² (eight tag macros of 8.93 x
-42.0 um and two state macros of 8.36 x 33.6 um), which is more than a third of
-the area that they and the cells take. The plan sized a core of 170 x 136 um for
-50,000 cells at an average of 0.17 um². The synthesized design is smaller, so
-the die of the frozen RTL is 158.4 x 126.6 um with a core of 149.7 x 118.0 um.
+south. Its core is set in by 4.32 um on every side. The ten macros cover
+3,562 um² (eight tag macros of 8.93 x 42.0 um and two state macros of 8.36 x
+33.6 um), which is more than a third of the area that they and the cells take.
+The plan sized a core of 170 x 136 um for 50,000 cells at an average of
+0.17 um². The synthesized design is smaller. Releases 1.0 to 1.2 sized the core
+from the synthesized netlist, so that the macros and the standard cells filled
+52% of it at the start of placement, which gave a die of 158.382 x 126.630 um
+with a core of 149.742 x 117.990 um. From release 1.3 the floorplan keeps that
+outline as 2,773 sites by 437 rows, whatever the synthesis gives; release 1.3's
+RTL fills 52.12% of it.
 The outline and utilization of the first runs are given in `Figures from the
 first runs`_. The pin table below still uses the planned outline, and the
 grid's figures the built one.
@@ -1620,9 +1623,11 @@ Design freeze
 The RTL is frozen at commit 657e3a8, after the first pass from RTL to GDS and
 the review cases DR-14 to DR-19. A later change of the RTL needs a reason from a
 report, a review finding or a failing test, and is recorded with it in the run
-records. One change has been made since: the assertions in the lookup, walker,
-tracker, data path and fence also wait for the power-on reset, because the core
-reset flop is random until the first clock edge and they fired at that edge
-from 13 of 40 random starts of the power-up run. The change is confined to the
-assertions, and the synthesized netlist is bit-identical to that of the frozen
-RTL.
+records. Until release 1.2 one change was made: the assertions in the lookup,
+walker, tracker, data path and fence also wait for the power-on reset, because
+the core reset flop is random until the first clock edge and they fired at that
+edge from 13 of 40 random starts of the power-up run. That change was confined
+to the assertions, and the synthesized netlist stayed bit-identical. Release
+1.3 changes the RTL: the writeback limit of release 1.2's ECO is merged into it,
+and the port faults PF-1 to PF-4 of *Kaitaia-SCC Design Review* are mended, each
+with a test that fails before the change.
