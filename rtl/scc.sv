@@ -168,10 +168,14 @@ module scc #(
     .data_out(core_reset_n)
   );
 
-  scc_sync apb_reset_sync (
+  // the APB synchronizer is cleared by presetn as well, so that at power-on the pclk side is
+  // in reset before its first clock edge and the clk side waits for it
+  scc_sync #(
+    .CLEARED(1'b1)
+  ) apb_reset_sync (
     .clk(pclk),
-    .clear_n(1'b1),
-    .data_in(presetn),
+    .clear_n(presetn),
+    .data_in(1'b1),
     .data_out(apb_reset_n)
   );
 
@@ -437,6 +441,7 @@ module scc #(
   ) regs (
     .pclk(pclk),
     .apb_reset(apb_reset),
+    .apb_reset_n(apb_reset_n),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

@@ -185,12 +185,12 @@ module scc_fence #(
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       for (int counter = 0; counter < 8; counter++) begin
-        assert (scc.power_on_reset || scc.tracker.late_responses
+        assert (scc.power_on_reset || scc.tracker.late_taken
           || !(b_valid && {b_scope, b_epoch} == 3'(counter) && pending[counter] == '0));
-        assert (scc.power_on_reset || scc.tracker.late_responses
+        assert (scc.power_on_reset || scc.tracker.late_taken
           || !(alloc_valid && {alloc_scope, alloc_epoch} == 3'(counter) && pending[counter] == COUNT_WIDTH'(TRACKER_ENTRIES)));
       end
-      assert (scc.power_on_reset || scc.tracker.late_responses
+      assert (scc.power_on_reset || scc.tracker.late_taken
         || !(phase == WALK && walk_done && pending[{fence_done_scope, !old_epoch}] != '0));
       assert (scc.power_on_reset || !(fence_done_valid && phase != DONE));
     end

@@ -3,6 +3,7 @@ module scc_regs #(
 ) (
   input  logic        pclk,
   input  logic        apb_reset,
+  input  logic        apb_reset_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -78,6 +79,7 @@ module scc_regs #(
   logic        acknowledge_sync;
 
   logic        request_sync;
+  logic        apb_running;
   logic        acknowledge;
   logic        access;
   logic        replay;
@@ -178,13 +180,23 @@ module scc_regs #(
     .data_out(acknowledge_sync)
   );
 
+  // The request and hold flops hold random values after power-on until the first pclk edge
+  // in reset, which can come after the core has left the power-on reset. The clk side
+  // therefore neither carries out nor replays an access until the APB reset has ended.
+  scc_sync apb_running_sync_stage (
+    .clk(clk),
+    .clear_n(1'b1),
+    .data_in(apb_reset_n),
+    .data_out(apb_running)
+  );
+
   // clk side of the handshake
   // the hold registers are read here without synchronizers, because they are stable from
   // the rise of the request until it has dropped. an access waits while the core reset runs.
   // the acknowledge is kept through a core reset, so an access is carried out once for
   // each request. a write whose request is still up when the core reset ends is applied
   // again in the next cycle, because the reset has undone it.
-  assign access = request_sync && !acknowledge && !core_drain;
+  assign access = request_sync && !acknowledge && !core_drain && apb_running;
   assign write = (access && hold_write) || replay;
 
   always_ff @(posedge clk) begin
@@ -196,7 +208,7 @@ module scc_regs #(
 
   always_ff @(posedge clk) begin
     if (core_rst)
-      replay <= request_sync && acknowledge && hold_write;
+      replay <= request_sync && acknowledge && hold_write && apb_running;
     else
       replay <= 1'b0;
   end

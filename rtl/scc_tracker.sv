@@ -475,23 +475,38 @@ module scc_tracker #(
   assign tracker_idle = !axi_awvalid && outstanding_count == '0;
 
   // checks
-  // a core reset that starts with an address presented or a response outstanding (a drain
-  // that ended on its timeout, or a power-on reset) can leave responses in the fabric for
-  // entries no longer in use. they are legal, so the response checks accept them until
-  // 1,024 cycles after the core reset have passed without one.
-  logic        late_responses;
-  logic [10:0] quiet_cycles;
+  // a core reset that leaves bursts in the fabric (a drain that ended on its timeout, or a
+  // power-on reset without a fabric reset) can be followed by their responses at any later
+  // time. the ids of those bursts are kept, and the first response of each after the reset,
+  // which the fabric must send ahead of any later burst with that id, is accepted. one taken
+  // as the response of an entry in use again throws the counts off, so the count checks stop.
+  // the flops before the first core reset are random, so their ids are not kept.
+  logic                       tracker_reset_seen = 1'b0;
+  logic [TRACKER_ENTRIES-1:0] issued_ids;
+  logic [TRACKER_ENTRIES-1:0] late_ids = '0;
+  logic                       late_response;
+  logic                       late_taken = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (core_rst && !tracker_idle)
-      late_responses <= 1'b1;
-    else if (!core_rst && quiet_cycles[10])
-      late_responses <= 1'b0;
-    if (core_rst || (b_in_valid && !b_known))
-      quiet_cycles <= 11'd0;
-    else if (!quiet_cycles[10])
-      quiet_cycles <= quiet_cycles + 1'b1;
+    if (core_rst) begin
+      if (tracker_reset_seen)
+        late_ids <= late_ids | issued_ids | (aw_handshake ? TRACKER_ENTRIES'(1) << aw_id : '0);
+      issued_ids <= '0;
+      tracker_reset_seen <= 1'b1;
+    end
+    else begin
+      if (aw_handshake)
+        issued_ids[aw_id] <= 1'b1;
+      if (b_known)
+        issued_ids[b_in_id] <= 1'b0;
+      if (b_in_valid)
+        late_ids[b_in_id] <= 1'b0;
+      if (late_response && b_known)
+        late_taken <= 1'b1;
+    end
   end
+
+  assign late_response = b_in_valid && late_ids[b_in_id];
 
   // core_rst is random until the first clock edge, so the checks also wait for the power-on
   // reset, read by name from scc because a port would change the synthesized netlist
@@ -501,9 +516,9 @@ module scc_tracker #(
       assert (scc.power_on_reset || !(axi_bvalid && axi_bid >= 6'(TRACKER_ENTRIES)));
       assert (scc.power_on_reset || !(alloc_valid && entry_valid[alloc_slot]));
       assert (scc.power_on_reset || !(alloc_valid && !(offer_valid && alloc_slot == offer_index)));
-      assert (scc.power_on_reset || late_responses || !(b_in_valid && !b_known));
-      assert (scc.power_on_reset || late_responses || !(b_known && outstanding_count == '0));
-      assert (scc.power_on_reset || late_responses
+      assert (scc.power_on_reset || late_response || late_taken || !(b_in_valid && !b_known));
+      assert (scc.power_on_reset || late_response || late_taken || !(b_known && outstanding_count == '0));
+      assert (scc.power_on_reset || late_taken
         || !(aw_load && burst_queue_count == COUNT_WIDTH'(TRACKER_ENTRIES)));
     end
   end
