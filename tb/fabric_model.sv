@@ -148,6 +148,23 @@ module fabric_model
     open_count = 0;
   endfunction
 
+  // drops what a master reset cuts, but keeps the responses still owed to bursts already complete
+  function automatic void forget_open();
+    waiting.delete();
+    ahead.delete();
+    complete.delete();
+    open_count = 0;
+  endfunction
+
+  // ids of complete bursts that have had no response yet
+  function automatic logic [63:0] owed_ids();
+    logic [63:0] ids;
+    ids = '0;
+    foreach (outstanding[id])
+      ids[id] = 1'b1;
+    return ids;
+  endfunction
+
   function automatic void commit(burst_t burst, logic [1:0] response);
     for (int beat = 0; beat <= int'(burst.len); beat++) begin
       logic [34:0] address;

@@ -286,6 +286,12 @@ module scc_tb;
   longint quiet_cycles;
   int quiet_head;
 
+  // Responses owed by the fabric to bursts that a reset left behind, which the block must ignore. A test
+  // sets responses_late when a drain is to end on its timeout with every response held.
+  bit responses_late;
+  logic [63:0] late_ids;
+  longint late_first_edge;
+
   // kind and scope of the last accepted fence, which STATUS keeps
   logic status_release;
   logic [1:0] status_scope;
@@ -943,6 +949,14 @@ module scc_tb;
     while (fabric.response_log.size() != 0) begin
       response_t response;
       response = fabric.response_log.pop_front();
+      if (late_ids[response.id]) begin
+        late_ids[response.id] = 0;
+        if (late_first_edge < 0)
+          late_first_edge = response.stamp;
+        if (trace)
+          $display("%0d: late response at %0d id %0d resp %0d", cycle, response.stamp, response.id, response.response);
+        continue;
+      end
       if (!in_core_reset || response.stamp < reset_fall_edge)
         process_response(response);
     end
@@ -1218,7 +1232,7 @@ module scc_tb;
 
     if (axi_awvalid && axi_awready)
       aw_total++;
-    if (axi_bvalid && axi_bready)
+    if (axi_bvalid && axi_bready && !late_ids[axi_bid])
       b_total++;
     entries_in_use = int'(aw_total - b_total) + ((axi_awvalid && !axi_awready) ? 1 : 0);
     in_use_before[0] = entries_in_use;
@@ -1373,17 +1387,27 @@ module scc_tb;
       if (cycle < reset_fall_edge + 131)
         bench_error(cycle, $sformatf("ports open %0d cycles after the core reset, before a state clear could end",
                                      cycle - reset_fall_edge));
-      if (fabric.busy_count() != 0 || axi_bvalid)
+      // after a drain that ended on its timeout, only complete bursts may still wait for their responses
+      if (responses_late && fabric.waiting.size() == 0 && fabric.ahead.size() == 0 && fabric.open_count == 0 &&
+          !axi_bvalid) begin
+        late_ids = fabric.owed_ids();
+        aw_total -= longint'($countones(late_ids));
+      end else if (fabric.busy_count() != 0 || axi_bvalid) begin
         bench_error(cycle, $sformatf("core reset ended with %0d bursts still open at the fabric", fabric.busy_count()));
+      end
       if (fence_done_valid)
         bench_error(cycle, "fence completion presented after core reset");
     end else begin
-      fabric.forget();
+      // a fabric that was not reset still answers the complete bursts it took before the power-on reset
+      late_ids = fabric.owed_ids();
+      fabric.forget_open();
       fabric.enabled = 1;
       bank.enabled = 1;
       checking = 1;
     end
     in_core_reset = 0;
+    responses_late = 0;
+    late_first_edge = -1;
     reset_scoreboard();
     // A write that ended after the reset began was carried out after it, or is still open to either
     // outcome, and its own end decides. Otherwise the reset value stands.
@@ -1903,6 +1927,9 @@ module scc_tb;
     aw_first_seen = 0;
     quiet_cycles = 0;
     quiet_head = -1;
+    responses_late = 0;
+    late_ids = '0;
+    late_first_edge = -1;
     walker_writebacks = 0;
     xbar_writebacks = 0;
     for (int s = 0; s < SETS; s++) begin

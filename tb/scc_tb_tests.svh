@@ -1480,6 +1480,102 @@
     expect_fence(1, 2'd2, 0, "release after a response that came after the drain");
   endtask
 
+  // dirty lines of one scope, one burst each
+  task automatic dirty_for_release(input int first_set, input int lines, input int index, input logic [1:0] scope);
+    intent last;
+    last = null;
+    for (int n = 0; n < lines; n++)
+      last = queue_op(OP_FILL_LOCAL, make_line(first_set + n / 8, index + n % 8), 4'(1 + (n * 7 + index) % 15), scope);
+    wait_intent(last);
+    wait_idle();
+  endtask
+
+  // The release's bursts all reach the fabric, whose responses are held past the drain timeout and come
+  // long after the ports have opened. The block must ignore them, and writebacks and a release afterwards
+  // must work.
+  task automatic reset_held_responses(input int first_set, input int lines, input int hold, input int delay,
+                                      input logic [1:0] scope, input bit traffic);
+    logic [32:0] error_line;
+    int bursts;
+    int owed;
+    longint entered;
+    longint exited;
+    string name;
+    name = $sformatf("%0d lines, rst_n low %0d cycles, responses %0d cycles after the reset", lines, hold, delay);
+    error_line = make_line(first_set, 70);
+    expect_fence(1, scope, 0, {"release ahead of ", name});
+    dirty_for_release(first_set, lines, 70, scope);
+    bursts = lines < entries_total ? lines : entries_total;
+
+    fabric.hold_responses = 1;
+    fabric.error_plan[error_line] = RESP_SLVERR;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = scope;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() == bursts && fabric.responses_held() == bursts && !axi_awvalid && !axi_wvalid))
+      @(posedge clk);
+
+    responses_late = 1;
+    entered = -1;
+    exited = -1;
+    fork
+      core_reset(hold);
+      begin
+        @(negedge axi_bready);
+        entered = cycle;
+        @(posedge axi_bready);
+        exited = cycle;
+      end
+    join
+    owed = $countones(late_ids);
+    if (entered - reset_fall_edge < 1024)
+      bench_error(cycle, $sformatf("%s: drain ended %0d cycles after rst_n fell, before its timeout", name,
+                                   entered - reset_fall_edge));
+    if (owed != bursts)
+      bench_error(cycle, $sformatf("%s: %0d responses owed after the reset, expected %0d", name, owed, bursts));
+
+    $display("reset_core: drain of %0d cycles, core out of reset at edge %0d with %0d responses owed",
+             entered - reset_fall_edge, exited, owed);
+
+    while (cycle < exited + delay)
+      @(posedge clk);
+    fabric.hold_responses = 0;
+    while (late_ids != 0 && cycle < exited + delay + 200)
+      @(posedge clk);
+    $display("reset_core: first owed response taken at edge %0d, %0d cycles after the reset", late_first_edge,
+             late_first_edge - exited);
+    if (late_ids != 0)
+      bench_error(cycle, $sformatf("%s: %0d held responses never sent", name, $countones(late_ids)));
+    if (fabric.error_plan.exists(error_line)) begin
+      if (lines <= entries_total)
+        bench_error(cycle, $sformatf("%s: the SLVERR response was not sent", name));
+      fabric.error_plan.delete(error_line);
+    end
+
+    check_register(REG_CNT_WRITE_ERR, 0, 32'hffff_ffff, {"CNT_WRITE_ERR after ", name});
+    check_register(REG_ERR_STATUS, 0, 32'hffff_ffff, {"ERR_STATUS after ", name});
+    check_register(REG_STATUS, 0, 32'h0000_3f00, {"STATUS.TRACKER_USED after ", name});
+    dirty_for_release(first_set, lines, 70, scope);
+    expect_fence(1, scope, 0, {"release after ", name});
+    if (traffic)
+      random_traffic_for(1500);
+    check_counters();
+  endtask
+
+  task automatic reset_held_response_cases();
+    fabric.latency = 120;
+    fabric.jitter = 20;
+    setup_pool(8, 12);
+    reset_held_responses(110, 1, 3, 1400, 2'd0, 0);
+    reset_held_responses(116, 12, 20, 2000, 2'd1, 0);
+    reset_held_responses(122, 40, 7, 3000, 2'd3, 1);
+    reset_held_responses(128, 6, 12, 5000, 2'd2, 0);
+  endtask
+
   // 0 before the drain or por_n, 2 after the core flops left reset, else 1
   function automatic int race_zone(realtime ended, realtime closed);
     if (ended < closed)
@@ -1709,6 +1805,96 @@
     raw_op(OP_FILL_LOCAL, line, 4'b1100, 2'd3, it);
     check_result(it, 1, 0, 0, "dirty FILL after a response sent before a power-on reset");
     expect_fence(1, 2'd3, 0, "release after a response sent before a power-on reset");
+  endtask
+
+  // The fabric, which is not reset, answers each burst 2,000 cycles or more after its address, and por_n
+  // falls once every burst is complete. The responses come long after the ports have opened and must be
+  // ignored, and writebacks and a release afterwards must work.
+  task automatic power_on_held_responses(input int first_set, input int lines, input int latency,
+                                         input logic [1:0] scope);
+    logic [32:0] error_line;
+    intent probe;
+    int bursts;
+    int owed;
+    longint exited;
+    string name;
+    name = $sformatf("%0d lines answered %0d cycles or more after their address over a power-on reset", lines,
+                     latency);
+    error_line = make_line(first_set, 70);
+    expect_fence(1, scope, 0, {"release ahead of ", name});
+    dirty_for_release(first_set, lines, 70, scope);
+    bursts = lines < entries_total ? lines : entries_total;
+
+    fabric.latency = latency;
+    fabric.jitter = 1000;
+    fabric.error_plan[error_line] = RESP_SLVERR;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = scope;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.outstanding.num() == bursts && fabric.waiting.size() == 0 && fabric.ahead.size() == 0 &&
+             fabric.open_count == 0 && !axi_awvalid && !axi_wvalid))
+      @(posedge clk);
+
+    xbar_hold = 1;
+    #(period_ns / 4.0);
+    por_n = 0;
+    fabric.enabled = 0;
+    bank.enabled = 0;
+    checking = 0;
+    reset_fall_edge = cycle;
+    fork
+      watch_power_on_reset();
+    join_none
+    wait_cycles(6);
+    probe = new(INTENT_RAW, OP_READ, make_line(3, 950 + lines), 4'b0000, 2'd0, 0, cycle);
+    intents.push_front(probe);
+    xbar_hold = 0;
+    por_n <= 1;
+    @(posedge axi_bready);
+    exited = cycle;
+    while (!checking)
+      @(posedge clk);
+    owed = $countones(late_ids);
+    $display("power_up: core out of reset at edge %0d with %0d responses owed", exited, owed);
+    wait_intent(probe);
+    check_result(probe, 0, 0, -1, {"READ in the first cycle after ", name});
+    if (owed != bursts)
+      bench_error(cycle, $sformatf("%s: %0d responses owed after the reset, expected %0d", name, owed, bursts));
+
+    while (late_ids != 0 && cycle < exited + latency + 1200)
+      @(posedge clk);
+    $display("power_up: first owed response taken at edge %0d, %0d cycles after the reset", late_first_edge,
+             late_first_edge - exited);
+    if (late_ids != 0)
+      bench_error(cycle, $sformatf("%s: %0d owed responses never sent", name, $countones(late_ids)));
+    else if (late_first_edge < exited + 1100)
+      bench_error(cycle, $sformatf("%s: the first response came %0d cycles after the reset, too early for the case",
+                                   name, late_first_edge - exited));
+    if (fabric.error_plan.exists(error_line)) begin
+      if (lines <= entries_total)
+        bench_error(cycle, $sformatf("%s: the SLVERR response was not sent", name));
+      fabric.error_plan.delete(error_line);
+    end
+
+    fabric.latency = 120;
+    fabric.jitter = 40;
+    check_register(REG_CNT_WRITE_ERR, 0, 32'hffff_ffff, {"CNT_WRITE_ERR after ", name});
+    check_register(REG_ERR_STATUS, 0, 32'hffff_ffff, {"ERR_STATUS after ", name});
+    check_register(REG_STATUS, 0, 32'h0000_3f00, {"STATUS.TRACKER_USED after ", name});
+    dirty_for_release(first_set, lines, 70, scope);
+    expect_fence(1, scope, 0, {"release after ", name});
+    check_counters();
+  endtask
+
+  task automatic power_on_held_response_cases();
+    power_on_held_responses(110, 1, 2000, 2'd0);
+    power_on_held_responses(116, 16, 2500, 2'd1);
+    power_on_held_responses(122, 40, 2000, 2'd3);
+    power_on_held_responses(128, 6, 3000, 2'd2);
   endtask
 
   // CTRL write raced by a power-on reset
@@ -2416,6 +2602,8 @@
       reset_slow_fabric();
     if (part == "" || part == "late_response")
       reset_late_response();
+    if (part == "" || part == "held_responses")
+      reset_held_response_cases();
     if (part == "" || part == "ctrl_race")
       core_reset_ctrl_race();
     if (part == "" || part == "read_race")
@@ -2931,6 +3119,8 @@
       power_up_traffic();
     if (part == "" || part == "late_response")
       power_on_late_response();
+    if (part == "" || part == "held_responses")
+      power_on_held_response_cases();
     if (part == "" || part == "ctrl_race")
       power_on_ctrl_race();
     flush_and_check();
