@@ -1854,7 +1854,6 @@ module scc_tb;
     scan_mode = 0;
     scan_in = 0;
     rst_n = 0;
-    presetn = 0;
     xbar_req_valid = 0;
     xbar_req_addr = 0;
     xbar_req_op = 0;
@@ -1992,12 +1991,14 @@ module scc_tb;
     endcase
   end
 
-  // por_n falls two picoseconds after time 0, because the simulator triggers no edge at time 0 and a start value
-  // of 0 would leave the asynchronous clear unseen
+  // por_n and presetn fall two picoseconds after time 0, because the simulator triggers no edge at time 0 and a
+  // start value of 0 would leave their asynchronous clears unseen
   initial begin
     por_n = 1;
+    presetn = 1;
     #0.002;
     por_n = 0;
+    presetn = 0;
     watch_power_on_reset();
   end
 

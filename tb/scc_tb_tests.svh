@@ -3083,23 +3083,37 @@
 
   // Power-up from random flop values with por_n alone, then por_n again in mid-traffic with the fabric reset
   // alongside. While por_n is low the write channels stay idle, no drain is waited for, and the ports open
-  // once the state clear has run.
+  // once the state clear has run. +part=NAME runs one sequence alone, and +part=start none.
   task automatic test_power_up();
     logic [31:0] value;
     intent probe;
     string part;
+    int start;
+    logic [63:0] state;
+    realtime por_low;
+    realtime apb_low;
     if (!$value$plusargs("part=%s", part))
       part = "";
     watchdog_ns = 120_000;
     rst_n = 1;
     reset_fall_edge = 0;
+
+    // The shortest legal resets, por_n 4 to 6 clk cycles and presetn 2 to 3 pclk cycles, released
+    // independently. Their lengths come from the start's seed, so that a failing start repeats.
+    if (!$value$plusargs("verilator+seed+%d", start))
+      start = seed;
+    state = random_seed(start, 4);
+    por_low = (4.0 + real'(random_step(state) % 64'd2001) / 1000.0) * period_ns;
+    apb_low = 20.0 + real'(random_step(state) % 64'd10001) / 1000.0;
     #0.001;
     $display("power_up: before por_n falls AW valid %0d W valid %0d", axi_awvalid, axi_wvalid);
-    wait_cycles(8);
+    $display("power_up: por_n low %0.3f ns, presetn low %0.3f ns", por_low, apb_low);
     probe = new(INTENT_RAW, OP_READ, make_line(3, 900), 4'b0000, 2'd0, 0, cycle);
     intents.push_front(probe);
-    por_n <= 1;
-    presetn <= 1;
+    fork
+      #(por_low + 0.001) por_n = 1;
+      #(apb_low + 0.001) presetn = 1;
+    join_none
     while (!checking)
       @(posedge clk);
     $display("power_up: ports open %0d cycles after por_n rose", ports_open_edge - por_rise_edge);
@@ -3115,6 +3129,10 @@
     check_register(REG_CTRL, CTRL_RESET, 32'hffff_ffff, "CTRL after power-up");
     apb_read(REG_STATUS, value);
     read_entries(value);
+    check_register(REG_ERR_ADDR_LO, 0, 32'hffff_ffff, "ERR_ADDR_LO after power-up");
+    check_register(REG_ERR_ADDR_HI, 0, 32'hffff_ffff, "ERR_ADDR_HI after power-up");
+    check_register(REG_ERR_INFO, 0, 32'hffff_ffff, "ERR_INFO after power-up");
+    check_counters();
     if (part == "" || part == "traffic")
       power_up_traffic();
     if (part == "" || part == "late_response")
