@@ -2,8 +2,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# fixed seeds, so that a failing start repeats
-seeds=$(seq 1 40)
+# Fixed seeds, so that a failing start repeats. The first 40 run the whole test and the rest the
+# power-up alone (+part=start), because a fault at the shortest legal resets shows in about one
+# start of a hundred.
+whole=40
+seeds=$(seq 1 600)
 jobs=${JOBS:-4}
 
 name=default
@@ -50,12 +53,14 @@ make -s -C $out/obj -f Vscc_tb.mk -j $jobs OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $out/b
 # one run per seed
 run_seed() {
     local status=0
-    timeout 60 $out/obj/bench +test=power_up +verilator+rand+reset+2 +verilator+seed+$1 \
+    local part=
+    (($1 > whole)) && part=+part=start
+    timeout 60 $out/obj/bench +test=power_up $part +verilator+rand+reset+2 +verilator+seed+$1 \
         > $out/seed_$1.log 2>&1 || status=$?
     echo "exit $status" >> $out/seed_$1.log
 }
 export -f run_seed
-export out
+export out whole
 printf '%s\n' $seeds | xargs -P $jobs -I{} bash -c 'run_seed {}'
 
 # a run passes on a clean exit with BENCH PASS and no assertion or error line
@@ -82,7 +87,11 @@ for seed in $seeds; do
         cause=crash
     fi
     causes[$cause]+=" $seed"
-    echo "check_power_up: seed $seed: $(grep -m1 -e '^\[.*%Error' -e '^%Error' -e '^%Fatal' -e 'ERROR' -e '^exit [1-9]' $log 2>/dev/null || echo "$cause")"
+    part=
+    ((seed > whole)) && part=" (+part=start)"
+    line=$(grep -m1 -e '^\[.*%Error' -e '^%Error' -e '^%Fatal' -e 'ERROR' -e '^error: ' -e '^exit [1-9]' $log 2>/dev/null \
+        || echo "$cause")
+    echo "check_power_up: seed $seed$part: $line"
 done
 
 label=
