@@ -33,7 +33,7 @@ check-fourstate:
 	    echo "check_fourstate: bad case $$case fails as it should"; \
 	done
 
-# power_up from 40 random starts, then each bad case, which must fail on an assertion
+# power_up from 600 random starts, then each bad case, which must fail on an assertion
 .PHONY: check-power-up
 check-power-up:
 	scripts/check_power_up.sh

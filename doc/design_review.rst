@@ -606,16 +606,24 @@ reset, and each test fails on the RTL before the fix.
        counter read swept across a core and a power-on reset in steps of
        one ``clk`` cycle); assertions ``read_once`` and ``read_steady``
    * - PF-4
-     - After a drain that ended on its timeout, or after a power-on reset,
-       the fabric answers an old ID. The block ignores it, as specified, but
-       a tracker assertion stops the simulation.
+     - After a drain that ended on its timeout, or after a power-on reset
+       without a reset of the fabric, the fabric answers an old ID. The block
+       ignores it, as specified, but a tracker assertion stops the simulation.
+       A first mend accepted such responses only until 1,024 cycles had passed
+       without one, so a response 1,438 cycles after the core reset still
+       stopped it.
      - minor
-     - The response checks accept such responses after a core reset that
-       began with an address presented or a response owed, until 1,024
-       cycles pass without one. The fence counters' checks follow the same
-       rule.
-     - ``+test=reset_core`` and ``+test=power_up`` (a late response, then
-       counters, ERR_STATUS and a later writeback checked)
+     - The checks keep the IDs of the bursts whose address was taken and
+       whose response was owed when a core reset began, and accept the first
+       response of each such ID at any time after it, because the fabric
+       sends it ahead of any later burst with that ID. The response checks
+       and the fence counters' checks stop only once such a response has been
+       taken as that of an entry in use again (a listed weakness). The checks
+       are not synthesized.
+     - ``+test=reset_core`` and ``+test=power_up`` (part held_responses:
+       responses held 1,400 to 5,000 cycles past a timed-out drain, and owed
+       over a power-on reset, then counters, ERR_STATUS, later writebacks and
+       a release checked)
    * - PF-5
      - The kit update raised the layer RC of M1 to M7 but left the signal and
        clock wire estimates of the flow's RC script as installed, so stages
@@ -633,18 +641,20 @@ reset, and each test fails on the RTL before the fix.
        APB reset, after its synchronizer, clears it at a ``pclk`` edge. The
        ``clk`` side leaves the power-on reset earlier and can carry out an
        access from that value and the random hold registers, a CTRL write
-       among them. Found by the check ``read_once`` in
-       ``make check-power-up``, not by a reading.
+       among them, also with resets of the lengths that the Integration Notes
+       allow. Found by the check ``read_once`` in ``make check-power-up``,
+       not by a reading.
      - serious
-     - Not mended in release 1.3, which was limited to PF-1 to PF-5. One
-       mend would keep the ``clk`` side from carrying out an access until it
-       has seen the APB reset. A chip avoids it by keeping ``por_n`` low
-       until ``pclk`` has had three rising edges with ``presetn`` low
-       (*Kaitaia-SCC Integration Notes*, section Clocks and resets).
-     - ``make check-power-up`` fails at seed 8 of 40 (``read_once``); a
-       scratch copy with ``por_n`` held four ``clk`` cycles and ``presetn``
-       two ``pclk`` edges longer failed at seed 31 of 40 (``read_steady``);
-       listed in ``signoff/pending``
+     - ``presetn`` clears its synchronizer asynchronously, so the APB side is
+       in reset before its first ``pclk`` edge, and the ``clk`` side carries
+       out or replays no access until the end of the APB reset has passed a
+       two-flop synchronizer into ``clk``. No order of the resets' release is
+       needed.
+     - ``+test=power_up`` (``por_n`` low 4 to 6 ``clk`` cycles and
+       ``presetn`` 2 to 3 ``pclk`` cycles, drawn from the seed, then every
+       register checked against its reset value); ``make check-power-up``
+       (600 random starts; the RTL before the mend fails 7 of them, kept as
+       the bad case ``tests/cases/power_up_apb_reset_plain.patch``)
 
 Coverage by routed timing
 =========================

@@ -37,7 +37,7 @@ Clocks and resets
      - 0 in function mode
 
 Every reset is synchronized inside the block, and each may be released
-without regard to its clock. The three cycles let the synchronizer see
+without regard to its clock or to the other resets. The three cycles let the synchronizer see
 ``rst_n``. From then on the core reset is latched and runs to its end even if
 ``rst_n`` rises again. The ports reopen after the drain, the core reset, which
 lasts until ``rst_n`` has risen, and the state clear of 128 cycles. The drain
@@ -71,17 +71,6 @@ about 132 cycles after ``por_n`` rises. A power-on reset in mid-traffic loses
 every request, fence and burst in progress, so the crossbar and the fence
 requester are best reset with it. ``rst_n`` may be asserted with ``por_n`` and
 released later.
-
-Release 1.3 has a known weakness at power-on (*Kaitaia-SCC Design Review*,
-PF-6). The APB request flop holds a random value until the APB reset, two
-``pclk`` edges behind its synchronizer, clears it at the third ``pclk`` edge
-with ``presetn`` low. If the ``clk`` side leaves the power-on reset before
-then, it can carry out a register access from that value, a write to CTRL or
-a clear of ERR_STATUS or a counter among them. A chip avoids it by keeping
-``por_n`` low until ``pclk`` has had three rising edges with ``presetn`` low.
-With that order, a scratch copy of the project's power-up run passed from all
-40 of its random starts, where the run as committed, which releases both
-resets together after eight ``clk`` cycles, fails at one of them.
 
 An APB reset alone does not disturb traffic or the register contents.
 

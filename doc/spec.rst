@@ -629,10 +629,13 @@ section Registers.
 A write takes effect whole or not at all, also when an APB reset arrives during
 it. The ``clk`` side writes every field of a register at one edge from the
 held index, direction and data. Those ``pclk`` flops have no reset, and an
-access loads them only while the APB side has no access pending. An APB reset
-clears the request, after which the ``clk`` side may still carry out the write
-once, within three ``clk`` cycles, from the held flops. The next access can
-load them no sooner than the next ``pclk`` edge, 10 ns later. A CTRL write
+access loads them only while the APB side has no access pending. The ``clk``
+side carries out or replays an access only while the APB domain is out of
+reset, as the end of the APB reset reaches it through a two-flop ``scc_sync``.
+An APB reset is asserted at once by ``presetn``, so the ``clk`` side may still
+carry out the write at the next two ``clk`` edges, from the held flops. The
+request is cleared at the next ``pclk`` edge, and the next access can load the
+held flops no sooner than the ``pclk`` edge after it, 10 ns later. A CTRL write
 therefore never sets some of its fields and not the others. The held data holds
 bits 4 to 0 and 13 to 8 of the write data. This rests on three conditions of the system: ``clk``
 runs whenever an APB reset is applied, an APB reset lasts at least one ``pclk``
@@ -770,10 +773,10 @@ Each domain has its own active-low reset port, ``rst_n`` for ``clk`` and
 ``presetn`` for ``pclk``, and the core also has the power-on reset ``por_n``.
 Each raw reset enters a two-flop ``scc_sync`` of its own domain, and every
 other flop is reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The two flops of the ``por_n`` synchronizer are the
-exception. ``por_n`` clears them asynchronously, so that the power-on reset
-acts before the first clock edge. They are not scan flops and are not needed in
-shift mode. The state macros are not reset, which is why the walker clears
+asynchronous reset. The two flops of the ``por_n`` synchronizer and the two of
+the ``presetn`` synchronizer are the exception. Each reset clears its own pair
+asynchronously, so that it acts before the first edge of its clock. They are not
+scan flops and are not needed in shift mode. The state macros are not reset, which is why the walker clears
 them. With ``scan_mode`` at 1 the reset ports bypass the synchronizer outputs,
 so that the tester controls reset directly.
 
@@ -874,7 +877,11 @@ once. It ends at the next edge if ``rst_n`` is high, and otherwise when
 ``rst_n`` has risen and been synchronized. The walker then clears the state
 macros, and the ports open. If ``por_n`` and ``rst_n`` are both asserted,
 ``por_n`` wins. ``presetn`` and the ``pclk`` domain are independent of
-``por_n``.
+``por_n``. At power-on the ``pclk`` flops hold random values until the first
+``pclk`` edge with ``presetn`` low, which can come after the core has left the
+power-on reset. The ``clk`` side therefore carries out no register access until
+the APB reset has ended, and a random request on the ``pclk`` side is never
+acted on.
 
 The four-state simulation starts with every flop and macro word unknown and
 ``por_n``, ``rst_n`` and ``presetn`` asserted from time 0. It checks that the
@@ -892,7 +899,8 @@ low and the APB side forgets the access, and a write in flight may or may not
 take effect. If it does, it takes effect whole (see `Register file`_). The core
 registers keep their values and traffic continues. Before it starts the next
 access, the APB side waits until the handshake with the ``clk`` side has
-returned to idle.
+returned to idle. The ``clk`` side carries out no access from two ``clk`` edges
+after ``presetn`` falls until two ``clk`` edges after the APB reset has ended.
 
 Timing budgets
 ==============
@@ -1630,4 +1638,8 @@ edge from 13 of 40 random starts of the power-up run. That change was confined
 to the assertions, and the synthesized netlist stayed bit-identical. Release
 1.3 changes the RTL: the writeback limit of release 1.2's ECO is merged into it,
 and the port faults PF-1 to PF-4 of *Kaitaia-SCC Design Review* are mended, each
-with a test that fails before the change.
+with a test that fails before the change. Release 1.4 mends PF-6 (the
+``presetn`` synchronizer is cleared asynchronously, and the register access
+waits for the end of the APB reset) and completes the mend of PF-4 in the
+response checks, which are not synthesized, each again with a test that fails
+before the change.

@@ -208,14 +208,14 @@ set crashed [catch {
     verdict [expr {[list $low $high] eq $target_signal_layers}] "routing layers" "$low-$high"
 
     # scan: every flop replaced, then the chains traced from each scan_in to its scan_out
-    # The power-on synchronizer's two flops have an asynchronous clear, which no scan
-    # flop of the kit has, so they stay plain. scan_mode bypasses their output.
+    # The flops of the power-on and APB reset synchronizers have an asynchronous clear,
+    # which no scan flop of the kit has, so they stay plain. scan_mode bypasses their output.
     set plain 0
     set cleared 0
     set scan {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match DFFASR* $master] && [string match power_on_reset* [$inst getName]]} {
+        if {[string match DFFASR* $master] && [regexp {^(power_on|apb)_reset} [$inst getName]]} {
             incr cleared
         } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
             incr plain
@@ -223,8 +223,8 @@ set crashed [catch {
             dict set scan [$inst getId] 0
         }
     }
-    verdict [expr {!$plain && $cleared <= 2 && [dict size $scan]}] "scan flops" \
-        "[dict size $scan] scan flops, $plain plain flops, $cleared power-on synchronizer flops"
+    verdict [expr {!$plain && $cleared <= 4 && [dict size $scan]}] "scan flops" \
+        "[dict size $scan] scan flops, $plain plain flops, $cleared reset synchronizer flops"
     set lengths {}
     set broken {}
     for {set chain 0} {$chain < $target_chains} {incr chain} {

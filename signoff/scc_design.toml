@@ -28,6 +28,11 @@ reason = "each raw reset enters a two-flop synchronizer of its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["apb_reset_n"]
+reason = "end of the APB reset carried into clk, where the register access waits for it"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["regs.request"]
 reason = "APB request level carried into clk"
 
