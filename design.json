@@ -36,7 +36,7 @@
     {
       "port": "presetn",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "por_n",

@@ -72,6 +72,12 @@ every request, fence and burst in progress, so the crossbar and the fence
 requester are best reset with it. ``rst_n`` may be asserted with ``por_n`` and
 released later.
 
+The netlist of release 1.3, whose views are the ones handed off, still has the
+design review's PF-6: a chip that uses it keeps ``por_n`` low until ``pclk``
+has had three rising edges with ``presetn`` low, or a register access from the
+random state of the APB side can follow power-on. The RTL after release 1.3
+needs no such order.
+
 An APB reset alone does not disturb traffic or the register contents.
 
 Requester obligations
@@ -203,31 +209,17 @@ to those sites adds to it and must fit in the chip's own share. The chip's M9
 connections must be at least as dense as those sites.
 
 Release 1.3 measures on its handed-off database 0.73% on VDD and 1.11% on VSS
-(7.0 mV) at the slow corner, 0.59% and 0.90% (6.3 mV) at the typical corner and
-0.58% and 0.80% (6.1 mV) at the fast corner (run release-1.3), where the worst
-point at the fast corner is a clock buffer near the block's south-west corner.
-A chip budget can take the block's drop at the fast corner as 4.5 mV on VDD and
-6.2 mV on VSS from release 1.3 on.
-Release 1.2 measures on its handed-off database the same figures as release
-1.1 to within 0.01% (0.73% and 1.12% at the slow corner, 0.59% and 0.90% at the
-typical corner, 0.51% and 0.76% at the fast corner; run release-1.2).
-Release 1.1 measures, with the workload's power, on the ECO database that it
-hands off, 0.73% on VDD and 1.12% on VSS (7.0 mV) at the slow corner (0.63 V),
-0.59% and 0.90% (6.3 mV) at the typical corner (0.7 V), which the sign-off
-judges, and 0.51% and 0.76% (5.8 mV) at the fast corner (0.77 V); the database
-before the kit update reads the same within 0.01%. Every figure is under 1.8%,
-so the chip grid above keeps at least a tenth of the 2% budget. A chip
-budget can take the block's drop as 7.1 mV on VSS and 4.6 mV on VDD at the slow
-corner and 5.9 mV and 4.0 mV at the fast corner.
+(7.0 mV) at the slow corner (0.63 V), 0.59% and 0.90% (6.3 mV) at the typical
+corner (0.7 V), which the sign-off judges, and 0.58% and 0.80% (6.1 mV) at the
+fast corner (0.77 V), with the workload's power (run release-1.3). Every
+figure is under 1.8%, so the chip grid above keeps at least a tenth of the 2%
+budget. A chip budget can take the block's drop as 4.6 mV on VDD and 7.0 mV on
+VSS at the slow corner and 4.5 mV and 6.2 mV at the fast corner.
 
-Release 1.1 keeps release 1.0's lattice and origin: 9 VDD and 6 VSS sites over
-the core, a VDD site 14 um east and 13 um north of the block's origin (modulo 50
-um) and the VSS sites offset by 25 um in x and y, so the chip's M9 connections
-need not change. Its grid inside the block is new (*Kaitaia-SCC Specification*,
-section Power grid). Release 1.0 read up to 1.47% on VDD and 2.0187% on VSS
-(15.5 mV, at the fast corner), over the 2%; a chip that still uses release 1.0's
-views must budget its VSS rise as 12.7 mV at the slow corner and 15.6 mV at the
-fast corner.
+The feed sites keep one lattice and origin in every release: 9 VDD and 6 VSS
+sites over the core, a VDD site 14 um east and 13 um north of the block's
+origin (modulo 50 um) and the VSS sites offset by 25 um in x and y, so the
+chip's M9 connections need not change between releases.
 
 Scan
 ====
@@ -288,7 +280,7 @@ Throughput). For a fully dirty slice:
    * - 0, or 31 and above
      - at most about 8,340 cycles
 
-The field is in the views of releases 1.2 and 1.3 and not in release 1.1's,
+The field is in the views of release 1.2 and later and not in release 1.1's,
 whose CTRL bits 13:8 read 0. A chip that may receive either release can write WB_LIMIT and read
 CTRL back: a release 1.1 block returns 0 in those bits and sets no limit.
 
@@ -299,37 +291,16 @@ The views are written from a database that carries the kit update. It holds
 no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the raised
 wire capacitance, so the chip must use the updated kit with these views.
 
-Release 1.3 is commit 235463f. Its views come from the kit update's ECO
-database ``build/scc_eco/6_final.odb`` of run rtl-13-b, which built both
-databases from the RTL with the writeback limit and the port fixes of release
-1.3, and whose sign-offs ended in SIGNOFF PASS at the release bars in run
-release-1.3. ``make eco-views`` writes every view into ``build/scc_eco/views``.
-The block's ports, pin places and layers, outline and macro places are release
-1.2's; the netlist, GDS, parasitics, timing models and the port budgets in the
-constraints are new. The timing models' clock-to-output of ``axi_awvalid`` at
-the smallest load is 562.7 ps at the slow corner, against 498.5 ps in release
-1.2, within the fabric's port budget.
-
-Release 1.2 (commit e5bcf57) took its views from the writeback limit's ECO
-database ``build/scc_wb_limit/6_final.odb`` of run release-1.2, which built
-every stage from a clean checkout with one ``make release THREADS=14
-SIGNOFF_JOBS=12``, and whose sign-off of that database
-(``signoff/scc_wb_limit.toml``) ended in SIGNOFF PASS at the release bars. The
-database is release 1.1's handed-off layout with the writeback limit added as a
-functional ECO: the abstract LEF and the pin order are byte-identical to release
-1.1's, so ports, pins, pin order, outline and macro places are unchanged, while
-the netlist, GDS, parasitics, timing models and the port budgets in the
-constraints are new. At that commit, ``make wb-limit-views`` writes every
-view into ``build/scc_wb_limit/views``.
-
-Release 1.1 (commit 3a45e31, run release-1.1) comes from the kit update's ECO
-database ``build/scc_eco/6_final.odb``; ``make eco-views`` writes its views
-into ``build/scc_eco/views``. They replaced release 1.0's (commit ebed15f, run
-release-1.0), whose layout differs in the grid, in the buffers that global
-route adds and in every wire; ports, pins, pin order, outline and macro places
-are the same. The views cover the modes ``func`` and ``shift`` and the corners
-SS (0.63 V, 100 C), TT and FF of the sign-off. Each later delivery states the
-release, the run and the sign-off result of the database that it comes from.
+The views of release 1.3 (commit 235463f) come from the kit update's ECO
+database ``build/scc_eco/6_final.odb`` of run rtl-13-b, whose sign-offs ended
+in SIGNOFF PASS at the release bars in run release-1.3. ``make eco-views``
+writes every view into ``build/scc_eco/views``. The block's ports, pin places
+and layers, outline and macro places are those of releases 1.1 and 1.2, and the
+netlist, GDS, parasitics, timing models and the port budgets in the
+constraints are new with each release. The views cover the modes ``func`` and
+``shift`` and the corners SS (0.63 V, 100 C), TT and FF of the sign-off. The
+timing models' clock-to-output of ``axi_awvalid`` at the smallest load is
+562.7 ps at the slow corner, within the fabric's port budget.
 
 ``make views`` writes the same set from the database before the kit update into
 ``build/scc/views``, for comparison only.

@@ -27,7 +27,7 @@ results, registers and cycle conventions are specified in *Kaitaia-SCC
 Interface*.
 
 The block is estimated at 50,000 cells. With 48 tracker entries, the top of the
-parameter's range, synthesis gives 37,605 cells (run rtl-13-a), and the sign-off accepts at
+parameter's range, synthesis gives 38,005 cells (run rtl-14-a), and the sign-off accepts at
 most 75,000. From the RTL freeze on, the die is 158.4 x 126.6 um (20,055.9 um²),
 the outline at which the RTL of the freeze filled 52% of the core (52.12% with
 the writeback limit), and the sign-off caps the die area at 20,100 um².
@@ -1075,8 +1075,8 @@ The plan sized a core of 170 x 136 um for 50,000 cells at an average of
 from the synthesized netlist, so that the macros and the standard cells filled
 52% of it at the start of placement, which gave a die of 158.382 x 126.630 um
 with a core of 149.742 x 117.990 um. From release 1.3 the floorplan keeps that
-outline as 2,773 sites by 437 rows, whatever the synthesis gives; release 1.3's
-RTL fills 52.12% of it.
+outline as 2,773 sites by 437 rows, whatever the synthesis gives; the RTL
+after release 1.3 fills 52.31% of it (52.12% in release 1.3).
 The outline and utilization of the first runs are given in `Figures from the
 first runs`_. The pin table below still uses the planned outline, and the
 grid's figures the built one.
@@ -1638,7 +1638,7 @@ edge from 13 of 40 random starts of the power-up run. That change was confined
 to the assertions, and the synthesized netlist stayed bit-identical. Release
 1.3 changes the RTL: the writeback limit of release 1.2's ECO is merged into it,
 and the port faults PF-1 to PF-4 of *Kaitaia-SCC Design Review* are mended, each
-with a test that fails before the change. Release 1.4 mends PF-6 (the
+with a test that fails before the change. The RTL after release 1.3 mends PF-6 (the
 ``presetn`` synchronizer is cleared asynchronously, and the register access
 waits for the end of the APB reset) and completes the mend of PF-4 in the
 response checks, which are not synthesized, each again with a test that fails

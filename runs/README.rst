@@ -522,3 +522,19 @@ each run that decided something is beside this table.
      - the layouts of rtl-13-b; sign-off drc and routing 0
      - IR on scc_eco 0.73% / 1.11% (SS), 0.59% / 0.90% (TT), 0.58% / 0.80% (FF); 44 min 18 s
      - `release_1_3.rst`
+   * - rtl-14-a
+     - a1818e2 (RTL, with the mends of PF-6 and PF-4), at fourteen threads, after release-1.3 in the
+       same checkout
+     - 48
+     - GDS of scc and scc_eco on release 1.3's floorplan; both sign-offs with ``--record`` **SIGNOFF
+       FAIL** on port_skew at FF (61.0 and 61.9 ps, at most 55.6) and on the reset list's
+       ``sync/presetn`` (``design.json`` since corrected)
+     - scc +15.3 at SS after 86 swaps (-15.8 routed, -1.7 at global route); scc_eco +11.3 after 7;
+       TT +150.5, FF +220.5 on scc; sign-off
+     - 0
+     - scc +18.1 at SS, +13.7 at TT, +8.8 at FF; scc_eco +6.7 at FF; sign-off
+     - 0
+     - router: 16,006, 2,655, 2,140, 83, 19, 16, 15, 15, 15 and 0 in 1 h 34 min; sign-off drc and
+       routing 0
+     - 44,331 placed; 356,798 um of wire, 509,456 vias; skew 77.0 ps (scc) and 78.1 ps (scc_eco)
+     - `rtl_14_a.rst`

@@ -35,6 +35,7 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -dont_use_dummy_load
 report_cts -out_file $reports/cts.rpt
+repair_clock_nets -max_wire_length $cts_max_wire_length
 
 # macro clock pins on the free tree
 detailed_placement

@@ -14,6 +14,14 @@ set cts_wire_layer M5
 # clusters. Buffers stand at most 40 um apart; 30 and 50 um gave more skew.
 set cts_buffer_distance 40
 
+# long tree nets
+# The builder can leave an upper net of the register tree with its leaf buffers spread
+# far from its driver. In run rtl-14-a four such nets spanned 74 to 98 um with 9 to 17
+# leaves, their far leaves' inputs arrived up to 81 ps after the driver at SS, and the
+# port registers behind them lay 61 ps after the mean at FF (the sign-off allows 55.6).
+# Nets of the built tree longer than this get buffers along their wires.
+set cts_max_wire_length 60
+
 # clock gate clones
 # A gate whose registers' box is longer than 30 um (half-perimeter) is cloned, into at
 # most eight. On the placed database of run route-48-g this cloned 81 gates (318 clones),
