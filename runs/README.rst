@@ -538,3 +538,16 @@ each run that decided something is beside this table.
        routing 0
      - 44,331 placed; 356,798 um of wire, 509,456 vias; skew 77.0 ps (scc) and 78.1 ps (scc_eco)
      - `rtl_14_a.rst`
+   * - rtl-14-b
+     - e6e4c9e's flow (long tree nets buffered after the tree), from the clock tree on, rtl-14-a's
+       placement, at fourteen threads
+     - 48
+     - GDS of scc and scc_eco; record sign-offs: scc **SIGNOFF PASS** (port skew 49.6 ps at FF);
+       scc_eco **SIGNOFF FAIL** on slew at FF alone (320.5 ps, 6 pins)
+     - scc +9.9 at SS after 74 swaps (-42.3 routed, -0.1 at global route); scc_eco +8.8; sign-off
+     - 0
+     - scc +32.8 at SS, +7.7 at FF; scc_eco +8.8 at FF; sign-off
+     - 0
+     - router: 16,041, 2,860, 2,294, ..., 3, 3 and 0 in 1 h 4 min; sign-off drc and routing 0
+     - 44381 placed; 357,360 um of wire, 510,050 vias; skew 72.8 ps
+     - `rtl_14_a.rst`

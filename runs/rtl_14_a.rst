@@ -207,5 +207,33 @@ placement, in a checkout of its own) it found 5 nets longer than 60 um and put 8
      - 0
      - 0
 
-Detailed routing started at 08:16 and had not ended at this commit, so no sign-off has judged
-rtl-14-b.
+Detailed routing ran from 08:16 to 09:20 (1 h 3 min 54 s, 0 violations; 357,360 um of wire and
+510,050 vias). The repair stage read -42.3 ps at SS on ``scc`` and made 74 swaps (+9.9 ps); the kit
+update ECO read -8.2 ps and made 18 (+8.9 ps). The two record sign-offs (seven jobs each, side by
+side, 10:02 to 10:26, figures not kept in ``runs/signoff.csv``)::
+
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS scc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 6 pins over; worst _52953_/A 0.3205 ns (at most 0.32), _53030_/A 0.3204 ns (at most 0.32)
+   SIGNOFF FAIL scc_eco (not signed off): 27 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - scc
+     - scc_eco
+   * - port registers from the mean at FF (ps, bound 55.6)
+     - 49.6
+     - 49.8
+   * - setup SS / FF, hold SS / FF (ps)
+     - +9.9 / +222.0, +32.8 / +7.7
+     - +8.8 / +216.7, +33.2 / +8.8
+   * - clock skew (ps), IR drop VSS at TT, power
+     - 72.8, 0.90%, 84.88 mW
+     - 73.1, 0.90%, 85.00 mW
+
+The port skew is mended. The slew miss is new: the repair stage's slew step judges the slow corner
+alone, and these six pins are over at FF by 0.5 ps. The project's checks on the layout, the views and
+the release run were not run. Its layout picture is ``runs/rtl_14_b_layout.png``.

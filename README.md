@@ -22,7 +22,7 @@ The netlist changes: the two synchronizer flops of `presetn` have an asynchronou
 | `clocks` port_skew/func/FF/clk | 61.0 ps (10 of 769 port registers over) | 61.9 ps (15 over) | 55.6 ps |
 | `rtl` sync/presetn | fail | fail | the design's reset list |
 
-- Port skew: the latest port register, `wb_data.staging_count[0]`, is clocked 61 ps after the mean at FF. The builder left the upper net of its branch of the register tree, `clknet_2_1_0_clk_regs`, spread over 74 um with 17 leaf buffers, and the far leaves' inputs arrive 81 ps after its driver at SS. The repair stage swaps flavours only and cannot speed a wire. The item is listed in `signoff/pending` for both levels. The flow now buffers the tree's nets longer than 60 um after the tree is built (`repair_clock_nets`, 8 buffers in 5 nets). On rtl-14-a's placement that took the port registers' worst distance from the mean at FF after the tree from 52.0 to 41.0 ps, and the clock skew at FF at global route from 77.3 to 63.4 ps (78.1 ps at sign-off in rtl-14-a), with setup -0.1 ps at SS and hold +14.1 ps at FF after the repair at global route (run rtl-14-b, from the clock tree on). Its detailed routing was still running when this README was written, so no sign-off has judged the change.
+- Port skew: the latest port register, `wb_data.staging_count[0]`, is clocked 61 ps after the mean at FF. The builder left the upper net of its branch of the register tree, `clknet_2_1_0_clk_regs`, spread over 74 um with 17 leaf buffers, and the far leaves' inputs arrive 81 ps after its driver at SS. The repair stage swaps flavours only and cannot speed a wire. The item is listed in `signoff/pending` for both levels. The flow now buffers the tree's nets longer than 60 um after the tree is built (`repair_clock_nets`, 8 buffers in 5 nets). On rtl-14-a's placement that took the port registers' worst distance from the mean at FF after the tree from 52.0 to 41.0 ps, and the clock skew at FF at global route from 77.3 to 63.4 ps (78.1 ps at sign-off in rtl-14-a), with setup -0.1 ps at SS and hold +14.1 ps at FF after the repair at global route (run rtl-14-b, from the clock tree on). Run rtl-14-b routed in 1 h 4 min with 0 violations, and its record sign-offs (`--record`, not kept in `runs/signoff.csv`) read port skew 49.6 ps on scc and 49.8 ps on scc_eco: **scc: SIGNOFF PASS** at the ordinary bars (27 checks; setup +9.9 ps at SS, hold +7.7 ps at FF, skew 72.8 ps, IR 0.90% on VSS at TT). **scc_eco: SIGNOFF FAIL** on one item, the slew at FF: 6 pins at up to 320.5 ps against 320 ps (`_52953_/A`). The repair stage's slew step judges the slow corner only; every other check passed (setup +8.8 ps at SS, hold +8.8 ps at FF). Release 1.4 waits for that mend and the release run.
 - `sync/presetn`: `design.json` still called `presetn` a synchronous reset. It now lists it as asynchronous, as `por_n`; `signoff run signoff/scc.toml --only rtl` then passed all 7 items on the same RTL (the item is a check of the RTL against that list, not of the layout).
 
 Other figures of rtl-14-a's sign-offs: setup +15.3 ps (scc) and +11.3 ps (scc_eco) at SS; hold +8.8 ps (scc) and +6.7 ps (scc_eco) at FF; clock skew 77.0 and 78.1 ps (limit 80); IR drop 0.90% on VSS at TT (85.17 mW); 44,331 cells placed; 356,798 um of wire and 509,456 vias; 0 DRC markers judged. The project's own checks on the layout (scan shift, clock with the macro pins, SLVT share, review paths, banned cells, `make check-ir`) and the hand-off views were not run on it.
@@ -84,7 +84,7 @@ With the raised capacitance and before the swaps, setup at SS read -3.8 ps with 
 
 ## Open items
 
-- **The RTL after release 1.3 has no signed-off layout.** Run rtl-14-a misses the port skew at FF on both levels (see Status), so no release carries the mends of PF-6 and PF-4 yet.
+- **The RTL after release 1.3 has no signed-off layout at both levels.** Run rtl-14-a missed the port skew at FF; run rtl-14-b mends it and signs off `scc`, but `scc_eco` misses the slew limit at FF by 0.5 ps on 6 pins (see Status), so no release carries the mends of PF-6 and PF-4 yet.
 - Release 1.3 was not run as one `make release` from an empty `build/`: its databases came from run rtl-13-b in the same checkout.
 - A late write response whose ID is in use again (after a drain that ended on its timeout, or a power-on reset without a reset of the fabric) is taken as that entry's response, and after a timed-out drain the fabric may still hold addresses of cut bursts, which can pair with new beats. The Integration Notes say that only a reset of the fabric together with `por_n` brings the two back in step. Once such a response has been taken, the response checks and the fence counters' checks stay off for the rest of the simulation. The bench sends no traffic between the core reset and the late responses, so this case is not simulated, nor a power-on that cuts a burst halfway through its beats without a reset of the fabric.
 - The mend of PF-6 rests on `presetn` being asserted with `por_n` at power-on, which the Integration Notes require. A simulation whose `presetn` is 0 from time 0 without a falling edge does not apply the synchronizer's asynchronous clear (the simulator acts on the edge), so the bench drops both resets 2 ps after time 0.
