@@ -549,5 +549,5 @@ each run that decided something is beside this table.
      - scc +32.8 at SS, +7.7 at FF; scc_eco +8.8 at FF; sign-off
      - 0
      - router: 16,041, 2,860, 2,294, ..., 3, 3 and 0 in 1 h 4 min; sign-off drc and routing 0
-     - 44381 placed; 357,360 um of wire, 510,050 vias; skew 72.8 ps
+     - 44,381 placed; 357,360 um of wire, 510,050 vias; skew 72.8 ps
      - `rtl_14_a.rst`
