@@ -179,9 +179,10 @@ module scc_fence #(
     end
   end
 
-  // checks
+  // checks, left out of synthesis, since they read the tracker's, which synthesis does not see
   // core_rst is random until the first clock edge, so the checks also wait for the power-on
   // reset, read by name from scc because a port would change the synthesized netlist
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       for (int counter = 0; counter < 8; counter++) begin
@@ -195,5 +196,6 @@ module scc_fence #(
       assert (scc.power_on_reset || !(fence_done_valid && phase != DONE));
     end
   end
+`endif
 
 endmodule

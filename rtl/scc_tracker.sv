@@ -474,23 +474,31 @@ module scc_tracker #(
   assign tracker_used = 6'(used_count);
   assign tracker_idle = !axi_awvalid && outstanding_count == '0;
 
-  // checks
+  // checks, left out of synthesis, which would otherwise map the rest differently around their
+  // registers before it dropped them
+`ifndef SYNTHESIS
   // a core reset that leaves bursts in the fabric (a drain that ended on its timeout, or a
   // power-on reset without a fabric reset) can be followed by their responses at any later
-  // time. the ids of those bursts are kept, and the first response of each after the reset,
-  // which the fabric must send ahead of any later burst with that id, is accepted. one taken
-  // as the response of an entry in use again throws the counts off, so the count checks stop.
-  // the flops before the first core reset are random, so their ids are not kept.
+  // time, and after several such resets by more than one response with the same id, which
+  // the fabric sends in the order of their bursts, ahead of any later burst with that id.
+  // the checks count for each id the responses still owed from before the last core reset
+  // and accept that many. one taken as the response of an entry in use again throws the
+  // counts off, so the count checks stop. the flops before the first core reset are random,
+  // so their ids are not counted. a count stays at its maximum once it gets there.
+  localparam int OWED_WIDTH = 8;
   logic                       tracker_reset_seen = 1'b0;
   logic [TRACKER_ENTRIES-1:0] issued_ids;
-  logic [TRACKER_ENTRIES-1:0] late_ids = '0;
+  logic [TRACKER_ENTRIES-1:0][OWED_WIDTH-1:0] owed_responses = '0;
   logic                       late_response;
   logic                       late_taken = 1'b0;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       if (tracker_reset_seen)
-        late_ids <= late_ids | issued_ids | (aw_handshake ? TRACKER_ENTRIES'(1) << aw_id : '0);
+        for (int id = 0; id < TRACKER_ENTRIES; id++)
+          if ((issued_ids[id] || (aw_handshake && aw_id == INDEX_WIDTH'(id)))
+              && owed_responses[id] != '1)
+            owed_responses[id] <= owed_responses[id] + OWED_WIDTH'(1);
       issued_ids <= '0;
       tracker_reset_seen <= 1'b1;
     end
@@ -499,14 +507,16 @@ module scc_tracker #(
         issued_ids[aw_id] <= 1'b1;
       if (b_known)
         issued_ids[b_in_id] <= 1'b0;
-      if (b_in_valid)
-        late_ids[b_in_id] <= 1'b0;
+      if (late_response && owed_responses[b_in_id] != '1)
+        owed_responses[b_in_id] <= owed_responses[b_in_id] - OWED_WIDTH'(1);
       if (late_response && b_known)
         late_taken <= 1'b1;
     end
   end
 
-  assign late_response = b_in_valid && late_ids[b_in_id];
+  // an id beyond the entries, random before the first reset, owes nothing
+  assign late_response = b_in_valid && 7'(b_in_id) < 7'(TRACKER_ENTRIES)
+    && owed_responses[b_in_id] != '0;
 
   // core_rst is random until the first clock edge, so the checks also wait for the power-on
   // reset, read by name from scc because a port would change the synthesized netlist
@@ -531,5 +541,6 @@ module scc_tracker #(
     !(free_valid && limit >= $past(limit)) || 7'(used_count) + 7'(alloc_valid) < 7'(limit));
   limit_free_two: assert property (@(posedge clk) disable iff (core_rst || scc.power_on_reset)
     !(free_many && limit >= $past(limit)) || 7'(used_count) + 7'(alloc_valid) + 7'd1 < 7'(limit));
+`endif
 
 endmodule
