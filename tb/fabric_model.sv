@@ -52,8 +52,12 @@ module fabric_model
   int open_count;
   burst_t ahead[$];
   burst_t complete[$];
-  longint due [int];
-  burst_t outstanding [int];
+
+  // complete bursts owed a response, per ID in the order of their addresses, and the bursts at the
+  // head of each that a reset of the block left behind
+  longint due [int][$];
+  burst_t outstanding [int][$];
+  int left_behind [64];
   int aw_stall;
   int w_stall;
   int b_waiting;
@@ -84,6 +88,7 @@ module fabric_model
     aw_last = '0;
     w_held = 0;
     w_last = '0;
+    left_behind = '{default: 0};
     axi_awready = 1;
     axi_wready = 1;
     axi_bvalid = 0;
@@ -106,8 +111,13 @@ module fabric_model
     return int'(random_step(random_state) % 64'(below));
   endfunction
 
+  // bursts of the block's present entries
   function automatic int busy_count();
-    return outstanding.num() + waiting.size() + ahead.size() + (open_count != 0 ? 1 : 0);
+    int count;
+    count = waiting.size() + ahead.size() + (open_count != 0 ? 1 : 0);
+    foreach (outstanding[id])
+      count += outstanding[id].size() - left_behind[id];
+    return count;
   endfunction
 
   // responses due and held back by hold_responses
@@ -115,8 +125,9 @@ module fabric_model
     int count;
     count = 0;
     foreach (due[id])
-      if (due[id] <= cycle)
-        count++;
+      for (int i = 0; i < due[id].size(); i++)
+        if (due[id][i] <= cycle)
+          count++;
     return count;
   endfunction
 
@@ -145,6 +156,7 @@ module fabric_model
     complete.delete();
     due.delete();
     outstanding.delete();
+    left_behind = '{default: 0};
     open_count = 0;
   endfunction
 
@@ -156,13 +168,18 @@ module fabric_model
     open_count = 0;
   endfunction
 
-  // ids of complete bursts that have had no response yet
-  function automatic logic [63:0] owed_ids();
-    logic [63:0] ids;
-    ids = '0;
+  // complete bursts of one ID that have had no response yet
+  function automatic int owed(int id);
+    if (outstanding.exists(id))
+      return outstanding[id].size();
+    return 0;
+  endfunction
+
+  // A reset that ended without every response frees the block's IDs, which it may then use again
+  // while the fabric still owes responses to their old bursts.
+  function automatic void leave_behind();
     foreach (outstanding[id])
-      ids[id] = 1'b1;
-    return ids;
+      left_behind[id] = outstanding[id].size();
   endfunction
 
   function automatic void commit(burst_t burst, logic [1:0] response);
@@ -206,8 +223,8 @@ module fabric_model
       when += longint'(draw(jitter + 1));
     if (when <= burst.last_edge)
       when = burst.last_edge + 1;
-    outstanding[int'(burst.id)] = burst;
-    due[int'(burst.id)] = when;
+    outstanding[int'(burst.id)].push_back(burst);
+    due[int'(burst.id)].push_back(when);
     burst_log.push_back(burst);
   endfunction
 
@@ -252,14 +269,16 @@ module fabric_model
         bench_error(cycle, $sformatf("fabric: burst at %h length %0d leaves its line", axi_awaddr, axi_awlen));
       if (int'(axi_awid) >= entries_total)
         bench_error(cycle, $sformatf("fabric: id %0d beyond %0d entries", axi_awid, entries_total));
-      if (outstanding.exists(int'(axi_awid)))
+      if (owed(int'(axi_awid)) > left_behind[axi_awid])
         bench_error(cycle, $sformatf("fabric: id %0d reused before its response", axi_awid));
       foreach (waiting[i])
         if (waiting[i].id == axi_awid)
           bench_error(cycle, $sformatf("fabric: id %0d reused before its response", axi_awid));
       foreach (outstanding[id])
-        if (outstanding[id].addr[39:7] == line)
-          bench_error(cycle, $sformatf("fabric: second writeback of line %h while id %0d has no response", line, id));
+        for (int i = left_behind[id]; i < outstanding[id].size(); i++)
+          if (outstanding[id][i].addr[39:7] == line)
+            bench_error(cycle, $sformatf("fabric: second writeback of line %h while id %0d has no response", line,
+                                         id));
       foreach (waiting[i])
         if (waiting[i].addr[39:7] == line)
           bench_error(cycle, $sformatf("fabric: second writeback of line %h while id %0d has no response", line,
@@ -301,8 +320,14 @@ module fabric_model
       item.id = axi_bid;
       item.response = axi_bresp;
       response_log.push_back(item);
-      outstanding.delete(int'(axi_bid));
-      due.delete(int'(axi_bid));
+      void'(outstanding[int'(axi_bid)].pop_front());
+      void'(due[int'(axi_bid)].pop_front());
+      if (outstanding[int'(axi_bid)].size() == 0) begin
+        outstanding.delete(int'(axi_bid));
+        due.delete(int'(axi_bid));
+      end
+      if (left_behind[axi_bid] > 0)
+        left_behind[axi_bid]--;
       b_waiting = 0;
     end
     if (axi_bvalid && !axi_bready) begin
@@ -315,25 +340,24 @@ module fabric_model
       longint earliest;
       chosen = -1;
       earliest = 0;
+      // only the oldest burst of each ID, because the responses of one ID follow the order of its addresses
       if (!hold_responses)
         foreach (due[id])
-          if (due[id] <= cycle + 1 && (chosen < 0 || due[id] < earliest)) begin
+          if (due[id][0] <= cycle + 1 && (chosen < 0 || due[id][0] < earliest)) begin
             chosen = id;
-            earliest = due[id];
+            earliest = due[id][0];
           end
-      if (axi_bvalid && axi_bready && chosen == int'(axi_bid))
-        chosen = -1;
       if (chosen >= 0) begin
         logic [1:0] response;
         logic [32:0] line;
         response = RESP_OKAY;
-        line = outstanding[chosen].addr[39:7];
+        line = outstanding[chosen][0].addr[39:7];
         if (error_plan.exists(line)) begin
           response = error_plan[line];
           error_plan.delete(line);
         end
-        commit(outstanding[chosen], response);
-        due[chosen] = 64'h7fff_ffff_ffff_ffff;
+        commit(outstanding[chosen][0], response);
+        due[chosen][0] = 64'h7fff_ffff_ffff_ffff;
         axi_bvalid <= 1;
         axi_bid <= 6'(chosen);
         axi_bresp <= response;

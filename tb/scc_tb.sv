@@ -286,10 +286,10 @@ module scc_tb;
   longint quiet_cycles;
   int quiet_head;
 
-  // Responses owed by the fabric to bursts that a reset left behind, which the block must ignore. A test
-  // sets responses_late when a drain is to end on its timeout with every response held.
+  // Responses owed by the fabric to bursts that a reset left behind, counted per ID, which the block must
+  // ignore. A test sets responses_late when a drain is to end on its timeout with every response held.
   bit responses_late;
-  logic [63:0] late_ids;
+  int late_owed [64];
   longint late_first_edge;
 
   // kind and scope of the last accepted fence, which STATUS keeps
@@ -943,14 +943,35 @@ module scc_tb;
       next_fence_cycle = cycle + fence_gap_min + draw(fence_gap_max - fence_gap_min + 1);
   endfunction
 
+  function automatic int late_total();
+    int total;
+    total = 0;
+    foreach (late_owed[id])
+      total += late_owed[id];
+    return total;
+  endfunction
+
+  // bursts still owed a response when a reset ends are left behind, and the count of those newly left
+  // behind is returned
+  function automatic int late_from_fabric();
+    int added;
+    added = 0;
+    foreach (late_owed[id]) begin
+      added += fabric.owed(id) - late_owed[id];
+      late_owed[id] = fabric.owed(id);
+    end
+    fabric.leave_behind();
+    return added;
+  endfunction
+
   function automatic void fabric_events();
     longint ripe;
     ripe = cycle - 4;
     while (fabric.response_log.size() != 0) begin
       response_t response;
       response = fabric.response_log.pop_front();
-      if (late_ids[response.id]) begin
-        late_ids[response.id] = 0;
+      if (late_owed[response.id] != 0) begin
+        late_owed[response.id]--;
         if (late_first_edge < 0)
           late_first_edge = response.stamp;
         if (trace)
@@ -1232,7 +1253,7 @@ module scc_tb;
 
     if (axi_awvalid && axi_awready)
       aw_total++;
-    if (axi_bvalid && axi_bready && !late_ids[axi_bid])
+    if (axi_bvalid && axi_bready && late_owed[axi_bid] == 0)
       b_total++;
     entries_in_use = int'(aw_total - b_total) + ((axi_awvalid && !axi_awready) ? 1 : 0);
     in_use_before[0] = entries_in_use;
@@ -1390,8 +1411,7 @@ module scc_tb;
       // after a drain that ended on its timeout, only complete bursts may still wait for their responses
       if (responses_late && fabric.waiting.size() == 0 && fabric.ahead.size() == 0 && fabric.open_count == 0 &&
           !axi_bvalid) begin
-        late_ids = fabric.owed_ids();
-        aw_total -= longint'($countones(late_ids));
+        aw_total -= longint'(late_from_fabric());
       end else if (fabric.busy_count() != 0 || axi_bvalid) begin
         bench_error(cycle, $sformatf("core reset ended with %0d bursts still open at the fabric", fabric.busy_count()));
       end
@@ -1399,8 +1419,8 @@ module scc_tb;
         bench_error(cycle, "fence completion presented after core reset");
     end else begin
       // a fabric that was not reset still answers the complete bursts it took before the power-on reset
-      late_ids = fabric.owed_ids();
       fabric.forget_open();
+      void'(late_from_fabric());
       fabric.enabled = 1;
       bank.enabled = 1;
       checking = 1;
@@ -1927,7 +1947,7 @@ module scc_tb;
     quiet_cycles = 0;
     quiet_head = -1;
     responses_late = 0;
-    late_ids = '0;
+    late_owed = '{default: 0};
     late_first_edge = -1;
     walker_writebacks = 0;
     xbar_writebacks = 0;

@@ -1531,7 +1531,7 @@
         exited = cycle;
       end
     join
-    owed = $countones(late_ids);
+    owed = late_total();
     if (entered - reset_fall_edge < 1024)
       bench_error(cycle, $sformatf("%s: drain ended %0d cycles after rst_n fell, before its timeout", name,
                                    entered - reset_fall_edge));
@@ -1544,12 +1544,12 @@
     while (cycle < exited + delay)
       @(posedge clk);
     fabric.hold_responses = 0;
-    while (late_ids != 0 && cycle < exited + delay + 200)
+    while (late_total() != 0 && cycle < exited + delay + 200)
       @(posedge clk);
     $display("reset_core: first owed response taken at edge %0d, %0d cycles after the reset", late_first_edge,
              late_first_edge - exited);
-    if (late_ids != 0)
-      bench_error(cycle, $sformatf("%s: %0d held responses never sent", name, $countones(late_ids)));
+    if (late_total() != 0)
+      bench_error(cycle, $sformatf("%s: %0d held responses never sent", name, late_total()));
     if (fabric.error_plan.exists(error_line)) begin
       if (lines <= entries_total)
         bench_error(cycle, $sformatf("%s: the SLVERR response was not sent", name));
@@ -1574,6 +1574,186 @@
     reset_held_responses(116, 12, 20, 2000, 2'd1, 0);
     reset_held_responses(122, 40, 7, 3000, 2'd3, 1);
     reset_held_responses(128, 6, 12, 5000, 2'd2, 0);
+  endtask
+
+  // A release's responses are held over a core reset that ends on its drain timeout. A second release on
+  // other lines then takes the lowest IDs again, and its responses are held over a second reset, a core
+  // reset or a power-on reset without a fabric reset. Long after, the fabric answers both bursts of each
+  // reused ID in the order of their addresses, and the block must ignore every response.
+  task automatic twice_held_responses(input int first_set, input int first_lines, input int second_set,
+                                      input int second_lines, input int low, input int delay, input logic [1:0] scope,
+                                      input bit power_on);
+    logic [32:0] first_error;
+    logic [32:0] second_error;
+    intent probe;
+    int first_bursts;
+    int second_bursts;
+    int reused;
+    int owed;
+    int closest;
+    longint answered [int];
+    longint entered;
+    longint exited;
+    string test;
+    string second_reset;
+    string name;
+    test = "reset_core";
+    second_reset = "rst_n";
+    if (power_on) begin
+      test = "power_up";
+      second_reset = "por_n";
+    end
+    name = $sformatf("%0d then %0d lines held over two resets, %s low %0d cycles, answered %0d cycles later",
+                     first_lines, second_lines, second_reset, low, delay);
+    first_error = make_line(first_set, 70);
+    second_error = make_line(second_set, 70);
+    first_bursts = first_lines < entries_total ? first_lines : entries_total;
+    second_bursts = second_lines < entries_total ? second_lines : entries_total;
+
+    // an idle core reset first, which leaves no dirty line and lets both releases take IDs from the lowest
+    wait_idle();
+    core_reset(3);
+
+    // first release, held over a core reset
+    dirty_for_release(first_set, first_lines, 70, scope);
+    fabric.hold_responses = 1;
+    fabric.error_plan[first_error] = RESP_SLVERR;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = scope;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() == first_bursts && fabric.responses_held() == first_bursts && !axi_awvalid &&
+             !axi_wvalid))
+      @(posedge clk);
+    responses_late = 1;
+    entered = -1;
+    fork
+      core_reset(3);
+      begin
+        @(negedge axi_bready);
+        entered = cycle;
+      end
+    join
+    if (entered - reset_fall_edge < 1024)
+      bench_error(cycle, $sformatf("%s: first drain ended %0d cycles after rst_n fell, before its timeout", name,
+                                   entered - reset_fall_edge));
+    if (late_total() != first_bursts)
+      bench_error(cycle, $sformatf("%s: %0d responses owed after the first reset, expected %0d", name, late_total(),
+                                   first_bursts));
+
+    // second release, on other lines and with the same IDs
+    dirty_for_release(second_set, second_lines, 70, scope);
+    fabric.error_plan[second_error] = RESP_SLVERR;
+    begin
+      fence_request_t request;
+      request.is_release = 1;
+      request.scope = scope;
+      fence_queue.push_back(request);
+    end
+    wait_accepted();
+    while (!(fabric.busy_count() == second_bursts && fabric.responses_held() == first_bursts + second_bursts &&
+             !axi_awvalid && !axi_wvalid))
+      @(posedge clk);
+    reused = 0;
+    for (int id = 0; id < 64; id++)
+      if (fabric.owed(id) > 1)
+        reused++;
+    if (reused == 0)
+      bench_error(cycle, $sformatf("%s: the second release took no ID of the first", name));
+
+    // second reset
+    entered = -1;
+    exited = -1;
+    if (power_on) begin
+      xbar_hold = 1;
+      #(period_ns / 4.0);
+      por_n = 0;
+      fabric.enabled = 0;
+      bank.enabled = 0;
+      checking = 0;
+      reset_fall_edge = cycle;
+      fork
+        watch_power_on_reset();
+      join_none
+      wait_cycles(low);
+      probe = new(INTENT_RAW, OP_READ, make_line(3, 960 + first_lines), 4'b0000, 2'd0, 0, cycle);
+      intents.push_front(probe);
+      xbar_hold = 0;
+      por_n <= 1;
+      @(posedge axi_bready);
+      exited = cycle;
+      while (!checking)
+        @(posedge clk);
+      wait_intent(probe);
+      check_result(probe, 0, 0, -1, {"READ in the first cycle after ", name});
+    end else begin
+      responses_late = 1;
+      fork
+        core_reset(low);
+        begin
+          @(negedge axi_bready);
+          entered = cycle;
+          @(posedge axi_bready);
+          exited = cycle;
+        end
+      join
+      if (entered - reset_fall_edge < 1024)
+        bench_error(cycle, $sformatf("%s: second drain ended %0d cycles after rst_n fell, before its timeout", name,
+                                     entered - reset_fall_edge));
+    end
+    owed = late_total();
+    $display("%s: core out of reset at edge %0d with %0d responses owed, %0d IDs owed two", test, exited, owed,
+             reused);
+    if (owed != first_bursts + second_bursts)
+      bench_error(cycle, $sformatf("%s: %0d responses owed after the second reset, expected %0d", name, owed,
+                                   first_bursts + second_bursts));
+
+    // every held response, long after
+    while (cycle < exited + delay)
+      @(posedge clk);
+    fabric.hold_responses = 0;
+    closest = -1;
+    while (late_total() != 0 && cycle < exited + delay + 200) begin
+      @(posedge clk);
+      if (axi_bvalid && axi_bready) begin
+        if (answered.exists(int'(axi_bid)) && (closest < 0 || cycle - answered[int'(axi_bid)] < closest))
+          closest = int'(cycle - answered[int'(axi_bid)]);
+        answered[int'(axi_bid)] = cycle;
+      end
+    end
+    $display("%s: first owed response taken at edge %0d, %0d cycles after the reset, two of one ID %0d cycles apart",
+             test, late_first_edge, late_first_edge - exited, closest);
+    if (late_total() != 0)
+      bench_error(cycle, $sformatf("%s: %0d held responses never sent", name, late_total()));
+    if (fabric.error_plan.exists(first_error)) begin
+      if (first_lines <= entries_total)
+        bench_error(cycle, $sformatf("%s: the first SLVERR response was not sent", name));
+      fabric.error_plan.delete(first_error);
+    end
+    if (fabric.error_plan.exists(second_error)) begin
+      if (second_lines <= entries_total)
+        bench_error(cycle, $sformatf("%s: the second SLVERR response was not sent", name));
+      fabric.error_plan.delete(second_error);
+    end
+
+    check_register(REG_CNT_WRITE_ERR, 0, 32'hffff_ffff, {"CNT_WRITE_ERR after ", name});
+    check_register(REG_ERR_STATUS, 0, 32'hffff_ffff, {"ERR_STATUS after ", name});
+    check_register(REG_STATUS, 0, 32'h0000_3f00, {"STATUS.TRACKER_USED after ", name});
+    dirty_for_release(first_set, first_lines, 70, scope);
+    dirty_for_release(second_set, second_lines, 70, scope);
+    expect_fence(1, scope, 0, {"release after ", name});
+    check_counters();
+  endtask
+
+  task automatic twice_held_response_cases(input bit power_on);
+    fabric.latency = 120;
+    fabric.jitter = 20;
+    twice_held_responses(160, 16, 170, 7, power_on ? 4 : 20, 2000, 2'd1, power_on);
+    twice_held_responses(180, 1, 184, 1, power_on ? 8 : 3, 1500, 2'd0, power_on);
+    twice_held_responses(190, 20, 200, 20, power_on ? 6 : 7, 2500, 2'd3, power_on);
   endtask
 
   // 0 before the drain or por_n, 2 after the core flops left reset, else 1
@@ -1858,19 +2038,19 @@
     exited = cycle;
     while (!checking)
       @(posedge clk);
-    owed = $countones(late_ids);
+    owed = late_total();
     $display("power_up: core out of reset at edge %0d with %0d responses owed", exited, owed);
     wait_intent(probe);
     check_result(probe, 0, 0, -1, {"READ in the first cycle after ", name});
     if (owed != bursts)
       bench_error(cycle, $sformatf("%s: %0d responses owed after the reset, expected %0d", name, owed, bursts));
 
-    while (late_ids != 0 && cycle < exited + latency + 1200)
+    while (late_total() != 0 && cycle < exited + latency + 1200)
       @(posedge clk);
     $display("power_up: first owed response taken at edge %0d, %0d cycles after the reset", late_first_edge,
              late_first_edge - exited);
-    if (late_ids != 0)
-      bench_error(cycle, $sformatf("%s: %0d owed responses never sent", name, $countones(late_ids)));
+    if (late_total() != 0)
+      bench_error(cycle, $sformatf("%s: %0d owed responses never sent", name, late_total()));
     else if (late_first_edge < exited + 1100)
       bench_error(cycle, $sformatf("%s: the first response came %0d cycles after the reset, too early for the case",
                                    name, late_first_edge - exited));
@@ -2604,6 +2784,8 @@
       reset_late_response();
     if (part == "" || part == "held_responses")
       reset_held_response_cases();
+    if (part == "" || part == "twice_held")
+      twice_held_response_cases(0);
     if (part == "" || part == "ctrl_race")
       core_reset_ctrl_race();
     if (part == "" || part == "read_race")
@@ -3133,6 +3315,11 @@
     check_register(REG_ERR_ADDR_HI, 0, 32'hffff_ffff, "ERR_ADDR_HI after power-up");
     check_register(REG_ERR_INFO, 0, 32'hffff_ffff, "ERR_INFO after power-up");
     check_counters();
+
+    // twice_held runs ahead of the traffic part, whose power-on reset also resets the fabric. The
+    // tracker's checks then wait for responses that never come, take later ones for them and stop.
+    if (part == "" || part == "twice_held")
+      twice_held_response_cases(1);
     if (part == "" || part == "traffic")
       power_up_traffic();
     if (part == "" || part == "late_response")
