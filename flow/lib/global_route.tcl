@@ -93,6 +93,7 @@ if {[catch {check_placement -verbose -report_file_name $reports/route_check.rpt}
 }
 estimate_parasitics -global_routing
 timing_summary $reports/route_timing.txt "global route, after repair"
+report_check_types -max_slew -digits 1 >> $reports/route_timing.txt
 clock_summary $reports/route_timing.txt clk
 
 write_db $build/5_1_grt.odb

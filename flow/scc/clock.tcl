@@ -67,11 +67,15 @@ set cts_hold_margin 5
 # After detailed routing, extraction read 6 ps less hold at FF than the global-route
 # estimate, hence the hold margin. The scan enable's branches to the tracker's clock
 # gates, 57 loads each, read 293 ps at SS and 309 ps at FF at global route and 361 and
-# 384 ps once routed (run route-48-k), 24% more, so nets are repaired to 25% under the
-# slew and capacitance limits.
+# 384 ps once routed (run route-48-k), 24% more. Nets of about 100 loads packed into a
+# box of 15 um, behind a buffer that the placement's repair put there, passed the repair to
+# 240 ps at global route and read 316 ps at FF once routed (run rtl-14-b), at least 32% more,
+# and 320.5 ps with the raised wire capacitance of the kit update: the resistance of the
+# wires among the pins is what the estimate misses. Nets are therefore repaired to 35% under the slew and
+# capacitance limits.
 set route_setup_margin 0
 set route_hold_margin 15
-set route_slew_margin 25
+set route_slew_margin 35
 set scan_enable_fanout 16
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 
