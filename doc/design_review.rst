@@ -607,19 +607,18 @@ reset, and each test fails on the RTL before the fix.
        one ``clk`` cycle); assertions ``read_once`` and ``read_steady``
    * - PF-4
      - After a drain that ended on its timeout, or after a power-on reset
-       without a reset of the fabric, the fabric answers an old ID. The block
-       ignores it, as specified, but a tracker assertion stops the simulation.
-       A first mend accepted such responses only until 1,024 cycles had passed
-       without one, so a response 1,438 cycles after the core reset still
-       stopped it.
+       without a reset of the fabric, the fabric answers old IDs at any later
+       time, and after two such resets twice for one ID. The block ignores
+       those responses, as specified, but a tracker assertion stopped the
+       simulation on them.
      - minor
-     - The checks keep the IDs of the bursts whose address was taken and
-       whose response was owed when a core reset began, and accept the first
-       response of each such ID at any time after it, because the fabric
-       sends it ahead of any later burst with that ID. The response checks
-       and the fence counters' checks stop only once such a response has been
-       taken as that of an entry in use again (a listed weakness). The checks
-       are not synthesized.
+     - The checks count, for each ID, the bursts whose address was taken and
+       whose response was owed when a core reset began, summed over every
+       core reset, and accept that many responses with the ID at any time
+       after it, because the fabric answers them ahead of any later burst
+       with that ID. The response checks and the fence counters' checks stop
+       only once such a response has been taken as that of an entry in use
+       again (a listed weakness). The checks are left out of synthesis.
      - ``+test=reset_core`` and ``+test=power_up`` (part held_responses:
        responses held 1,400 to 5,000 cycles past a timed-out drain, and owed
        over a power-on reset, then counters, ERR_STATUS, later writebacks and

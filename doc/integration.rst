@@ -145,7 +145,11 @@ The block is an AXI4 write master with the AW, W and B channels only. The
 fabric is expected to:
 
 * accept IDs from 0 to ``TRACKER_ENTRIES`` less one, with at most one burst
-  outstanding per ID, and answer different IDs in any order,
+  outstanding per ID in ordinary operation, and answer different IDs in any
+  order; after a drain that ended on its timeout, or after a power-on reset
+  without a reset of the fabric, the block gives IDs out again whose old
+  bursts are still owed, so one ID can have several bursts outstanding, which
+  AXI4 answers in the order of their addresses,
 * accept INCR bursts of one to four 32-byte beats inside one 128-byte line,
   with ``axi_awcache`` at 4'b0011 and ``axi_awprot`` at 3'b000,
 * accept beats whose strobes are all zero, including bursts in which every beat

@@ -23,7 +23,8 @@ IDs of the bursts whose address was taken and whose response was owed when a cor
 response of each such ID at any time after it. AXI4 returns the responses of one ID in order, so
 that first response is the old one. The response checks and the fence counters' checks stop only
 once such a response has been taken as that of an entry in use again, the listed weakness. The
-checks are not synthesized, and the netlist does not depend on them.
+checks map to no cell, but synthesis still read their registers before dropping them, and that
+changed how the rest was mapped (run rtl-14-c records how this was found and mended).
 
 The bench's ``+test=reset_core`` and ``+test=power_up`` gained a part ``held_responses``: four rounds
 each, with responses held 1,400 to 5,000 cycles past a timed-out drain (1 to 40 lines, ``rst_n``
@@ -234,6 +235,11 @@ side, 10:02 to 10:26, figures not kept in ``runs/signoff.csv``)::
      - 72.8, 0.90%, 84.88 mW
      - 73.1, 0.90%, 85.00 mW
 
-The port skew is mended. The slew miss is new: the repair stage's slew step judges the slow corner
-alone, and these six pins are over at FF by 0.5 ps. The project's checks on the layout, the views and
-the release run were not run. Its layout picture is ``runs/rtl_14_b_layout.png``.
+The port skew is mended. The six pins over the slew limit at FF are loads of one net, ``net6010``,
+99 loads within 13 by 17 um behind a ``BUFx10`` of the fast flavour that the placement's repair put
+there: 28 ps at the buffer's output and 320.5 ps at the far loads, the rise being the wires among
+the pins. The repair stage's slew step judges every corner, and its report listed these pins at
+320.5 ps, but it can only take a driver to the faster flavour, and this one already is; before the
+kit update they read 316.1 ps at FF. Run rtl-14-c mends the cause at global route. The project's
+checks on the layout, the views and the release run were not run. Its layout picture is
+``runs/rtl_14_b_layout.png``.
