@@ -621,8 +621,9 @@ reset, and each test fails on the RTL before the fix.
        again (a listed weakness). The checks are left out of synthesis.
      - ``+test=reset_core`` and ``+test=power_up`` (part held_responses:
        responses held 1,400 to 5,000 cycles past a timed-out drain, and owed
-       over a power-on reset, then counters, ERR_STATUS, later writebacks and
-       a release checked)
+       over a power-on reset; part twice_held: up to 20 IDs owed twice over
+       two resets, answered in address order for each ID; then counters,
+       ERR_STATUS, later writebacks and a release checked)
    * - PF-5
      - The kit update raised the layer RC of M1 to M7 but left the signal and
        clock wire estimates of the flow's RC script as installed, so stages
@@ -633,8 +634,8 @@ reset, and each test fails on the RTL before the fix.
        M2 to M7, and the script stops when any capacitance of the file is
        left as installed.
      - ``make kit`` (its bad case, a layer RC line with its options in
-       another order, must stop the script); the kit update ECO of run
-       release-1.3
+       another order, must stop the script); the kit update ECO of runs
+       release-1.3 and release-1.4
    * - PF-6
      - At power-on, the ``pclk`` request flop holds a random value until the
        APB reset, after its synchronizer, clears it at a ``pclk`` edge. The
@@ -668,8 +669,8 @@ macro's write data) and +515.9 ps from the tag macros to their parity registers
 (DR-11); the whole sign-off passed the same layout. Release 1.0's run
 release-1.0 rebuilt that layout from a clean checkout and read the same three
 figures on it, and +20.5, +22.4 and +513.3 ps on its kit update ECO database,
-the one handed off. Release 1.3's run release-1.3 read +15.9, +17.3 and
-+491.7 ps on ``scc`` and +36.2, +22.2 and +482.7 ps on ``scc_eco``, the
+the one handed off. Release 1.4's run release-1.4 read +26.7, +47.4 and
++437.1 ps on ``scc`` and +16.2, +27.1 and +431.0 ps on ``scc_eco``, the
 database handed off. On the routed and
 extracted design of run route-48-h it read +5.8 ps for
 the ready inputs (DR-6, from ``axi_wready`` to a staging slot's clock gate

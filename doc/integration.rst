@@ -72,12 +72,6 @@ every request, fence and burst in progress, so the crossbar and the fence
 requester are best reset with it. ``rst_n`` may be asserted with ``por_n`` and
 released later.
 
-The netlist of release 1.3, whose views are the ones handed off, still has the
-design review's PF-6: a chip that uses it keeps ``por_n`` low until ``pclk``
-has had three rising edges with ``presetn`` low, or a register access from the
-random state of the APB side can follow power-on. The RTL after release 1.3
-needs no such order.
-
 An APB reset alone does not disturb traffic or the register contents.
 
 Requester obligations
@@ -212,13 +206,13 @@ by 25 um. This share belongs to the block alone. The drop of the chip grid down
 to those sites adds to it and must fit in the chip's own share. The chip's M9
 connections must be at least as dense as those sites.
 
-Release 1.3 measures on its handed-off database 0.73% on VDD and 1.11% on VSS
+Release 1.4 measures on its handed-off database 0.73% on VDD and 1.11% on VSS
 (7.0 mV) at the slow corner (0.63 V), 0.59% and 0.90% (6.3 mV) at the typical
-corner (0.7 V), which the sign-off judges, and 0.58% and 0.80% (6.1 mV) at the
-fast corner (0.77 V), with the workload's power (run release-1.3). Every
+corner (0.7 V), which the sign-off judges, and 0.57% and 0.75% (5.8 mV) at the
+fast corner (0.77 V), with the workload's power (run release-1.4). Every
 figure is under 1.8%, so the chip grid above keeps at least a tenth of the 2%
 budget. A chip budget can take the block's drop as 4.6 mV on VDD and 7.0 mV on
-VSS at the slow corner and 4.5 mV and 6.2 mV at the fast corner.
+VSS at the slow corner and 4.4 mV and 5.8 mV at the fast corner.
 
 The feed sites keep one lattice and origin in every release: 9 VDD and 6 VSS
 sites over the core, a VDD site 14 um east and 13 um north of the block's
@@ -295,16 +289,16 @@ The views are written from a database that carries the kit update. It holds
 no xp33 cell and no XOR2xp5 or XNOR2xp5 cell, and its parasitics use the raised
 wire capacitance, so the chip must use the updated kit with these views.
 
-The views of release 1.3 (commit 235463f) come from the kit update's ECO
-database ``build/scc_eco/6_final.odb`` of run rtl-13-b, whose sign-offs ended
-in SIGNOFF PASS at the release bars in run release-1.3. ``make eco-views``
+The views of release 1.4 (commit ee40a89) come from the kit update's ECO
+database ``build/scc_eco/6_final.odb`` of run rtl-14-c, whose sign-offs ended
+in SIGNOFF PASS at the release bars in run release-1.4. ``make eco-views``
 writes every view into ``build/scc_eco/views``. The block's ports, pin places
-and layers, outline and macro places are those of releases 1.1 and 1.2, and the
+and layers, outline and macro places are those of releases 1.1 to 1.3, and the
 netlist, GDS, parasitics, timing models and the port budgets in the
 constraints are new with each release. The views cover the modes ``func`` and
 ``shift`` and the corners SS (0.63 V, 100 C), TT and FF of the sign-off. The
 timing models' clock-to-output of ``axi_awvalid`` at the smallest load is
-562.7 ps at the slow corner, within the fabric's port budget.
+510.8 ps at the slow corner, within the fabric's port budget.
 
 ``make views`` writes the same set from the database before the kit update into
 ``build/scc/views``, for comparison only.

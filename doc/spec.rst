@@ -999,8 +999,8 @@ state. The record of the crossbar's hold is compared in U with the op's set and
 tag registers, beside the allocation logic. After the decision, a refusal for
 want of an entry drives only the record's load enable and one AND-OR into the
 reservation flops, which are flop endpoints. The stage from the U registers
-(DR-10) reads +22.2 ps at SS on release 1.3's handed-off database (run
-release-1.3, ``scripts/review_paths.tcl``), where release 1.2's read +55.1 ps.
+(DR-10) reads +27.1 ps at SS on release 1.4's handed-off database (run
+release-1.4, ``scripts/review_paths.tcl``).
 
 Tracker match
 -------------
@@ -1075,8 +1075,8 @@ The plan sized a core of 170 x 136 um for 50,000 cells at an average of
 from the synthesized netlist, so that the macros and the standard cells filled
 52% of it at the start of placement, which gave a die of 158.382 x 126.630 um
 with a core of 149.742 x 117.990 um. From release 1.3 the floorplan keeps that
-outline as 2,773 sites by 437 rows, whatever the synthesis gives; the RTL
-after release 1.3 fills 52.31% of it (52.12% in release 1.3).
+outline as 2,773 sites by 437 rows, whatever the synthesis gives; release 1.4
+fills 52.15% of it at the floorplan.
 The outline and utilization of the first runs are given in `Figures from the
 first runs`_. The pin table below still uses the planned outline, and the
 grid's figures the built one.
@@ -1638,8 +1638,9 @@ edge from 13 of 40 random starts of the power-up run. That change was confined
 to the assertions, and the synthesized netlist stayed bit-identical. Release
 1.3 changes the RTL: the writeback limit of release 1.2's ECO is merged into it,
 and the port faults PF-1 to PF-4 of *Kaitaia-SCC Design Review* are mended, each
-with a test that fails before the change. The RTL after release 1.3 mends PF-6 (the
+with a test that fails before the change. Release 1.4 mends PF-6 (the
 ``presetn`` synchronizer is cleared asynchronously, and the register access
 waits for the end of the APB reset) and completes the mend of PF-4 in the
-response checks, which are not synthesized, each again with a test that fails
-before the change.
+response checks, each again with a test that fails before the change. From
+release 1.4 the checks of the tracker and the fence are left out of synthesis,
+so a change confined to them leaves the synthesized netlist bit-identical.

@@ -551,3 +551,31 @@ each run that decided something is beside this table.
      - router: 16,041, 2,860, 2,294, ..., 3, 3 and 0 in 1 h 4 min; sign-off drc and routing 0
      - 44,381 placed; 357,360 um of wire, 510,050 vias; skew 72.8 ps
      - `rtl_14_a.rst`
+   * - rtl-14-c
+     - 3ef6412 (RTL, the checks left out of synthesis) and c937033 (flow: nets repaired to 35% under
+       the slew limit at global route), from synthesis, at fourteen threads
+     - 48
+     - GDS of scc and scc_eco; record sign-offs pass every check but the stale pending rows (port
+       skew 31.0 ps at FF, worst slew 254 ps at FF on scc_eco); signed off in run release-1.4
+     - scc +6.0 at SS after 15 swaps (+4.7 routed, +1.9 at global route); scc_eco +12.8 after 26
+       (-13.8 with the kit update); TT +154.3, FF +223.9 on scc; sign-off
+     - 0
+     - scc +21.8 at SS, +17.0 at TT, +8.6 at FF; scc_eco +10.7 at FF; sign-off
+     - 0
+     - router: 16,385, 2,872, 1,934, 96, 2, 2 and 0 in 1 h 9 min; sign-off drc and routing 0
+     - 43,697 placed, 58.6%; 346,737 um of wire, 503,604 vias; skew 63.3 ps
+     - `rtl_14_c.rst`
+   * - release-1.4
+     - ee40a89, ``make release THREADS=14 SIGNOFF_JOBS=12`` on run rtl-14-c's databases in the same
+       checkout; synthesis ran again (the same netlist), no other stage rebuilt
+     - 48
+     - both sign-offs at the release bars **SIGNOFF PASS** (record 19 items each); every project
+       check passes, ``check-power-up`` 600 of 600; ``make check-ir`` and the hand-off views of
+       scc_eco (the views handed off); exit status 0
+     - scc +6.0, scc_eco +12.8 at SS (TT +147.5, FF +217.9 on scc_eco); sign-off
+     - 0
+     - scc_eco +22.3 at SS, +17.6 at TT, +10.7 at FF; sign-off
+     - 0
+     - the layouts of rtl-14-c; sign-off drc and routing 0
+     - IR on scc_eco 0.73% / 1.11% (SS), 0.59% / 0.90% (TT), 0.57% / 0.75% (FF); 1 h 3 min 54 s
+     - `release_1_4.rst`

@@ -4,73 +4,79 @@
 
 ![layout](runs/scc_eco_layout.png)
 
-The kit update ECO database of release 1.3 (run rtl-13-b, signed off in run release-1.3), the layout that is handed off. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is drawn from the streamed GDS by `flow/lib/picture.py`, as the final stage draws it. `runs/scc_layout.png` is the same layout before the kit update.
+The kit update ECO database of release 1.4 (run rtl-14-c, signed off in run release-1.4), the layout that is handed off. The eight tag macros sit in four mirrored pairs west of centre, the two state macros east of them, and the signal wires are on M2 to M7 (the supply mesh on M8 and M9 is not drawn). The picture is drawn from the streamed GDS by `flow/lib/picture.py`, as the final stage draws it. `runs/scc_layout.png` is the same layout before the kit update.
 
-## Status
+## Release 1.4
 
-The RTL after release 1.3 mends two faults of that release (Kaitaia-SCC Design Review, PF-6 and PF-4; runs/rtl_14_a.rst), each with a test in the project's bench that fails on release 1.3's RTL and passes now:
+**Release 1.4 is commit ee40a89.** Its databases were built by run rtl-14-c (`make gds eco THREADS=14`, 15:20 to 16:56 on 2026-12-24, from synthesis) in one checkout with `build/` a folder under /var/cache. In the same checkout the two record sign-offs wrote `runs/signoff.csv`, and `make release THREADS=14 SIGNOFF_JOBS=12` ran at ee40a89 (17:37:52 to 18:41:46 on 2026-12-24, exit status 0); it ran synthesis again, since the RTL's checks had changed after the run began, got the same netlist byte for byte, and rebuilt no other stage (runs/release_1_4.rst). Release 1.4 was not run as one `make release` from an empty `build/`.
 
-- A power-on with the shortest resets that the Integration Notes allow can no longer act on the random state of the APB side (PF-6). `presetn` clears its synchronizer asynchronously, as `por_n` clears its own, and the `clk` side carries out or replays no register access until the end of the APB reset has passed a two-flop synchronizer into `clk`. The resets may be released in any order. `+test=power_up` draws the two reset lengths from its seed and checks every register's reset value, and `make check-power-up` runs it from 600 starts; all pass, and 7 fail with the mend taken out (its bad case). `signoff/pending` no longer lists the power-up check.
-- Late write responses are accepted by the checks at any time after the core reset that left them in the fabric, not only within 1,024 cycles of it (PF-4). `+test=reset_core` and `+test=power_up` hold responses 1,400 to 5,000 cycles, and both runs fail on release 1.3's RTL.
+What release 1.4 changes against release 1.3 (runs/rtl_14_a.rst and runs/rtl_14_c.rst):
 
-The bench's figures are unchanged: 4,095 cycles for lookups, 8,218 for the release drain, 267 for an acquire and 15,934 at WB_LIMIT 16 (`make bench` at commit a1818e2, and both sign-offs of run rtl-14-a). Mutants 29 of 30 and 20 of 20 are caught, and coverage is 99.76% of lines and 99.71% of branches. `make model` gives the same state counts with no error, and `make check-fourstate` passes with its bad cases.
+- A power-on with the shortest resets that the Integration Notes allow can no longer act on the random state of the APB side (Kaitaia-SCC Design Review, PF-6). `presetn` clears its synchronizer asynchronously, as `por_n` clears its own, and the `clk` side carries out or replays no register access until the end of the APB reset has passed a two-flop synchronizer into `clk`. The resets may be released in any order. `+test=power_up` draws the two reset lengths from its seed and checks every register's reset value, and `make check-power-up` runs it from 600 starts: all pass, and 7 fail with the mend taken out (its bad case).
+- Late write responses are accepted by the checks at any time after the core reset that left them in the fabric, as many for each ID as bursts with that ID were owed, summed over the core resets (PF-4). `+test=reset_core` and `+test=power_up` hold responses 1,400 to 5,000 cycles (part held_responses), and leave up to 20 IDs owed twice over two resets (part twice_held); the first fails on release 1.3's RTL, the second on the checks of commit f1572a8, which kept one response per ID.
+- The checks of the tracker and the fence are left out of synthesis, so a change confined to them leaves the netlist bit-identical: f1572a8's checks and the counting checks, each left out, give the same netlist.
+- The netlist changes: the two synchronizer flops of `presetn` have an asynchronous clear and stay out of the scan chains, and two scan flops synchronize the end of the APB reset. The layout is built anew from synthesis, on the outline, pins, macro places and grid of release 1.3.
+- The flow buffers clock tree nets longer than 60 um after the tree is built, and repairs nets at global route to 35% under the slew and capacitance limits (25% before), since the kit update ECO can change no wire.
 
-The netlist changes: the two synchronizer flops of `presetn` have an asynchronous clear and stay out of the scan chains, and two scan flops synchronize the end of the APB reset. **Run rtl-14-a laid it out anew (`make gds eco THREADS=14`, 04:55 to 06:55 on 2026-12-24) on release 1.3's outline, pins, macro places and grid, and its sign-off fails.** Both record sign-offs (`signoff run ... --record`) passed every other check and failed on two items:
+Sign-off at ee40a89:
 
-| item | scc | scc_eco | limit |
+- **scc_eco (the kit update ECO, the database handed off): SIGNOFF PASS** at the release bars (`signoff run signoff/scc_eco.toml --release`) and at the ordinary bars, with `record` passing its items against `runs/signoff.csv`, and `frozen` (against scc) passing all seven items: no port, logic, clock tree, placement, pin, pin order or outline change.
+- **scc (the layout before the kit update): SIGNOFF PASS** at the release bars and at the ordinary bars.
+- The project's checks passed on both databases: the power sources, floorplan and scan check, scan shift through all 12 chains, the four-state reset check and the power-up check (600 starts) with their bad cases, clock insertion and skew with the macro pins, SLVT share, review paths, banned cells with its bad case, the checks' bad cases, `make check-ir` (SS and FF on both databases, and the bad case failing on IR), and the hand-off views. `signoff/pending` is empty.
+
+| corner | setup | hold (func and shift) | IR drop VDD / VSS |
 | --- | --- | --- | --- |
-| `clocks` port_skew/func/FF/clk | 61.0 ps (10 of 769 port registers over) | 61.9 ps (15 over) | 55.6 ps |
-| `rtl` sync/presetn | fail | fail | the design's reset list |
+| SS (0.63 V, 100 C) | +12.8 ps | +22.3 ps | 0.73% / 1.11% (84.29 mW) |
+| TT (0.70 V) | +147.5 ps | +17.6 ps | 0.59% / 0.90% (84.69 mW), judged by the sign-off |
+| FF (0.77 V) | +217.9 ps | +10.7 ps | 0.57% / 0.75% (88.15 mW) |
 
-- Port skew: the latest port register, `wb_data.staging_count[0]`, is clocked 61 ps after the mean at FF. The builder left the upper net of its branch of the register tree, `clknet_2_1_0_clk_regs`, spread over 74 um with 17 leaf buffers, and the far leaves' inputs arrive 81 ps after its driver at SS. The repair stage swaps flavours only and cannot speed a wire. The item is listed in `signoff/pending` for both levels. The flow now buffers the tree's nets longer than 60 um after the tree is built (`repair_clock_nets`, 8 buffers in 5 nets). On rtl-14-a's placement that took the port registers' worst distance from the mean at FF after the tree from 52.0 to 41.0 ps, and the clock skew at FF at global route from 77.3 to 63.4 ps (78.1 ps at sign-off in rtl-14-a), with setup -0.1 ps at SS and hold +14.1 ps at FF after the repair at global route (run rtl-14-b, from the clock tree on). Run rtl-14-b routed in 1 h 4 min with 0 violations, and its record sign-offs (`--record`, not kept in `runs/signoff.csv`) read port skew 49.6 ps on scc and 49.8 ps on scc_eco: **scc: SIGNOFF PASS** at the ordinary bars (27 checks; setup +9.9 ps at SS, hold +7.7 ps at FF, skew 72.8 ps, IR 0.90% on VSS at TT). **scc_eco: SIGNOFF FAIL** on one item, the slew at FF: 6 pins at up to 320.5 ps against 320 ps (`_52953_/A`). The repair stage's slew step judges the slow corner only; every other check passed (setup +8.8 ps at SS, hold +8.8 ps at FF). Release 1.4 waits for that mend and the release run.
-- `sync/presetn`: `design.json` still called `presetn` a synchronous reset. It now lists it as asynchronous, as `por_n`; `signoff run signoff/scc.toml --only rtl` then passed all 7 items on the same RTL (the item is a check of the RTL against that list, not of the layout).
+These are scc_eco's figures; scc reads setup +6.0, +154.3 and +223.9 ps and hold +21.8, +17.0 and +8.6 ps at SS, TT and FF. The bench reads 4,095 cycles for lookups, 8,218 for the release drain, 267 for an acquire and 15,934 at WB_LIMIT 16, as in release 1.3; mutants 29 of 30 and 20 of 20 are caught, and coverage is 99.77% of lines and 99.72% of branches.
 
-Other figures of rtl-14-a's sign-offs: setup +15.3 ps (scc) and +11.3 ps (scc_eco) at SS; hold +8.8 ps (scc) and +6.7 ps (scc_eco) at FF; clock skew 77.0 and 78.1 ps (limit 80); IR drop 0.90% on VSS at TT (85.17 mW); 44,331 cells placed; 356,798 um of wire and 509,456 vias; 0 DRC markers judged. The project's own checks on the layout (scan shift, clock with the macro pins, SLVT share, review paths, banned cells, `make check-ir`) and the hand-off views were not run on it.
+`make model` ran in the same checkout: the message model (2,711,824 states), the pipeline model (725,674) and the limit model (1,916,442) ended with no error and no deadlock, with the same state counts as before (it does not read the RTL or the layout, so `make release` leaves it out).
 
-**Release 1.3 (commit 235463f) stays the signed-off release**, and its views are the ones to hand off. Its netlist still has PF-6, so a chip that uses it keeps `por_n` low until `pclk` has had three rising edges with `presetn` low (Kaitaia-SCC Integration Notes, section Clocks and resets). Its figures follow; runs/release_1_3.rst records its release run.
+## Targets and results
 
-## Targets and results (release 1.3)
-
-Figures come from run release-1.3's sign-off of `scc_eco`, the kit update ECO and the database that release 1.3 hands off, at the release bars, and from the project's checks on it (layout of run rtl-13-b, commit 235463f). `runs/signoff.csv` holds the figures of the sign-offs of scc and scc_eco (and release 1.2's rows of scc_wb_limit). Release 1.2's figures stand under Release 1.2.
+Figures come from run release-1.4's sign-off of `scc_eco`, the kit update ECO and the database that release 1.4 hands off, at the release bars, and from the project's checks on it (layout of run rtl-14-c, commit ee40a89). `runs/signoff.csv` holds the figures of the sign-offs of scc and scc_eco (and release 1.2's rows of scc_wb_limit).
 
 | target (Kaitaia-SCC requirements, items 5, 8 and 10) | limit | measured on scc_eco | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +19.8 ps at SS, +149.3 ps at TT, +214.2 ps at FF; TNS 0 | release-1.3, sign-off |
-| hold | slack >= 0 | +19.5 ps (SS), +16.8 ps (TT), +9.2 ps (FF), func and shift | release-1.3, sign-off |
-| APB clock | 10 ns, asynchronous | crossings check passes (2,072 crossings, each with its listed scheme); APB paths timed at 10 ns | release-1.3, sign-off |
-| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 646 or 647 flops, 84 flops on pclk); shift setup +430.9 ps at SS; shift simulation through every chain of the final netlist passes | release-1.3, sign-off and `make eco-signoff` |
-| clock insertion delay | <= 350 ps | 261.9, 213.3 and 194.2 ps at SS, TT and FF (latest sink, macro clock pins included) | release-1.3, `make eco-signoff` |
-| clock skew | <= 80 ps | 65.0, 60.6 and 65.6 ps at SS, TT and FF, macro clock pins included | release-1.3, `make eco-signoff`; sign-off 65.6 ps |
-| clock slew at TT | sign-off's 60 ps | 28.6 ps, none of 7,202 clock pins over | release-1.3, sign-off |
-| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 30.8 ps of the mean at SS (sign-off's bound 55.6 ps) | release-1.3, sign-off |
-| SLVT share | <= 35% of cells | 4.4% (1,933 of 43,907) | release-1.3, `make eco-signoff` |
-| outline | 1.25:1, long edges north and south, 52% | die 158.382 x 126.630 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.12% at the floorplan and 58.9% of the core at the end; outline, pins and macro places those of releases 1.1 and 1.2 | release-1.3, sign-off and `make check_floorplan` |
-| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.3, sign-off |
-| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.3, sign-off |
-| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 85.30 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.11% at SS (0.63 V); 0.58% and 0.80% at FF (0.77 V) | release-1.3, sign-off; `make check-ir` |
-| banned instances (item 10) | none | 0 of 43,907 (`scripts/check_banned.py`) | release-1.3, `make eco-signoff` |
-| macros and pins (item 10) | not moved | frozen against `scc`, the signed-off database before the kit update: no port, logic, clock tree, placement, pin, pin order or outline change; 39 cells resized, 0 added, removed or moved, 0 nets rerouted | release-1.3, sign-off |
-| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095, WB_LIMIT 0 | release-1.3, sign-off bench |
-| release drain | 8,192 beats in <= 8,600 cycles | 8,218, WB_LIMIT 0 | release-1.3, sign-off bench |
-| acquire | <= 275 cycles | 267, WB_LIMIT 0 | release-1.3, sign-off bench |
-| release drain at WB_LIMIT 16 | the specification's 15,900 cycles + 3% = 16,377 | 15,934 | release-1.3, sign-off bench |
-| size | about 50,000 cells | 37,605 synthesised (the specification's cap 75,000), 34,626 logic cells and 43,907 placed at the end | release-1.3, sign-off |
+| core clock at SS 0.63 V 100 C | 1,111 ps, setup slack >= 0 | +12.8 ps at SS, +147.5 ps at TT, +217.9 ps at FF; TNS 0 | release-1.4, sign-off |
+| hold | slack >= 0 | +22.3 ps (SS), +17.6 ps (TT), +10.7 ps (FF), func and shift | release-1.4, sign-off |
+| APB clock | 10 ns, asynchronous | crossings check passes (2,116 crossings, each with its listed scheme, the end of the APB reset synchronized into clk among them); APB paths timed at 10 ns | release-1.4, sign-off |
+| scan shift | 100 MHz, 12 chains | 12 chains (11 on clk of 647 or 648 flops, 82 flops on pclk); shift setup +398.3 ps at SS; shift simulation through every chain of the final netlist passes | release-1.4, sign-off and `make eco-signoff` |
+| clock insertion delay | <= 350 ps | 256.1, 204.8 and 179.5 ps at SS, TT and FF (latest sink, macro clock pins included) | release-1.4, `make eco-signoff` |
+| clock skew | <= 80 ps | 63.4, 57.0 and 55.1 ps at SS, TT and FF, macro clock pins included | release-1.4, `make eco-signoff`; sign-off 63.4 ps |
+| clock slew at TT | sign-off's 60 ps | 25.9 ps, none of 7,204 clock pins over | release-1.4, sign-off |
+| port budgets | banks 390, crossbar 500, fabric 610, fence 550 ps, APB 40% | in the SDC against the mean clock arrival; port registers within 31.0 ps of the mean at every corner (sign-off's bound 55.6 ps) | release-1.4, sign-off |
+| SLVT share | <= 35% of cells | 4.2% (1,818 of 43,697) | release-1.4, `make eco-signoff` |
+| outline | 1.25:1, long edges north and south, 52% | die 158.382 x 126.630 um (20,056 um², the specification's cap 20,100), 1.2507:1; 52.15% at the floorplan and 58.6% of the core at the end; outline, pins and macro places those of releases 1.1 to 1.3 | release-1.4, sign-off and `make check_floorplan` |
+| layers | signals M2 to M7, M8 and M9 power | routed on M2 to M7, 0 routing violations, 0 opens; LVS passes | release-1.4, sign-off |
+| DRC | no class of error beyond a stock block's | 0 markers in the rules that are judged, 42 sampled windows of 208 | release-1.4, sign-off |
+| static IR drop | <= 2% per rail | 0.59% (VDD), 0.90% (VSS) at 84.69 mW on the workload at the sign-off's typical corner (TT, 0.7 V); 0.73% and 1.11% at SS (0.63 V); 0.57% and 0.75% at FF (0.77 V) | release-1.4, sign-off; `make check-ir` |
+| worst data slew | 320 ps | 260.5 ps at SS, 254.0 ps at FF | release-1.4, sign-off |
+| banned instances (item 10) | none | 0 of 43,697 (`scripts/check_banned.py`) | release-1.4, `make eco-signoff` |
+| macros and pins (item 10) | not moved | frozen against `scc`, the signed-off database before the kit update: no port, logic, clock tree, placement, pin, pin order or outline change; 26 cells resized, 0 added, removed or moved, 0 nets rerouted | release-1.4, sign-off |
+| lookup throughput | 4,096 hits in <= 4,100 cycles | 4,095, WB_LIMIT 0 | release-1.4, sign-off bench |
+| release drain | 8,192 beats in <= 8,600 cycles | 8,218, WB_LIMIT 0 | release-1.4, sign-off bench |
+| acquire | <= 275 cycles | 267, WB_LIMIT 0 | release-1.4, sign-off bench |
+| release drain at WB_LIMIT 16 | the specification's 15,900 cycles + 3% = 16,377 | 15,934 | release-1.4, sign-off bench |
+| size | about 50,000 cells | 37,639 synthesised (the specification's cap 75,000), 34,584 logic cells and 43,697 placed at the end | release-1.4, sign-off |
 
 ## Kit update ECO
 
-The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. `make eco` applies it to a run-time copy of the platform (`flow/lib/kit_update.py`: the extraction rules, the layer RC, and the signal and clock wire estimates raised by 7.32%, the mean of the layers' raise) and runs the ECO on the signed-off database. In run rtl-13-b, the layout of release 1.3, it took the kit update by 38 flavour swaps for setup and one by the slew step, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` at the release bars (the raised extraction rules at every corner, the [frozen] table against the signed-off database; run release-1.3).
+The kit update raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7 and bans every xp33 cell and XOR2xp5 and XNOR2xp5. `make eco` applies it to a run-time copy of the platform (`flow/lib/kit_update.py`: the extraction rules, the layer RC, and the signal and clock wire estimates raised by 7.32%, the mean of the layers' raise) and runs the ECO on the signed-off database. In run rtl-14-c, the layout of release 1.4, it took the kit update by 26 flavour swaps for setup, and **the ECO database is signed off: SIGNOFF PASS** with `signoff/scc_eco.toml` at the release bars (the raised extraction rules at every corner, the [frozen] table against the signed-off database; run release-1.4).
 
 | target (Kaitaia-SCC requirements, item 10) | limit | measured | run |
 | --- | --- | --- | --- |
-| banned instances | none | 0 of 43,907 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.3 |
-| the targets of item 8 | as above | setup +19.8 ps (SS), +149.3 ps (TT), +214.2 ps (FF); hold +19.5, +16.8 and +9.2 ps; insertion 261.9, 213.3 and 194.2 ps and skew 65.0, 60.6 and 65.6 ps at SS, TT and FF; clock slew 28.6 ps at TT; worst slew 281.1 ps at SS against 320 ps; SLVT 4.4%; IR drop 0.59% (VDD) and 0.90% (VSS) at 85.30 mW at the sign-off's typical corner, 0.73% and 1.11% at SS, and 0.58% and 0.80% at FF | release-1.3, sign-off, `make eco-signoff` and `make check-ir` |
-| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 39 resized (flavour), 0 nets rerouted | release-1.3, sign-off |
+| banned instances | none | 0 of 43,697 (`scripts/check_banned.py`); the flow's dont-use list has excluded every xp cell from the start | release-1.4 |
+| the targets of item 8 | as above | setup +12.8 ps (SS), +147.5 ps (TT), +217.9 ps (FF); hold +22.3, +17.6 and +10.7 ps; insertion 256.1, 204.8 and 179.5 ps and skew 63.4, 57.0 and 55.1 ps at SS, TT and FF; clock slew 25.9 ps at TT; worst slew 260.5 ps at SS against 320 ps; SLVT 4.2%; IR drop 0.59% (VDD) and 0.90% (VSS) at 84.69 mW at the sign-off's typical corner, 0.73% and 1.11% at SS, and 0.57% and 0.75% at FF | release-1.4, sign-off, `make eco-signoff` and `make check-ir` |
+| macros and pins | not moved | frozen: no port, pin, pin order, outline, placement, clock tree or logic change; 0 cells moved, added or removed, 26 resized (flavour), 0 nets rerouted | release-1.4, sign-off |
 
-With the raised capacitance and before the swaps, setup at SS read -3.8 ps with 3 endpoints under 0 ps (OpenROAD, extracted). The slew step found 19 pins over its 288 ps (10% under the limit) and took one driver to the faster flavour; 12 pins stayed over 288 ps, at up to 290.0 ps, behind drivers that are already of the faster flavour (the stage warns, FLW-0241). The sign-off reads the worst slew as 281.1 ps at SS and 290.0 ps at FF, against 320 ps.
+With the raised capacitance and before the swaps, setup at SS read -13.8 ps (OpenROAD, extracted). The slew step found no pin over its 288 ps (10% under the limit), since global route now repairs nets to 35% under the limit: the kit update can change no wire, and a net of 99 loads in run rtl-14-b had read 320.5 ps at FF after it.
 
 ## Hand-off views
 
-`make eco-views` writes them from the ECO database `build/scc_eco/6_final.odb` (with its `6_final.spef` and `6_final.gds`) into `build/scc_eco/views`; run release-1.3 wrote release 1.3's. They carry the kit update: the parasitics use the raised wire capacitance, and no cell is a banned one. Kaitaia-SCC Integration Notes, section Hand-off views, gives their use. `make views` writes the same set from the database before the kit update into `build/scc/views`, for comparison only.
+`make eco-views` writes them from the ECO database `build/scc_eco/6_final.odb` (with its `6_final.spef` and `6_final.gds`) into `build/scc_eco/views`; run release-1.4 wrote release 1.4's. They carry the kit update: the parasitics use the raised wire capacitance, and no cell is a banned one. Kaitaia-SCC Integration Notes, section Hand-off views, gives their use. `make views` writes the same set from the database before the kit update into `build/scc/views`, for comparison only.
 
 | view | file | covers |
 | --- | --- | --- |
@@ -84,14 +90,15 @@ With the raised capacitance and before the swaps, setup at SS read -3.8 ps with 
 
 ## Open items
 
-- **The RTL after release 1.3 has no signed-off layout at both levels.** Run rtl-14-a missed the port skew at FF; run rtl-14-b mends it and signs off `scc`, but `scc_eco` misses the slew limit at FF by 0.5 ps on 6 pins (see Status), so no release carries the mends of PF-6 and PF-4 yet.
-- Release 1.3 was not run as one `make release` from an empty `build/`: its databases came from run rtl-13-b in the same checkout.
+- Release 1.4 was not run as one `make release` from an empty `build/`: its databases came from run rtl-14-c in the same checkout.
 - A late write response whose ID is in use again (after a drain that ended on its timeout, or a power-on reset without a reset of the fabric) is taken as that entry's response, and after a timed-out drain the fabric may still hold addresses of cut bursts, which can pair with new beats. The Integration Notes say that only a reset of the fabric together with `por_n` brings the two back in step. Once such a response has been taken, the response checks and the fence counters' checks stay off for the rest of the simulation. The bench sends no traffic between the core reset and the late responses, so this case is not simulated, nor a power-on that cuts a burst halfway through its beats without a reset of the fabric.
+- The checks cannot tell whether a power-on reset also reset the fabric. After one that did, they still count the responses of the bursts it cut, which never come, and take a later live response with such an ID as a late one, after which the response checks and the fence counters' checks stay off. In the full `+test=power_up` the part traffic resets the fabric with `por_n`, so the parts late_response and held_responses, which run after it, run with those checks off; twice_held runs ahead of it. An owed count stops at 255, after which every response with that ID is accepted.
+- Part twice_held relies on the tracker giving the lowest free ID after a reset, and stops with a bench error if no ID is owed twice. The bench's count of entries in use reads the owed counts one edge late, so a live response one cycle after a late one with the same ID could be miscounted; no test reaches that case. A line written back again while its cut burst is still owed is not simulated: the fabric could then write the old data over the new, which the specification accepts.
 - The mend of PF-6 rests on `presetn` being asserted with `por_n` at power-on, which the Integration Notes require. A simulation whose `presetn` is 0 from time 0 without a falling edge does not apply the synchronizer's asynchronous clear (the simulator acts on the edge), so the bench drops both resets 2 ps after time 0.
 - Back-to-back APB accesses from a master that drives at the clock edge take 7 `pclk` cycles, because the request is held to the completion edge (PF-3). No document states a figure.
 - A core reset alone returns WB_LIMIT to 0, no limit, as every reset returns CTRL to its reset value; software must write it again (WR-3).
 - The limit model checks no fairness: a crossbar op can lose the reservation to the walker indefinitely (its counterexample C12), and at WB_LIMIT 2 a discarded miss can leave a stale hold (Kaitaia-SCC Protocol Models, section Limit model). The writeback limit's plan gives 16,100 to 16,300 cycles at WB_LIMIT 16; the specification derives 15,900 (WR-7) and the bench measures 15,934.
-- Thin margins in release 1.3: hold at FF +9.2 ps on scc_eco and +9.3 ps on scc; setup at SS +8.3 ps on scc; clock skew 65.0 ps at SS (limit 80). In run rtl-14-a hold at FF is thinner still (+6.7 ps on scc_eco) and skew is 78.1 ps.
+- Thin margins in release 1.4: setup at SS +6.0 ps on scc (+12.8 ps on scc_eco, the database handed off); hold at FF +8.6 ps on scc and +10.7 ps on scc_eco.
 - Estimates: every figure on a path to or from a macro rests on the macros' typical-only timing views, among them hold at FF and the review paths DR-10 and DR-11; the macros' power, and so the IR drop, rests on what their views state.
 - The repair stage on the routed database swaps cell flavours only; it adds no hold buffers.
 - One mutant survives the bench (29 of 30 and 20 of 20 caught): a clock inverted at the clock gate of one entry of the walker's revisit queue. Its flops then load half a cycle early with the same values, because the entry's enable and data come straight from registers and the entry is never read in that half cycle, so no zero-delay simulation at the ports can tell it apart.
@@ -104,7 +111,8 @@ Each release is rebuilt by cloning its commit into a clean folder with `build/` 
 
 | release | commit | what it delivered | run record |
 | --- | --- | --- | --- |
-| 1.3, the release handed off | 235463f | the writeback limit in the RTL, PF-1 to PF-5, the frozen outline | runs/release_1_3.rst, runs/rtl_13_a.rst |
+| 1.4, the release handed off | ee40a89 | PF-6 mended in the RTL, PF-4 in the checks (which synthesis leaves out), the layout anew from synthesis | runs/release_1_4.rst, runs/rtl_14_a.rst, runs/rtl_14_c.rst |
+| 1.3 | 235463f | the writeback limit in the RTL, PF-1 to PF-5, the frozen outline | runs/release_1_3.rst |
 | 1.2 | e5bcf57 | the writeback limit as a functional ECO on release 1.1's layout | runs/release_1_2.rst |
 | 1.1 | 3a45e31 | the power grid with IR under 2% at every corner | runs/release_1_1.rst |
 | 1.0 | ebed15f | the first signed-off layout and its kit update ECO | runs/release_1_0.rst |
